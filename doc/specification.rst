@@ -1,0 +1,277 @@
+Specification
+=============
+
+jongsong_dem turns the stereo correlator's range points into an elevation
+map for the path planner. Points arrive on the west port at up to one per
+cycle, are rotated and translated into the rover frame, binned by azimuth
+and ground range, and accumulated into one of two grid buffers. When a frame
+ends, four sweep lanes read that buffer, label and fill every cell, and send
+the map out of the east port while the other buffer fills. The block is one
+flat level in sky130hd with eight 512x32 SRAM macros (two buffers of four
+banks) and closes at 80 MHz.
+
+Ports, beat formats, configuration registers, reset and the outcome of
+requests that meet are given in the interface document (Interface). This
+document gives the arithmetic, the pipeline and the physical plan. Every
+rule below is bit exact. The reference model (``model/dem_model.py``)
+follows it line by line.
+
+Projection and binning
+----------------------
+
+Rotation and translation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a point (x, y, z) and the pose (R, t) of the point's frame::
+
+    P = R00*x + R01*y + R02*z            (exact, 34 bits signed)
+    X = ((P + 8192) >>> 14) + tx         (21 bits signed, mm)
+
+and likewise Y from row 1 with ty and Z from row 2 with tz. ``>>>`` is an
+arithmetic shift, so the rounding is half up.
+
+Height
+~~~~~~
+
+``h = Z >>> 2`` (floor, 4 mm per LSB). The point is dropped if h < -2048 or
+h > 2047.
+
+Azimuth and ground range
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The point is dropped if X <= 0, X >= 8192, Y >= 8192 or Y <= -8192, since
+none of these can land in bins 0 to 31 ahead of the rover. Otherwise a
+CORDIC in vectoring mode runs 10 iterations on 20-bit signed values with 4
+fraction bits::
+
+    xc = X << 4;  yc = Y << 4;  zc = 0
+    for i in 0..9:
+        if yc >= 0:  xc, yc, zc = xc + (yc >>> i), yc - (xc >>> i), zc + A[i]
+        else:        xc, yc, zc = xc - (yc >>> i), yc + (xc >>> i), zc - A[i]
+
+with A = {8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20}, which is
+atan(2^-i) in units of 2^-16 of a turn, rounded to nearest. The right-hand
+sides use the values from before the iteration.
+
+- Sector: ``s = (zc + 16384) >>> 9``, clamped to 0..63. One sector is 512
+  units, 2.8125 degrees, and sector 0 starts at -90 degrees.
+- Range: ``r = (xc * 39797) >> 20`` in mm. 39797 is 2^16 divided by the
+  CORDIC gain of 10 iterations (1.646759), rounded.
+- Bin: ``b = r >> 8``. The point is dropped if r >= 8192.
+
+The magnitudes stay below 2^19 (8192 * 16 * sqrt(2) * 1.647 = 305,000), so
+20 bits signed hold every intermediate value.
+
+Grid address
+~~~~~~~~~~~~
+
+Bank ``s >> 4`` of the filling buffer, address ``32 * (s mod 16) + b``.
+
+Accumulation
+------------
+
+A grid word holds maximum height (11:0), minimum height (23:12), both
+signed, and hit count (31:24). A word with count 0 holds no hit. A point of
+height h turns word (max, min, n) into:
+
+- (h, h, 1) when n = 0,
+- (max(max, h), min(min, h), min(n + 1, 255)) otherwise.
+
+Points of one frame merge in any order with the same result, so the map does
+not depend on how the accumulator orders them.
+
+Sweep
+-----
+
+Each sector is labelled on its own, from bin 0 outwards. The sweep values of
+the map are the sensor height H, tilt limit T and hit threshold N that were
+active at its frame start. For a cell k with word (max, min, n):
+
+- observed(k) means n >= N. Since N >= 1, a cell with no hit is never
+  observed. Its height h(k) is max.
+
+The label of cell k is the first that applies:
+
+1. **Observed.** Height h(k). The step flag is set when max - min > T.
+2. **Filled.** Let a be the last observed cell before k and c the first
+   observed cell after k in the same sector. Both exist, c - a <= 9 (a gap of
+   at most 8 bins), and ``|h(c) - h(a)| <= T * (c - a)``. The height is::
+
+       D    = h(c) - h(a)
+       S    = D * RECIP[c - a]
+       fill = (h(a) * 65536 + 32768 + (k - a) * S) >>> 16
+
+   with RECIP[2..9] = {32768, 21845, 16384, 13107, 10923, 9362, 8192, 7282},
+   which is 65536/n rounded to nearest. The step flag is 0.
+3. **Occluded.** Among the observed cells before k, let s be the one with the
+   greatest slope key (defined below), the earliest one on a tie, and let
+   the reference height ref be the lowest height among the observed cells
+   before k other than s, or 0 if there is none. Cell k is occluded when the
+   line of sight from the sensor over s passes above ref at bin k::
+
+       (h(s) - H) * (2k + 1)  >  (ref - H) * (2s + 1)
+
+   The height is ref and the step flag is 0.
+4. **Unknown.** Height 0, step flag 0.
+
+Bins are measured to their centres in half-bin units, so bin b is at
+distance 2b+1 from the sensor. With flat ground at 0 in bins 0 to 9, a rock
+in bin 10 lower than the sensor and nothing beyond, bins 11 to 31 come out
+occluded at height 0. A rock two or more bins deep keeps its shadow because
+ref is the lowest cell, not the last one.
+
+Slope key
+~~~~~~~~~
+
+The slope of an observed cell b is (h(b) - H)/(2b + 1). The loop that tracks
+the steepest cell compares keys instead of cross products::
+
+    d   = h(b) - H                         (13 bits signed, |d| <= 4095)
+    key = sign(d) * floor(|d| * 4096 / (2b + 1))
+
+The key is computed without a divider as ``(|d| * RK[b]) >> 19`` with
+``RK[b] = ceil(2^31 / (2b + 1))``, then negated for d < 0.
+
+*Exactness.* Let N = |d| * 4096 < 2^24 and q = 2b + 1 <= 63. RK = (2^31 +
+e)/q with 0 <= e < q, so N * RK / 2^31 = N/q + N*e/(q * 2^31), and the
+second term is below 1/q because N*e < 2^24 * 64 = 2^30. The fraction of
+N/q is at most (q-1)/q, so the floor is unchanged: the table gives exactly
+floor(N/q).
+
+*Order.* Two slopes d1/q1 and d2/q2 that differ, differ by at least
+1/(q1*q2) >= 1/3969, so their values times 4096 differ by more than 1, and
+floor (for d >= 0) and ceiling (for d < 0, from the sign) keep them in
+strict order. A slope of 0 has key 0, and any nonzero slope has |key| >= 65.
+Equal slopes have equal keys, since the key is a function of the slope alone.
+So the keys order exactly as the slopes, ties included, and the 26-bit key
+(sign and 25 bits) is the smallest width that holds |key| <= 4095 * 4096.
+
+The occlusion test above is the exact cross product. Because the keys are
+exact, the hardware may evaluate it as ``key(h(s) - H, s) > key(ref - H,
+k)``, which gives the same answer.
+
+Output order
+~~~~~~~~~~~~
+
+Beat j of the map carries address j of banks 0 to 3, so the four lanes each
+send one cell a cycle, in lockstep.
+
+Architecture
+------------
+
+Units
+~~~~~
+
+==================  ==============================================================  ======
+unit                function                                                        stages
+==================  ==============================================================  ======
+``dem_ingress``     west input register and beat decode                             1
+``dem_config``      shadow and active registers, word check                         0
+``dem_rotate``      nine 16x16 products, sums, rounding, translation                3
+``dem_bin``         height check, CORDIC, sector, range, bin                        5
+``dem_accum``       read-modify-write with same-cell forwarding                     4
+``dem_grid_ctrl``   frame acceptance, buffer states, post-reset clear, lane start   -
+``dem_sram_bank``   one SRAM macro, port muxes, read capture register, clock gate   -
+``dem_sweep_lane``  address walk, window, fill, steepest-cell loop, labels, clear    12
+``dem_egress``      beat packing, east output register, sequence number             1
+``dem_status``      north status registers                                          1
+``dem_clock_gate``  wrapper of sky130_fd_sc_hd__sdlclkp                             -
+``dem_clock_mux``   wrapper of the root clock mux cell                              -
+==================  ==============================================================  ======
+
+The projection, binning and accumulator form one pipeline with no
+back-pressure. Each stage carries a valid bit and a 4-bit tag, so points of
+a new frame can follow the last point of the old one on the next cycle. The
+tag is ``{close_buf, close, point_buf, point}``:
+
+- point: the beat carries a point of an accepted frame (range valid set),
+- point_buf: the buffer of that frame,
+- close: the beat closes an accepted frame (its end of frame, or a frame
+  start while the frame is open),
+- close_buf: the buffer that it closes.
+
+``dem_bin`` clears point when it drops the point and keeps the rest of the
+tag, so a close is never lost.
+
+Accumulator
+~~~~~~~~~~~
+
+The accumulator reads on port 1 and writes on port 0 of the filling
+buffer's bank. A0 holds the point's address and drives port 1, the SRAM
+registers the address at the end of A0, the read data appears after the
+falling edge and is captured at the next rising edge in the bank's capture
+register (A2), the merge writes A3, and A3 drives port 0, so the SRAM writes
+in the cycle after A3. W1 and W2 hold the last two words that left A3, with
+bank, address and buffer. A point in A0 that matches the cell of A1, A2 or
+A3 (that is, A3, W1 or W2 by the time it merges) has its port 1 read
+suppressed and merges with the newest match instead of the SRAM data. This
+covers repeats at distance 1, 2 and 3. A repeat at distance 4 or more reads
+the SRAM, which holds the write by then. A port 1 read and a port 0 write of
+one address therefore never meet in one cycle. The match is computed at A0
+and A1 and carried, so the merge cycle only selects.
+
+Buffers and lanes
+~~~~~~~~~~~~~~~~~
+
+Each buffer is FREE, FILL, FULL or SWEEP, with a CLEAR state after reset.
+
+- An accepted frame start takes the lower-numbered FREE buffer to FILL and
+  stores H, T and N with it.
+- A close takes FILL to FULL when it reaches A1. Since the pipeline never
+  stalls, the buffer's last write is then two cycles from the SRAM.
+- FULL goes to SWEEP when the lanes are idle. Lane address 0 loads on the
+  edge at which the SRAM registers the buffer's last write, and the lanes
+  read it on the next cycle.
+- SWEEP goes to FREE on the edge that puts the map's last beat into the
+  east register, so a frame start can take the buffer from that cycle on.
+  The lanes count as idle only once the last cell is labelled, so a new
+  frame never changes the sweep values under the old map's last cells.
+
+Frame decisions (accept, drop, open, close, buffer) are taken while the beat
+is in the ingress register, using the buffer states of that cycle.
+
+Sweep lane
+~~~~~~~~~~
+
+Lane k owns bank k of the buffer being swept. It issues addresses 0 to 511
+on port 1, one a cycle, and clears each word through port 0 two cycles
+after reading it, when the word is in the capture register. A cell is
+decided once cell k+8 of the same sector has been read, because a gap of at
+most 8 bins closes at most 8 bins ahead. The window computes the observed
+flag, the slope key and, for an observed cell that closes a gap, the fill
+slope S, over two cycles. The decision is then a select plus the steepest
+cell loop: a key compare and select, and the running minimum.
+
+Lane interface: the lane sees ``start`` for one cycle, loads address 0 on
+the edge that ends that cycle, and puts cell 0 in its output register 12
+cycles after address 0 is on port 1. It holds ``busy`` from that edge until
+the edge on which cell 511 leaves its output register. Its clock runs
+behind a clock gate enabled by ``start | busy | ~rst_n``, and by
+``test_mode`` through the gate's test input.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Registers from the west pins to the east pins, for an end of frame in cycle
+c and the first east beat in cycle c + L:
+
+=================================================  =========  =====
+step                                               registers  cycle
+=================================================  =========  =====
+ingress                                            1          c+1
+rotation and translation                           3          c+4
+CORDIC and binning                                 5          c+9
+accumulator A0 to A3                               4          c+13
+lane address                                       1          c+14
+SRAM input register                                1          c+15
+read capture                                       1          c+16
+window (cells 1 to 8)                              8          c+24
+fill and key precompute                            1          c+25
+label decision                                     1          c+26
+egress                                             1          c+27
+total                                              27
+=================================================  =========  =====
+
+The bound is 28, so one register is spare for the wires across the macro
+field. The bound is stated for frames of at least 600 beats, for which the
+lanes are always idle at the frame's end.
