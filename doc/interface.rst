@@ -71,7 +71,7 @@ bits     field
 
 Beat j (0 to 511) of a map carries grid address j of the four banks. The
 512 beats of a map leave on 512 consecutive cycles. The first map after a
-reset has sequence number 0.
+reset has sequence number 0. Between maps ``map_data`` is 0.
 
 Each 15-bit cell holds the height in bits 11:0 (signed, 4 mm per LSB), the
 label in bits 13:12 and the step flag in bit 14.
@@ -149,7 +149,8 @@ is free again once its map has left. The rules, seen at the ports:
 
 - After reset both buffers are busy with the clear until cycle R+511, where
   R is the first cycle with ``rst_n`` high. A frame start in cycles R to
-  R+511 is dropped and pulses ``stat_overrun``.
+  R+511 is dropped and pulses ``stat_overrun``, and a frame start in cycle
+  R+512 is the first that can be accepted.
 - A frame start in cycle c takes a buffer if one is free in cycle c. A
   buffer whose map has its last beat on the east port in cycle e is free
   from cycle e on. A buffer taken by a frame start is not free from the next

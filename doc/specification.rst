@@ -222,13 +222,24 @@ Each buffer is FREE, FILL, FULL or SWEEP, with a CLEAR state after reset.
 - FULL goes to SWEEP when the lanes are idle. Lane address 0 loads on the
   edge at which the SRAM registers the buffer's last write, and the lanes
   read it on the next cycle.
-- SWEEP goes to FREE on the edge that puts the map's last beat into the
-  east register, so a frame start can take the buffer from that cycle on.
+- SWEEP goes to FREE one edge after the map's last beat enters the east
+  register. A frame start at the west port reaches the ingress register one
+  cycle later, so a start in the cycle of the last east beat takes the
+  buffer, as the interface document (section Buffers) states.
   The lanes count as idle only once the last cell is labelled, so a new
   frame never changes the sweep values under the old map's last cells.
 
 Frame decisions (accept, drop, open, close, buffer) are taken while the beat
 is in the ingress register, using the buffer states of that cycle.
+
+A beat with both start and end of frame inside an open frame closes two
+buffers: the open one, whose close travels in the tag, and the new one-beat
+frame. The second close is held in a register and moves the new buffer to
+FULL when the older buffer goes to SWEEP, so the two maps leave in order.
+
+The post-reset clear writes address a of all eight banks in cycle R+a. The
+buffers leave the CLEAR state after cycle R+512, so a frame start at the west
+port in cycle R+512 is the first that can be accepted.
 
 Sweep lane
 ~~~~~~~~~~
