@@ -1,0 +1,134 @@
+DESIGN := jongsong_dem
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+PDK ?= sky130A
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_DIR := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd
+SRAM_DIR := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+
+PNR_TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+PNR_CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# RUN
+REVISION ?= A
+NUM_THREADS ?= 4
+RUN_DIR ?= build/$(DESIGN)$(if $(filter B,$(REVISION)),_b)
+LOG_DIR := $(RUN_DIR)/logs
+NETLIST ?= $(SYNTH_NETLIST)
+SDC_FILE ?= $(SYNTH_SDC)
+FUNC_SDC ?= constraints/func.sdc
+OPENROAD ?= openroad
+
+# The SRAM's LEF is a run-time copy with a gate area on each input, so that
+# antenna repair protects the nets into the macro. The kit's LEF states none.
+MACRO_DIR := build/macros
+PNR_SRAM_LEF := $(MACRO_DIR)/$(SRAM).lef
+
+export RESULTS_DIR := $(RUN_DIR)
+export NUM_THREADS REVISION SDC_FILE FUNC_SDC NETLIST CTS_TOOL_OPTIONS
+export LEF_FILES := $(PNR_TECH_LEF) $(PNR_CELL_LEF) $(PNR_SRAM_LEF)
+export SLOW_LIBS := $(SLOW_CELL_LIB) $(SRAM_LIB)
+export FAST_LIBS := $(FAST_CELL_LIB) $(SRAM_LIB)
+export RCX_RULES := $(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.$(PDK).max.calibre
+export MERGE_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+export CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
+export PYTHON_EXE ?= python3
+
+STAGES := 1_floorplan 2_pdn 3_scan 4_place 5_cts 6_route 7_eco 8_finish
+SCRIPT_1_floorplan := floorplan
+SCRIPT_2_pdn := pdn
+SCRIPT_3_scan := scan
+SCRIPT_4_place := place
+SCRIPT_5_cts := cts
+SCRIPT_6_route := route
+SCRIPT_7_eco := eco
+SCRIPT_8_finish := finish
+
+FLOW_COMMON := flow/jongsong_dem/setup.tcl flow/jongsong_dem/settings.tcl $(wildcard flow/lib/*.tcl)
+STAGE_INPUTS_1_floorplan := $(NETLIST) $(PNR_TECH_LEF) $(PNR_CELL_LEF) $(PNR_SRAM_LEF) $(SRAM_LIB)
+ENVIRONMENT_5_cts := $(CTS_TOOL_OPTIONS)
+
+.PHONY: all floorplan pdn scan place cts route eco finish gpl ci-checks check-floorplan image early run-script clean-run FORCE
+all: finish
+floorplan: $(RUN_DIR)/1_floorplan.odb
+pdn: $(RUN_DIR)/2_pdn.odb
+scan: $(RUN_DIR)/3_scan.odb
+place: $(RUN_DIR)/4_place.odb
+cts: $(RUN_DIR)/5_cts.odb
+route: $(RUN_DIR)/6_route.odb
+eco: $(RUN_DIR)/7_eco.odb
+finish: $(RUN_DIR)/8_finish.odb
+
+# STAGES
+# A stage runs again only when the content of its inputs changes: the
+# signature file is rewritten, and its date moves, only when the checksums of
+# the scripts, the settings, the previous stage's DEF, the netlist or the
+# constraints differ, or the revision or the stage's tool options.
+define STAGE_RULE
+$(RUN_DIR)/$(1).sig: FORCE $(2) $(3)
+	@mkdir -p $$(@D)
+	@{ sha256sum flow/jongsong_dem/$(SCRIPT_$(1)).tcl $(FLOW_COMMON) $(2) $(3); \
+	   echo "$(REVISION) $$(ENVIRONMENT_$(1))"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(RUN_DIR)/$(1).odb: $(RUN_DIR)/$(1).sig
+	@mkdir -p $(LOG_DIR)
+	rm -rf $(RUN_DIR)/reports/$(1)
+	REPORTS_DIR=$(RUN_DIR)/reports/$(1) /usr/bin/time -f "$(1) %e s %M kB" \
+	    $(PNR_TOOL) flow/jongsong_dem/$(SCRIPT_$(1)).tcl 2>&1 | tee $(LOG_DIR)/$(1).log
+endef
+
+$(eval $(call STAGE_RULE,1_floorplan,$(STAGE_INPUTS_1_floorplan),))
+$(eval $(call STAGE_RULE,2_pdn,$(RUN_DIR)/1_floorplan.def,))
+$(eval $(call STAGE_RULE,3_scan,$(RUN_DIR)/2_pdn.def,$(SDC_FILE) $(FUNC_SDC)))
+$(eval $(call STAGE_RULE,4_place,$(RUN_DIR)/3_scan.def,$(SDC_FILE) $(FUNC_SDC)))
+$(eval $(call STAGE_RULE,5_cts,$(RUN_DIR)/4_place.def,$(SDC_FILE)))
+$(eval $(call STAGE_RULE,6_route,$(RUN_DIR)/5_cts.def,$(SDC_FILE)))
+$(eval $(call STAGE_RULE,7_eco,$(RUN_DIR)/6_route.def,$(SDC_FILE)))
+$(eval $(call STAGE_RULE,8_finish,$(RUN_DIR)/7_eco.def,$(SDC_FILE)))
+
+$(RUN_DIR)/%.def: $(RUN_DIR)/%.odb ;
+
+# MACRO VIEW
+$(PNR_SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' \
+	    -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@.tmp
+	test "$$(grep -c ANTENNAGATEAREA $@.tmp)" -eq "$$(grep -c 'DIRECTION INPUT' $<)"
+	mv $@.tmp $@
+
+# CHECKS
+# The CI flow stops after global placement and holds that DEF to the
+# floorplan and scan targets. Timing checks run inside the scan stage.
+gpl: $(RUN_DIR)/3_scan.odb ci-checks
+
+CHECK_DEF ?= $(RUN_DIR)/3_scan.def
+ci-checks check-floorplan: $(RUN_DIR)/3_scan.odb
+	CHECK_DEF=$(CHECK_DEF) FLOW_DIR=flow $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+IMAGE_DEF ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(RUN_DIR)/$(stage).def)))
+image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(RUN_DIR)/layout.png \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
+
+early: $(RUN_DIR)/3_scan.odb
+	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/3_scan.def
+
+# Any script in the flow's environment, for looking into a saved stage.
+SCRIPT ?=
+run-script:
+	REPORTS_DIR=$(RUN_DIR)/reports/scratch $(PNR_TOOL) $(SCRIPT)
+
+clean-run:
+	rm -rf $(RUN_DIR)

@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 7_eco
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name [report_file placement.rpt]
+
+# CHECKS
+set antenna_faults [check_antennas -report_file [report_file antenna.rpt]]
+record_figure antenna_violations $antenna_faults
+set drc_report [report_file drc.rpt]
+drt::check_drc -output_file $drc_report
+set drc_markers 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set drc_markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+record_figure drc_markers $drc_markers
+if {$antenna_faults > 0 || $drc_markers > 0} {
+    flow_fail "$drc_markers DRC markers and $antenna_faults antenna violations"
+}
+
+# PARASITICS
+# The slow corner is timed on the kit's maximum RC rules, as sign-off does.
+extract_parasitics -ext_model_file [env_value RCX_RULES]
+write_spef [stage_file final spef]
+read_spef [stage_file final spef]
+report_utilization final
+report_slack_summary final
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > [report_file setup_paths.rpt]
+report_checks -path_delay min -group_path_count 10 -digits 3 > [report_file hold_paths.rpt]
+report_clock_skew > [report_file clock_skew.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file electrical.rpt]
+report_wire_length -summary
+
+# The functional mode adds scan_en held low to the flow's constraints.
+read_constraints FUNC_SDC
+set_propagated_clock [all_clocks]
+report_slack_summary final_func
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > [report_file func_setup_paths.rpt]
+
+save_stage 8_finish
+write_def [stage_file final def]
+write_verilog [stage_file final v]
+
+# GDS
+set ::env(MERGE_DEF) [stage_file final def]
+set ::env(MERGE_GDS) [stage_file final gds]
+exec [env_value PYTHON_EXE] [file join $flow_dir lib merge_gds.py] >@ stdout 2>@ stderr

@@ -1,0 +1,90 @@
+# LIBRARIES
+set site_name unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# FLOORPLAN
+set utilization_target 42.0        ;# cells, taps and macros over the core, percent
+set utilization_tolerance 0.5      ;# measured on the global placement
+set aspect_ratio 2.0               ;# core width over height
+
+# Sizing cell area in um2. "netlist" takes the synthesized netlist with every
+# flop counted as its scan twin. A number freezes the outline so that both
+# revisions share it.
+set cell_area_um2 netlist
+
+set revision A
+# Height of the north strip that revision B cedes. "auto" takes the height at
+# which revision B holds the sizing area at its own target, rounded up to rows.
+set north_strip_um auto
+set revision_b_target 47.0
+
+set west_band_um 420.0             ;# ingress, configuration and projection
+set west_band_units {u_ingress u_config u_rotate u_bin}
+set column_channel_um 80.0
+set central_channel_um 400.0       ;# lanes, accumulator, egress
+set core_margin_um 10.12           ;# die edge to core, 22 sites
+set core_margin_rows 4
+
+# Macro top edges sit 0.8 um above a multiple of the 6.9 um global routing
+# cell (15 met2 pitches). Columns of these SRAMs route there, and overflowed
+# at offsets of 2.5 and 3.6 um.
+set gcell_um 6.9
+set macro_top_over_gcell_um 0.8
+set macro_halo_um 10.0
+set capture_band_um 20.0           ;# capture registers in front of dout1
+
+set tap_distance_um 14.0           ;# the kit allows 15 um from a cell to a tap
+
+# PINS
+set pin_layer_vertical_edge met3   ;# west and east
+set pin_layer_horizontal_edge met2 ;# north and south
+set pin_pitch_west_east_um 4.08
+set pin_pitch_south_um 9.2
+set pin_pitch_north_um 9.2
+set pin_size_um {0.3 2.0}
+
+# POWER GRID
+set rail_width_um 0.48
+set met4_strap_width_um 1.6
+set met4_strap_pitch_um 54.28
+set met5_strap_width_um 3.2
+set met5_strap_pitch_um 54.4
+set met5_strap_offset_um 13.6
+
+# SCAN
+set scan_chain_count 8
+set scan_chain_balance_pct 5.0
+set scan_band_um 40.0              ;# height of one serpentine band
+set scan_enable_leaf_fanout 24
+set scan_enable_branch_fanout 12
+set scan_enable_buffer sky130_fd_sc_hd__buf_4
+
+# PARASITIC ESTIMATES
+# Placement and global routing time the wires with these values. The
+# technology LEF gives 0.082 fF/um on met2 and met3, but the routed block,
+# extracted with the kit's maximum rules, averaged 0.19 fF/um (385 pF over
+# 2.04 m of signal wire), so repairs aimed too low. The resistance is the
+# LEF's mean of met2 and met3.
+set wire_capacitance_ff_per_um 0.19
+set wire_resistance_ohm_per_um 0.52
+
+# PLACEMENT
+set place_density 0.55
+set conb_padding_sites 1
+
+# CLOCK TREE
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set setup_margin_ns 0.05
+set hold_margin_ns 0.1
+
+# ROUTING
+set signal_layers met1-met4
+set clock_layers met3-met4
+set power_only_layers {met5}
+set routing_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
+set routed_hold_margin_ns 0.03
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

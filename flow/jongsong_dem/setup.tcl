@@ -1,0 +1,19 @@
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source [file join $flow_dir lib stage.tcl]
+source [file join $flow_dir lib scan.tcl]
+source [file join $flow_dir lib timing.tcl]
+source [file join $flow_dir jongsong_dem settings.tcl]
+
+if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
+    set revision $::env(REVISION)
+}
+set_thread_count [env_value NUM_THREADS]
+
+# LIBERTY
+define_corners slow fast
+foreach library [env_value SLOW_LIBS] {
+    read_liberty -corner slow $library
+}
+foreach library [env_value FAST_LIBS] {
+    read_liberty -corner fast $library
+}

@@ -1,0 +1,65 @@
+proc flow_fail {message} {
+    puts stderr "FLOW ERROR: $message"
+    exit 1
+}
+
+proc env_value {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        flow_fail "environment variable $name is not set"
+    }
+    return $::env($name)
+}
+
+proc stage_file {stage extension} {
+    return [file join [env_value RESULTS_DIR] $stage.$extension]
+}
+
+proc report_file {name} {
+    set folder [env_value REPORTS_DIR]
+    file mkdir $folder
+    return [file join $folder $name]
+}
+
+proc open_stage {stage} {
+    set database [stage_file $stage odb]
+    if {![file exists $database]} {
+        flow_fail "database $database is missing"
+    }
+    read_db $database
+}
+
+proc save_stage {stage} {
+    file mkdir [env_value RESULTS_DIR]
+    write_db [stage_file $stage odb]
+    write_def [stage_file $stage def]
+    write_verilog [stage_file $stage v]
+}
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[block] getDefUnits]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[block] getDefUnits])}]
+}
+
+proc snap_nearest {value origin step} {
+    return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+proc master_area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Figures go to the log and to one line each in the stage's metrics file, so
+# that the run table can be filled from them.
+proc record_figure {name value} {
+    puts [format "FIGURE %-28s %s" $name $value]
+    set handle [open [report_file metrics.txt] a]
+    puts $handle "$name $value"
+    close $handle
+}

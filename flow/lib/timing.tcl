@@ -1,0 +1,102 @@
+# Read the SDC with every object query watched. A name or pattern that
+# matches nothing, in a query without -quiet, is a constraint that does not
+# apply, and stops the flow.
+proc watched_query {query args} {
+    set result [::sdc_query_$query {*}$args]
+    if {[lsearch -exact $args -quiet] >= 0 || [lsearch -regexp $args {^-(of_objects|filter)$}] >= 0} {
+        return $result
+    }
+    set flags [lsearch -all -inline -regexp $args {^-(regexp|nocase|hierarchical)$}]
+    foreach argument $args {
+        if {[string match -* $argument]} {
+            continue
+        }
+        foreach pattern $argument {
+            if {[llength [::sdc_query_$query -quiet {*}$flags $pattern]] == 0} {
+                lappend ::sdc_unmatched "$query $pattern"
+            }
+        }
+    }
+    return $result
+}
+
+proc read_constraints {{variable SDC_FILE}} {
+    set sdc [env_value $variable]
+    if {![file exists $sdc]} {
+        flow_fail "constraints $sdc are missing"
+    }
+    set ::sdc_unmatched {}
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename $query ::sdc_query_$query
+        interp alias {} $query {} watched_query $query
+    }
+    set status [catch {read_sdc $sdc} message]
+    foreach query $queries {
+        interp alias {} $query {}
+        rename ::sdc_query_$query $query
+    }
+    if {$status} {
+        flow_fail "reading $sdc: $message"
+    }
+    foreach query $::sdc_unmatched {
+        puts stderr "SDC query matches nothing: $query"
+    }
+    if {[llength $::sdc_unmatched] > 0} {
+        flow_fail "[llength $::sdc_unmatched] constraint queries in $sdc match nothing"
+    }
+}
+
+# Wire values in the session's units, kilohm and picofarad per micron.
+proc set_wire_estimates {} {
+    set resistance [expr {$::wire_resistance_ohm_per_um * 1e-3}]
+    set capacitance [expr {$::wire_capacitance_ff_per_um * 1e-3}]
+    set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+}
+
+proc report_slack_summary {tag} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set tns [sta::total_negative_slack_cmd max]
+    record_figure ${tag}_setup_wns_ns [format %.3f [expr {min(0.0, $setup * 1e9)}]]
+    record_figure ${tag}_setup_worst_ns [format %.3f [expr {$setup * 1e9}]]
+    record_figure ${tag}_setup_tns_ns [format %.3f [expr {$tns * 1e9}]]
+    record_figure ${tag}_hold_worst_ns [format %.3f [expr {$hold * 1e9}]]
+}
+
+proc report_utilization {tag} {
+    set core [[block] getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set used 0.0
+    set cells 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        set type [$master getType]
+        if {[string match CORE_SPACER* $type] || [string match *decap* [$master getName]]} {
+            continue
+        }
+        set area [master_area $master]
+        set used [expr {$used + $area}]
+        if {$type eq "CORE"} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    record_figure ${tag}_cell_area_um2 [format %.0f $cells]
+    record_figure ${tag}_utilization_pct [format %.2f [expr {100.0 * $used / $core_area}]]
+}
+
+# Every register input and output port must be timed in the functional mode.
+proc check_unconstrained_endpoints {} {
+    set report [report_file unconstrained.rpt]
+    check_setup -unconstrained_endpoints -verbose > $report
+    if {![file exists $report]} {
+        flow_fail "the constraint check wrote no report"
+    }
+    if {[file size $report] > 0} {
+        set handle [open $report]
+        puts stderr [read $handle]
+        close $handle
+        flow_fail "unconstrained endpoints, listed in $report"
+    }
+}
