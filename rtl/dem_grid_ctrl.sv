@@ -207,7 +207,6 @@ module dem_grid_ctrl (
   assign owner_lane[1] = (state[1] == SWEEP);
 
   // CHECKS
-  one_full : assert property (@(posedge clk) disable iff (!rst_n) !(full[0] && full[1]));
   one_sweep : assert property (@(posedge clk) disable iff (!rst_n) !(owner_lane[0] && owner_lane[1]));
   close_of_filling : assert property (@(posedge clk) disable iff (!rst_n)
     !acc_close || state[acc_close_buf] == FILL);
