@@ -115,9 +115,10 @@ The label of cell k is the first that applies:
 4. **Unknown.** Height 0, step flag 0.
 
 Bins are measured to their centres in half-bin units, so bin b is at
-distance 2b+1 from the sensor. With flat ground at 0 in bins 0 to 9, a rock
-in bin 10 lower than the sensor and nothing beyond, bins 11 to 31 come out
-occluded at height 0. A rock two or more bins deep keeps its shadow because
+distance 2b+1 from the sensor. With the sensor at 250, flat ground at 0 in
+bins 0 to 9, a rock of 125 in bin 10 and nothing beyond, the rock is the
+steepest cell and ref is 0, so bins 11 to 20 come out occluded at height 0
+and bins 21 to 31, where the line of sight has reached the ground, unknown. A rock two or more bins deep keeps its shadow because
 ref is the lowest cell, not the last one.
 
 Slope key

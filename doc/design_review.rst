@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had only the
+requirements and the plan, and again by a second reading of the plan. Each
+row below is a fault that was shown with a concrete case. The fix went into
+the specification before the RTL was written, and every row names the test
+or run that covers it. Runs are named as the testbench names them
+(``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - End of frame in cycle c puts the last write in A3 at c+13. Moving the
+       buffer to FULL only after that write and then starting the lanes gives
+       the first east beat at c+28 or later, not c+27.
+     - critical
+     - The close marker is decoded at A1 and the lane start is registered in
+       parallel, so lane address 0 loads on the edge at which the SRAM
+       registers the last write.
+     - ``FIGURE map_latency_cycles`` on every map of ``test=workload``, and a
+       frame end followed at once by a frame start in ``test=frames``.
+   * - 2
+     - Observed bins 0 and 9 with 1 to 8 empty: the fill of bin 1 needs an
+       8-way select, a difference, the tilt test, a division by 9 and
+       rounding in one cycle, about 12 to 15 ns at the slow corner.
+     - major
+     - The gap difference and tilt test are computed as the closing cell
+       enters the window, and the interpolation uses a table of
+       (k - a)/(c - a) products, so the label cycle only multiplies once and
+       selects.
+     - Gaps of 8 bins (filled) and 9 bins (not filled) at the start of each
+       bank's first sector in ``test=terrain``; lane timing at ss after
+       placement.
+   * - 3
+     - Ground at 0 in bins 0 to 9, a rock of 125 in bin 10, sensor height
+       250. The rock is both the steepest and the last observed cell, so its
+       line of sight never passes above the last observed height and bins 11
+       to 20 come out unknown.
+     - critical
+     - Occlusion compares the line of sight with a reference height taken from
+       the observed cells other than the steepest one, 0 if there is none.
+     - The rock case and a crest in ``test=terrain``.
+   * - 4
+     - Cells X Y X and X Y Z X on consecutive cycles lose the first point's
+       hit, because its word has left A3 and its read is stale.
+     - major
+     - W1 and W2 keep the last two words that left A3, and a point merges
+       with the newest match among A3, W1 and W2 with its read suppressed.
+     - ``test=repeats`` (distances 1 to 3, long streaks, across a buffer
+       change) and the assertion in ``dem_sram_bank`` that no port 1 read and
+       port 0 write of one address meet in one cycle.
+   * - 5
+     - Pose words sent between frames or during the post-reset clear were
+       ignored, and reset left a hit threshold of 0, so every cell of the next
+       map was observed at height 0.
+     - major
+     - Configuration words are taken at any time outside reset, reset loads
+       legal values (identity rotation, threshold 1), and a count of 0 is
+       never observed.
+     - ``test=config`` and the first map after reset in ``test=reset``.
+   * - 6
+     - Back-to-back frames with a new pose: the old frame's last point, still
+       in rotation, would add the new translation, and sweep values latched
+       on the same edge lag one frame.
+     - minor
+     - The whole pose is read in the first rotation stage and the translation
+       travels with the point. Each buffer stores the sweep values that become
+       active at its frame start.
+     - Back-to-back frames with large pose and sweep changes in
+       ``test=config``.
+   * - 7
+     - With two lanes the window fills in 16 cycles and every second frame of
+       600 beats overruns.
+     - major
+     - A two-lane build reads both banks of a lane in the same cycle until the
+       windows are full.
+     - Not built. Only the four-lane build exists, so no test applies.
+   * - 8
+     - A synchronous reset drops the lane enables in its first cycle, so
+       registers behind closed clock gates keep their power-up values.
+     - minor
+     - Reset is ORed into every clock gate's enable, and the minimum reset of
+       4 cycles includes the gate latch's cycle.
+     - ``test=reset`` (random start state, mid-sweep, exactly 4 cycles) and
+       the four-state simulation from X.
+   * - 9
+     - Cells 3 and 9 observed: the cross product for cell 10 depends on which
+       cell the loop chose in the previous cycle, so the loop holds a multiply
+       and a wide compare.
+     - minor
+     - The window computes an exact slope key, and the loop compares keys.
+       The occlusion cross product sits outside the loop.
+     - The key proof in the specification (section Slope key), the model's
+       exhaustive key test, directed slopes one step apart in
+       ``test=terrain``, and the lane loop's placed timing at ss.
+   * - 10
+     - A strip sized from 42/47 alone ignores the tap cells that leave with
+       it, so revision B measures about 46.8%.
+     - minor
+     - The strip height is set at RTL freeze from the cell, tap and macro area
+       of revision B's core.
+     - The floorplan check script on the placed revision A and revision B
+       layouts.
+   * - 11
+     - Port 1's address bits 2 to 6 and chip select sit on the macro's east
+       edge, and met4 straps cannot cross the macros.
+     - note
+     - Pin sides and the met4 straps were corrected in the floorplan.
+     - The floorplan check script (pin sides, macro orientation) and the grid
+       check of sign-off.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - Sensor height 250, ground at 0 in bins 0 to 9, a rock of 75 in bins 10
+       and 11. Bin 11 is the steepest, the last other observed cell is the
+       rock top, and the line of sight at bin 12 (60) lies below it, so the
+       ground behind the rock comes out unknown.
+     - major
+     - The reference height is the lowest observed cell before k other than
+       the steepest, 0 if there is none.
+     - Rocks two and three bins deep in ``test=terrain``.
+   * - 13
+     - A buffer freed when its last address is cleared, about 12 cycles before
+       its last cell is labelled, lets a new frame overwrite the sweep values
+       that the last cells still use.
+     - major
+     - The buffer becomes free on the edge that puts the map's last beat into
+       the east register, and the lanes count as idle only after cell 511.
+     - Frame starts in each cycle around the free point, with changed sweep
+       values, in ``test=overrun``.
+   * - 14
+     - A 10% derate on the typical SRAM view does not cover the slow corner,
+       so a half-cycle read can pass timing and fail in silicon.
+     - major
+     - The SRAM instances carry late and early derates taken from the
+       standard cells' measured slow-to-typical and fast-to-typical delay
+       ratios.
+     - The constraints of every mode and the slack check of sign-off.
+   * - 15
+     - Reciprocal keys of a fixed width never make equal slopes equal, so a
+       tie picks a winner that depends on the table width.
+     - minor
+     - The key is floor(4096 d / (2b+1)) with the sign outside, which is exact,
+       and the earlier cell wins a tie.
+     - Equal-slope cases in ``test=terrain`` and the model's exhaustive key
+       test.
