@@ -121,6 +121,7 @@ IMAGE_DEF ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(RUN_DIR)/$(stage)
 image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(RUN_DIR)/layout.png \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
+	convert $(RUN_DIR)/layout.png -resize 900x -colors 64 runs/layout_$(if $(filter B,$(REVISION)),b,a).png
 
 early: $(RUN_DIR)/3_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/3_scan.def
@@ -132,3 +133,25 @@ run-script:
 
 clean-run:
 	rm -rf $(RUN_DIR)
+
+# CONTINUOUS INTEGRATION
+# Function checks on the sources, the flow through global placement with its
+# floorplan and scan checks, equivalence of that netlist with the RTL, and
+# the early sign-off of its constraints and taps. Each sign-off run gets its
+# own folder, since a run empties it.
+CI_DIR := build/ci
+
+.PHONY: ci ci-model ci-function ci-equivalence ci-early
+ci: ci-model ci-function gpl ci-equivalence ci-early
+
+ci-model:
+	python3 tests/model_selftest.py
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+ci-equivalence: $(RUN_DIR)/3_scan.odb
+	$(MAKE) eqcheck-layout LAYOUT_NETLIST=$(RUN_DIR)/3_scan.v
+
+ci-early: $(RUN_DIR)/3_scan.odb
+	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/3_scan.def --out $(CI_DIR)/early

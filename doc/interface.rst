@@ -172,7 +172,9 @@ last beat of a map in cycle e                        ``stat_frame_done`` in e
 The latency L holds whenever the lanes are idle at the frame's end, which is
 the case for every frame of 600 beats or more that follows the previous
 frame's end by 600 cycles or more. A map whose buffer fills while the
-previous map is being swept starts after that map's last beat. The bound
+previous map is being swept starts after that map's last beat: with the
+previous map's last beat in cycle e, the first beat is in cycle
+max(c+27, e+15). The bound
 from the specification's targets is L of 28 or less.
 
 Reset
