@@ -287,3 +287,96 @@ total                                              27
 The bound is 28, so one register is spare for the wires across the macro
 field. The bound is stated for frames of at least 600 beats, for which the
 lanes are always idle at the frame's end.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. Points enter on the
+west edge, pass the projection in a band along that edge, are accumulated in
+the middle of the block, and leave as map beats on the east edge. The eight
+SRAMs stand in two rows of four between the two edges.
+
+Sizes
+~~~~~
+
+- Macro area: 8 x 683.1 x 416.54 um = 2.276 mm2.
+- Standard cells: the synthesized netlist with every flop counted as its
+  scan twin, about 0.34 mm2, plus taps. Taps are placed every 14 um in
+  every row, which costs 1.3 um2 in each 2 x 14 x 2.72 um of row.
+- Core area at 42%: (cells + macros x (1 - tap share)) / (0.42 - tap
+  share), about 6.37 mm2, or 3,570 by 1,787 um at an aspect of 2.
+- Height of the macro field: two rows of 416.54 um plus a central channel
+  of about 400 um, so 1,233 um. The rest, about 554 um, is shared by the
+  outer channels (about 180 um each) and the north strip (about 199 um).
+- Width: a west band of 420 um for the projection, four columns of 683.1 um
+  with three channels of 80 um, and an east band of about 175 um.
+
+Macros
+~~~~~~
+
+Bank k of buffer 0 is in the south row and bank k of buffer 1 in the north
+row, in column k counted from the west. The south row is in R0 and the north
+row in MX, so both rows face their read data (``dout1``) into the central
+channel, where each bank's capture register, the four lanes, the
+accumulator and the egress are placed. A lane sits under its column and
+reads the two macros above and below it. Port 0's data and mask face the
+outer channels, and the write and clear buses run there. Each macro's top
+edge sits 0.8 um above a multiple of the 6.9 um routing grid, and a 10 um
+halo around it is kept free of cells.
+
+North strip
+~~~~~~~~~~~
+
+Revision B gives a full-width strip along the north edge to the
+neighbouring block. Its height is set so that revision B's own cells, taps
+and macros reach 47%, rounded up to whole rows. In revision A the strip
+holds no macro and no west, east or south pin, and its rows hold cells.
+
+Clocking
+--------
+
+``clk`` and ``scan_clk`` meet in one mux cell at the root, selected by
+``test_mode``, so exactly one clock is live in each mode and no functional
+path crosses between clocks. One tree is built from the mux output. Clock
+gates (``sdlclkp``, test enable on ``test_mode``) sit on each SRAM's clock
+pins and on each lane's registers. The gate's enable is the access or the
+lane's busy flag, ORed with the reset. The tree is built with a skew bound of
+0.25 ns.
+
+=======  ========  ============================================
+clock    period    uncertainty (setup, hold)
+=======  ========  ============================================
+clk      12.5 ns   0.375 ns, 0.05 ns
+scan_clk 40 ns     0.375 ns, 0.05 ns
+=======  ========  ============================================
+
+Setup is closed at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% on-chip
+variation on cells and wires. The SRAMs have only a typical timing view.
+Their delays carry a late derate of 1.73 and an early derate of 0.65, which
+are the standard cells' median slow-to-typical (1.642) and fast-to-typical
+(0.691) delay ratios with the 5% variation added. Every figure through an
+SRAM is therefore an estimate.
+
+The SRAM's read data leaves after the falling edge, so the path from the
+macro to its capture register has half a cycle (6.25 ns less the
+uncertainty). The capture register is placed in front of the macro's
+``dout1`` pins.
+
+Scan
+~~~~
+
+Every flop is a scan flop. The flops are swapped for their scan twins after
+the floorplan and stitched by location after a first global placement into
+8 chains whose lengths differ by at most 5% (611 and 612 flops). ``scan_en``
+is distributed by a buffer tree. Shift runs on ``scan_clk`` at 25 MHz with
+``test_mode`` high, which opens every clock gate and deselects the SRAMs.
+
+Power
+-----
+
+met1 carries the cell rails. met4 vertical straps (1.6 um at a 54.28 um
+pitch) cover the standard-cell areas and stop at the macro halos. met5
+horizontal straps (3.2 um at a 54.4 um pitch) run over the whole core and
+tie to the vertical sides of each SRAM's supply ring. The chip grid feeds the
+block at both ends of the met5 straps. Static drop must stay within 3% per
+rail with each SRAM taken at 10 mW.

@@ -1,10 +1,14 @@
 include = "signoff/jongsong_dem.limits.toml"
 design = "design.json"
 
-[files]
+[vars]
 synth = "build/synth/jongsong_dem.v"
-def = "build/jongsong_dem/final.def"
-gds = "build/jongsong_dem/final.gds"
+layout = "build/jongsong_dem"
+
+[files]
+synth = "$synth"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
