@@ -51,6 +51,7 @@
       "+test=config",
       "+test=overrun",
       "+test=reset",
+      "+test=scan",
       "+test=random1",
       "+test=random2",
       "+test=random3"

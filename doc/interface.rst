@@ -218,5 +218,6 @@ Test mode
 With ``test_mode`` high the root clock mux selects ``scan_clk``, every clock
 gate is open and the SRAMs are deselected. With ``scan_en`` high the eight
 chains shift from ``scan_in[i]`` to ``scan_out[i]`` on ``scan_clk``. In
-functional use both ``test_mode`` and ``scan_en`` are tied low and
-``scan_out`` is 0.
+functional use both ``test_mode`` and ``scan_en`` are tied low. ``scan_out``
+then shows the last flop of each chain, has no functional meaning, and is
+not defined after power-up until the chains are loaded or reset.

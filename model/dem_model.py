@@ -19,6 +19,7 @@ LABEL_FILLED = 2
 LABEL_OCCLUDED = 3
 
 MAP_LATENCY = 27
+QUEUE_DELAY = 15
 STATUS_DELAY = 2
 CLEAR_CYCLES = 512
 MIN_RESET_CYCLES = 4
@@ -274,11 +275,10 @@ class MapRecord:
 class PortModel:
     """Cycle model of the ports: maps in order with their close cycle, status pulses.
 
-    A map whose lanes are idle at its frame's end starts exactly MAP_LATENCY
-    cycles after the end. A map queued behind another is only known to start
-    within MAP_LATENCY cycles of that map's last beat, so buffer release times
-    are carried as windows, and a frame start inside a window raises
-    AmbiguousStart.
+    A map starts MAP_LATENCY cycles after its frame's end, or QUEUE_DELAY
+    cycles after the previous map's last beat if that is later. Release
+    times are kept as windows of one cycle, so AmbiguousStart is not raised
+    for any sequence of beats.
     """
 
     def __init__(self):
@@ -300,11 +300,9 @@ class PortModel:
     # window helpers
     def _map_window(self, close):
         first = close + MAP_LATENCY
-        if self.last_map_end is None or self.last_map_end[1] <= close:
-            return first, first
-        early, late = self.last_map_end
-        low = first if early <= close else max(first, early + 1)
-        return low, max(first, late + MAP_LATENCY)
+        if self.last_map_end is not None:
+            first = max(first, self.last_map_end[1] + QUEUE_DELAY)
+        return first, first
 
     def buffer_state(self, cycle, buffer):
         """'free', 'busy' or 'ambiguous' for a frame start in the given cycle."""

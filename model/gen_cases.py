@@ -447,6 +447,46 @@ def cordic_zero_points(rng, per_iteration=4):
     return [point for points in found.values() for point in points]
 
 
+def cordic_cell(x, y, zero_negative_at=None):
+    """Sector and range of a rover point, with y = 0 taken as negative in one iteration."""
+    xc, yc, zc = x << 4, y << 4, 0
+    for i, angle in enumerate(dm.CORDIC_ANGLES):
+        if yc > 0 or (yc == 0 and i != zero_negative_at):
+            xc, yc, zc = xc + (yc >> i), yc - (xc >> i), zc + angle
+        else:
+            xc, yc, zc = xc - (yc >> i), yc + (xc >> i), zc - angle
+    return min(max((zc + 16384) >> 9, 0), dm.SECTORS - 1), (xc * dm.RANGE_SCALE) >> 28
+
+
+def y_before(x, y, iteration):
+    xc, yc = x << 4, y << 4
+    for i in range(iteration):
+        if yc >= 0:
+            xc, yc = xc + (yc >> i), yc - (xc >> i)
+        else:
+            xc, yc = xc - (yc >> i), yc + (xc >> i)
+    return yc
+
+
+def sign_decision_points(per_iteration=4):
+    """Rover points that meet y = 0 before iteration 0, 1 or 2 and change cell with its sign."""
+    points = []
+    for iteration in range(3):
+        moved = []
+        for x in range(1, 8192):
+            for y in {0, x, -x, 3 * x, -3 * x, x // 3, -(x // 3)}:
+                if y_before(x, y, iteration) != 0:
+                    continue
+                if dm.project((x, y, 0), dm.IDENTITY_ROTATION, ZERO) is None:
+                    continue
+                if cordic_cell(x, y) != cordic_cell(x, y, iteration):
+                    moved.append((x, y))
+        assert moved, iteration
+        step = max(1, len(moved) // per_iteration)
+        points += moved[::step][:per_iteration]
+    return points
+
+
 def terrain_sectors_e(sweep):
     """Cells on both sides of sector boundaries inside every bank."""
     sensor_height, tilt, _ = sweep
@@ -487,7 +527,7 @@ def case_terrain():
 
     # points alone in their cells, so that a wrong CORDIC turn shows
     case.configure(sweep=(0, 0, 1))
-    points = cordic_zero_points(rng, per_iteration=6)
+    points = cordic_zero_points(rng, per_iteration=6) + sign_decision_points()
     case.frame([dm.point_beat(x, y, 4 * (1000 + 9 * index))
                 for index, (x, y) in enumerate(points)])
     return case
@@ -672,7 +712,7 @@ def case_overrun():
     case.wait_idle()
 
     # a start in each cycle around the release, with an open frame to close
-    for offset in (-2, -1, 0, 1, 2):
+    for offset in range(-3, 4):
         case.configure(sweep=(150, 9, 1))
         first = mark_frame(scan(60) + tail_points(1))
         case.beats(first)
@@ -682,6 +722,20 @@ def case_overrun():
         case.beats(second)
         while case.now() < release + offset - 16:
             case.beat(rng.choice(scan(1)))
+        case.configure(sweep=(400, 1, 3))
+        case.idle(release + offset - case.now())
+        expect = 'accept' if offset >= 0 else 'drop'
+        case.frame(scan(30) + tail_points(3), wait=False, expect=expect)
+        case.wait_idle()
+
+    # one start in each cycle around the release, with changed sweep values
+    # while the other buffer's map waits for the lanes
+    for offset in range(-3, 4):
+        case.configure(sweep=(150, 9, 1))
+        case.frame(scan(50) + tail_points(1))
+        release = case.model.maps[-1].first_beat[1] + dm.ADDRESSES - 1
+        case.configure(sweep=(-100, 30, 2))
+        case.frame(tail_points(2) + scan(40), wait=False)
         case.configure(sweep=(400, 1, 3))
         case.idle(release + offset - case.now())
         expect = 'accept' if offset >= 0 else 'drop'
@@ -752,14 +806,20 @@ def case_reset():
     case.idle(release + dm.CLEAR_CYCLES - case.now())
     case.frame(scan(300))
 
-    # resets while the last cells of a map are in the lanes
-    for offset in (2, 5, 8, 11):
+    # minimum resets from each of the last 16 cycles of a map, each followed by a
+    # rejected word, a start during the clear and a frame at the first allowed cycle
+    for offset in range(16):
         case.wait_free()
         case.frame(scan(150))
         last_beat = case.model.maps[-1].first_beat[1] + dm.ADDRESSES - 1
         case.idle(last_beat - offset - case.now())
         case.reset(dm.MIN_RESET_CYCLES)
-        case.idle()
+        release = case.now()
+        case.config(0x0F, offset)
+        case.idle(offset)
+        case.beat(dm.point_beat(1000, 0, 0, start=True))
+        case.idle(release + dm.CLEAR_CYCLES - case.now())
+        case.frame(scan(120), wait=False)
 
     # long reset in mid-sweep, then the first start allowed after it
     case.wait_free()
@@ -772,6 +832,42 @@ def case_reset():
     assert case.outcome() == 'accept'
     case.frame(scan(620), wait=False)
     case.frame(scan(610), wait=False)
+    return case
+
+
+def case_scan():
+    """Capture mode on the scan clock. The SRAMs are deselected, so no frame may be accepted."""
+    case = Case('scan', 1010)
+    rng = case.rng
+
+    for length in (dm.MIN_RESET_CYCLES, 6, dm.MIN_RESET_CYCLES):
+        case.reset(length)
+        release = case.now()
+        case.config(0x0F, 1)
+        case.beat(dm.point_beat(1000, 0, 0, start=True))
+        case.config(dm.REG_THRESHOLD, 0)
+        case.config(dm.REG_THRESHOLD, 2)
+        case.config(dm.REG_HEIGHT, 0x1000)
+        case.config(dm.REG_TILT, 5, framing=2)
+        case.beat(dm.point_beat(1000, 0, 0, start=True, end=True))
+        case.idle()
+        for _ in range(40):
+            choice = rng.random()
+            if choice < 0.3:
+                random_settings(rng, case)
+            elif choice < 0.5:
+                case.beat(dm.point_beat(900, rng.randint(-200, 200), 0,
+                                        start=rng.random() < 0.5, end=rng.random() < 0.3))
+            else:
+                case.idle(rng.randint(1, 12))
+        if length == 6:
+            continue
+        case.idle(release + dm.CLEAR_CYCLES - 2 - case.now())
+        case.config(0x10, 0)
+        case.beat(dm.point_beat(1000, 0, 0, start=True))
+        assert case.outcome() == 'accept'
+        case.config(0x11, 0)
+        case.idle(20)
     return case
 
 
@@ -834,7 +930,7 @@ def case_random(name, seed, cycles, frame_lengths, reset_rate=0.008):
 def main():
     os.makedirs(CASES, exist_ok=True)
     cases = [case_workload, case_terrain, case_repeats, case_config, case_overrun,
-             case_reset,
+             case_reset, case_scan,
              lambda: case_random('random1', 707, 30000, [(300, 900), (20, 300), 1]),
              lambda: case_random('random2', 808, 30000, [(1, 12), (12, 120), (500, 700)]),
              lambda: case_random('random3', 909, 20000, [1, (2, 40), (600, 640)], 0.04)]
