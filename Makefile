@@ -155,3 +155,29 @@ ci-equivalence: $(RUN_DIR)/3_scan.odb
 
 ci-early: $(RUN_DIR)/3_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/3_scan.def --out $(CI_DIR)/early
+
+# SCAN AND X SIMULATIONS
+# Both run on the final netlist with the kit's cell models. xprop-sim also
+# runs the RTL, which must stay known from the same start.
+FINAL_NETLIST ?= $(RUN_DIR)/final.v
+CELL_MODELS := -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL := tb/sram/$(SRAM).v
+SIM_DIR := build/sim
+
+.PHONY: scan-sim xprop-sim
+scan-sim:
+	test -f $(FINAL_NETLIST)
+	mkdir -p $(SIM_DIR)
+	$(SIM_TOOL) $(CELL_MODELS) $(SRAM_MODEL) $(FINAL_NETLIST) scripts/scan_shift_sim.sv --top scan_shift_tb \
+	    +flops=$$(grep -c -E '^ *sky130_fd_sc_hd__sdf' $(FINAL_NETLIST)) 2>&1 | tee $(SIM_DIR)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS' $(SIM_DIR)/scan_shift.log
+	! grep -q 'FAIL' $(SIM_DIR)/scan_shift.log
+
+xprop-sim:
+	test -f $(FINAL_NETLIST)
+	mkdir -p $(SIM_DIR)
+	$(SIM_TOOL) $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES) scripts/xprop_sim.sv --top xprop_tb 2>&1 | tee $(SIM_DIR)/xprop_rtl.log
+	$(SIM_TOOL) $(CELL_MODELS) $(SRAM_MODEL) $(FINAL_NETLIST) scripts/xprop_sim.sv --top xprop_tb 2>&1 | tee $(SIM_DIR)/xprop_final.log
+	grep -q '^XPROP PASS' $(SIM_DIR)/xprop_rtl.log
+	grep -q '^XPROP PASS' $(SIM_DIR)/xprop_final.log
+	! grep -q 'FAIL' $(SIM_DIR)/xprop_rtl.log $(SIM_DIR)/xprop_final.log
