@@ -28,17 +28,18 @@ First review
      - The close marker is decoded at A1 and the lane start is registered in
        parallel, so lane address 0 loads on the edge at which the SRAM
        registers the last write.
-     - ``FIGURE map_latency_cycles`` on every map of ``test=workload``, and a
-       frame end followed at once by a frame start in ``test=frames``.
+     - ``FIGURE map_latency_cycles`` of ``test=workload``, whose frames
+       include ends followed at once by a frame start. Every run also holds
+       each map with idle lanes to exactly 27 cycles.
    * - 2
      - Observed bins 0 and 9 with 1 to 8 empty: the fill of bin 1 needs an
        8-way select, a difference, the tilt test, a division by 9 and
        rounding in one cycle, about 12 to 15 ns at the slow corner.
      - major
      - The gap difference and tilt test are computed as the closing cell
-       enters the window, and the interpolation uses a table of
-       (k - a)/(c - a) products, so the label cycle only multiplies once and
-       selects.
+       enters the window, and each gap cell in the window is marked with the
+       difference and a constant weight from a table, so the label stage
+       multiplies once and selects.
      - Gaps of 8 bins (filled) and 9 bins (not filled) at the start of each
        bank's first sector in ``test=terrain``; lane timing at ss after
        placement.
@@ -148,8 +149,9 @@ Second reading
      - major
      - The buffer becomes free on the edge that puts the map's last beat into
        the east register, and the lanes count as idle only after cell 511.
-     - Frame starts in each cycle around the free point, with changed sweep
-       values, in ``test=overrun``.
+     - Frame starts in each cycle from 3 before to 3 after the free point,
+       with changed sweep values and with the other buffer's map queued, in
+       ``test=overrun``.
    * - 14
      - A 10% derate on the typical SRAM view does not cover the slow corner,
        so a half-cycle read can pass timing and fail in silicon.

@@ -144,8 +144,8 @@ floor(N/q).
 floor (for d >= 0) and ceiling (for d < 0, from the sign) keep them in
 strict order. A slope of 0 has key 0, and any nonzero slope has |key| >= 65.
 Equal slopes have equal keys, since the key is a function of the slope alone.
-So the keys order exactly as the slopes, ties included, and the 26-bit key
-(sign and 25 bits) is the smallest width that holds |key| <= 4095 * 4096.
+So the keys order exactly as the slopes, ties included. Every key fits in
+25 bits with its sign, since 4095 * 4096 < 2^24. The lanes carry 26 bits.
 
 The occlusion test above is the exact cross product. Because the keys are
 exact, the hardware may evaluate it as ``key(h(s) - H, s) > key(ref - H,
