@@ -181,3 +181,39 @@ xprop-sim:
 	grep -q '^XPROP PASS' $(SIM_DIR)/xprop_rtl.log
 	grep -q '^XPROP PASS' $(SIM_DIR)/xprop_final.log
 	! grep -q 'FAIL' $(SIM_DIR)/xprop_rtl.log $(SIM_DIR)/xprop_final.log
+
+# LAYOUT REPORTS
+# Both read the placed and final layouts as they stand, and fail if one is
+# missing. check-layout shows the utilization against the frozen outline and
+# holds the rest of the floorplan targets.
+CLOCK_REPORT := $(RUN_DIR)/reports/clock_report.txt
+
+.PHONY: check-layout clock-report
+check-layout:
+	mkdir -p $(LOG_DIR)
+	CHECK_MODE=layout CHECK_DEF=$(RUN_DIR)/4_place.def FLOW_DIR=flow $(OPENROAD) -no_init -no_splash -exit \
+	    scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_layout_place.log
+	CHECK_MODE=layout CHECK_DEF=$(RUN_DIR)/final.def FLOW_DIR=flow $(OPENROAD) -no_init -no_splash -exit \
+	    scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_layout_final.log
+
+clock-report: $(SRAM_LIB)
+	mkdir -p $(LOG_DIR) $(dir $(CLOCK_REPORT))
+	CLOCK_DEF=$(RUN_DIR)/final.def CLOCK_SPEF=$(RUN_DIR)/final.spef CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_REPORT) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(LOG_DIR)/clock_report.log
+
+# SIGN-OFF
+# The block is built from its sources to GDS and picture, then judged by the
+# sign-off command and the project's own checks, one part after the other.
+# make -k signoff runs every part past a failure, and still fails.
+SIGNOFF_DIR := build/signoff/$(DESIGN)
+
+.PHONY: signoff signoff-build signoff-command
+signoff-build: $(RUN_DIR)/8_finish.odb
+	$(MAKE) image IMAGE_DEF=$(RUN_DIR)/final.def
+
+signoff-command: $(PNR_SRAM_LEF)
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_DIR)
+
+.NOTPARALLEL: signoff
+signoff: signoff-build signoff-command check-layout clock-report scan-sim xprop-sim
+	@echo "make signoff: every part passed"

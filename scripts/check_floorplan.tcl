@@ -24,6 +24,18 @@ foreach name {LEF_FILES CHECK_DEF FLOW_DIR RESULTS_DIR} {
         give_up "$name is not set"
     }
 }
+
+# "sizing" holds the global placement to the target utilization. "layout"
+# reads a placed or routed layout, whose repair and clock buffers raise the
+# utilization, so there it is shown against the outline and not judged.
+set mode sizing
+if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
+    set mode $::env(CHECK_MODE)
+}
+if {$mode ni {sizing layout}} {
+    give_up "CHECK_MODE $mode is neither sizing nor layout"
+}
+
 set flow_dir $::env(FLOW_DIR)
 foreach file [concat $::env(LEF_FILES) $::env(CHECK_DEF) \
     [file join $flow_dir jongsong_dem settings.tcl] [file join $flow_dir lib scan.tcl]] {
@@ -95,6 +107,8 @@ if {$revision eq "A"} {
 # UTILIZATION
 set used 0.0
 set macro_area 0.0
+set tap_area 0.0
+set cell_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -106,15 +120,26 @@ foreach inst [$block getInsts] {
     set used [expr {$used + $area}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {$type eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+        incr cell_count
     } else {
+        set cell_area [expr {$cell_area + $area}]
         incr cell_count
     }
 }
 set utilization [expr {100.0 * $used / $core_area}]
 set target [expr {$revision eq "A" ? $utilization_target : $revision_b_target}]
-result utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
-    [format "%.2f%% of the core (target %.1f +- %.1f), %d cells, macros %.0f um2" \
-        $utilization $target $utilization_tolerance $cell_count $macro_area]
+set areas [format "cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2" \
+    $cell_area $tap_area $macro_area $core_area]
+if {$mode eq "sizing"} {
+    result utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
+        [format "%.2f%% of the core (target %.1f +- %.1f), %d cells and taps, %s" \
+            $utilization $target $utilization_tolerance $cell_count $areas]
+} else {
+    puts [format "NOTE  %-26s %.2f%% of the outline, %+.2f over the sizing target %.1f, %s" \
+        utilization $utilization [expr {$utilization - $target}] $target $areas]
+}
 
 # MACROS
 set banks [dict create]

@@ -26,7 +26,7 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+with_test_mode_released repair_design
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement

@@ -35,7 +35,9 @@ report_slack_summary final
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > [report_file setup_paths.rpt]
 report_checks -path_delay min -group_path_count 10 -digits 3 > [report_file hold_paths.rpt]
 report_clock_skew > [report_file clock_skew.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file electrical.rpt]
+with_test_mode_released {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file electrical.rpt]
+}
 report_wire_length -summary
 
 # The functional mode adds scan_en held low to the flow's constraints.
@@ -44,6 +46,7 @@ set_propagated_clock [all_clocks]
 report_slack_summary final_func
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > [report_file func_setup_paths.rpt]
 
+check_unique_names
 save_stage 8_finish
 write_def [stage_file final def]
 write_verilog [stage_file final v]

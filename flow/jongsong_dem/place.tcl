@@ -18,7 +18,7 @@ report_utilization timing_driven
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+with_test_mode_released repair_design
 report_utilization repair
 
 # LEGALIZE
@@ -31,7 +31,9 @@ estimate_parasitics -placement
 report_utilization place
 report_slack_summary place
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > [report_file setup_paths.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file electrical.rpt]
+with_test_mode_released {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file electrical.rpt]
+}
 
 # The functional mode adds scan_en held low to the flow's constraints.
 read_constraints FUNC_SDC

@@ -18,7 +18,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding_sites
 global_route -congestion_report_file [report_file congestion.rpt]
 estimate_parasitics -global_routing
 report_slack_summary global_route
-repair_design
+with_test_mode_released repair_design
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
@@ -38,7 +38,7 @@ write_spef [stage_file 6_route spef]
 read_spef [stage_file 6_route spef]
 report_slack_summary routed
 global_route -start_incremental
-repair_design
+with_test_mode_released repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $routed_hold_margin_ns
 detailed_placement

@@ -209,7 +209,8 @@ foreach order $chains {
 # SCAN ENABLE TREE
 # Leaf buffers drive runs of consecutive flops along the chains, and each
 # upper level drives runs of the level below, so every buffer sits at the
-# centroid of what it drives.
+# centroid of what it drives. A buffer never shares its name with a net,
+# because a SPEF node such as net:43 would then read as a pin of the buffer.
 set loads {}
 foreach order $chains {
     foreach inst $order {
@@ -223,9 +224,9 @@ while {[llength $loads] > $scan_enable_branch_fanout} {
     set drivers {}
     for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
         set group [lrange $loads $first [expr {$first + $fanout - 1}]]
-        set name "scan_enable_${level}_[llength $drivers]"
-        set buffer [odb::dbInst_create [block] $buffer_master $name]
-        set net [odb::dbNet_create [block] $name]
+        set index "${level}_[llength $drivers]"
+        set buffer [odb::dbInst_create [block] $buffer_master scan_enable_buffer_$index]
+        set net [odb::dbNet_create [block] scan_enable_net_$index]
         [$buffer findITerm X] connect $net
         set x 0
         set y 0
@@ -272,6 +273,7 @@ if {[tcl::mathop::+ {*}$lengths] != [llength [scan_flops]]} {
 }
 
 # TIMING
+check_unique_names
 check_unconstrained_endpoints
 estimate_parasitics -placement
 report_utilization gpl

@@ -12,11 +12,26 @@ set aspect_ratio 2.0               ;# core width over height
 # Sizing cell area in um2. "netlist" takes the synthesized netlist with every
 # flop counted as its scan twin. A number freezes the outline so that both
 # revisions share it.
+#
+# At RTL freeze this is the standard-cell area of revision A's placed layout
+# (4_place.def) without taps and fill, as check_floorplan prints it in layout
+# mode. The floorplan then sizes the core as
+#   (cells + macros x (1 - tap share)) / (0.42 - tap share)
+# with a tap share of 1.2512 um2 per 2 x 14 um x 2.72 um of row, and cuts it
+# into whole rows and sites at twice the height in width.
 set cell_area_um2 netlist
 
 set revision A
 # Height of the north strip that revision B cedes. "auto" takes the height at
 # which revision B holds the sizing area at its own target, rounded up to rows.
+#
+# At RTL freeze this is fixed from the frozen cell area and the core width W
+# that it gives. Revision B keeps the cells and macros and the taps outside
+# the strip, so its core height is
+#   (cells + macros x (1 - tap share)) / (0.47 - tap share) / W
+# and the strip is the rest of revision A's core height, rounded up to whole
+# rows. The floorplan records it as strip_for_revision_b_um (exact) and
+# north_strip_um (rounded) while this setting is "auto".
 set north_strip_um auto
 set revision_b_target 47.0
 

@@ -63,3 +63,21 @@ proc record_figure {name value} {
     puts $handle "$name $value"
     close $handle
 }
+
+# Instances and nets share one namespace in the SPEF and in a flat netlist.
+proc check_unique_names {} {
+    set nets [dict create]
+    foreach net [[block] getNets] {
+        dict set nets [$net getName] 1
+    }
+    set shared {}
+    foreach inst [[block] getInsts] {
+        if {[dict exists $nets [$inst getName]]} {
+            lappend shared [$inst getName]
+        }
+    }
+    record_figure instances_named_as_nets [llength $shared]
+    if {[llength $shared] > 0} {
+        flow_fail "[llength $shared] instances share their name with a net: [lrange $shared 0 4]"
+    }
+}

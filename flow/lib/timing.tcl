@@ -100,3 +100,17 @@ proc check_unconstrained_endpoints {} {
         flow_fail "unconstrained endpoints, listed in $report"
     }
 }
+
+# The router's constraints hold test_mode at 0, and the timer then gives its
+# nets no slew, so design-rule repair and its reports would pass over them.
+# Those nets cross the block to every clock gate, the root mux and the SRAM
+# selects. The case analysis is lifted for the body and set again after it.
+proc with_test_mode_released {body} {
+    set port [get_ports test_mode]
+    unset_case_analysis $port
+    set status [catch {uplevel 1 $body} message]
+    set_case_analysis 0 $port
+    if {$status} {
+        flow_fail "with test_mode released: $message"
+    }
+}
