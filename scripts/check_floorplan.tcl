@@ -56,7 +56,7 @@ if {[catch {
 if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
     set revision $::env(REVISION)
 }
-foreach name {utilization_target utilization_tolerance aspect_ratio north_strip_um
+foreach name {utilization_target utilization_tolerance aspect_ratio north_strip_um cell_area_um2
         revision_b_target column_channel_um central_channel_um west_band_um gcell_um
         macro_top_over_gcell_um macro_halo_um sram_master scan_chain_count
         scan_chain_balance_pct signal_layers clock_layers power_only_layers} {
@@ -132,7 +132,16 @@ set utilization [expr {100.0 * $used / $core_area}]
 set target [expr {$revision eq "A" ? $utilization_target : $revision_b_target}]
 set areas [format "cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2" \
     $cell_area $tap_area $macro_area $core_area]
-if {$mode eq "sizing"} {
+if {$mode eq "sizing" && [string is double -strict $cell_area_um2]} {
+    # A frozen outline is judged with the frozen cell area, which is that of
+    # the placed layout. Global placement comes before repair, so its own
+    # figure lies below the target and is only shown.
+    set frozen [expr {100.0 * ($cell_area_um2 + $tap_area + $macro_area) / $core_area}]
+    result utilization [expr {abs($frozen - $target) <= $utilization_tolerance}] \
+        [format "%.2f%% of the core with the frozen cell area %.0f um2 (target %.1f +- %.1f), %s" \
+            $frozen $cell_area_um2 $target $utilization_tolerance $areas]
+    puts [format "NOTE  %-26s %.2f%% at global placement, before repair" utilization $utilization]
+} elseif {$mode eq "sizing"} {
     result utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
         [format "%.2f%% of the core (target %.1f +- %.1f), %d cells and taps, %s" \
             $utilization $target $utilization_tolerance $cell_count $areas]

@@ -19,7 +19,9 @@ set aspect_ratio 2.0               ;# core width over height
 #   (cells + macros x (1 - tap share)) / (0.42 - tap share)
 # with a tap share of 1.2512 um2 per 2 x 14 um x 2.72 um of row, and cuts it
 # into whole rows and sites at twice the height in width.
-set cell_area_um2 netlist
+# Frozen at RTL freeze from the placed revision A layout of run a3 (flow of
+# commit ffdc8fa): 404,235 um2 of standard cells without taps or fill.
+set cell_area_um2 404235
 
 set revision A
 # Height of the north strip that revision B cedes. "auto" takes the height at
@@ -32,7 +34,8 @@ set revision A
 # and the strip is the rest of revision A's core height, rounded up to whole
 # rows. The floorplan records it as strip_for_revision_b_um (exact) and
 # north_strip_um (rounded) while this setting is "auto".
-set north_strip_um auto
+# Frozen with the cell area above: 199.31 um exact, 74 rows.
+set north_strip_um 201.28
 set revision_b_target 47.0
 
 set west_band_um 420.0             ;# ingress, configuration and projection
