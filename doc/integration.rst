@@ -13,16 +13,16 @@ Outline
 
 The outline is sized at 42% utilization (standard cells, taps and macros over
 the core area) and an aspect of 2:1. The eight SRAMs take 8 x 683.1 x
-416.54 um = 2.276 mm2. The figures below are those of the current layout
-and become fixed at RTL freeze.
+416.54 um = 2.276 mm2. The outline was frozen at RTL freeze from the areas
+of the placed layout (specification, section RTL freeze).
 
 ===========================  ======================  ======================
 item                         revision A              revision B
 ===========================  ======================  ======================
-die (um)                     3585.70 x 1806.08       3585.70 x 1607.52
-core (um)                    3565.46 x 1784.32       3565.46 x 1585.76
-north strip (um)             held free, 198.56       ceded
-utilization at placement     42.0%                   47.0%
+die (um)                     3640.90 x 1830.56       3640.90 x 1629.28
+core (um)                    3620.66 x 1808.80       3620.66 x 1607.52
+north strip (um)             held free, 201.28       ceded
+utilization, placed          42.04%                  47.0% planned
 ===========================  ======================  ======================
 
 The strip height is the height at which revision B's own cells, taps and
@@ -47,9 +47,9 @@ channel                     width (um)
 between columns             80.04
 central (between rows)      397.66
 west band                   419.98
-east band                   172.96
-outer south                 173.68
-outer north                 181.34
+east band                   228.16
+outer south                 187.48
+outer north                 189.30
 ==========================  ==========
 
 No macro and no west, east or south pin lies in the north strip, so revision

@@ -288,6 +288,32 @@ The bound is 28, so one register is spare for the wires across the macro
 field. The bound is stated for frames of at least 600 beats, for which the
 lanes are always idle at the frame's end.
 
+RTL freeze
+----------
+
+The RTL was frozen after the first whole sign-off run, at commit 72f7c96.
+From then on an RTL change needs a reason from a sign-off report, a row of
+the design review or a failing test.
+
+At freeze the placed revision A layout held 404,235 um2 of standard cells
+(without taps and fill), 65,588 um2 of taps and 2,276,308 um2 of macros.
+The floorplan sizes the core as (cells + macros x (1 - tap share)) /
+(utilization - tap share), where the tap share is one 1.2512 um2 tap in every
+2 x 14 um x 2.72 um of row, and cuts it into whole rows and sites.
+
+==========================  =======================  =======================
+figure                      revision A               revision B
+==========================  =======================  =======================
+utilization                 42%                      47%
+core (um)                   3620.66 x 1808.80        3620.66 x 1607.52
+die (um)                    3640.90 x 1830.56        3640.90 x 1629.28
+die area (mm2)              6.665                    5.932
+==========================  =======================  =======================
+
+Revision B keeps the cells, the macros and the taps below the strip. The
+strip that gives it exactly 47% is 199.31 um, rounded up to 74 rows, so the
+strip is 201.28 um and revision B is planned at about 47.02%.
+
 Floorplan
 ---------
 
@@ -304,12 +330,13 @@ Sizes
   scan twin, about 0.34 mm2, plus taps. Taps are placed every 14 um in
   every row, which costs 1.3 um2 in each 2 x 14 x 2.72 um of row.
 - Core area at 42%: (cells + macros x (1 - tap share)) / (0.42 - tap
-  share), about 6.37 mm2, or 3,570 by 1,787 um at an aspect of 2.
+  share). With the placed cell area at RTL freeze this is 6.549 mm2, or
+  3620.66 by 1808.80 um at an aspect of 2.
 - Height of the macro field: two rows of 416.54 um plus a central channel
-  of about 400 um, so 1,233 um. The rest, about 554 um, is shared by the
-  outer channels (about 180 um each) and the north strip (about 199 um).
+  of about 400 um, so 1,231 um. The rest, about 578 um, is shared by the
+  outer channels (187 and 189 um) and the north strip (201 um).
 - Width: a west band of 420 um for the projection, four columns of 683.1 um
-  with three channels of 80 um, and an east band of about 175 um.
+  with three channels of 80 um, and an east band of 228 um.
 
 Macros
 ~~~~~~
