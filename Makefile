@@ -22,6 +22,8 @@ FAST_CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # RUN
 REVISION ?= A
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_b).toml
+SIGNOFF_DIR := build/signoff/$(DESIGN)$(if $(filter B,$(REVISION)),-b)
 NUM_THREADS ?= 4
 RUN_DIR ?= build/$(DESIGN)$(if $(filter B,$(REVISION)),_b)
 LOG_DIR := $(RUN_DIR)/logs
@@ -59,6 +61,27 @@ FLOW_COMMON := flow/jongsong_dem/setup.tcl flow/jongsong_dem/settings.tcl $(wild
 STAGE_INPUTS_1_floorplan := $(NETLIST) $(PNR_TECH_LEF) $(PNR_CELL_LEF) $(PNR_SRAM_LEF) $(SRAM_LIB)
 ENVIRONMENT_5_cts := $(CTS_TOOL_OPTIONS)
 
+# REVISION A AS REFERENCE
+# Revision B stitches the scan chains that revision A's scan stage listed,
+# and its checks compare pins and macros with revision A's final layout.
+REVISION_A_DIR := build/$(DESIGN)
+REVISION_A_SCAN_CHAINS ?= $(REVISION_A_DIR)/scan_chains.txt
+REVISION_A_DEF ?= $(REVISION_A_DIR)/final.def
+export REVISION_A_SCAN_CHAINS REVISION_A_DEF
+ifeq ($(REVISION),B)
+STAGE_INPUTS_3_scan := $(REVISION_A_SCAN_CHAINS)
+
+$(REVISION_A_SCAN_CHAINS):
+	$(MAKE) REVISION=A scan
+	test -f $@
+
+$(REVISION_A_DEF):
+	$(MAKE) REVISION=A finish
+	test -f $@
+
+ci-checks check-floorplan check-layout signoff-command: $(REVISION_A_DEF)
+endif
+
 .PHONY: all floorplan pdn scan place cts route eco finish gpl ci-checks check-floorplan image early run-script clean-run FORCE
 all: finish
 floorplan: $(RUN_DIR)/1_floorplan.odb
@@ -91,7 +114,7 @@ endef
 
 $(eval $(call STAGE_RULE,1_floorplan,$(STAGE_INPUTS_1_floorplan),))
 $(eval $(call STAGE_RULE,2_pdn,$(RUN_DIR)/1_floorplan.def,))
-$(eval $(call STAGE_RULE,3_scan,$(RUN_DIR)/2_pdn.def,$(SDC_FILE) $(FUNC_SDC)))
+$(eval $(call STAGE_RULE,3_scan,$(RUN_DIR)/2_pdn.def,$(SDC_FILE) $(FUNC_SDC) $(STAGE_INPUTS_3_scan)))
 $(eval $(call STAGE_RULE,4_place,$(RUN_DIR)/3_scan.def,$(SDC_FILE) $(FUNC_SDC)))
 $(eval $(call STAGE_RULE,5_cts,$(RUN_DIR)/4_place.def,$(SDC_FILE)))
 $(eval $(call STAGE_RULE,6_route,$(RUN_DIR)/5_cts.def,$(SDC_FILE)))
@@ -124,7 +147,7 @@ image:
 	convert $(RUN_DIR)/layout.png -resize 900x -colors 64 runs/layout_$(if $(filter B,$(REVISION)),b,a).png
 
 early: $(RUN_DIR)/3_scan.odb
-	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/3_scan.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/3_scan.def
 
 # Any script in the flow's environment, for looking into a saved stage.
 SCRIPT ?=
@@ -162,7 +185,7 @@ ci-early: $(RUN_DIR)/3_scan.odb
 FINAL_NETLIST ?= $(RUN_DIR)/final.v
 CELL_MODELS := -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL := tb/sram/$(SRAM).v
-SIM_DIR := build/sim
+SIM_DIR := build/sim$(if $(filter B,$(REVISION)),_b)
 
 .PHONY: scan-sim xprop-sim
 scan-sim:
@@ -204,16 +227,84 @@ clock-report: $(SRAM_LIB)
 # SIGN-OFF
 # The block is built from its sources to GDS and picture, then judged by the
 # sign-off command and the project's own checks, one part after the other.
-# make -k signoff runs every part past a failure, and still fails.
-SIGNOFF_DIR := build/signoff/$(DESIGN)
-
-.PHONY: signoff signoff-build signoff-command
+# make -k signoff runs every part past a failure, and still fails. Revision B
+# has its own configuration, which holds it to revision A's final layout.
+.PHONY: signoff signoff-build signoff-command signoff-b
 signoff-build: $(RUN_DIR)/8_finish.odb
 	$(MAKE) image IMAGE_DEF=$(RUN_DIR)/final.def
 
 signoff-command: $(PNR_SRAM_LEF)
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_DIR)
 
 .NOTPARALLEL: signoff
 signoff: signoff-build signoff-command check-layout clock-report scan-sim xprop-sim
 	@echo "make signoff: every part passed"
+
+signoff-b:
+	$(MAKE) REVISION=B signoff
+
+# HAND-OFF VIEWS
+# The views are written from the routed layout as it stands, without
+# rebuilding any stage. Each timing view comes from its own session with one
+# corner loaded and wires extracted at that corner's RC.
+VIEWS_DIR := $(RUN_DIR)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_RC_ss_100C_1v60 := max
+VIEW_RC_tt_025C_1v80 := nom
+VIEW_RC_ff_n40C_1v95 := min
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_MODEL_SDC := $(VIEW_WORK)/$(DESIGN)_model.sdc
+VIEW_CONSTRAINTS := $(wildcard constraints/*.sdc)
+VIEW_SESSION := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _pg.v .sdc)
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_FILES := $(VIEW_SESSION) $(VIEW_TIMING) $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).pins
+CHECK_VIEWS := python3 scripts/check_views.py --design $(DESIGN) --def $(RUN_DIR)/final.def \
+    --views $(VIEWS_DIR) --corners "$(VIEW_CORNERS)"
+
+.PHONY: views pin-order check-views
+views: $(VIEW_FILES)
+	mkdir -p $(VIEW_WORK)
+	$(CHECK_VIEWS) 2>&1 | tee $(VIEW_WORK)/check_views.log
+
+$(VIEW_SESSION) $(VIEW_MODEL_SDC) &: $(RUN_DIR)/final.def $(RUN_DIR)/final.spef $(VIEW_CONSTRAINTS) \
+        scripts/write_views.tcl $(PNR_SRAM_LEF) $(SRAM_LIB)
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	VIEW_DEF=$(RUN_DIR)/final.def VIEW_SPEF=$(RUN_DIR)/final.spef VIEW_SDC=$(FUNC_SDC) VIEW_DIR=$(VIEWS_DIR) \
+	    VIEW_MODEL_SDC=$(VIEW_MODEL_SDC) $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl \
+	    2>&1 | tee $(VIEW_WORK)/views.log
+
+define VIEW_CORNER_RULE
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib $(VIEWS_DIR)/$(DESIGN)_$(1).spef &: $(RUN_DIR)/final.def $(VIEW_MODEL_SDC) \
+        scripts/write_timing_view.tcl $(PNR_SRAM_LEF) $(SRAM_LIB)
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	VIEW_DEF=$(RUN_DIR)/final.def VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_DIR) VIEW_MODEL_SDC=$(VIEW_MODEL_SDC) \
+	    VIEW_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB)" \
+	    VIEW_RCX_RULES=$(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.$(PDK).$(VIEW_RC_$(1)).calibre \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/write_timing_view.tcl 2>&1 | tee $(VIEW_WORK)/views_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW_CORNER_RULE,$(corner))))
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(RUN_DIR)/final.gds scripts/gds_pins.py
+	mkdir -p $(VIEWS_DIR)
+	$(PYTHON_EXE) scripts/gds_pins.py $< $@
+
+$(VIEWS_DIR)/$(DESIGN).pins: $(RUN_DIR)/final.def scripts/pin_order.tcl
+	mkdir -p $(VIEWS_DIR)
+	PIN_DEF=$< PIN_FILE=$@ $(OPENROAD) -no_init -no_splash -exit scripts/pin_order.tcl
+
+# The committed pin-order file of each revision is a copy of the built one,
+# which the sign-off configuration compares with it.
+PIN_ORDER := views/$(DESIGN)_$(if $(filter B,$(REVISION)),b,a).pins
+pin-order: $(PIN_ORDER)
+
+$(PIN_ORDER): $(VIEWS_DIR)/$(DESIGN).pins
+	mkdir -p $(@D)
+	cp $< $@
+
+# Both revisions' pin-order files must agree on the west, east and south
+# pins and on the order of the north pins.
+PINS_A ?= build/$(DESIGN)/views/$(DESIGN).pins
+PINS_B ?= build/$(DESIGN)_b/views/$(DESIGN).pins
+check-views:
+	mkdir -p $(VIEW_WORK)
+	$(CHECK_VIEWS) --revisions $(PINS_A) $(PINS_B) 2>&1 | tee $(VIEW_WORK)/check_views.log

@@ -447,6 +447,112 @@ foreach name {clk scan_clk} {
 }
 result clock_pins [expr {[llength $clock_faults] == 0}] [join $clock_faults {, }]
 
+# REVISION A
+# Revision B keeps the west, east and south pins and every macro where
+# revision A has them, and the north pins in their order on its lower north
+# edge. Its die is revision A's without the strip.
+if {$revision eq "B"} {
+    if {![info exists ::env(REVISION_A_DEF)] || $::env(REVISION_A_DEF) eq ""} {
+        give_up "REVISION_A_DEF is not set"
+    }
+    set reference_def $::env(REVISION_A_DEF)
+    if {![file readable $reference_def]} {
+        give_up "revision A's layout $reference_def is missing"
+    }
+    if {[catch {
+        set reference_db [odb::dbDatabase_create]
+        foreach lef $::env(LEF_FILES) {
+            odb::read_lef $reference_db $lef
+        }
+        set reference_chip [odb::read_def [$reference_db getTech] $reference_def]
+    } message] || $reference_chip eq "NULL" || $reference_chip eq ""} {
+        give_up "reading revision A's layout $reference_def: $message"
+    }
+    set reference [$reference_chip getBlock]
+    set reference_units [$reference getDefUnits]
+
+    proc shape_um {box units} {
+        return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            format %.3f [expr {double($value) / $units}]
+        }]
+    }
+
+    set reference_die [$reference getDieArea]
+    set strip [expr {double([$reference_die yMax]) / $reference_units - [um [$die yMax]]}]
+    set outline_ok [expr {[$reference_die xMin] * $units == [$die xMin] * $reference_units
+        && [$reference_die xMax] * $units == [$die xMax] * $reference_units
+        && [$reference_die yMin] * $units == [$die yMin] * $reference_units
+        && abs($strip - $north_strip_um) < 0.001}]
+    result revision_a_outline $outline_ok \
+        [format "die %s, %.2f um lower than revision A's %s" [shape_um $die $units] $strip \
+            [shape_um $reference_die $reference_units]]
+
+    set moved {}
+    set kept 0
+    set north_b {}
+    set north_a {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set name [$bterm getName]
+        set box [pin_box $bterm]
+        set other [$reference findBTerm $name]
+        set other_box [expr {$other eq "NULL" ? "" : [pin_box $other]}]
+        if {$box eq "" || $other_box eq ""} {
+            lappend moved "$name has no pin in one revision"
+            continue
+        }
+        if {[string match stat_* $name]} {
+            lappend north_b [list [um [$box xMin]] $name]
+            lappend north_a [list [expr {double([$other_box xMin]) / $reference_units}] $name]
+            continue
+        }
+        set here [shape_um $box $units]
+        set there [shape_um $other_box $reference_units]
+        set layer [[$box getTechLayer] getName]
+        set other_layer [[$other_box getTechLayer] getName]
+        if {$here ne $there || $layer ne $other_layer} {
+            lappend moved "$name at $layer $here, revision A $other_layer $there"
+        } else {
+            incr kept
+        }
+    }
+    foreach bterm [$reference getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL" && [$block findBTerm [$bterm getName]] eq "NULL"} {
+            lappend moved "[$bterm getName] is missing"
+        }
+    }
+    result revision_a_pins [expr {[llength $moved] == 0}] \
+        "$kept west, east and south pins in place [join [lrange $moved 0 4] {, }]"
+
+    set order_b [lmap item [lsort -real -index 0 $north_b] {lindex $item 1}]
+    set order_a [lmap item [lsort -real -index 0 $north_a] {lindex $item 1}]
+    result revision_a_north_order [expr {[llength $order_a] > 0 && $order_b eq $order_a}] \
+        "west to east: $order_b, revision A: $order_a"
+
+    set macro_faults {}
+    set macros_a 0
+    foreach other [$reference getInsts] {
+        if {![[$other getMaster] isBlock]} {
+            continue
+        }
+        incr macros_a
+        set inst [$block findInst [$other getName]]
+        if {$inst eq "NULL"} {
+            lappend macro_faults "[$other getName] is missing"
+            continue
+        }
+        set here [shape_um [$inst getBBox] $units]
+        set there [shape_um [$other getBBox] $reference_units]
+        if {$here ne $there || [$inst getOrient] ne [$other getOrient]} {
+            lappend macro_faults "[$inst getName] at $here [$inst getOrient], revision A $there [$other getOrient]"
+        }
+    }
+    result revision_a_macros [expr {$macros_a == [dict size $banks] && [llength $macro_faults] == 0}] \
+        "$macros_a macros of revision A, [dict size $banks] here [join [lrange $macro_faults 0 4] {, }]"
+}
+
 # ROUTING LAYERS
 set route_faults {}
 foreach {name range} [list signal $signal_layers clock $clock_layers] {

@@ -1,85 +1,10 @@
-include = "signoff/jongsong_dem.limits.toml"
-design = "design.json"
+include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem.common.toml"]
 
 [vars]
 synth = "build/synth/jongsong_dem.v"
 layout = "build/jongsong_dem"
 
-[files]
-synth = "$synth"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# MEMORIES
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"   # the kit's LEF with a gate area on each input, made by make
-model = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-# PORT BUDGETS BEYOND THE SPECIFICATION'S
-# Reset and scan budgets are derived in the integration notes, section Port timing.
-[[timing.port]]
-name = "pt_*"
-modes = ["shift", "capture"]
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "map_*"
-modes = ["shift", "capture"]
-output_ns = [0.0, 6.25]
-
-[[timing.port]]
-name = "stat_*"
-modes = ["shift", "capture"]
-output_ns = [0.0, 5.6]
-
-[[timing.port]]
-name = "rst_n"
-input_pct = [0, 40]
-driver = "sky130_fd_sc_hd__buf_2"
-
-[[timing.port]]
-name = "scan_in*"
-input_pct = [0, 50]
-driver = "sky130_fd_sc_hd__buf_2"
-
-[[timing.port]]
-name = "scan_out*"
-output_pct = [0, 50]
-load_ff = 10
-
-[[timing.port]]
-name = ["clk", "scan_clk"]
-driver = "sky130_fd_sc_hd__clkbuf_8"
-
-[[timing.port]]
-name = ["test_mode", "scan_en"]
-driver = "sky130_fd_sc_hd__buf_2"
-
-# SRAM PINS WITH THE VIEW'S 0.04 NS SLEW LIMIT
-[[timing.macro_pin]]
-name = ["u_bank_*.u_sram/addr0*", "u_bank_*.u_sram/addr1*", "u_bank_*.u_sram/wmask0*"]
-reason = "the SRAM view limits these inputs to 0.04 ns, which no cell meets; they are held to the SDC's 0.5 ns, the view's own default for its other inputs"
-
-[power]
-workload = "test=workload"
+# PIN ORDER
+[[rebuilt]]
+committed = "views/jongsong_dem_a.pins"
+built = "$layout/views/jongsong_dem.pins"

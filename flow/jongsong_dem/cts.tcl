@@ -25,9 +25,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # REPAIR
+# Setup repair sizes and buffers only and leaves the synthesized logic as it
+# is, so that both revisions hold one netlist up to sizing and buffering.
 estimate_parasitics -placement
 with_test_mode_released repair_design
-repair_timing -setup -setup_margin $setup_margin_ns
+repair_timing -setup -setup_margin $setup_margin_ns -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 check_placement -verbose -report_file_name [report_file placement.rpt]

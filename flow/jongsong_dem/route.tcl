@@ -19,7 +19,7 @@ global_route -congestion_report_file [report_file congestion.rpt]
 estimate_parasitics -global_routing
 report_slack_summary global_route
 with_test_mode_released repair_design
-repair_timing -setup -setup_margin $setup_margin_ns
+repair_timing -setup -setup_margin $setup_margin_ns -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 global_route -congestion_report_file [report_file congestion_repaired.rpt]
@@ -38,8 +38,13 @@ write_spef [stage_file 6_route spef]
 read_spef [stage_file 6_route spef]
 report_slack_summary routed
 global_route -start_incremental
-with_test_mode_released repair_design
-repair_timing -setup -setup_margin 0
+
+# Sign-off's extraction put 0.537 ns on an SRAM data pin where this one gave
+# 0.436 ns, so the routed repair keeps a quarter of each slew limit in hand.
+with_test_mode_released {
+    repair_design -slew_margin 25
+}
+repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin $routed_hold_margin_ns
 detailed_placement
 global_route -end_incremental

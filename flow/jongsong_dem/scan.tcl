@@ -123,17 +123,60 @@ set flop_count [llength $flops]
 if {$flop_count < $scan_chain_count} {
     flow_fail "only $flop_count scan flops"
 }
-set band [dbu $scan_band_um]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set length [expr {$flop_count / $scan_chain_count + ($chain < $flop_count % $scan_chain_count)}]
-    set slab [lrange $flops $start [expr {$start + $length - 1}]]
-    incr start $length
-    set half [expr {($length + 1) / 2}]
-    set order [concat [serpentine [lrange $slab 0 [expr {$half - 1}]] $band 1] \
-        [serpentine [lrange $slab $half end] $band 0]]
-    lappend chains $order
+
+# Revision B keeps the chains that revision A stitched, flop for flop and in
+# the same order, so that both revisions share one scan test. Its own
+# placement moves only the scan enable buffers.
+if {$revision eq "B"} {
+    set chain_file [env_value REVISION_A_SCAN_CHAINS]
+    if {![file readable $chain_file]} {
+        flow_fail "revision A's chain list $chain_file is missing"
+    }
+    set chains [lrepeat $scan_chain_count {}]
+    set listed [dict create]
+    set handle [open $chain_file]
+    set line_number 0
+    while {[gets $handle line] >= 0} {
+        incr line_number
+        if {![regexp {^([0-9]+) (\S+)$} $line -> chain name] || $chain >= $scan_chain_count} {
+            flow_fail "$chain_file line $line_number is not a chain and a flop: $line"
+        }
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL" || ![is_scan_flop $inst]} {
+            flow_fail "$chain_file line $line_number names $name, which is no scan flop here"
+        }
+        if {[dict exists $listed $name]} {
+            flow_fail "$chain_file lists $name twice"
+        }
+        dict set listed $name $chain
+        set order [lindex $chains $chain]
+        lappend order $inst
+        lset chains $chain $order
+    }
+    close $handle
+    set unlisted {}
+    foreach inst $flops {
+        if {![dict exists $listed [$inst getName]]} {
+            lappend unlisted [$inst getName]
+        }
+    }
+    if {[llength $unlisted] > 0} {
+        flow_fail "[llength $unlisted] scan flops are on no chain of $chain_file, such as [lrange $unlisted 0 4]"
+    }
+    record_figure scan_flops_from_revision_a [dict size $listed]
+} else {
+    set band [dbu $scan_band_um]
+    set chains {}
+    set start 0
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set length [expr {$flop_count / $scan_chain_count + ($chain < $flop_count % $scan_chain_count)}]
+        set slab [lrange $flops $start [expr {$start + $length - 1}]]
+        incr start $length
+        set half [expr {($length + 1) / 2}]
+        set order [concat [serpentine [lrange $slab 0 [expr {$half - 1}]] $band 1] \
+            [serpentine [lrange $slab $half end] $band 0]]
+        lappend chains $order
+    }
 }
 
 proc net_of {iterm name} {
@@ -255,12 +298,14 @@ global_placement -incremental -density $place_density
 
 # CHAIN CHECK
 set lengths {}
+set traced_chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set traced [trace_scan_chain $chain]
     if {[string match FAIL* $traced]} {
         flow_fail $traced
     }
     lappend lengths [llength $traced]
+    lappend traced_chains $traced
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -270,6 +315,30 @@ if {[expr {$longest - $shortest}] > $scan_chain_balance_pct / 100.0 * $shortest}
 }
 if {[tcl::mathop::+ {*}$lengths] != [llength [scan_flops]]} {
     flow_fail "[llength [scan_flops]] scan flops but [tcl::mathop::+ {*}$lengths] on chains"
+}
+
+# CHAIN LIST
+# One line per flop, chain by chain from scan_in to scan_out. Revision B
+# reads revision A's list and must trace back the same one.
+set lines {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    foreach inst [lindex $traced_chains $chain] {
+        lappend lines "$chain [$inst getName]"
+    }
+}
+set handle [open [stage_file scan_chains txt] w]
+puts $handle [join $lines \n]
+close $handle
+if {$revision eq "B"} {
+    set expected {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        foreach inst [lindex $chains $chain] {
+            lappend expected "$chain [$inst getName]"
+        }
+    }
+    if {$lines ne $expected} {
+        flow_fail "the stitched chains differ from revision A's list $chain_file"
+    }
 }
 
 # TIMING
