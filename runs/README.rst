@@ -17,11 +17,24 @@ a2    9ecee1a     routed, GDS        +0.022        0       +0.124      0        
 s1    9ecee1a     whole sign-off     +0.437        0       +0.121      0         0      423,796      43.35%
 a3    ffdc8fa     routed, GDS        +0.083        0       +0.133      0         0      -            43.34%
 a4    70e5bcd     routed, GDS        +0.096        0       +0.131      0         0      420,795      42.23%
+s2    70e5bcd     sign-off, stopped  -             0       -           0         -      -            42.23%
+a5    d5bdd60     routed, ECO, GDS   +0.096        0       +0.131      0         0      -            42.23%
+s3    d5bdd60     sign-off, stopped  -             0       -           0         -      -            42.23%
+a6    b61e86a     routed, ECO, GDS   +0.204        0       +0.129      0         0      428,714      42.35%
+b2    b61e86a     routed (rev. B)    +0.077        0       +0.109      0         0      428,606      47.44%
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
 scripts as they were later committed in 966cb9c. From a2 on, the netlist has
 33,276 cells. Run a4 is the first on the outline frozen at RTL freeze.
+
+Runs s2 and s3 were stopped once their verdicts were known, before the kit's
+DRC deck had finished, because a newer layout superseded each. In s2 every
+check that ran passed but one item of electrical: pt_data[50] met logic with
+no buffer, which the ECO stage of a5 mended. In s3 (on a5) all 28 checks that
+had finished passed. Run a6 is the first with the repair that keeps the
+synthesized logic (no pin swaps or remapping), which revision B's frozen
+logic check needs; b2 is revision B on the same flow.
 
 Records
 -------
@@ -30,3 +43,5 @@ Records
 - ``r02_first_layout.rst``: first layout of both revisions, clock skew bound.
 - ``r03_first_signoff.rst``: the first whole sign-off run (s1) and its fixes.
 - ``r04_rtl_freeze.rst``: areas at RTL freeze, the frozen outline and strip.
+- ``r05_port_buffers_and_revision_b.rst``: the ECO for port buffers and what
+  revision B needed from the flow.
