@@ -70,8 +70,8 @@ synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 # so each job runs in the real folder with copies of its inputs in in/.
 EQ_DIR := build/eqcheck
 
-.PHONY: eqcheck-synth
-eqcheck-synth: $(SYNTH_NETLIST) $(SRAM_LIB)
+.PHONY: equivalence-synth
+equivalence-synth: $(SYNTH_NETLIST) $(SRAM_LIB)
 	rm -rf $(EQ_DIR)/synth
 	mkdir -p $(EQ_DIR)/synth/in
 	cp $(SYNTH_REFERENCE) $(EQ_DIR)/synth/in/reference.v
@@ -88,8 +88,8 @@ eqcheck-synth: $(SYNTH_NETLIST) $(SRAM_LIB)
 # checker found no answer in 30 minutes without them.
 LAYOUT_NETLIST ?=
 
-.PHONY: eqcheck-layout
-eqcheck-layout: $(SYNTH_NETLIST) $(SRAM_LIB)
+.PHONY: equivalence-layout
+equivalence-layout: $(SYNTH_NETLIST) $(SRAM_LIB)
 	test -f "$(LAYOUT_NETLIST)"
 	rm -rf $(EQ_DIR)/layout
 	mkdir -p $(EQ_DIR)/layout/in
