@@ -174,7 +174,7 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-equivalence: $(RUN_DIR)/3_scan.odb
-	$(MAKE) eqcheck-layout LAYOUT_NETLIST=$(RUN_DIR)/3_scan.v
+	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(RUN_DIR)/3_scan.v
 
 ci-early: $(RUN_DIR)/3_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/3_scan.def --out $(CI_DIR)/early

@@ -297,7 +297,7 @@ class PortModel:
         self.last_map_end = None
         self.sequence = 0
 
-    # window helpers
+    # window functions
     def _map_window(self, close):
         first = close + MAP_LATENCY
         if self.last_map_end is not None:
