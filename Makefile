@@ -308,3 +308,10 @@ PINS_B ?= build/$(DESIGN)_b/views/$(DESIGN).pins
 check-views:
 	mkdir -p $(VIEW_WORK)
 	$(CHECK_VIEWS) --revisions $(PINS_A) $(PINS_B) 2>&1 | tee $(VIEW_WORK)/check_views.log
+
+# POWER FEED
+# The chip grid feeds the met5 straps at both die edges. Sign-off takes these
+# points as its sources, since the straps' pins run along their whole length.
+.PHONY: power-sources
+power-sources: $(RUN_DIR)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $(RUN_DIR)/final.def signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_b).sources.toml
