@@ -22,6 +22,9 @@ a5    d5bdd60     routed, ECO, GDS   +0.096        0       +0.131      0        
 s3    d5bdd60     sign-off, stopped  -             0       -           0         -      -            42.23%
 a6    b61e86a     routed, ECO, GDS   +0.204        0       +0.129      0         0      428,714      42.35%
 b2    b61e86a     routed (rev. B)    +0.077        0       +0.109      0         0      428,606      47.44%
+s4    5433a52     whole sign-off     +0.517        0       +0.115      0         0      428,766      42.35%
+s4i   d44ca61     power, ir only     -             -       -           -         -      -            -
+s5i   d44ca61     power, ir (rev. B) -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -45,3 +48,5 @@ Records
 - ``r04_rtl_freeze.rst``: areas at RTL freeze, the frozen outline and strip.
 - ``r05_port_buffers_and_revision_b.rst``: the ECO for port buffers and what
   revision B needed from the flow.
+- ``r06_signoff_pass.rst``: the whole sign-off of revision A (s4) and the IR
+  drop with the grid fed at the strap ends (s4i, s5i).

@@ -12,22 +12,26 @@ layout (revision B) that gives up a strip along the north edge.
 
 ![Layout of revision A](runs/layout_a.png)
 
-**Status:** revision A is judged by a whole run of the sign-off command
-(run s4 in [runs/README.rst](runs/README.rst)); items that fail stand in
-`signoff/pending` with their figures. The picture is made by `make image`
-from the final layout of run a6. Revision B (`runs/layout_b.png`) has its
-own configuration, `signoff/jongsong_dem_b.toml`.
+**Status:** revision A is signed off: the whole run s4 of the sign-off
+command on the layout of run a6 (commit 5433a52) ended `SIGNOFF PASS`, and
+the project's own checks (`check_floorplan`, `clock_report`, scan shift and
+four-state simulations) pass on it. Revision B (`runs/layout_b.png`) is
+judged by its own configuration, `signoff/jongsong_dem_b.toml`; its state is
+given in [runs/README.rst](runs/README.rst) (run s5). The picture is made by
+`make image` from the final layout of run a6.
 
 ## Targets and results
 
 Figures of revision A, run a6 (flow of commit b61e86a), judged by sign-off
-run s4, unless the row says otherwise. Revision B is in the last column.
+run s4, unless the row says otherwise. Clock skew at the registers is 0.160 ns
+and insertion delay 3.93 ns (s4); power on the workload is 133 mW, of which
+97 mW are the SRAMs. Revision B is in the last column.
 
 | target | specification | revision A | revision B (run b2) |
 |---|---|---|---|
-| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 12.5 ns, setup slack >= 0 | setup +0.204 ns (flow); see s4 | setup +0.390 ns (sign-off, `--only`) |
-| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | hold +0.129 ns (flow); see s4 | hold +0.0996 ns (sign-off, `--only`) |
-| scan shift on `scan_clk` | 25 MHz | shift setup +17.3 ns at ss (s1) | +16.66 ns at ss |
+| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 12.5 ns, setup slack >= 0 | setup +0.517 ns (s4) | setup +0.390 ns (sign-off, `--only`) |
+| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | hold +0.115 ns (s4) | hold +0.0996 ns (sign-off, `--only`) |
+| scan shift on `scan_clk` | 25 MHz | shift setup +17.41 ns, hold +0.115 ns (s4) | +16.66 ns at ss |
 | scan chains | 8, lengths within 5% | 8 chains of 612 (7) and 611 | the same chains |
 | clock gates on the grid banks and sweep lanes | present | 8 bank gates, 4 lane gates | the same |
 | west input delay | 5.0 ns | in every mode's constraints | the same |
@@ -37,7 +41,7 @@ run s4, unless the row says otherwise. Revision B is in the last column.
 | sweep of one grid with 4 lanes | 512 cycles | 512 cycles | same netlist |
 | outline | about 2:1 at 42% (A), 47% (B) | core 3620.66 x 1808.80 um, 42.04% placed, 42.35% routed | core 3620.66 x 1607.52 um, 47.03% placed, 47.44% routed |
 | layers | signals met1 to met4, met5 power only | routed so; `check_floorplan` and sign-off | the same |
-| static IR drop, SRAMs at 10 mW | within 3% per rail | see s4 | not yet run |
+| static IR drop, SRAMs at 10 mW | within 3% per rail | 11.3 mV, 0.63%, fed at the met5 strap ends (s4i) | 11.3 mV, 0.63% (s5i) |
 | size | about 35,000 cells | 33,258 logic cells after synthesis | same netlist |
 
 ## Building
