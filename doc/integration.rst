@@ -58,16 +58,16 @@ B keeps every macro and those pins where they are.
 Pins
 ----
 
-=======================  ======  =====  =================================================
-pins                     edge    layer  placement
-=======================  ======  =====  =================================================
-``pt_valid``, ``pt_data``  west    met3   centred on the macro field's height
-``map_valid``, ``map_data``  east  met3   centred on the macro field's height
-``stat_*``               north   met2   west to east in port order, kept in revision B
-``clk``, ``scan_clk``    south   met2   at the centre of the edge
-``rst_n``, ``test_mode``, ``scan_en``  south  met2  beside the clocks
-``scan_in[i]``, ``scan_out[i]``  south  met2  under the band of chain i
-=======================  ======  =====  =================================================
+=====================================  =====  =====  ==============================================
+pins                                   edge   layer  placement
+=====================================  =====  =====  ==============================================
+``pt_valid``, ``pt_data``              west   met3   centred on the macro field's height
+``map_valid``, ``map_data``            east   met3   centred on the macro field's height
+``stat_*``                             north  met2   west to east in port order, kept in revision B
+``clk``, ``scan_clk``                  south  met2   at the centre of the edge
+``rst_n``, ``test_mode``, ``scan_en``  south  met2   beside the clocks
+``scan_in[i]``, ``scan_out[i]``        south  met2   under the band of chain i
+=====================================  =====  =====  ==============================================
 
 Port timing
 -----------

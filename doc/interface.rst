@@ -93,15 +93,15 @@ shadow set to the active set, whether the frame is accepted or dropped, and
 its own point already uses the copied values. A word in cycle c is seen by a
 frame start in cycle c+1 or later.
 
-=========  =====================  ==================================  =============
-index      register               field                               reset value
-=========  =====================  ==================================  =============
-0x00-0x08  rotation R00 .. R22    signed 16 bits, Q2.14, row major    identity
-0x09-0x0B  translation tx, ty, tz signed 16 bits, mm                  0
-0x0C       sensor height H        signed 12 bits, 4 mm per LSB        0
-0x0D       tilt limit T           unsigned 12 bits, LSB per bin       0
-0x0E       hit threshold N        unsigned 8 bits, 1 to 255           1
-=========  =====================  ==================================  =============
+=========  ======================  ================================  ===========
+index      register                field                             reset value
+=========  ======================  ================================  ===========
+0x00-0x08  rotation R00 .. R22     signed 16 bits, Q2.14, row major  identity
+0x09-0x0B  translation tx, ty, tz  signed 16 bits, mm                0
+0x0C       sensor height H         signed 12 bits, 4 mm per LSB      0
+0x0D       tilt limit T            unsigned 12 bits, LSB per bin     0
+0x0E       hit threshold N         unsigned 8 bits, 1 to 255         1
+=========  ======================  ================================  ===========
 
 The identity rotation is 0x4000 on the diagonal and 0 elsewhere. A value
 with bits set above its field must be the sign extension of the field for
@@ -204,7 +204,7 @@ a point of cell X at distance 2 or 3 after X   both merge; forwarded from the wr
 port 1 read and port 0 write of one address    never issued; the read is suppressed and forwarded
 configuration word and frame start             the word in cycle c applies to a start in c+1 on
 configuration word during reset                ignored
-configuration word during the post-reset clear taken
+configuration word during post-reset clear     taken
 frame start inside an open frame               closes the open frame, then opens a new one
 frame start with no free buffer                dropped whole, ``stat_overrun`` pulses
 point beat outside an open frame               ignored

@@ -133,7 +133,7 @@ the steepest cell compares keys instead of cross products::
 The key is computed without a divider as ``(|d| * RK[b]) >> 19`` with
 ``RK[b] = ceil(2^31 / (2b + 1))``, then negated for d < 0.
 
-*Exactness.* Let N = |d| * 4096 < 2^24 and q = 2b + 1 <= 63. RK = (2^31 +
+*Exactness.* Let N = ``|d|`` * 4096 < 2^24 and q = 2b + 1 <= 63. RK = (2^31 +
 e)/q with 0 <= e < q, so N * RK / 2^31 = N/q + N*e/(q * 2^31), and the
 second term is below 1/q because N*e < 2^24 * 64 = 2^30. The fraction of
 N/q is at most (q-1)/q, so the floor is unchanged: the table gives exactly
@@ -142,7 +142,7 @@ floor(N/q).
 *Order.* Two slopes d1/q1 and d2/q2 that differ, differ by at least
 1/(q1*q2) >= 1/3969, so their values times 4096 differ by more than 1, and
 floor (for d >= 0) and ceiling (for d < 0, from the sign) keep them in
-strict order. A slope of 0 has key 0, and any nonzero slope has |key| >= 65.
+strict order. A slope of 0 has key 0, and any nonzero slope has ``|key|`` >= 65.
 Equal slopes have equal keys, since the key is a function of the slope alone.
 So the keys order exactly as the slopes, ties included. Every key fits in
 25 bits with its sign, since 4095 * 4096 < 2^24. The lanes carry 26 bits.
@@ -370,12 +370,12 @@ pins and on each lane's registers. The gate's enable is the access or the
 lane's busy flag, ORed with the reset. The tree is built with a skew bound of
 0.25 ns.
 
-=======  ========  ============================================
-clock    period    uncertainty (setup, hold)
-=======  ========  ============================================
-clk      12.5 ns   0.375 ns, 0.05 ns
-scan_clk 40 ns     0.375 ns, 0.05 ns
-=======  ========  ============================================
+========  ========  ============================================
+clock     period    uncertainty (setup, hold)
+========  ========  ============================================
+clk       12.5 ns   0.375 ns, 0.05 ns
+scan_clk  40 ns     0.375 ns, 0.05 ns
+========  ========  ============================================
 
 Setup is closed at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% on-chip
 variation on cells and wires. The SRAMs have only a typical timing view.

@@ -24,7 +24,7 @@ a6    b61e86a     routed, ECO, GDS   +0.204        0       +0.129      0        
 b2    b61e86a     routed (rev. B)    +0.077        0       +0.109      0         0      428,606      47.44%
 s4    5433a52     whole sign-off     +0.517        0       +0.115      0         0      428,766      42.35%
 s4i   d44ca61     power, ir only     -             -       -           -         -      -            -
-s5i   d44ca61     power, ir (rev. B) -             -       -           -         -      -            -
+s5i   d44ca61     power, ir, rev. B  -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow

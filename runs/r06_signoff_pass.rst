@@ -41,12 +41,12 @@ feeds the straps at the die's west and east edges only. We gave sign-off
 those end points as power sources (``scripts/power_sources.py`` writes them
 from the final DEF) and ran power and ir again with ``--only``:
 
-==========  ==============  ==============
-revision    s4 (strap pins)  end points
-==========  ==============  ==============
-A           1.5 mV, 0.085%  11.3 mV, 0.63% (s4i)
-B           -               11.3 mV, 0.63% (s5i)
-==========  ==============  ==============
+==========  ================  ======================
+revision    s4 (strap pins)   end points
+==========  ================  ======================
+A           1.5 mV, 0.085%    11.3 mV, 0.63% (s4i)
+B           -                 11.3 mV, 0.63% (s5i)
+==========  ================  ======================
 
 Both stay well inside the 3% limit. The abstract still shows each strap as a
 pin along its whole length.

@@ -14,3 +14,18 @@ jongsong_dem,setup_slack_ns,0.517309
 jongsong_dem,synth_cells,33268
 jongsong_dem,timed_endpoints,30825
 jongsong_dem,wire_length_um,2.01342e+06
+jongsong_dem-b,bench_map_latency_cycles,27
+jongsong_dem-b,bench_points_per_kcycle,1000
+jongsong_dem-b,bench_sweep_cycles,512
+jongsong_dem-b,cell_area_um2,428669
+jongsong_dem-b,core_area_um2,5.82028e+06
+jongsong_dem-b,die_area_um2,5.93205e+06
+jongsong_dem-b,excepted_endpoints,0
+jongsong_dem-b,exceptions,6
+jongsong_dem-b,hold_slack_ns,0.099387
+jongsong_dem-b,period_ns,12.5
+jongsong_dem-b,power_mw,133.192
+jongsong_dem-b,setup_slack_ns,0.390115
+jongsong_dem-b,synth_cells,33268
+jongsong_dem-b,timed_endpoints,30825
+jongsong_dem-b,wire_length_um,2.0295e+06
