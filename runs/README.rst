@@ -23,6 +23,7 @@ s3    d5bdd60     sign-off, stopped  -             0       -           0        
 a6    b61e86a     routed, ECO, GDS   +0.204        0       +0.129      0         0      428,714      42.35%
 b2    b61e86a     routed (rev. B)    +0.077        0       +0.109      0         0      428,606      47.44%
 s4    5433a52     whole sign-off     +0.517        0       +0.115      0         0      428,766      42.35%
+s5    0827c9b     sign-off, rev. B   +0.390        0       +0.099      0         0      428,669      47.44%
 s4i   d44ca61     power, ir only     -             -       -           -         -      -            -
 s5i   d44ca61     power, ir, rev. B  -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======

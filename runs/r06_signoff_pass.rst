@@ -32,20 +32,41 @@ they are estimates. The project's own checks passed on the same layout:
 check_floorplan (18 items), clock_report (4,911 sinks, 3.728 to 3.913 ns),
 scan shift (8 chains, 611 and 612 flops) and the four-state simulation.
 
+Revision B
+----------
+
+Run s5 judged revision B's layout of run b2 with its own configuration,
+which adds the frozen comparison with revision A's final DEF (logic, ports,
+pin order, pins but the three status pins). It took 38 minutes.
+
+::
+
+    PASS  drc          3 of 3 items passed, 2244 s
+    SIGNOFF PASS jongsong_dem-b: 31 passed; not applicable: levels, faults, record
+
+Setup +0.390 ns at ss and hold +0.099 ns at ff in the functional mode, shift
+and capture +16.66 ns setup at ss and +0.099 ns hold at ff, TNS 0. Clock
+skew 0.302 ns, insertion delay 4.20 ns, port skew 0.175 ns, utilization
+47.44%, DRC 0. The frozen check counted 3,264 cells added, 3,179 removed and
+12,507 resized, all buffers and sizes, with the registers and chains
+unchanged. The own checks passed on revision B: check_floorplan (20 items,
+with the pin, macro and outline comparison against revision A), clock_report
+(skew 0.294 ns), scan shift and the four-state simulation.
+
 IR drop and the feed points
 ---------------------------
 
-s4 read a static drop of 1.5 mV (0.085%). The met5 straps' pins run along
+s4 and s5 read a static drop of 1.5 mV (0.085%). The met5 straps' pins run along
 their whole length, so the analysis fed every strap everywhere. The chip grid
 feeds the straps at the die's west and east edges only. We gave sign-off
 those end points as power sources (``scripts/power_sources.py`` writes them
 from the final DEF) and ran power and ir again with ``--only``:
 
 ==========  ================  ======================
-revision    s4 (strap pins)   end points
+revision    strap pins        end points
 ==========  ================  ======================
 A           1.5 mV, 0.085%    11.3 mV, 0.63% (s4i)
-B           -                 11.3 mV, 0.63% (s5i)
+B           1.5 mV, 0.085%    11.3 mV, 0.63% (s5i)
 ==========  ================  ======================
 
 Both stay well inside the 3% limit. The abstract still shows each strap as a

@@ -16,8 +16,10 @@ layout (revision B) that gives up a strip along the north edge.
 command on the layout of run a6 (commit 5433a52) ended `SIGNOFF PASS`, and
 the project's own checks (`check_floorplan`, `clock_report`, scan shift and
 four-state simulations) pass on it. Revision B (`runs/layout_b.png`) is
-judged by its own configuration, `signoff/jongsong_dem_b.toml`; its state is
-given in [runs/README.rst](runs/README.rst) (run s5). The picture is made by
+signed off too: its whole run s5 with its own configuration,
+`signoff/jongsong_dem_b.toml`, which holds it to revision A's netlist, chains,
+pins and macros, ended `SIGNOFF PASS`, and the own checks pass on it. Runs
+are listed in [runs/README.rst](runs/README.rst). The picture is made by
 `make image` from the final layout of run a6.
 
 ## Targets and results
@@ -27,11 +29,11 @@ run s4, unless the row says otherwise. Clock skew at the registers is 0.160 ns
 and insertion delay 3.93 ns (s4); power on the workload is 133 mW, of which
 97 mW are the SRAMs. Revision B is in the last column.
 
-| target | specification | revision A | revision B (run b2) |
+| target | specification | revision A | revision B (run b2, judged by s5) |
 |---|---|---|---|
-| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 12.5 ns, setup slack >= 0 | setup +0.517 ns (s4) | setup +0.390 ns (sign-off, `--only`) |
-| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | hold +0.115 ns (s4) | hold +0.0996 ns (sign-off, `--only`) |
-| scan shift on `scan_clk` | 25 MHz | shift setup +17.41 ns, hold +0.115 ns (s4) | +16.66 ns at ss |
+| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 12.5 ns, setup slack >= 0 | setup +0.517 ns (s4) | setup +0.390 ns (s5) |
+| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | hold +0.115 ns (s4) | hold +0.099 ns (s5) |
+| scan shift on `scan_clk` | 25 MHz | shift setup +17.41 ns, hold +0.115 ns (s4) | shift setup +16.66 ns, hold +0.099 ns (s5) |
 | scan chains | 8, lengths within 5% | 8 chains of 612 (7) and 611 | the same chains |
 | clock gates on the grid banks and sweep lanes | present | 8 bank gates, 4 lane gates | the same |
 | west input delay | 5.0 ns | in every mode's constraints | the same |
