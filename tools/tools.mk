@@ -11,6 +11,7 @@ SYNTH_THREADS ?= 4
 # The tree builder trades skew for slack unless it is bounded. Unbounded, the
 # tree spread the arrivals by 1.7 ns on this block.
 CTS_TOOL_OPTIONS := -max_skew 0.25
+ROUTED_CLOCK_HOOK := tools/hooks/routed_clock_tree.tcl
 
 # KIT
 PDK_ROOT ?= /opt/pdk
