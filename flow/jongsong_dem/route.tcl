@@ -37,6 +37,14 @@ extract_parasitics -ext_model_file [env_value RCX_RULES]
 write_spef [stage_file 6_route spef]
 read_spef [stage_file 6_route spef]
 report_slack_summary routed
+
+# ROUTED CLOCK TREE
+# The tree was balanced on estimated wires. It is evened out again on the
+# extracted ones by the router's own step, which the tool include names.
+source [env_value ROUTED_CLOCK_HOOK]
+write_spef [stage_file 6_route spef]
+read_spef [stage_file 6_route spef]
+report_slack_summary routed_clock
 global_route -start_incremental
 
 # Sign-off's extraction put 0.537 ns on an SRAM data pin where this one gave

@@ -97,6 +97,7 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set setup_margin_ns 0.05
 set hold_margin_ns 0.1
+set routed_clock_skew_ns 0.15      ;# revision A's routed tree reached 0.16 ns unaided
 
 # ROUTING
 set signal_layers met1-met4
