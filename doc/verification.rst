@@ -64,6 +64,56 @@ check                    what it holds                           bad input that 
                          corner ratios
 =======================  ======================================  =============================================
 
+Faults in the sign-off run
+--------------------------
+
+Every sign-off run of either revision shows the own checks failing on a bad
+input again. The bad inputs are the faults of the sign-off configuration
+(``signoff/jongsong_dem.faults.toml`` and ``signoff/jongsong_dem_b.faults.toml``).
+Each fault gets a copy of the project and its build, in which a script from
+``tests/faults/`` damages one built file, or a patch changes the model. The
+check must pass on a clean copy and fail on the damaged one, and its output
+must hold the message in the table.
+
+===============================  ==============================================  ============================  ==========================================
+fault                            bad input                                       check                         message
+===============================  ==============================================  ============================  ==========================================
+``west_pin_on_east_edge`` (A)    ``pt_valid`` mirrored to the east edge of the   ``make check-placed``         ``pt_valid on the east edge``
+                                 placed DEF
+``west_pin_off_revision_a`` (B)  ``pt_valid`` one met3 track (0.68 um) higher    ``make check-placed``         ``pt_valid at met3``
+                                 on the west edge than in revision A
+``scan_chain_cut``               scan input of ``u_status.stat_frame_done``,     ``make scan-sim``             ``chain 3: the first bit did not arrive``
+                                 in the middle of chain 3, tied low in the
+                                 final netlist
+``status_register_never_reset``  ``u_status.stat_overrun`` loads its own         ``make xprop-sim``            ``outputs 00x0, expected 0000``
+                                 output in the final netlist, so it keeps its
+                                 power-up X through reset
+``delay_cell_in_clock_tree``     the leaf clock buffer above                     ``make clock-report``         ``neither sinks nor tree cells``
+                                 ``u_status.stat_overrun`` turned into a delay
+                                 cell (``dlygate4sd3_1``) in the final DEF
+``slope_key_shift``              the model's slope key shifted by 20 bits        ``tests/model_selftest.py``   ``FAIL slope_key_is_exact_floor``
+                                 instead of 19
+===============================  ==============================================  ============================  ==========================================
+
+Revision B runs the same faults on its own layout, except that its pin stays
+on the west edge, where only the comparison with revision A
+(``revision_a_pins``) can find it.
+
+The floorplan faults run ``make check-placed``, which is ``check_floorplan``
+in layout mode on the placed DEF alone, with revision B held to revision A's
+placed DEF. Pins and macros are fixed at the floorplan, so the placed DEF
+holds the same ones as the routed DEF, and it reads in 20 s instead of 90 s.
+``make check-layout`` reads both. A copy of the build carries files over
+1 MB only where a fault lists them, so each fault names the DEF, netlist and
+SPEF that its check reads. The scripts replace the copied file rather than
+write into it, because a copied file may still be a link to the live build.
+
+In the runs of the faults check alone (``--only faults``, four jobs) every
+fault took under two minutes, clean and damaged runs together. The clock
+report was the slowest, at 49 to 56 s for each of its two runs, so no fault
+is kept for ``--release``. ``scripts/sram_derate`` has no fault, because no
+target runs it. It wrote the derates of ``constraints/cells.sdc`` once.
+
 Mutants
 -------
 

@@ -1,4 +1,4 @@
-include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem.common.toml", "signoff/jongsong_dem.sources.toml"]
+include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem.common.toml", "signoff/jongsong_dem.sources.toml", "signoff/jongsong_dem.faults.toml"]
 
 [vars]
 synth = "build/synth/jongsong_dem.v"

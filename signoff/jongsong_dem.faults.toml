@@ -1,0 +1,38 @@
+# OWN CHECKS ON BAD INPUTS
+# Each script damages the copy of a built file in the fault's own copy of the
+# build, and its target must pass on a clean copy. Files over 1 MB that the
+# target reads are listed, because only these are copied.
+
+[[fault]]
+name = "west_pin_on_east_edge"
+build = "python3 tests/faults/move_pin.py build/jongsong_dem/4_place.def pt_valid --to-edge east"
+command = "make check-placed"
+says = "pt_valid on the east edge"
+needs = ["build/jongsong_dem/4_place.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/jongsong_dem/final.v u_status.stat_frame_done"
+command = "make scan-sim"
+says = "chain 3: the first bit did not arrive"
+needs = ["build/jongsong_dem/final.v"]
+
+[[fault]]
+name = "status_register_never_reset"
+build = "python3 tests/faults/hold_register.py build/jongsong_dem/final.v u_status.stat_overrun"
+command = "make xprop-sim"
+says = "outputs 00x0, expected 0000"
+needs = ["build/jongsong_dem/final.v"]
+
+[[fault]]
+name = "delay_cell_in_clock_tree"
+build = "python3 tests/faults/clock_delay_cell.py build/jongsong_dem/final.def u_status.stat_overrun"
+command = "make clock-report"
+says = "neither sinks nor tree cells"
+needs = ["build/jongsong_dem/final.def", "build/jongsong_dem/final.spef"]
+
+[[fault]]
+name = "slope_key_shift"
+patch = "tests/faults/slope_key_shift.patch"
+command = "python3 tests/model_selftest.py"
+says = "FAIL slope_key_is_exact_floor"

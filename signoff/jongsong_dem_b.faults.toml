@@ -1,0 +1,37 @@
+# OWN CHECKS ON BAD INPUTS
+# As for revision A. The floorplan check of revision B also reads revision
+# A's placed layout, which it is held to.
+
+[[fault]]
+name = "west_pin_off_revision_a"
+build = "python3 tests/faults/move_pin.py build/jongsong_dem_b/4_place.def pt_valid --up-um 0.68"
+command = "make REVISION=B check-placed"
+says = "pt_valid at met3"
+needs = ["build/jongsong_dem_b/4_place.def", "build/jongsong_dem/4_place.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/jongsong_dem_b/final.v u_status.stat_frame_done"
+command = "make REVISION=B scan-sim"
+says = "chain 3: the first bit did not arrive"
+needs = ["build/jongsong_dem_b/final.v"]
+
+[[fault]]
+name = "status_register_never_reset"
+build = "python3 tests/faults/hold_register.py build/jongsong_dem_b/final.v u_status.stat_overrun"
+command = "make REVISION=B xprop-sim"
+says = "outputs 00x0, expected 0000"
+needs = ["build/jongsong_dem_b/final.v"]
+
+[[fault]]
+name = "delay_cell_in_clock_tree"
+build = "python3 tests/faults/clock_delay_cell.py build/jongsong_dem_b/final.def u_status.stat_overrun"
+command = "make REVISION=B clock-report"
+says = "neither sinks nor tree cells"
+needs = ["build/jongsong_dem_b/final.def", "build/jongsong_dem_b/final.spef"]
+
+[[fault]]
+name = "slope_key_shift"
+patch = "tests/faults/slope_key_shift.patch"
+command = "python3 tests/model_selftest.py"
+says = "FAIL slope_key_is_exact_floor"
