@@ -16,7 +16,6 @@ set_timing_derate -early -cell_delay 0.65 $sram
 set_timing_derate -late -cell_check 1.73 $sram
 
 # DESIGN RULES
-# The SRAM view limits its address and mask inputs to a 0.04 ns slew that no
-# cell meets. Those pins are held to this figure instead, which is the view's
-# own default for its other inputs.
+# The SRAM inputs are held to 0.2 ns by the layout's copy of the SRAM view,
+# in place of the view's 0.04 ns, which no cell meets.
 set_max_transition 0.5 [current_design]

@@ -22,6 +22,7 @@ sdc = ["constraints/capture.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"   # the kit's LEF with a gate area on each input, made by make
+lib = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"   # the kit's view with every data and control input held to 0.2 ns, made by make
 model = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # SCAN
@@ -70,11 +71,6 @@ driver = "sky130_fd_sc_hd__clkbuf_8"
 [[timing.port]]
 name = ["test_mode", "scan_en"]
 driver = "sky130_fd_sc_hd__buf_2"
-
-# SRAM PINS WITH THE VIEW'S 0.04 NS SLEW LIMIT
-[[timing.macro_pin]]
-name = ["u_bank_*.u_sram/addr0*", "u_bank_*.u_sram/addr1*", "u_bank_*.u_sram/wmask0*"]
-reason = "the SRAM view limits these inputs to 0.04 ns, which no cell meets; they are held to the SDC's 0.5 ns, the view's own default for its other inputs"
 
 [power]
 workload = "test=workload"
