@@ -368,7 +368,9 @@ path crosses between clocks. One tree is built from the mux output. Clock
 gates (``sdlclkp``, test enable on ``test_mode``) sit on each SRAM's clock
 pins and on each lane's registers. The gate's enable is the access or the
 lane's busy flag, ORed with the reset. The tree is built with a skew bound of
-0.25 ns.
+0.25 ns on estimated wires, and evened out again to 0.15 ns once routed and
+extracted, because routed clock nets differ in capacitance per micron by
+what lies around them.
 
 ========  ========  ============================================
 clock     period    uncertainty (setup, hold)
@@ -383,6 +385,15 @@ Their delays carry a late derate of 1.73 and an early derate of 0.65, which
 are the standard cells' median slow-to-typical (1.642) and fast-to-typical
 (0.691) delay ratios with the 5% variation added. Every figure through an
 SRAM is therefore an estimate.
+
+The SRAM view's delay and setup tables stop at an input slew of 0.04 ns,
+which is also the view's limit on the address and mask pins. No cell drives
+that edge over the distances in this floorplan. Every data and control input
+of the SRAMs (``addr0``, ``addr1``, ``wmask0``, ``din0``, ``csb0``,
+``csb1``, ``web0``) is held to 0.2 ns instead, by a run-time copy of the view
+that the layout and sign-off read, and the layout places drivers where
+needed. Timing at these pins between 0.04 and 0.2 ns is extrapolated from
+the tables, so those figures are estimates as well.
 
 The SRAM's read data leaves after the falling edge, so the path from the
 macro to its capture register has half a cycle (6.25 ns less the
