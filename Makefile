@@ -180,7 +180,7 @@ clean-run:
 CI_DIR := build/ci
 
 .PHONY: ci ci-model ci-function ci-equivalence ci-early
-ci: ci-model ci-function gpl ci-equivalence ci-early
+ci: ci-model ci-function gate-check gpl ci-equivalence ci-early
 
 ci-model:
 	python3 tests/model_selftest.py
@@ -256,7 +256,7 @@ signoff-command: $(PNR_SRAM_LEF) $(PNR_SRAM_LIB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
 .NOTPARALLEL: signoff-checks
-signoff-checks: check-layout clock-report scan-sim xprop-sim
+signoff-checks: check-layout clock-report scan-sim xprop-sim gate-check
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR)

@@ -39,6 +39,123 @@ sweep_cycles 512`` and ``FIGURE map_latency_cycles 27``. Every run holds each
 map whose lanes were idle to a latency of exactly 27 cycles, and each queued
 map to max(c+27, e+15).
 
+Clock gates
+-----------
+
+The specification opens each gate on the access or on the lane's busy flag,
+ORed with the reset, and ``test_mode`` opens every gate through its test
+input. We hold the 8 bank gates and the 4 lane gates to exactly that: a gate
+must pass the edge that captures the first access, and no other edge outside
+reset and test mode.
+
+SRAM banks
+~~~~~~~~~~
+
+The SRAM model (``tb/sram/``) judges the edges at its own clock pins, so the
+check runs in every testbench run, on the RTL and on both netlists in the
+sign-off command's gate-level simulation. The testbench turns it on, gives
+it the clock period, and tells it in each cycle whether the reset or
+``test_mode`` holds the gates open. A port is selected while its chip select
+is low.
+
+- Open in time: a selected port must be clocked by the first edge of the
+  free-running clock after it was selected, which is the edge at which the
+  macro captures the access.
+- Closed while idle: an edge that finds both ports deselected is allowed
+  only while the reset or ``test_mode`` holds the gate open. Outside these,
+  the gate's enable and the chip selects come from the same read and write
+  enables, so the allowance is zero edges.
+
+A port that the reset deselects in the middle of a cycle has no access to
+capture. The model places the edges of the free-running clock on a grid of
+one period through the edges that reach it, which is exact without delays,
+so it also finds a missed edge while the port stays selected. Each run
+prints its count and fails if it judged nothing, or no access outside the
+scan run:
+
+==========  ==================  ===================================
+run         accesses clocked    pin edges in reset or test mode
+==========  ==================  ===================================
+workload    61,911              128 (8 banks, 2 pins, 8 cycles)
+reset       242,450             1,696
+scan        0                   20,464 (test mode)
+==========  ==================  ===================================
+
+The figures are the same in Verilator, in the simulator and on both
+netlists.
+
+Sweep lanes
+~~~~~~~~~~~
+
+A lane's clock reaches no port and no macro pin, and a lane gate that stays
+open too long changes no output. The testbench therefore can't judge the
+lane gates without reaching inside the design. We tried a checker bound into
+``dem_sweep_lane``:
+
+- The sign-off design check refuses it (the trial file is not kept): ``fail bench/inside: 1 places where
+  the bench reaches inside the design: tb/lane_gate_bind.sv:18 bind
+  dem_sweep_lane``.
+- The netlists, and the flattened design of the mutants check, instantiate
+  no ``dem_sweep_lane``, so the bind is empty there. Gate-level simulation
+  passed all 80 runs with the checker never built. A bind whose target
+  module does not exist at all builds and runs in Verilator without a
+  message, and in the simulator with only a warning (``the target of this
+  bind does not exist``).
+
+The lane gates therefore have their own simulation, ``make gate-check``
+(``scripts/gate_check_sim.sv``), which looks inside the RTL. It replays the
+nine functional cases, each followed by 600 idle cycles, and counts the
+edges of each lane's gated clock in every cycle of the free-running clock.
+By the lane interface in the specification, a sweep started in cycle c takes
+the 525 edges that end cycles c to c+524:
+
+- the edge that ends the start cycle and loads address 0, which must pass
+  (open in time),
+- 12 edges until cell 0 is in the output register,
+- 512 edges that each move one cell out, the last one clearing busy.
+
+A lane must see exactly these edges and one in each reset cycle, and none in
+any other cycle (closed while idle). A start in the last cycle of a sweep
+opens a new window of 525 edges. All nine cases pass, with 12 sweeps of 525
+edges per lane in the workload case. The simulation never sets
+``test_mode``.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check was run on bad inputs and failed. The patches are in
+``tests/faults/``. A patch is tried on a copy of the project::
+
+    rsync -a --delete --exclude .git --exclude build ./ build/fault/
+    patch -d build/fault -p1 < tests/faults/bank_gate_open.patch
+    cd build/fault && signoff run signoff/jongsong_dem.toml --only design,bench --out build/bench
+
+=================================  ===============================  ==========================================
+bad input                          check                            first failure
+=================================  ===============================  ==========================================
+bank gate enable tied high         testbench, SRAM model            ``clock edge on port 0 with both ports``
+(``bank_gate_open.patch``)                                          ``deselected`` in 9 of 10 runs, all but
+                                                                    the scan run, where test mode opens the
+                                                                    gates anyway
+bank gate opens one cycle late     testbench, SRAM model            ``port 1 deselected with no clock edge``
+for the first access of a                                           ``since its access`` and ``port 0 access``
+stretch                                                             ``clocked late`` in 9 of 10 runs
+(``bank_gate_late.patch``)
+lane 1 gate enable held high       ``+fault=open +fault_lane=1``    ``lane 1 cycle 8: 1 edges, expected 0``
+                                                                    in all 9 cases
+lane 3 gate enable one cycle late  ``+fault=late +fault_lane=3``    ``lane 3 cycle 8: 1 edges, expected 0``
+                                                                    after the reset, then ``lane 3 cycle``
+                                                                    ``1232: 0 edges, expected 1`` at the
+                                                                    first start edge, in all 9 cases
+lane 2 last-cell marker held low   ``+fault=marker +fault_lane=2``  ``lane 2 cycle 1757: 1 edges, expected 0``
+                                                                    in all 9 cases
+lane 2 gate enable tied high       ``make gate-check`` on the       fails, while the testbench passes all 10
+(``lane_gate_open.patch``)         patched copy                     runs on the same copy
+=================================  ===============================  ==========================================
+
+The plusargs are given to the lane check as ``make gate-check
+GATE_CHECK_ARGS='+fault=open +fault_lane=1'``.
+
 Own checks
 ----------
 
@@ -60,6 +177,9 @@ check                    what it holds                           bad input that 
 ``make xprop-sim``       no control output unknown after a       a status flop's reset cut in the netlist
                          4-cycle reset, RTL and netlist
 ``make clock-report``    insertion delay and skew by group       a missing SPEF
+``make gate-check``      each lane gate passes exactly the       a lane gate enable held high or delayed by
+                         edges of its sweeps and resets, RTL     one cycle; a lane's last-cell marker held
+                                                                 low
 ``scripts/sram_derate``  the SRAM derates from the cells'        a library that it can't parse
                          corner ratios
 =======================  ======================================  =============================================
@@ -118,17 +238,40 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic. The testbench caught 26 of 30 and 19 of 20 in the last full
-run. The survivors, and why no test at the ports can catch them:
+control logic. With the SRAM clock gate check in the testbench, the run of
+``signoff run signoff/jongsong_dem.toml --only coverage,mutants -j 4``
+gave:
 
-- ``dem_bin`` CORDIC sign test ``y >= 0`` turned into ``y >= -1``. Before
+=========================  ========================  ====================================
+figure                     sign-off run s4           with the clock gate check
+=========================  ========================  ====================================
+all modules                27 of 30                  27 of 30 (2 more proved equivalent)
+control logic              19 of 20                  18 of 20 (1 proved equivalent, 1 set
+                                                     aside as changing only idle RAM pins)
+line coverage              99.4% (541 of 544)        99.4% (541 of 544)
+branch coverage            99.0% (204 of 206)        99.0% (204 of 206)
+=========================  ========================  ====================================
+
+Both runs drew the same mutants, except that s4 proved control mutant 94
+equivalent and replaced it with mutant 112, which the testbench caught. In
+this run the proof of 94 did not finish, so it stays a survivor and control
+falls by one. No survivor of s4 was caught, because none of them changes a
+bank gate. Coverage left the same three lines and two branches of
+``dem_sweep_lane`` in both runs. The survivors, and why no test at the ports
+can catch them:
+
+- 7, ``dem_bin`` CORDIC sign test ``y >= 0`` turned into ``y >= -1``. Before
   iteration 2, y is a multiple of 8 and never -1, so the mutant is
   equivalent. The terrain run does catch ``y >= 1``.
-- Lane 0's last-cell marker without its reset. Every use of the marker is
-  gated by the lane's cell valid, and a stale marker drains before the first
-  valid cell of the next sweep, so the mutant is equivalent.
-- Lanes 1 to 3's last-cell markers. They feed only their own lanes' busy
-  flags, which only keep their clock gates open, so they reach no port.
+- 14 and 111 (lane 0) and 94 (lane 3), the last-cell marker without its
+  reset. Every use of the marker is gated by the lane's cell valid, and a
+  stale marker drains before the first valid cell of the next sweep, so the
+  mutants are equivalent.
+- 25, lane 2's last-cell marker stuck at 0 in the window. Lane 2's busy flag
+  never drops, so its gate stays open after the first sweep. Nothing else
+  changes, so no port or SRAM pin shows it, and the testbench can't see it.
+  ``make gate-check`` catches the same fault (``+fault=marker
+  +fault_lane=2``). It stays a miss of the testbench.
 
 The scan-clock input of the root mux survived until the scan run was added,
 which now catches it.
@@ -140,3 +283,4 @@ What is not checked
   deselected there.
 - ``scan_out`` is not compared in any run.
 - The two-lane build is not built, so none of its figures exist.
+- The lane gates are checked on the RTL only, and in functional mode only.

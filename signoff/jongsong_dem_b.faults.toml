@@ -35,3 +35,18 @@ name = "slope_key_shift"
 patch = "tests/faults/slope_key_shift.patch"
 command = "python3 tests/model_selftest.py"
 says = "FAIL slope_key_is_exact_floor"
+
+# CLOCK GATES
+[[fault]]
+patch = "tests/faults/bank_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "lane_gate_open"
+patch = "tests/faults/lane_gate_open.patch"
+command = "make gate-check"
+says = "GATE CHECK FAIL lane 2"

@@ -1,0 +1,234 @@
+// Check that each sweep lane's clock gate passes exactly the edges of the lane's sweep window.
+`timescale 1ns / 1ps
+
+module gate_check_tb;
+
+  localparam int STIM_DEPTH = 1 << 16;
+  localparam int EVENT_DEPTH = 1 << 12;
+  localparam int LANES = 4;
+  localparam int SWEEP_EDGES = 525;       // start edge, 12 edges to cell 0, 512 cells
+  localparam int TAIL_CYCLES = 600;       // idle cycles after the case, longer than a sweep
+  localparam int REPORT_LIMIT = 20;
+
+  // DESIGN
+  logic        clk;
+  logic        scan_clk;
+  logic        rst_n;
+  logic        pt_valid;
+  logic [51:0] pt_data;
+  logic        map_valid;
+  logic [63:0] map_data;
+  logic        stat_frame_done;
+  logic        stat_overrun;
+  logic        stat_cfg_error;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  jongsong_dem dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pt_valid        (pt_valid),
+    .pt_data         (pt_data),
+    .map_valid       (map_valid),
+    .map_data        (map_data),
+    .stat_frame_done (stat_frame_done),
+    .stat_overrun    (stat_overrun),
+    .stat_cfg_error  (stat_cfg_error),
+    .scan_clk        (scan_clk),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // CLOCKS
+  real period_ns;
+
+  initial begin
+    period_ns = 12.5;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial scan_clk = 1'b0;
+
+  // LANE CLOCK EDGES
+  int lane_edges [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    initial lane_edges[lane] = 0;
+    always @(posedge dut.lane_clk[lane])
+      lane_edges[lane]++;
+  end
+
+  // FAULTS
+  // Bad inputs that the check must catch. +fault=open holds a lane gate's
+  // enable high, +fault=late delays it by one cycle, and +fault=marker holds
+  // the lane's last-cell marker low, so that its busy flag never drops.
+  // +fault_lane=N picks the lane (default 1).
+  string fault;
+  int    fault_lane;
+  logic  late_enable [LANES];
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++)
+      late_enable[lane] <= dut.lane_start | dut.lane_busy[lane] | ~rst_n;
+  end
+
+  initial begin
+    fault = "";
+    fault_lane = 1;
+    void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("fault_lane=%d", fault_lane));
+    case (fault_lane)
+      0: begin
+        if (fault == "open") force dut.u_lane_gate_0.enable = 1'b1;
+        if (fault == "late") force dut.u_lane_gate_0.enable = late_enable[0];
+        if (fault == "marker") force dut.u_lane_0.cell_last = 1'b0;
+      end
+      1: begin
+        if (fault == "open") force dut.u_lane_gate_1.enable = 1'b1;
+        if (fault == "late") force dut.u_lane_gate_1.enable = late_enable[1];
+        if (fault == "marker") force dut.u_lane_1.cell_last = 1'b0;
+      end
+      2: begin
+        if (fault == "open") force dut.u_lane_gate_2.enable = 1'b1;
+        if (fault == "late") force dut.u_lane_gate_2.enable = late_enable[2];
+        if (fault == "marker") force dut.u_lane_2.cell_last = 1'b0;
+      end
+      3: begin
+        if (fault == "open") force dut.u_lane_gate_3.enable = 1'b1;
+        if (fault == "late") force dut.u_lane_gate_3.enable = late_enable[3];
+        if (fault == "marker") force dut.u_lane_3.cell_last = 1'b0;
+      end
+      default: ;
+    endcase
+    if (fault != "")
+      $display("fault %s on lane %0d", fault, fault_lane);
+  end
+
+  // CHECKS
+  int errors;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= REPORT_LIMIT)
+      $display("GATE CHECK FAIL %s", text);
+  endtask
+
+  // MAIN
+  logic [53:0] stim [0:STIM_DEPTH-1];     // {rst_n, pt_valid, pt_data} per cycle
+  logic [63:0] events [0:EVENT_DEPTH-1];  // cycle count first
+
+  initial begin
+    string test;
+    int    cycles;
+    int    remaining [LANES];            // window edges left after this cycle's
+    int    sweeps [LANES];
+    int    window_edges [LANES];
+    int    idle_cycles [LANES];
+    int    reset_cycles;
+    int    edges_before [LANES];
+    bit    start;
+    bit    in_reset;
+    bit    expected;
+    int    passed;
+
+    errors = 0;
+    reset_cycles = 0;
+    rst_n = 1'b0;
+    pt_valid = 1'b0;
+    pt_data = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    for (int lane = 0; lane < LANES; lane++) begin
+      remaining[lane] = 0;
+      sweeps[lane] = 0;
+      window_edges[lane] = 0;
+      idle_cycles[lane] = 0;
+    end
+
+    // LOAD CASE
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    for (int row = 0; row < STIM_DEPTH; row++)
+      stim[row] = 'x;
+    events[0] = 'x;
+    $readmemh({"tests/cases/", test, "_stim.hex"}, stim);
+    $readmemh({"tests/cases/", test, "_events.hex"}, events);
+    cycles = int'(events[0]);
+    if ($isunknown(events[0]) || cycles <= 0 || cycles > STIM_DEPTH || $isunknown(stim[0])) begin
+      $display("GATE CHECK FAIL case %s not loaded", test);
+      $error("gate check");
+      $finish;
+    end
+    $display("case %s: %0d cycles and %0d idle cycles", test, cycles, TAIL_CYCLES);
+
+    // CYCLES
+    // Inputs change at the falling edge, while the gate latch is open, so the
+    // values sampled here are the enable terms of the edge that ends the cycle.
+    for (int cycle = 0; cycle < cycles + TAIL_CYCLES; cycle++) begin
+      if (cycle < cycles) begin
+        {rst_n, pt_valid, pt_data} = stim[cycle];
+      end else begin
+        rst_n = 1'b1;
+        pt_valid = 1'b0;
+      end
+      in_reset = !rst_n;
+      start = dut.lane_start;
+      reset_cycles += in_reset;
+      for (int lane = 0; lane < LANES; lane++)
+        edges_before[lane] = lane_edges[lane];
+      @(posedge clk);
+      @(negedge clk);
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected = in_reset || start || remaining[lane] > 0;
+        passed = lane_edges[lane] - edges_before[lane];
+        if (passed != int'(expected))
+          fail($sformatf("lane %0d cycle %0d: %0d edges, expected %0d (reset %b, start %b, %0d window edges left)",
+                         lane, cycle, passed, expected, in_reset, start, remaining[lane]));
+        if (in_reset) begin
+          remaining[lane] = 0;
+        end else if (start) begin
+          remaining[lane] = SWEEP_EDGES - 1;
+          sweeps[lane]++;
+          window_edges[lane]++;
+        end else if (remaining[lane] > 0) begin
+          remaining[lane]--;
+          window_edges[lane]++;
+        end else begin
+          idle_cycles[lane]++;
+        end
+      end
+    end
+
+    // SUMMARY
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: %0d sweeps, %0d window edges, %0d idle cycles, %0d reset cycles", lane,
+               sweeps[lane], window_edges[lane], idle_cycles[lane], reset_cycles);
+      if (sweeps[lane] == 0)
+        fail($sformatf("lane %0d was never started, so its gate was not judged", lane));
+    end
+    if (errors == 0) begin
+      $display("GATE CHECK PASS");
+    end else begin
+      $display("GATE CHECK FAIL %0d errors", errors);
+      $error("gate check");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(real'(STIM_DEPTH + TAIL_CYCLES + 100) * 40.0);
+    $display("GATE CHECK FAIL watchdog");
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
