@@ -242,8 +242,9 @@ clock-report: $(PNR_SRAM_LIB)
 # SIGN-OFF
 # make signoff builds revision A, then revision B from A's final layout. The
 # sign-off command runs on both side by side while the project's own checks
-# run on each. Every part runs past a failure, and the target fails if any
-# part failed. SIGNOFF_FLAGS takes --record or --release.
+# run on each, and the path and SRAM slew reports are drawn from each run at
+# the end. Every part runs past a failure, and the target fails if any part
+# failed. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 6
 SIGNOFF_LOG_DIR := build/signoff/logs
@@ -252,7 +253,7 @@ SIGNOFF_LOG_DIR := build/signoff/logs
 signoff-build: $(RUN_DIR)/8_finish.odb
 	$(MAKE) image IMAGE_DEF=$(RUN_DIR)/final.def
 
-signoff-command: $(PNR_SRAM_LEF) $(PNR_SRAM_LIB)
+signoff-command: $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) $(RUN_DIR)/views/$(DESIGN).pins
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
 .NOTPARALLEL: signoff-checks
@@ -271,6 +272,9 @@ signoff:
 	done; \
 	wait $$command_a || failed="$$failed command-A"; \
 	wait $$command_b || failed="$$failed command-B"; \
+	for revision in A B; do \
+	    $(MAKE) REVISION=$$revision worst-paths sram-slew || failed="$$failed reports-$$revision"; \
+	done; \
 	tail -n 4 $(SIGNOFF_LOG_DIR)/command_a.log $(SIGNOFF_LOG_DIR)/command_b.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed on both revisions"
