@@ -253,8 +253,10 @@ SIGNOFF_LOG_DIR := build/signoff/logs
 signoff-build: $(RUN_DIR)/8_finish.odb
 	$(MAKE) image IMAGE_DEF=$(RUN_DIR)/final.def
 
+# Magic, which the command runs for LVS, crashes when HOME is not set at all.
+# An empty HOME serves.
 signoff-command: $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) $(RUN_DIR)/views/$(DESIGN).pins
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+	HOME="$${HOME-}" signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
 .NOTPARALLEL: signoff-checks
 signoff-checks: check-layout clock-report scan-sim xprop-sim gate-check
