@@ -8,6 +8,11 @@ reset and scan come from the south. Two revisions share one netlist and one
 set of scan chains: revision A uses the full outline, and revision B gives a
 full-width strip along the north edge to the visual-odometry block.
 
+These notes hold what the hand-off package does not show by itself. Figures
+name the run that made them: s4 is the sign-off run of revision A, s5 that of
+revision B, and s4i and s5i are the runs of power and IR drop alone on the
+same two layouts with the chip grid's feed points.
+
 Outline
 -------
 
@@ -22,7 +27,7 @@ item                         revision A              revision B
 die (um)                     3640.90 x 1830.56       3640.90 x 1629.28
 core (um)                    3620.66 x 1808.80       3620.66 x 1607.52
 north strip (um)             held free, 201.28       ceded
-utilization, placed          42.04%                  47.0% planned
+utilization, routed          42.35% (s4)             47.44% (s5)
 ===========================  ======================  ======================
 
 The strip height is the height at which revision B's own cells, taps and
@@ -69,6 +74,94 @@ pins                                   edge   layer  placement
 ``scan_in[i]``, ``scan_out[i]``        south  met2   under the band of chain i
 =====================================  =====  =====  ==============================================
 
+The pin-order file of the package gives every pin's edge, layer and centre.
+
+Hand-off package
+----------------
+
+``make views`` writes a revision's package into ``build/jongsong_dem/views``
+(revision B: ``REVISION=B``, ``build/jongsong_dem_b/views``) from the routed
+layout and from the sign-off run that judged it. It stops if the layout is
+not the one that the run judged. ``make check-views`` checks that both
+packages are complete and that their pins agree as stated under Revision B.
+
+==================================  =============================================================
+file                                contents
+==================================  =============================================================
+``jongsong_dem.gds``                layout, with every top-level pin shape also on datatype 20
+``jongsong_dem.lef``                abstract: met1 to met4 obstructed, met5 holds the supply pins
+``jongsong_dem.v``, ``_pg.v``       netlist without and with supplies
+``jongsong_dem_CORNER.lib``         timing model of the functional mode, one per corner
+``jongsong_dem_CORNER.spef``        parasitics, one per corner
+``jongsong_dem_MODE.sdc``           constraints of ``func``, ``shift`` and ``capture``
+``jongsong_dem.pins``               pin order
+``jongsong_dem.scan``               scan chains as traced in the netlist
+``jongsong_dem_timing.rpt``         setup and hold WNS and TNS per mode and corner
+``jongsong_dem_worst_paths.rpt``    worst paths per class
+``jongsong_dem_ir.rpt``, ``.png``   IR drop per supply net, drop map and feed points
+``jongsong_dem_liberty_check.rpt``  the Liberty's port arcs against sign-off's timing
+==================================  =============================================================
+
+The corners are ss_100C_1v60 (maximum RC), tt_025C_1v80 (nominal RC) and
+ff_n40C_1v95 (minimum RC). The SPEF is extracted with the kit's rules and cut
+resistances, as sign-off extracts, and equals sign-off's own.
+
+Clock
+-----
+
+``clk`` and ``scan_clk`` meet in one mux at the root, so both see the same
+tree. The insertion delay below counts from the ``clk`` pin to the register
+clock pins, with the 5% on-chip variation. The Liberty's
+``max_clock_tree_path`` and ``min_clock_tree_path`` carry the latest and the
+earliest arrival. Sign-off's own insertion figure (3.921 ns at ss in s4,
+4.196 ns in s5) is counted differently, and includes the driving cell that
+the constraints put on ``clk`` (``clkbuf_8``).
+
+========  ================================  ================================
+corner    revision A (s4), ns               revision B (s5), ns
+          earliest / mean late / latest     earliest / mean late / latest
+========  ================================  ================================
+ss        3.592 / 4.088 / 4.210             3.790 / 4.377 / 4.510
+tt        2.000 / 2.276 / 2.338             2.116 / 2.430 / 2.496
+ff        1.337 / 1.526 / 1.561             1.417 / 1.621 / 1.662
+========  ================================  ================================
+
+Skew at the registers is 0.160 ns in revision A (s4) and 0.302 ns in
+revision B (s5). The top's tree must allow for revision B's longer tree,
+about 0.3 ns more at ss, if it is to take either revision.
+
+Timing views
+------------
+
+Each corner's Liberty comes from sessions with only that corner's library
+loaded. Written with a second corner loaded, the model would take the slow
+corner's clock-to-output at every corner and hide hold misses at the top. The
+model is written without driving cells, whose delay the timing model would
+count into every arc. Each input keeps the slew that its specified driver
+gives (``buf_2``, ``clkbuf_8`` on the clocks), so the setup and hold figures
+are those of a driver of that strength.
+
+The timing model leaves out the derates, so the script replaces its figures
+with ones that carry the block's own on-chip variation and SRAM derates:
+
+- setup and hold on each input, measured against the ``clk`` pin with late
+  data and early clock (setup) or early data and late clock (hold),
+- clock-to-output tables scaled to the late figure at the constrained load
+  (30 fF east, 10 fF north and scan),
+- the clock tree's latest and earliest arrival.
+
+A Liberty arc holds one clock-to-output figure, and it is the late one. For
+its own hold checks against ``map_*``, ``stat_*`` and ``scan_out`` the top
+must use the early figure, which is 0.95/1.05 (0.905) of the late one. We
+give the block's instance ``set_timing_derate -early -cell_delay 0.90`` and
+``set_timing_derate -late -cell_delay 1.0``, which replace the top's own
+derates on that instance and do not count the block's variation twice. The
+setup and hold arcs already carry the block's variation, so the top must not
+derate the instance's checks (``-cell_check``).
+
+The Liberty covers the functional mode. Shift and capture are timed with the
+netlist, the SPEF and the mode's SDC.
+
 Port timing
 -----------
 
@@ -85,23 +178,135 @@ east and north budgets are the specification's. The south budgets are ours:
 The clock ports are taken as driven by a ``clkbuf_8`` and the other inputs by
 a ``buf_2``.
 
-Supply
-------
+Against the ``clk`` pin the ports need the figures below. Each is the worst
+port of its group in ns, from the package of each revision (``make views``
+on the layouts of s4 and s5) and its comparison with sign-off's own timing of
+the same layout, database and parasitics. In every row the Liberty equals
+sign-off within 1 ps, and no arc is kinder than sign-off
+(``jongsong_dem_liberty_check.rpt``). A negative setup means that data may
+arrive after the clock edge at the pin.
+
+======================================  ======  ======  ======  ======  ======  ======
+check                                   A ss    A tt    A ff    B ss    B tt    B ff
+======================================  ======  ======  ======  ======  ======  ======
+``pt_*`` setup                          -1.975  -1.180  -0.817  -1.951  -1.235  -0.851
+``pt_*`` hold                           3.173   1.805   1.226   3.311   1.881   1.274
+``rst_n`` setup                         1.375   0.650   0.362   1.082   0.504   0.233
+``rst_n`` hold                          3.143   1.762   1.186   3.200   1.793   1.208
+``map_*`` clock-to-output, late         6.371   3.494   2.303   6.723   3.682   2.424
+``map_*`` clock-to-output, early        4.670   2.576   1.717   4.926   2.707   1.793
+``stat_*`` clock-to-output, late        6.284   3.437   2.275   6.492   3.570   2.361
+``stat_*`` clock-to-output, early       5.531   3.023   1.998   5.358   2.944   1.949
+======================================  ======  ======  ======  ======  ======  ======
+
+The early clock-to-output is sign-off's. The Liberty's single arc is 0.22 to
+0.64 ns later, and the early derate above closes that gap.
+
+Before the present view scripts, the same comparison failed on every port
+arc: at ss the Liberty was kinder by up to 0.20 ns on west setup, 0.36 ns on
+west hold, 0.34 ns on reset and 0.39 ns on clock-to-output. The timing model
+had left out the derates, the extraction had given the vias no resistance
+(the platform's technology LEF has none), and the data inputs' driving
+cells were counted into the arcs.
+
+Supply and IR drop
+------------------
 
 The block's supplies are ``VPWR`` and ``VGND``. Each SRAM's ``vccd1`` and
 ``vssd1`` are tied to them. met1 carries the cell rails, met4 vertical straps
 (1.6 um at a 54.28 um pitch per pair) cover the standard-cell areas and stop
 at the macro halos, and met5 horizontal straps (3.2 um at a 54.4 um pitch per
 pair) cross the whole core and drop onto the vertical sides of each SRAM's
-supply ring. The met5 straps end in pins on the west and east edges, where
-the chip grid feeds them. met5 carries nothing but power, so the chip can
-route over the block on met5 only where it joins these straps.
+supply ring. met5 carries nothing but power, so the chip can route over the
+block on met5 only where it joins these straps.
+
+The chip grid must feed every met5 strap at both ends, at the west and the
+east die edge. Revision A has 33 ``VPWR`` and 34 ``VGND`` straps, revision B
+29 and 30. The feed points are listed in ``signoff/jongsong_dem.sources.toml``
+and ``signoff/jongsong_dem_b.sources.toml`` (0.8 um inside the die edge, on
+each strap's centre line) and in the package's IR report. The abstract shows
+each strap as a pin along its whole length, but the block has been analysed
+only as fed at the ends.
+
+==========  ==============================  ==============================
+net         revision A (s4i)                revision B (s5i)
+==========  ==============================  ==============================
+``VPWR``    11.30 mV, 0.63%                 11.31 mV, 0.63%
+``VGND``    9.74 mV, 0.54%                  9.77 mV, 0.54%
+==========  ==============================  ==============================
+
+The analysis is static at 1.8 V with ideal supplies at the feed points, each
+SRAM at 10 mW as the specification states and the cells at the activity of
+the testbench's workload run. The worst point is the centre of an SRAM in
+the second column from the west. The drop adds to the chip grid's own drop
+up to the strap ends, which leaves the chip at least 2.37% of the
+specification's 3% per rail. The sign-off
+runs s4 and s5 themselves fed each strap along its whole pin and read
+1.54 mV (0.085%), and the package's IR report, which reads the sign-off run,
+says so. ``make views IR_RUN=DIR`` takes the IR drop from another run of the
+same layout, such as s4i.
+
+Estimates
+---------
+
+The SRAMs have only a typical timing view. Their delays carry a late derate
+of 1.73 and an early derate of 0.65 (specification, section Clocking), so
+every figure through an SRAM is an estimate: the internal paths into and out
+of the macros, and the slack of the worst paths that end at or start from
+them. No port path passes through an SRAM, so the port figures above and the
+clock tree's rest on the standard cells' views alone. The SRAMs' 10 mW each
+in the IR analysis is the specification's figure, not a measurement.
+
+Scan
+----
+
+Every flop is on one of 8 chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, chains 0 to 6 through 612 flops and chain 7 through 611.
+The chains are numbered west to east, and each chain's pins sit under its
+band. No link inverts the data. The package's ``jongsong_dem.scan`` lists
+each chain's flops in shift order from ``scan_in``, traced in the netlist.
+Revision B has the same chains, flop for flop.
+
+=============  =============  ===========  ====================================
+mode           ``test_mode``  ``scan_en``  clock
+=============  =============  ===========  ====================================
+functional     0              0            ``clk``
+shift          1              1            ``scan_clk``, 25 MHz
+capture        1              0            ``scan_clk``
+=============  =============  ===========  ====================================
+
+``test_mode`` high selects ``scan_clk`` at the root mux, opens every clock
+gate and deselects the SRAMs. In functional use both must be tied low.
+``scan_en`` reaches the flops through a buffer tree and has half the scan
+period as its budget, like the scan data.
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk``, active low, and must stay low for at
+least 4 cycles (Interface, section Reset). It comes from the chip's
+reset synchronizer with the budget above. After it rises the block clears
+both grid buffers in 512 cycles, and the west port takes nothing until the
+clear ends.
 
 Revision B
 ----------
 
 Revision B is the same netlist and the same scan chains placed and routed
 again in the outline without the north strip. West, east and south pins and
-all macros keep their positions. The north pins keep their order and move
-straight down to the new north edge. Placement, sizing, buffering, the clock
-tree and routing are redone.
+all macros keep their positions. The north pins keep their order, layer and
+x positions and move down with the north edge, 201.28 um lower.
+
+===================  =============  ============  ============
+pin                  x (um)         y, A (um)     y, B (um)
+===================  =============  ============  ============
+``stat_frame_done``  1811.25        1829.56       1628.28
+``stat_overrun``     1820.45        1829.56       1628.28
+``stat_cfg_error``   1829.65        1829.56       1628.28
+===================  =============  ============  ============
+
+Placement, sizing, buffering, the clock tree and routing are redone, so
+revision B has its own timing views. Its tree is about 0.3 ns longer (see
+Clock), its worst setup slack is +0.390 ns at ss against +0.517 ns in
+revision A, and its port figures differ from revision A's by up to 0.35 ns
+(see Port timing). Its met5 grid has four straps fewer per net.

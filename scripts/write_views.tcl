@@ -4,12 +4,26 @@ proc give_up {message} {
 }
 
 # INPUTS
-foreach name {LEF_FILES SLOW_LIBS VIEW_DEF VIEW_SPEF VIEW_SDC VIEW_DIR VIEW_MODEL_SDC} {
+# A session writes either the netlists and the abstract, or, with VIEW_MODE
+# set, that mode's constraints.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
+set needed {LEF_FILES VIEW_DEF VIEW_DIR}
+if {$mode ne ""} {
+    lappend needed SLOW_LIBS VIEW_SPEF VIEW_SDC
+}
+if {$mode eq "func"} {
+    lappend needed VIEW_MODEL_SDC
+}
+foreach name $needed {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "$name is not set"
     }
 }
-foreach file [concat $::env(LEF_FILES) $::env(SLOW_LIBS) $::env(VIEW_DEF) $::env(VIEW_SPEF) $::env(VIEW_SDC)] {
+set inputs [concat $::env(LEF_FILES) $::env(VIEW_DEF)]
+if {$mode ne ""} {
+    lappend inputs {*}$::env(SLOW_LIBS) $::env(VIEW_SPEF) $::env(VIEW_SDC)
+}
+foreach file $inputs {
     if {![file readable $file]} {
         give_up "$file is missing"
     }
@@ -21,11 +35,7 @@ if {[info exists ::env(NUM_THREADS)]} {
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
-foreach library $::env(SLOW_LIBS) {
-    read_liberty $library
-}
 read_def $::env(VIEW_DEF)
-read_spef $::env(VIEW_SPEF)
 
 set block [ord::get_db_block]
 set design [$block getName]
@@ -35,47 +45,44 @@ file mkdir $view_dir
 # CONSTRAINTS
 # The port budgets count from the mean clock arrival, which the constraints
 # look up on the routed tree. Written out, they name the reference pin.
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-set sdc_file [file join $view_dir $design.sdc]
-write_sdc -no_timestamp $sdc_file
+if {$mode ne ""} {
+    foreach library $::env(SLOW_LIBS) {
+        read_liberty $library
+    }
+    read_spef $::env(VIEW_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    set sdc_file [file join $view_dir ${design}_$mode.sdc]
+    write_sdc -no_timestamp $sdc_file
+    puts "write_views: $mode constraints written to $sdc_file"
+    if {$mode ne "func"} {
+        exit 0
+    }
 
-# The timing views are written from a copy without the clock ports' driving
-# cell, because the timing model adds that cell's delay to every arc.
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-set handle [open $sdc_file]
-set lines [split [read $handle] \n]
-close $handle
-set kept {}
-set dropped 0
-foreach line $lines {
-    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]\s*$} $line -> port]
-        && [lsearch -exact $clock_ports $port] >= 0} {
-        incr dropped
-        continue
-    }
-    lappend kept $line
-}
-foreach line $kept {
-    if {[string match set_driving_cell* $line]} {
-        foreach port $clock_ports {
-            if {[string first "\{$port\}" $line] >= 0} {
-                give_up "a driving cell on $port is left in the model constraints: $line"
-            }
+    # The timing views are written from a copy without any driving cell,
+    # because the timing model counts a driving cell's delay into every arc.
+    set handle [open $sdc_file]
+    set kept {}
+    set dropped 0
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*set_driving_cell\s} $line]} {
+            incr dropped
+        } else {
+            lappend kept $line
         }
     }
+    close $handle
+    if {$dropped == 0} {
+        give_up "$sdc_file has no set_driving_cell line, so its driving cells cannot be dropped"
+    }
+    file mkdir [file dirname $::env(VIEW_MODEL_SDC)]
+    set handle [open $::env(VIEW_MODEL_SDC) w]
+    puts -nonewline $handle [join $kept \n]
+    close $handle
+    puts "write_views: model constraints without $dropped driving cells"
+    exit 0
 }
-file mkdir [file dirname $::env(VIEW_MODEL_SDC)]
-set handle [open $::env(VIEW_MODEL_SDC) w]
-puts -nonewline $handle [join $kept \n]
-close $handle
-puts "write_views: model constraints without $dropped driving cells on $clock_ports"
 
 # NETLISTS
 write_verilog [file join $view_dir $design.v]
