@@ -275,7 +275,7 @@ signoff:
 	wait $$command_a || failed="$$failed command-A"; \
 	wait $$command_b || failed="$$failed command-B"; \
 	for revision in A B; do \
-	    $(MAKE) REVISION=$$revision worst-paths sram-slew || failed="$$failed reports-$$revision"; \
+	    $(MAKE) -j 4 REVISION=$$revision worst-paths sram-slew || failed="$$failed reports-$$revision"; \
 	done; \
 	tail -n 4 $(SIGNOFF_LOG_DIR)/command_a.log $(SIGNOFF_LOG_DIR)/command_b.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
