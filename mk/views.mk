@@ -19,7 +19,7 @@ VIEW_INPUTS := $(RUN_DIR)/final.def $(PNR_SRAM_LEF) $(VIEW_SRAM_LIB) $(VIEW_SIGN
 VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _pg.v)
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-VIEW_LIB := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_LIB := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner)_early.lib)
 VIEW_REPORTS := $(addprefix $(VIEWS_DIR)/$(DESIGN),_timing.rpt _worst_paths.rpt _ir.rpt _ir.png _liberty_check.rpt)
 VIEW_FILES := $(VIEW_LAYOUT) $(VIEW_SDC) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_REPORTS) \
     $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .pins .scan)
@@ -105,7 +105,8 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call VIEW_MODE_RULE,$(mode))))
 
 # TIMING MODELS
 define VIEW_MODEL_RULE
-$(VIEWS_DIR)/$(DESIGN)_$(1).lib $(VIEW_WORK)/$(DESIGN)_$(1)_ports.tsv &: $(VIEW_INPUTS) $(VIEW_MODEL_SDC) \
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib $(VIEWS_DIR)/$(DESIGN)_$(1)_early.lib $(VIEW_WORK)/$(DESIGN)_$(1)_ports.tsv &: \
+        $(VIEW_INPUTS) $(VIEW_MODEL_SDC) \
         $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEW_WORK)/$(DESIGN)_$(1)_slews.sdc \
         scripts/write_timing_view.tcl scripts/port_timing.tcl
 	VIEW_STEP=model VIEW_DEF=$(RUN_DIR)/final.def VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_DIR) \

@@ -272,7 +272,7 @@ def check_views(results, design, def_file, view_dir, corners, modes):
     suffixes = [".gds", ".lef", ".v", "_pg.v", ".pins", ".scan", "_timing.rpt", "_worst_paths.rpt",
                 "_ir.rpt", "_ir.png", "_liberty_check.rpt"]
     suffixes += [f"_{mode}.sdc" for mode in modes]
-    suffixes += [f"_{corner}{kind}" for corner in corners for kind in (".lib", ".spef")]
+    suffixes += [f"_{corner}{kind}" for corner in corners for kind in (".lib", "_early.lib", ".spef")]
     missing = [suffix for suffix in suffixes if not present(suffix)]
     if missing:
         raise Unreadable(f"{label}: {len(missing)} files missing, such as {design}{missing[0]}")
@@ -340,6 +340,11 @@ def check_views(results, design, def_file, view_dir, corners, modes):
         derated = "on-chip variation" in read_text(view(f"_{corner}.lib"))[:2000]
         results.item(f"liberty {corner}", not bad and derated,
                      detail + ("" if derated else ", written without the derated figures"))
+        early_pins = read_liberty(view(f"_{corner}_early.lib"), design)
+        early_derated = "early clock-to-output" in read_text(view(f"_{corner}_early.lib"))[:2000]
+        results.item(f"liberty {corner} early", set(early_pins) == set(pins) and early_derated,
+                     f"{len(early_pins)} pins" + ("" if set(early_pins) == set(pins) else ", unlike the main view")
+                     + ("" if early_derated else ", without the early clock-to-output"))
         results.item(f"spef {corner}", read_spef_head(view(f"_{corner}.spef"), design), "header and nets")
 
     # The pin-order file must list the abstract's signal pins at their centres.

@@ -160,15 +160,25 @@ def main():
         "same port and edge, an output table read at the same load. A row gives the worst",
         "figure of its ports on each side (the largest, or for output_early the smallest)",
         "and the port and edge with the least margin, Liberty minus sign-off.",
-        f"A Liberty figure smaller than sign-off's by more than {TOLERANCE_NS * 1000:.0f} ps is kinder: a defect.",
-        "The early clock-to-output is shown for the top's hold checks, which the single",
-        "Liberty arc cannot carry (see the integration notes).",
+        "The early clock-to-output is read from the early view (NAME_CORNER_early.lib),",
+        "every other figure from the main view, and the two views must agree on all",
+        "figures but the clock-to-output.",
+        f"A Liberty figure kinder than sign-off's by more than {TOLERANCE_NS * 1000:.0f} ps is a defect: a smaller",
+        "setup or hold requirement or late clock-to-output, or a larger early clock-to-output.",
         "",
     ]
     defects = []
     for corner in arguments.corners.split():
         directions, model = model_figures(os.path.join(arguments.views, f"{arguments.design}_{corner}.lib"),
                                           arguments.design)
+        early_directions, early_model = model_figures(
+            os.path.join(arguments.views, f"{arguments.design}_{corner}_early.lib"), arguments.design)
+        if early_directions != directions:
+            fail(f"{corner}: the early view's pins differ from the main view's")
+        for key in model:
+            if key[1] != "output" and key in early_model \
+                    and numbers(model[key].attributes["values"]) != numbers(early_model[key].attributes["values"]):
+                defects.append(f"{corner} {key[0]} {key[1]} {key[2]}: the early view differs from the main view")
         signoff, loads, sinks = signoff_figures(os.path.join(arguments.work, f"signoff_{corner}_ports.tsv"))
 
         # Arcs must exist on both sides alike.
@@ -196,9 +206,10 @@ def main():
                             continue
                         measured = signoff[(port, check, edge)][0]
                         key = (port, "output" if check.startswith("output") else check, edge)
-                        if key not in model:
+                        view = early_model if check == "output_early" else model
+                        if key not in view:
                             continue
-                        figure = table_at(model[key], loads.get(port, 0.0))
+                        figure = table_at(view[key], loads.get(port, 0.0))
                         rows.append((figure - measured, figure, measured, port, edge))
                 if not rows:
                     lines.append(f"  {label:<14} {check:<13} {'-':>9} {'-':>9} {'-':>8}  {'no arc on either side':<18}")
@@ -211,11 +222,10 @@ def main():
                 worst_signoff = pick(row[2] for row in rows)
                 if check == "output_early":
                     margin, _, _, port, edge = max(rows)
-                    lines.append(f"  {label:<14} {check:<13} {worst_model:>9.3f} {worst_signoff:>9.3f} {margin:>+8.3f}"
-                                 f"  {port + ' ' + edge:<18} too late for the top's hold")
-                    continue
-                margin, _, _, port, edge = min(rows)
-                kinder = [row for row in rows if row[0] < -TOLERANCE_NS]
+                    kinder = [row for row in rows if row[0] > TOLERANCE_NS]
+                else:
+                    margin, _, _, port, edge = min(rows)
+                    kinder = [row for row in rows if row[0] < -TOLERANCE_NS]
                 verdict = f"KINDER on {len(kinder)} of {len(rows)}" if kinder else f"ok, {len(rows)} arcs"
                 for row in kinder:
                     defects.append(f"{corner} {row[3]} {check} {row[4]}: Liberty {row[1]:.3f} ns,"

@@ -140,7 +140,7 @@ set handle [open $::env(VIEW_PORTS)]
 foreach row [split [string trim [read $handle]] \n] {
     set fields [split $row \t]
     switch [lindex $fields 0] {
-        setup - hold - output_late {
+        setup - hold - output_late - output_early {
             lassign $fields kind port edge value
             dict set measured $port $kind $edge $value
         }
@@ -179,79 +179,98 @@ proc table_at {indices values load} {
 }
 
 # PATCH
+# Two views are written for each corner. The main view carries the late
+# clock-to-output, for setup at the top. A Liberty arc holds one figure, so
+# the early view carries the early clock-to-output, for hold at the top.
+# Both share the setup and hold requirements and the clock tree.
 set handle [open $nominal_file]
-set lines [split [read $handle] \n]
+set nominal_lines [split [read $handle] \n]
 close $handle
-set out {}
-set pin ""
-set type ""
-set edge ""
-set index ""
-set replaced [dict create]
-foreach line $lines {
-    if {[regexp {^\s*comment\s*:} $line]} {
-        set line "  comment : \"Written by scripts/write_timing_view.tcl: write_timing_model, with figures that carry the block's on-chip variation derates\";"
-    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set type ""
-    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
-    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
-    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
-        set edge ""
-    } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
-    } elseif {[regexp {^(\s*)values\("([^"]*)"\)(.*)$} $line -> indent values rest] && $edge ne ""} {
-        set key "$pin $type $edge"
-        switch $type {
-            setup_rising - hold_rising {
-                set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
-                if {![dict exists $measured $pin $check $edge]} {
-                    give_up "the model has a $check arc on $pin, which the session did not time"
+
+proc patch_model {nominal_lines output_kind comment} {
+    global measured tree_figures
+    set out {}
+    set pin ""
+    set type ""
+    set edge ""
+    set index ""
+    set replaced [dict create]
+    foreach line $nominal_lines {
+        if {[regexp {^\s*comment\s*:} $line]} {
+            set line "  comment : \"$comment\";"
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+        } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+        } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+            set edge ""
+        } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+        } elseif {[regexp {^(\s*)values\("([^"]*)"\)(.*)$} $line -> indent values rest] && $edge ne ""} {
+            set key "$pin $type $edge"
+            switch $type {
+                setup_rising - hold_rising {
+                    set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+                    if {![dict exists $measured $pin $check $edge]} {
+                        give_up "the model has a $check arc on $pin, which the session did not time"
+                    }
+                    set line [format {%svalues("%.5f")%s} $indent [dict get $measured $pin $check $edge] $rest]
+                    dict set replaced $key 1
                 }
-                set line [format {%svalues("%.5f")%s} $indent [dict get $measured $pin $check $edge] $rest]
-                dict set replaced $key 1
-            }
-            rising_edge {
-                if {![dict exists $measured $pin output_late $edge] || ![dict exists $measured $pin load]} {
-                    give_up "the model has a clock-to-output arc on $pin, which the session did not time"
+                rising_edge {
+                    if {![dict exists $measured $pin $output_kind $edge] || ![dict exists $measured $pin load]} {
+                        give_up "the model has a clock-to-output arc on $pin, which the session did not time"
+                    }
+                    set nominal [table_at $index $values [dict get $measured $pin load]]
+                    set scale [expr {[dict get $measured $pin $output_kind $edge] / $nominal}]
+                    set scaled [lmap value [split [string map {" " ""} $values] ,] {format %.5f [expr {$value * $scale}]}]
+                    set line [format {%svalues("%s")%s} $indent [join $scaled ,] $rest]
+                    dict set replaced $key 1
                 }
-                set nominal [table_at $index $values [dict get $measured $pin load]]
-                set scale [expr {[dict get $measured $pin output_late $edge] / $nominal}]
-                set scaled [lmap value [split [string map {" " ""} $values] ,] {format %.5f [expr {$value * $scale}]}]
-                set line [format {%svalues("%s")%s} $indent [join $scaled ,] $rest]
-                dict set replaced $key 1
+                min_clock_tree_path - max_clock_tree_path {
+                    set line [format {%svalues("%.5f")%s} $indent [dict get $tree_figures $type $edge] $rest]
+                    dict set replaced $key 1
+                }
             }
-            min_clock_tree_path - max_clock_tree_path {
-                set line [format {%svalues("%.5f")%s} $indent [dict get $tree_figures $type $edge] $rest]
-                dict set replaced $key 1
+        }
+        lappend out $line
+    }
+
+    # Every timed figure must have found its arc.
+    dict for {port kinds} $measured {
+        dict for {kind edges} $kinds {
+            if {$kind ni [list setup hold $output_kind]} {
+                continue
+            }
+            set type [dict get [list setup setup_rising hold hold_rising $output_kind rising_edge] $kind]
+            dict for {edge value} $edges {
+                if {![dict exists $replaced "$port $type $edge"]} {
+                    give_up "$port has a measured $kind ($edge) but no such arc in the model"
+                }
             }
         }
     }
-    lappend out $line
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        foreach edge {rise fall} {
+            if {![dict exists $replaced "clk $type $edge"]} {
+                give_up "the model has no $type ($edge) on clk"
+            }
+        }
+    }
+    return [list [join $out \n] [dict size $replaced]]
 }
 
-# Every timed figure must have found its arc.
-dict for {port kinds} $measured {
-    dict for {kind edges} $kinds {
-        if {$kind eq "load"} {
-            continue
-        }
-        set type [dict get {setup setup_rising hold hold_rising output_late rising_edge} $kind]
-        dict for {edge value} $edges {
-            if {![dict exists $replaced "$port $type $edge"]} {
-                give_up "$port has a measured $kind ($edge) but no such arc in the model"
-            }
-        }
+foreach {output_kind suffix comment} {
+    output_late "" "Written by scripts/write_timing_view.tcl: write_timing_model, with figures that carry the block's on-chip variation derates and the late clock-to-output, for setup"
+    output_early _early "Written by scripts/write_timing_view.tcl: write_timing_model, with figures that carry the block's on-chip variation derates and the early clock-to-output, for hold"
+} {
+    lassign [patch_model $nominal_lines $output_kind $comment] text count
+    if {$suffix ne "" && ![regsub {library\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text "library (\\1$suffix)" text]} {
+        give_up "the model names no library"
     }
+    set lib_file [file join $view_dir ${design}_$corner$suffix.lib]
+    set handle [open $lib_file w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "write_timing_view: $corner model$suffix written with $count derated figures"
 }
-foreach type {min_clock_tree_path max_clock_tree_path} {
-    foreach edge {rise fall} {
-        if {![dict exists $replaced "clk $type $edge"]} {
-            give_up "the model has no $type ($edge) on clk"
-        }
-    }
-}
-set lib_file [file join $view_dir ${design}_$corner.lib]
-set handle [open $lib_file w]
-puts -nonewline $handle [join $out \n]
-close $handle
-puts "write_timing_view: $corner model written with [dict size $replaced] derated figures"
