@@ -9,9 +9,9 @@ set of scan chains: revision A uses the full outline, and revision B gives a
 full-width strip along the north edge to the visual-odometry block.
 
 These notes hold what the hand-off package does not show by itself. Figures
-name the run that made them: s4 is the sign-off run of revision A, s5 that of
-revision B, and s4i and s5i are the runs of power and IR drop alone on the
-same two layouts with the chip grid's feed points.
+name the run that made them: s8 is the release sign-off run of revision A
+and s9 that of revision B (``make signoff`` from a clean checkout), and
+the package figures come from ``make views`` on the same layouts.
 
 Outline
 -------
@@ -27,7 +27,7 @@ item                         revision A              revision B
 die (um)                     3640.90 x 1830.56       3640.90 x 1629.28
 core (um)                    3620.66 x 1808.80       3620.66 x 1607.52
 north strip (um)             held free, 201.28       ceded
-utilization, routed          42.35% (s4)             47.44% (s5)
+utilization, routed          42.16% (s8)             47.26% (s9)
 ===========================  ======================  ======================
 
 The strip height is the height at which revision B's own cells, taps and
@@ -91,7 +91,8 @@ file                                contents
 ``jongsong_dem.gds``                layout, with every top-level pin shape also on datatype 20
 ``jongsong_dem.lef``                abstract: met1 to met4 obstructed, met5 holds the supply pins
 ``jongsong_dem.v``, ``_pg.v``       netlist without and with supplies
-``jongsong_dem_CORNER.lib``         timing model of the functional mode, one per corner
+``jongsong_dem_CORNER.lib``         timing model of the functional mode, late clock-to-output
+``jongsong_dem_CORNER_early.lib``   the same with the early clock-to-output, for hold
 ``jongsong_dem_CORNER.spef``        parasitics, one per corner
 ``jongsong_dem_MODE.sdc``           constraints of ``func``, ``shift`` and ``capture``
 ``jongsong_dem.pins``               pin order
@@ -113,22 +114,22 @@ Clock
 tree. The insertion delay below counts from the ``clk`` pin to the register
 clock pins, with the 5% on-chip variation. The Liberty's
 ``max_clock_tree_path`` and ``min_clock_tree_path`` carry the latest and the
-earliest arrival. Sign-off's own insertion figure (3.921 ns at ss in s4,
-4.196 ns in s5) is counted differently, and includes the driving cell that
-the constraints put on ``clk`` (``clkbuf_8``).
+earliest arrival. Sign-off's own insertion figure (4.370 ns at ss in s8,
+4.186 ns in s9) is counted differently, and includes the driving cell
+that the constraints put on ``clk`` (``clkbuf_8``).
 
 ========  ================================  ================================
-corner    revision A (s4), ns               revision B (s5), ns
+corner    revision A (s8), ns               revision B (s9), ns
           earliest / mean late / latest     earliest / mean late / latest
 ========  ================================  ================================
-ss        3.592 / 4.088 / 4.210             3.790 / 4.377 / 4.510
-tt        2.000 / 2.276 / 2.338             2.116 / 2.430 / 2.496
-ff        1.337 / 1.526 / 1.561             1.417 / 1.621 / 1.662
+ss        4.069 / 4.560 / 4.742             3.879 / 4.366 / 4.518
+tt        2.244 / 2.518 / 2.612             2.143 / 2.411 / 2.486
+ff        1.489 / 1.672 / 1.718             1.418 / 1.600 / 1.639
 ========  ================================  ================================
 
-Skew at the registers is 0.160 ns in revision A (s4) and 0.302 ns in
-revision B (s5). The top's tree must allow for revision B's longer tree,
-about 0.3 ns more at ss, if it is to take either revision.
+Skew at the registers is 0.109 ns in revision A (s8) and 0.114 ns in
+revision B (s9). Both trees are evened out after routing, so the two
+revisions' insertion delays differ by less than 0.2 ns at ss.
 
 Timing views
 ------------
@@ -150,14 +151,14 @@ with ones that carry the block's own on-chip variation and SRAM derates:
   (30 fF east, 10 fF north and scan),
 - the clock tree's latest and earliest arrival.
 
-A Liberty arc holds one clock-to-output figure, and it is the late one. For
-its own hold checks against ``map_*``, ``stat_*`` and ``scan_out`` the top
-must use the early figure, which is 0.95/1.05 (0.905) of the late one. We
-give the block's instance ``set_timing_derate -early -cell_delay 0.90`` and
-``set_timing_derate -late -cell_delay 1.0``, which replace the top's own
-derates on that instance and do not count the block's variation twice. The
-setup and hold arcs already carry the block's variation, so the top must not
-derate the instance's checks (``-cell_check``).
+A Liberty arc holds one clock-to-output figure. The main view carries the
+late one, for the top's setup checks, and the early view
+(``jongsong_dem_CORNER_early.lib``) the early one, for the top's hold checks
+against ``map_*``, ``stat_*`` and ``scan_out``. The two views differ in
+nothing else. In OpenSTA the top reads them as the maximum and minimum
+library of each corner (``read_liberty -max`` and ``read_liberty -min``).
+Both views already carry the block's variation, so the top must not derate
+the block's instance again.
 
 The Liberty covers the functional mode. Shift and capture are timed with the
 netlist, the SPEF and the mode's SDC.
@@ -180,34 +181,34 @@ a ``buf_2``.
 
 Against the ``clk`` pin the ports need the figures below. Each is the worst
 port of its group in ns, from the package of each revision (``make views``
-on the layouts of s4 and s5) and its comparison with sign-off's own timing of
-the same layout, database and parasitics. In every row the Liberty equals
-sign-off within 1 ps, and no arc is kinder than sign-off
-(``jongsong_dem_liberty_check.rpt``). A negative setup means that data may
-arrive after the clock edge at the pin.
+on the layouts and sign-off runs s8 and s9) and its comparison with
+sign-off's own timing of the same layout, database and parasitics. In every
+row the Liberty equals sign-off within 1 ps, and no arc is kinder than
+sign-off (``jongsong_dem_liberty_check.rpt``). The early clock-to-output
+comes from the early view. A negative setup means that data may arrive after
+the clock edge at the pin.
 
 ======================================  ======  ======  ======  ======  ======  ======
 check                                   A ss    A tt    A ff    B ss    B tt    B ff
 ======================================  ======  ======  ======  ======  ======  ======
-``pt_*`` setup                          -1.975  -1.180  -0.817  -1.951  -1.235  -0.851
-``pt_*`` hold                           3.173   1.805   1.226   3.311   1.881   1.274
-``rst_n`` setup                         1.375   0.650   0.362   1.082   0.504   0.233
-``rst_n`` hold                          3.143   1.762   1.186   3.200   1.793   1.208
-``map_*`` clock-to-output, late         6.371   3.494   2.303   6.723   3.682   2.424
-``map_*`` clock-to-output, early        4.670   2.576   1.717   4.926   2.707   1.793
-``stat_*`` clock-to-output, late        6.284   3.437   2.275   6.492   3.570   2.361
-``stat_*`` clock-to-output, early       5.531   3.023   1.998   5.358   2.944   1.949
+``pt_*`` setup                          -2.092  -1.289  -0.879  -1.588  -1.029  -0.706
+``pt_*`` hold                           3.620   2.038   1.370   3.357   1.902   1.286
+``rst_n`` setup                         1.468   0.705   0.425   1.434   0.650   0.399
+``rst_n`` hold                          3.496   1.954   1.312   2.926   1.621   1.079
+``map_*`` clock-to-output, late         7.132   3.889   2.547   6.701   3.662   2.413
+``map_*`` clock-to-output, early        5.118   2.807   1.854   4.859   2.658   1.757
+``stat_*`` clock-to-output, late        6.716   3.662   2.416   6.454   3.518   2.315
+``stat_*`` clock-to-output, early       5.772   3.166   2.098   5.400   2.967   1.961
 ======================================  ======  ======  ======  ======  ======  ======
 
-The early clock-to-output is sign-off's. The Liberty's single arc is 0.22 to
-0.64 ns later, and the early derate above closes that gap.
-
 Before the present view scripts, the same comparison failed on every port
-arc: at ss the Liberty was kinder by up to 0.20 ns on west setup, 0.36 ns on
-west hold, 0.34 ns on reset and 0.39 ns on clock-to-output. The timing model
-had left out the derates, the extraction had given the vias no resistance
-(the platform's technology LEF has none), and the data inputs' driving
-cells were counted into the arcs.
+arc of the layouts of s4 and s5: at ss the Liberty was kinder by up to
+0.20 ns on west setup, 0.36 ns on west hold, 0.34 ns on reset and 0.39 ns on
+clock-to-output. The timing model had left out the derates, the extraction
+had given the vias no resistance (the platform's technology LEF has none),
+and the data inputs' driving cells were counted into the arcs. A single view
+also gave the top the late clock-to-output for its hold checks, 0.68 ns
+later than sign-off's early figure at ss.
 
 Supply and IR drop
 ------------------
@@ -229,10 +230,10 @@ each strap as a pin along its whole length, but the block has been analysed
 only as fed at the ends.
 
 ==========  ==============================  ==============================
-net         revision A (s4i)                revision B (s5i)
+net         revision A (s8)                 revision B (s9)
 ==========  ==============================  ==============================
-``VPWR``    11.30 mV, 0.63%                 11.31 mV, 0.63%
-``VGND``    9.74 mV, 0.54%                  9.77 mV, 0.54%
+``VPWR``    11.27 mV, 0.63%                 11.28 mV, 0.63%
+``VGND``    9.72 mV, 0.54%                  9.74 mV, 0.54%
 ==========  ==============================  ==============================
 
 The analysis is static at 1.8 V with ideal supplies at the feed points, each
@@ -240,11 +241,9 @@ SRAM at 10 mW as the specification states and the cells at the activity of
 the testbench's workload run. The worst point is the centre of an SRAM in
 the second column from the west. The drop adds to the chip grid's own drop
 up to the strap ends, which leaves the chip at least 2.37% of the
-specification's 3% per rail. The sign-off
-runs s4 and s5 themselves fed each strap along its whole pin and read
-1.54 mV (0.085%), and the package's IR report, which reads the sign-off run,
-says so. ``make views IR_RUN=DIR`` takes the IR drop from another run of the
-same layout, such as s4i.
+specification's 3% per rail. Sign-off runs before s6 fed each strap along
+its whole pin and read 1.54 mV (0.085%). ``make views IR_RUN=DIR`` takes the
+IR drop from another run of the same layout.
 
 Estimates
 ---------
@@ -306,7 +305,7 @@ pin                  x (um)         y, A (um)     y, B (um)
 ===================  =============  ============  ============
 
 Placement, sizing, buffering, the clock tree and routing are redone, so
-revision B has its own timing views. Its tree is about 0.3 ns longer (see
-Clock), its worst setup slack is +0.390 ns at ss against +0.517 ns in
-revision A, and its port figures differ from revision A's by up to 0.35 ns
-(see Port timing). Its met5 grid has four straps fewer per net.
+revision B has its own timing views. Its tree is about 0.2 ns shorter at ss
+(see Clock), its worst setup slack is +0.261 ns at ss against +0.483 ns in
+revision A (s9, s8), and its port figures differ from revision A's by up to
+0.57 ns (see Port timing). Its met5 grid has four straps fewer per net.

@@ -166,7 +166,7 @@ input and failed.
 =======================  ======================================  =============================================
 check                    what it holds                           bad input that made it fail
 =======================  ======================================  =============================================
-``model_selftest.py``    the model's key, fill, rock and tie      reference height taken from the last cell;
+``model_selftest.py``    the model's key, fill, rock and tie     reference height taken from the last cell;
                          rules; the key for all 4096 x 32        ties by ``>=``; the key shifted by 20
                          inputs
 ``check_floorplan``      utilization, aspect, macros, halos,     a macro turned to R0 and a west pin moved
