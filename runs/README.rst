@@ -26,6 +26,14 @@ s4    5433a52     whole sign-off     +0.517        0       +0.115      0        
 s5    0827c9b     sign-off, rev. B   +0.390        0       +0.099      0         0      428,669      47.44%
 s4i   d44ca61     power, ir only     -             -       -           -         -      -            -
 s5i   d44ca61     power, ir, rev. B  -             -       -           -         -      -            -
+a7    1f7cb10     routed, ECO, GDS   +0.132        0       +0.092      0         0      416,034      42.16%
+b3    1f7cb10     routed (rev. B)    +0.014        0       +0.130      0         0      417,895      47.26%
+q1    1f7cb10     slack and limits   +0.483        0       +0.099      -         -      -            -
+q2    1f7cb10     same, rev. B       +0.261        0       +0.122      -         -      -            -
+s6    886c987     sign-off, no LVS   +0.483        0       +0.099      0         0      416,237      42.16%
+s7    886c987     same, rev. B       +0.261        0       +0.122      0         0      418,047      47.26%
+s8    6e51346     release sign-off   +0.483        0       +0.099      0         0      416,237      42.16%
+s9    6e51346     same, rev. B       +0.261        0       +0.122      0         0      418,047      47.26%
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -40,6 +48,16 @@ had finished passed. Run a6 is the first with the repair that keeps the
 synthesized logic (no pin swaps or remapping), which revision B's frozen
 logic check needs; b2 is revision B on the same flow.
 
+Runs a7 and b3 are the first layouts with the SRAM inputs held to 0.2 ns
+and the clock tree evened out after routing. Runs q1 and q2 judged them with
+the checks slack, electrical, clocks and sdc alone. Runs s6 to s9 are
+``make signoff`` from a clean checkout, which builds both revisions again
+and judges them side by side. The layouts of s6 to s9 are those of a7 and b3
+to the picosecond. s6 and s7 lost LVS to a crash of the extractor, which
+8222a95 mends. s8 and s9 ran with ``--release`` and passed.
+``s8_worst_paths.rpt`` and ``s9_worst_paths.rpt`` are copies of the reports
+that ``make worst-paths`` wrote in that ``make signoff``.
+
 Records
 -------
 
@@ -51,3 +69,6 @@ Records
   revision B needed from the flow.
 - ``r06_signoff_pass.rst``: the whole sign-off of revision A (s4) and the IR
   drop with the grid fed at the strap ends (s4i, s5i).
+- ``r07_closure.rst``: both revisions judged at one commit (s6 to s9), SRAM
+  input slew, revision B's clock tree, worst paths per class, clock gates
+  and the own checks' faults.
