@@ -255,7 +255,9 @@ branch coverage            99.0% (204 of 206)        99.0% (204 of 206)
 Both runs drew the same mutants, except that s4 proved control mutant 94
 equivalent and replaced it with mutant 112, which the testbench caught. In
 this run the proof of 94 did not finish, so it stays a survivor and control
-falls by one. No survivor of s4 was caught, because none of them changes a
+falls by one. Whether that proof ends in time varies from run to run: s6,
+s10 and s11 gave 19 of 20, and s8 and s9 gave 18 of 20 with 94 among the
+survivors. All of them gave 27 of 30. No survivor of s4 was caught, because none of them changes a
 bank gate. Coverage left the same three lines and two branches of
 ``dem_sweep_lane`` in both runs. The survivors, and why no test at the ports
 can catch them:

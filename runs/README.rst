@@ -34,6 +34,8 @@ s6    886c987     sign-off, no LVS   +0.483        0       +0.099      0        
 s7    886c987     same, rev. B       +0.261        0       +0.122      0         0      418,047      47.26%
 s8    6e51346     release sign-off   +0.483        0       +0.099      0         0      416,237      42.16%
 s9    6e51346     same, rev. B       +0.261        0       +0.122      0         0      418,047      47.26%
+s10   3809c98     release, tag v1.0  +0.483        0       +0.099      0         0      416,237      42.16%
+s11   3809c98     same, rev. B       +0.261        0       +0.122      0         0      418,047      47.26%
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -54,7 +56,8 @@ the checks slack, electrical, clocks and sdc alone. Runs s6 to s9 are
 ``make signoff`` from a clean checkout, which builds both revisions again
 and judges them side by side. The layouts of s6 to s9 are those of a7 and b3
 to the picosecond. s6 and s7 lost LVS to a crash of the extractor, which
-8222a95 mends. s8 and s9 ran with ``--release`` and passed.
+8222a95 mends. s8 and s9 ran with ``--release`` and passed, and s10 and s11
+repeated them at the release tag ``v1.0``.
 ``s8_worst_paths.rpt`` and ``s9_worst_paths.rpt`` are copies of the reports
 that ``make worst-paths`` wrote in that ``make signoff``.
 

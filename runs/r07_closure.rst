@@ -14,6 +14,8 @@ s6      A         886c987   FAIL: 30 passed, LVS stopped (magic crash)
 s7      B         886c987   FAIL: 31 passed, LVS stopped (magic crash)
 s8      A         6e51346   PASS: 32 passed, release
 s9      B         6e51346   PASS: 33 passed, release
+s10     A         3809c98   PASS: 32 passed, release (tag v1.0)
+s11     B         3809c98   PASS: 33 passed, release (tag v1.0)
 ======  ========  ========  ==========================================
 
 Runs s6 and s7 were started with ``HOME`` unset. The kit's Magic, which the
@@ -33,6 +35,11 @@ holds the figures of s6 and s7, which were made with ``--record``. A first start
 with both flags stopped at once::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Runs s10 and s11 repeated ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of the release tag ``v1.0`` (3809c98), which differs from
+6e51346 in view scripts, documents and records only. Both passed, with
+every figure of s8 and s9 unchanged.
 
 The last lines of s8 and s9::
 
@@ -250,8 +257,9 @@ none while idle. It runs in ``make ci`` and ``make signoff``.
 
 The sign-off faults show each check failing: a bank gate held open and a
 bank gate one cycle late fail the bench, and lane 2's gate held open fails
-``make gate-check`` while the bench passes. Mutants in s8: 27 of 30 and
-19 of 20 in control logic. Lane 2's last-cell marker stuck at 0 keeps that
+``make gate-check`` while the bench passes. Mutants in s8 and s9: 27 of 30,
+and 18 of 20 in control logic (19 of 20 in s6, s10 and s11, where the proof
+that control mutant 94 is equivalent finished in time). Lane 2's last-cell marker stuck at 0 keeps that
 lane's gate open and changes no port, so it survives the bench. It is caught
 by ``make gate-check`` only and stays listed as a miss of the bench.
 

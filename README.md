@@ -113,7 +113,11 @@ scripts (the early views), the documents and the run records, none of which
 the build or the sign-off command reads, so a clean checkout of the tag
 rebuilds the same layouts. The hand-off packages of both revisions were
 built with the tag's view scripts from the layouts and runs of s8 and s9,
-and `make check-views` passed on both.
+and `make check-views` passed on both. Runs s10 and s11 then repeated the
+whole `make signoff SIGNOFF_FLAGS=--release` and `make views` (both
+revisions) from a clean checkout of the tag itself: both ended
+`SIGNOFF PASS`, every own check and `make check-views` (105 of 105) passed,
+and every figure in the table came out as in s8 and s9.
 
 Closed in this release: every target in the table above on both revisions,
 the outline limits, DRC and LVS, IR drop fed at the strap ends, the SRAM
