@@ -38,6 +38,9 @@ def read_netlist(path, design):
             continue
         master, instance = cell.group(1), plain(cell.group(2))
         pins = {pin: plain(net) for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", cell.group(3))}
+        if SCAN_FLOP.match(master) and instance.startswith("spare_"):
+            # Spare flops are on no chain.
+            continue
         if SCAN_FLOP.match(master):
             flops[instance] = pins
             if "SCD" in pins:

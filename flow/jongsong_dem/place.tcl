@@ -21,10 +21,86 @@ estimate_parasitics -placement
 with_test_mode_released repair_design
 report_utilization repair
 
+# SPARE CELLS
+# Clusters go where each unit's registers sit, and one more beside the east
+# and north pins, clear of the channel mouths and of the north strip. Spare
+# flops join the register tree at the root clock net, the net that clocks
+# the most flops.
+set clock_sinks [dict create]
+foreach inst [scan_flops] {
+    dict incr clock_sinks [[[$inst findITerm CLK] getNet] getName]
+}
+set clock_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $clock_sinks] 0]
+set clock_net [[block] findNet $clock_net]
+
+set core [[block] getCoreArea]
+set strip_bottom [microns [$core yMax]]
+if {$revision eq "A"} {
+    set strip_bottom [expr {$strip_bottom - $north_strip_um}]
+}
+set keepouts [spare_keepouts $spare_mouth_um $macro_halo_um $strip_bottom]
+set clusters {}
+foreach {group prefixes count} $spare_groups {
+    set registers [unit_registers $prefixes]
+    if {[llength $registers] < $count} {
+        flow_fail "spare group $group finds [llength $registers] registers of $prefixes"
+    }
+    set index 0
+    foreach centre [spare_centres $registers $count] {
+        lappend clusters spare_${group}_$index $centre
+        incr index
+    }
+}
+foreach {group edge} $spare_pin_groups {
+    set ports [lsearch -all -inline -glob [lmap bterm [[block] getBTerms] {$bterm getName}] [dict get $spare_pin_ports $edge]]
+    set xs {}
+    set ys {}
+    foreach name $ports {
+        set box [[[block] findBTerm $name] getBBox]
+        lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {$edge eq "east"} {
+        set x [expr {[microns [$core xMax]] - $spare_pin_distance_um}]
+    } else {
+        set y [expr {$strip_bottom - $spare_mouth_um - $spare_pin_distance_um}]
+    }
+    lappend clusters spare_${group}_pins [list $x $y]
+}
+set spares 0
+set grid [cell_density $spare_bin_um]
+foreach {name centre} $clusters {
+    lassign [sparse_spot {*}$centre $spare_cluster_reach_um $keepouts grid $spare_bin_density $spare_search_um] x y
+    puts [format "SPARE cluster %-24s at %8.2f %8.2f for %8.2f %8.2f" $name $x $y {*}$centre]
+    incr spares [add_spare_cluster $name $x $y $spare_mix $spare_tie_master $clock_net]
+}
+global_connect
+record_figure spare_clusters [expr {[llength $clusters] / 2}]
+record_figure spare_cells $spares
+
 # LEGALIZE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding_sites -right $conb_padding_sites
 detailed_placement
 check_placement -verbose -report_file_name [report_file placement.rpt]
+
+# Spares and their ties stay where they are from here on. Only the flops
+# stay open to the tree builder, which must connect their clock pins.
+foreach inst [[block] getInsts] {
+    if {![is_spare $inst] && ![string match tie_spare_* [$inst getName]]} {
+        continue
+    }
+    $inst setPlacementStatus FIRM
+    if {![is_scan_flop $inst]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [[block] getNets] {
+    if {[string match tie_spare_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 
 # REPORTS
 estimate_parasitics -placement

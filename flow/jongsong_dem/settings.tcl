@@ -107,3 +107,42 @@ set routing_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set routed_hold_margin_ns 0.03
 set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# SPARE CELLS
+# Each cluster holds the mix once, and the tie cell that holds its inputs
+# low. Clusters per group are spread over the group's registers, and the pin
+# groups add one cluster inside the east and north pins. The mix is derived
+# in the specification.
+set spare_mix {
+    sdfxtp_1 2
+    nand2_2 1
+    nor2_2 1
+    inv_2 1
+    inv_4 1
+    buf_2 1
+    buf_8 1
+    mux2_2 1
+    xor2_2 1
+    a21oi_2 1
+    o21ai_2 1
+    conb_1 1
+}
+set spare_groups {
+    projection {u_ingress u_rotate u_bin} 8
+    lane_0 {u_lane_0} 4
+    lane_1 {u_lane_1} 4
+    lane_2 {u_lane_2} 4
+    lane_3 {u_lane_3} 4
+    accumulator {u_accum u_grid_ctrl} 6
+    egress {u_egress} 3
+    status {u_config u_status} 3
+}
+set spare_pin_groups {egress east status north}
+set spare_pin_ports {east map_* north stat_*}
+set spare_pin_distance_um 60.0
+set spare_tie_master sky130_fd_sc_hd__conb_1
+set spare_mouth_um 40.0            ;# keep-out in front of each column channel's ends
+set spare_cluster_reach_um 20.0    ;# half side of a legalized cluster
+set spare_bin_um 20.0
+set spare_bin_density 0.3          ;# most cell area in a bin that takes a cluster
+set spare_search_um 200.0

@@ -1,6 +1,7 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_dir lib stage.tcl]
 source [file join $flow_dir lib scan.tcl]
+source [file join $flow_dir lib spares.tcl]
 source [file join $flow_dir lib timing.tcl]
 source [file join $flow_dir jongsong_dem settings.tcl]
 

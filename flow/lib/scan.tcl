@@ -12,10 +12,11 @@ proc is_scan_flop {inst} {
     return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
 }
 
+# Spare flops are on no chain.
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[is_scan_flop $inst]} {
+        if {[is_scan_flop $inst] && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }
