@@ -207,7 +207,7 @@ scan-sim:
 	test -f $(FINAL_NETLIST)
 	mkdir -p $(SIM_DIR)
 	$(SIM_TOOL) $(CELL_MODELS) $(SRAM_MODEL) $(FINAL_NETLIST) scripts/scan_shift_sim.sv --top scan_shift_tb \
-	    +flops=$$(grep -c -E '^ *sky130_fd_sc_hd__sdf' $(FINAL_NETLIST)) 2>&1 | tee $(SIM_DIR)/scan_shift.log
+	    +flops=$$(grep -E '^ *sky130_fd_sc_hd__sdf' $(FINAL_NETLIST) | grep -c -v -E '^ *\S+ spare_') 2>&1 | tee $(SIM_DIR)/scan_shift.log
 	grep -q '^SCAN SHIFT PASS' $(SIM_DIR)/scan_shift.log
 	! grep -q 'FAIL' $(SIM_DIR)/scan_shift.log
 
@@ -259,7 +259,7 @@ signoff-command: $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) $(RUN_DIR)/views/$(DESIGN).pins
 	HOME="$${HOME-}" signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
 .NOTPARALLEL: signoff-checks
-signoff-checks: check-layout clock-report scan-sim xprop-sim gate-check
+signoff-checks: check-layout clock-report spare-report scan-sim xprop-sim gate-check
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR)

@@ -50,3 +50,18 @@ name = "lane_gate_open"
 patch = "tests/faults/lane_gate_open.patch"
 command = "make gate-check"
 says = "GATE CHECK FAIL lane 2"
+
+# SPARE CELLS
+[[fault]]
+name = "spare_input_open"
+build = "python3 tests/faults/spare_input_open.py build/jongsong_dem_b/final.def spare_lane_2_1_nand2_2_0 B"
+command = "make REVISION=B spare-report"
+says = "spare_lane_2_1_nand2_2_0: input B is open"
+needs = ["build/jongsong_dem_b/final.def", "build/jongsong_dem_b/4_place.def", "build/synth/jongsong_dem.v"]
+
+[[fault]]
+name = "spare_output_used"
+build = "python3 tests/faults/spare_output_used.py build/jongsong_dem_b/final.def spare_status_pins_inv_2_0 Y u_status.stat_overrun"
+command = "make REVISION=B spare-report"
+says = "spare_status_pins_inv_2_0: output Y drives u_status.stat_overrun"
+needs = ["build/jongsong_dem_b/final.def", "build/jongsong_dem_b/4_place.def", "build/synth/jongsong_dem.v"]
