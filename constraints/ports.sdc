@@ -41,7 +41,8 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # The scan ports get half the period each way. Inside, scan_in reaches the
 # first flop of its chain and scan_out leaves the last one, with no logic.
-# scan_en is held by case analysis in every mode but the router's.
+# scan_en reaches every scan enable pin through its buffer tree. It is free
+# in the capture mode and the router's, and held in the other two.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max [expr {0.5 * $port_period}] $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs

@@ -55,7 +55,7 @@ input_pct = [0, 40]
 driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]
-name = "scan_in*"
+name = ["scan_in*", "scan_en"]
 input_pct = [0, 50]
 driver = "sky130_fd_sc_hd__buf_2"
 
