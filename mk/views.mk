@@ -20,7 +20,7 @@ VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _pg.v)
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEW_LIB := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner)_early.lib)
-VIEW_REPORTS := $(addprefix $(VIEWS_DIR)/$(DESIGN),_timing.rpt _worst_paths.rpt _ir.rpt _ir.png _liberty_check.rpt)
+VIEW_REPORTS := $(addprefix $(VIEWS_DIR)/$(DESIGN),_timing.rpt _worst_paths.rpt _spares.rpt _ir.rpt _ir.png _liberty_check.rpt)
 VIEW_FILES := $(VIEW_LAYOUT) $(VIEW_SDC) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_REPORTS) \
     $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .pins .scan)
 CHECK_VIEWS := python3 scripts/check_views.py --design $(DESIGN) --def $(RUN_DIR)/final.def \
@@ -132,6 +132,12 @@ $(VIEWS_DIR)/$(DESIGN)_worst_paths.rpt: worst-paths $(VIEW_SIGNED)
 	test -s $(VIEW_PATHS_DIR)/worst_paths.rpt
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEW_PATHS_DIR)/worst_paths.rpt $@
+
+# SPARE CELLS
+$(VIEWS_DIR)/$(DESIGN)_spares.rpt: spare-report $(VIEW_SIGNED)
+	grep -q '^SPARE REPORT PASS' $(SPARE_REPORT)
+	mkdir -p $(VIEWS_DIR)
+	cp $(SPARE_REPORT) $@
 
 # IR DROP
 # IR_RUN may name another run of the sign-off command on this layout, such as

@@ -270,7 +270,7 @@ def check_views(results, design, def_file, view_dir, corners, modes):
     label = os.path.basename(os.path.dirname(os.path.abspath(view_dir)))
     print(f"PACKAGE {view_dir}")
     suffixes = [".gds", ".lef", ".v", "_pg.v", ".pins", ".scan", "_timing.rpt", "_worst_paths.rpt",
-                "_ir.rpt", "_ir.png", "_liberty_check.rpt"]
+                "_spares.rpt", "_ir.rpt", "_ir.png", "_liberty_check.rpt"]
     suffixes += [f"_{mode}.sdc" for mode in modes]
     suffixes += [f"_{corner}{kind}" for corner in corners for kind in (".lib", "_early.lib", ".spef")]
     missing = [suffix for suffix in suffixes if not present(suffix)]
@@ -380,6 +380,10 @@ def check_views(results, design, def_file, view_dir, corners, modes):
                  f"{len(rows_found)} of {len(modes) * len(corners)} mode and corner rows")
     paths = read_text(view("_worst_paths.rpt"))
     results.item("worst paths", all(mode in paths for mode in modes), f"{len(paths.splitlines())} lines, every mode named")
+    spares = read_text(view("_spares.rpt"))
+    verdict = re.search(r"^SPARE REPORT (PASS|FAIL) (\d+) spares", spares, re.M)
+    results.item("spare report", verdict is not None and verdict.group(1) == "PASS" and int(verdict.group(2)) > 0,
+                 verdict.group(0) if verdict else "no verdict line")
     ir = read_text(view("_ir.rpt"))
     drops = re.findall(r"^(VPWR|VGND)\s+([0-9.]+) mV", ir, re.M)
     width, height = read_png_size(view("_ir.png"))
