@@ -277,7 +277,52 @@ capture        1              0            ``scan_clk``
 ``test_mode`` high selects ``scan_clk`` at the root mux, opens every clock
 gate and deselects the SRAMs. In functional use both must be tied low.
 ``scan_en`` reaches the flops through a buffer tree and has half the scan
-period as its budget, like the scan data.
+period as its budget, like the scan data. The capture mode's constraints
+leave ``scan_en`` free, so that its tree is timed against ``scan_clk`` for
+setup and hold at every scan enable pin. The tester must hold it low through
+the capture edge within that budget.
+
+Spare cells
+-----------
+
+The base layers carry 494 spare cells for a change in metal only, in 38
+clusters of 13. Every cluster holds the same mix, so the counts by kind are
+fixed:
+
+==============================  =====
+cell                            count
+==============================  =====
+``sky130_fd_sc_hd__sdfxtp_1``   76
+``nand2_2``, ``nor2_2``         38 each
+``inv_2``, ``inv_4``            38 each
+``buf_2``, ``buf_8``            38 each
+``mux2_2``, ``xor2_2``          38 each
+``a21oi_2``, ``o21ai_2``        38 each
+``conb_1``                      38
+==============================  =====
+
+=============================  ========  =======  =============================================
+group                          clusters  spares   where
+=============================  ========  =======  =============================================
+projection                     8         104      west band, among ingress, rotation and binning
+lane 0 to lane 3               4 each    52 each  central channel under each macro column
+accumulator and grid control   6         78       central channel between columns 0 and 2
+egress                         4         52       central channel under column 3, and the east
+                                                  band inside the ``map_*`` pins
+configuration and status       4         52       west band and central channel, and the north
+                                                  outer channel below the ``stat_*`` pins
+=============================  ========  =======  =============================================
+
+Both revisions hold the same spares under the same names
+(``spare_GROUP_CLUSTER_CELL_COPY``), each placed by its own layout, since no
+cluster reaches the north strip. The package's ``jongsong_dem_spares.rpt``
+lists every spare with its cell and position, and each cluster's centre.
+Inputs are tied low by one ``conb_1`` per cluster
+(``tie_spare_GROUP_CLUSTER``, net ``tie_spare_GROUP_CLUSTER_low``) and
+outputs are open. A change disconnects the inputs that it uses from that net.
+The spare flops are clocked from ``clk``'s tree and are on no scan chain.
+The specification, section Spare cells, gives how a used spare flop joins a
+chain in metal.
 
 Reset
 -----

@@ -409,6 +409,80 @@ the floorplan and stitched by location after a first global placement into
 is distributed by a buffer tree. Shift runs on ``scan_clk`` at 25 MHz with
 ``test_mode`` high, which opens every clock gate and deselects the SRAMs.
 
+In the capture mode ``scan_en`` is not held. Its tree is timed against
+``scan_clk`` to every scan enable pin, with half the scan period as its input
+budget, as for ``scan_in``.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a functional change after the
+base layers are made needs new metal masks only. We place 494 spares (1.5%
+of the 33,268 cells of the synthesized netlist) in 38 clusters of 13 cells.
+Each cluster holds one copy of this mix:
+
+==============================  ======  ===================================================
+cell                            copies  reason
+==============================  ======  ===================================================
+``sdfxtp_1``                    2       a missed pipeline register, status bit or retimed
+                                        flag, as the block's own flops are
+``nand2_2``, ``nor2_2``         1 each  decode and enable terms, the commonest fix
+``inv_2``, ``inv_4``            1 each  polarity fixes, and a stronger one to drive a
+                                        changed net
+``buf_2``, ``buf_8``            1 each  a hold fix, and re-driving a long net across the
+                                        macro field
+``mux2_2``                      1       a select or bypass in a data path, such as a
+                                        configuration field or the forwarding choice
+``xor2_2``                      1       sign, compare and count fixes in the slope key,
+                                        binning and address arithmetic
+``a21oi_2``, ``o21ai_2``        1 each  an and-or or or-and term in one stage, as in the
+                                        accumulator's forwarding and the lane's decision
+``conb_1``                      1       a changed constant, such as a reset value
+==============================  ======  ===================================================
+
+Clusters are placed where the logic that they serve sits, after the timing
+driven global placement. Each group's registers are cut into equal runs
+along the longer side of their spread, and each run's median position is the
+target of one cluster. The cluster then goes to the nearest 20 um bin whose
+cell area is at most 30% of the bin, so that it moves little of the logic
+around it:
+
+=====================================  ========  ====================================
+group                                  clusters  registers that place them
+=====================================  ========  ====================================
+projection, west band                  8         ingress, rotation and binning
+lane 0 to lane 3                       4 each    the lane's own
+accumulator and grid control           6         accumulator and grid control
+egress                                 4         egress (3), and one inside the east
+                                                 pins in the east band
+configuration and status               4         configuration and status (3), and one
+                                                 below the north pins
+=====================================  ========  ====================================
+
+The status registers sit in the central channel and the configuration
+registers in the west band, so three of this group's clusters are there, and
+the fourth is in the north outer channel under the north pins. No cluster
+comes within 40 um of the ends of a column channel, where the nets to the
+SRAMs enter, or reaches the north strip that revision B cedes, so both
+revisions hold the same spares.
+
+Every input of a spare is tied low by one ``conb_1`` for each cluster, and
+every output is left open. The spares and their tie cells are fixed once
+legalized, and every spare but the flops is marked so that no repair resizes
+or removes it. The flops stay open to the tree builder, which connects their
+clock pins to ``clk``'s tree, so that using one touches no clock wiring.
+Spares are named ``spare_GROUP_CLUSTER_CELL_COPY`` and their tie cells
+``tie_spare_GROUP_CLUSTER``.
+
+Spare flops are on no scan chain, because a chain would use their outputs
+and the chain lengths would move with every change. A spare flop that is
+put to use joins a chain in metal. Its ``SCE`` moves from the tie net to the
+nearest ``scan_enable_net_*`` leaf net, and it is cut into the chain of the
+nearest chain flop: its ``SCD`` takes that flop's ``Q``, and the flop's
+successor takes the spare's ``Q`` on its ``SCD``. That chain grows by one
+flop, which keeps the 8 chains within 5% of each other, and the scan record
+is traced anew from the netlist.
+
 Power
 -----
 

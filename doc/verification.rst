@@ -182,6 +182,11 @@ check                    what it holds                           bad input that 
                                                                  low
 ``scripts/sram_derate``  the SRAM derates from the cells'        a library that it can't parse
                          corner ratios
+``make spare-report``    every spare's inputs tied, outputs      one spare input taken off its tie net; a
+                         open, flops clocked from the tree,      register's D input moved onto a spare's
+                         places and cells unchanged since        output (both in the final DEF)
+                         placement, the mix of each cluster,
+                         keep-outs
 =======================  ======================================  =============================================
 
 Faults in the sign-off run
@@ -213,6 +218,11 @@ fault                            bad input                                      
                                  cell (``dlygate4sd3_1``) in the final DEF
 ``slope_key_shift``              the model's slope key shifted by 20 bits        ``tests/model_selftest.py``   ``FAIL slope_key_is_exact_floor``
                                  instead of 19
+``spare_input_open``             input B of ``spare_lane_2_1_nand2_2_0`` taken   ``make spare-report``         ``spare_lane_2_1_nand2_2_0: input B is
+                                 off its tie net in the final DEF                                              open``
+``spare_output_used``            the D input of ``u_status.stat_overrun`` moved  ``make spare-report``         ``spare_status_pins_inv_2_0: output Y
+                                 onto the output of                                                            drives u_status.stat_overrun``
+                                 ``spare_status_pins_inv_2_0`` in the final DEF
 ===============================  ==============================================  ============================  ==========================================
 
 Revision B runs the same faults on its own layout, except that its pin stays
