@@ -37,19 +37,61 @@ foreach bterm [[block] getBTerms] {
 }
 record_figure eco_port_buffers [llength $changed_nets]
 
-if {[llength $changed_nets] > 0} {
-    detailed_placement
-    foreach name $changed_nets {
-        set net [[block] findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# CLOCK TRUNK DRIVERS
+# Sign-off's extraction put 0.5005 ns on trunk buffer inputs of revision B
+# that this one timed at 0.476 ns, against a limit of 0.5 ns. Each clock
+# tree buffer whose input passes the margin gets its driver one size up.
+read_spef [stage_file 6_route spef]
+set upsized 0
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $cts_buffers $master] < 0} {
+        continue
+    }
+    set input [$inst findITerm A]
+    set slew [get_property [get_pins [$inst getName]/A] slew_max]
+    if {$slew <= $clock_input_slew_ns} {
+        continue
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    set size [lsearch -exact $cts_buffers [[$driver_inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $cts_buffers] - 1} {
+        flow_fail "[$inst getName]/A at $slew ns has a driver that can't be upsized"
+    }
+    replace_cell [$driver_inst getName] [lindex $cts_buffers [expr {$size + 1}]]
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend changed_nets [[$iterm getNet] getName]
         }
+    }
+    puts "ECO clock driver [$driver_inst getName] up for [$inst getName]/A at [format %.3f $slew] ns"
+    incr upsized
+}
+record_figure eco_clock_drivers $upsized
+
+# SRAM OUTPUTS
+# Sign-off also put 27.99 fF on an SRAM read data pin, over the view's
+# 27.56 fF, which this extraction kept under. Capacitance is repaired again
+# with a tenth of each limit in hand. Slews keep the route stage's margin,
+# since resizing for them here cost revision A 0.1 ns of setup.
+with_test_mode_released {
+    repair_design -cap_margin 10 -slew_margin 0
+}
+
+set changed_nets [lsort -unique $changed_nets]
+detailed_placement
+foreach name $changed_nets {
+    set net [[block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental
-if {[llength $changed_nets] > 0} {
-    detailed_route -output_drc [report_file eco_drc.rpt]
-}
+detailed_route -output_drc [report_file eco_drc.rpt]
 check_unique_names
 
 # REPORTS

@@ -105,6 +105,7 @@ set clock_layers met3-met4
 set power_only_layers {met5}
 set routing_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set routed_hold_margin_ns 0.03
+set clock_input_slew_ns 0.45      ;# 10% below the limit, for sign-off's extraction
 set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
