@@ -75,11 +75,11 @@ record_figure eco_clock_drivers $upsized
 
 # SRAM OUTPUTS
 # Sign-off also put 27.99 fF on an SRAM read data pin, over the view's
-# 27.56 fF, which this extraction kept under. Capacitance is repaired again
-# with a tenth of each limit in hand. Slews keep the route stage's margin,
+# 27.56 fF, where this extraction gave 24.2 fF. Capacitance is repaired again
+# with a fifth of each limit in hand. Slews keep the route stage's margin,
 # since resizing for them here cost revision A 0.1 ns of setup.
 with_test_mode_released {
-    repair_design -cap_margin 10 -slew_margin 0
+    repair_design -cap_margin 20 -slew_margin 0
 }
 
 set changed_nets [lsort -unique $changed_nets]
