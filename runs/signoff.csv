@@ -2,30 +2,30 @@ name,figure,value
 jongsong_dem,bench_map_latency_cycles,27
 jongsong_dem,bench_points_per_kcycle,1000
 jongsong_dem,bench_sweep_cycles,512
-jongsong_dem,cell_area_um2,416237
+jongsong_dem,cell_area_um2,433975
 jongsong_dem,core_area_um2,6.54905e+06
 jongsong_dem,die_area_um2,6.66489e+06
 jongsong_dem,excepted_endpoints,0
-jongsong_dem,exceptions,6
-jongsong_dem,hold_slack_ns,0.099154
+jongsong_dem,exceptions,5
+jongsong_dem,hold_slack_ns,0.126762
 jongsong_dem,period_ns,12.5
-jongsong_dem,power_mw,132.695
-jongsong_dem,setup_slack_ns,0.482725
+jongsong_dem,power_mw,133.685
+jongsong_dem,setup_slack_ns,0.403729
 jongsong_dem,synth_cells,33268
-jongsong_dem,timed_endpoints,30825
-jongsong_dem,wire_length_um,2.02798e+06
+jongsong_dem,timed_endpoints,35720
+jongsong_dem,wire_length_um,2.02895e+06
 jongsong_dem-b,bench_map_latency_cycles,27
 jongsong_dem-b,bench_points_per_kcycle,1000
 jongsong_dem-b,bench_sweep_cycles,512
-jongsong_dem-b,cell_area_um2,418047
+jongsong_dem-b,cell_area_um2,441443
 jongsong_dem-b,core_area_um2,5.82028e+06
 jongsong_dem-b,die_area_um2,5.93205e+06
 jongsong_dem-b,excepted_endpoints,0
-jongsong_dem-b,exceptions,6
-jongsong_dem-b,hold_slack_ns,0.121801
+jongsong_dem-b,exceptions,5
+jongsong_dem-b,hold_slack_ns,0.120306
 jongsong_dem-b,period_ns,12.5
-jongsong_dem-b,power_mw,132.213
-jongsong_dem-b,setup_slack_ns,0.261394
+jongsong_dem-b,power_mw,133.695
+jongsong_dem-b,setup_slack_ns,0.305828
 jongsong_dem-b,synth_cells,33268
-jongsong_dem-b,timed_endpoints,30825
-jongsong_dem-b,wire_length_um,1.99991e+06
+jongsong_dem-b,timed_endpoints,35720
+jongsong_dem-b,wire_length_um,2.01664e+06
