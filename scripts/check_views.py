@@ -188,7 +188,7 @@ SDC_COMMANDS = {"current_design", "create_clock", "set_clock_uncertainty", "set_
                 "set_clock_latency", "set_load_unit", "set_units"}
 MODE_CASES = {"func": {"test_mode": "0", "scan_en": "0"},
               "shift": {"test_mode": "1", "scan_en": "1"},
-              "capture": {"test_mode": "1", "scan_en": "0"}}
+              "capture": {"test_mode": "1"}}   # scan_en is timed in capture
 
 
 def read_sdc(path):
@@ -311,7 +311,8 @@ def check_views(results, design, def_file, view_dir, corners, modes):
         commands, cases = read_sdc(view(f"_{mode}.sdc"))
         clocks = read_clock_ports(view(f"_{mode}.sdc"))
         wanted = MODE_CASES.get(mode, {})
-        ok = clocks == {"clk", "scan_clk"} and all(cases.get(port) == value for port, value in wanted.items())
+        held = {port: cases[port] for port in ("test_mode", "scan_en") if port in cases}
+        ok = clocks == {"clk", "scan_clk"} and held == wanted
         results.item(f"sdc {mode}", ok and commands.get("set_input_delay", 0) > 0 and commands.get("set_output_delay", 0) > 0,
                      f"clocks {some(clocks)}, case analysis "
                      + " ".join(f"{port}={value}" for port, value in sorted(cases.items()))
