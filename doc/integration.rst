@@ -9,9 +9,11 @@ set of scan chains: revision A uses the full outline, and revision B gives a
 full-width strip along the north edge to the visual-odometry block.
 
 These notes hold what the hand-off package does not show by itself. Figures
-name the run that made them: s8 is the release sign-off run of revision A
-and s9 that of revision B (``make signoff`` from a clean checkout), and
-the package figures come from ``make views`` on the same layouts.
+name the run that made them. Release 1.1's are s12 (revision A) and s13
+(revision B), ``make signoff`` from a clean checkout, whose layouts the
+release runs s14 and s15 repeat. Where a table still names s8 and s9, it
+holds release 1.0's figures, and release 1.1's package holds its own in
+``jongsong_dem_timing.rpt`` and ``jongsong_dem_liberty_check.rpt``.
 
 Outline
 -------
@@ -27,7 +29,7 @@ item                         revision A              revision B
 die (um)                     3640.90 x 1830.56       3640.90 x 1629.28
 core (um)                    3620.66 x 1808.80       3620.66 x 1607.52
 north strip (um)             held free, 201.28       ceded
-utilization, routed          42.16% (s8)             47.26% (s9)
+utilization, routed          42.43% (s12)            47.66% (s13)
 ===========================  ======================  ======================
 
 The strip height is the height at which revision B's own cells, taps and
@@ -127,8 +129,10 @@ tt        2.244 / 2.518 / 2.612             2.143 / 2.411 / 2.486
 ff        1.489 / 1.672 / 1.718             1.418 / 1.600 / 1.639
 ========  ================================  ================================
 
-Skew at the registers is 0.109 ns in revision A (s8) and 0.114 ns in
-revision B (s9). Both trees are evened out after routing, so the two
+Skew at the registers is 0.181 ns in revision A (s12) and 0.213 ns in
+revision B (s13), against 0.109 and 0.114 ns in release 1.0, since the spare
+flops joined the tree. Sign-off's insertion figure is 4.540 ns (s12) and
+4.447 ns (s13) at ss. Both trees are evened out after routing, so the two
 revisions' insertion delays differ by less than 0.2 ns at ss.
 
 Timing views
@@ -230,10 +234,10 @@ each strap as a pin along its whole length, but the block has been analysed
 only as fed at the ends.
 
 ==========  ==============================  ==============================
-net         revision A (s8)                 revision B (s9)
+net         revision A (s12)                revision B (s13)
 ==========  ==============================  ==============================
-``VPWR``    11.27 mV, 0.63%                 11.28 mV, 0.63%
-``VGND``    9.72 mV, 0.54%                  9.74 mV, 0.54%
+``VPWR``    11.31 mV, 0.63%                 11.33 mV, 0.63%
+``VGND``    9.75 mV, 0.54%                  9.80 mV, 0.54%
 ==========  ==============================  ==============================
 
 The analysis is static at 1.8 V with ideal supplies at the feed points, each

@@ -403,7 +403,7 @@ uncertainty). The capture register is placed in front of the macro's
 Scan
 ~~~~
 
-Every flop is a scan flop. The flops are swapped for their scan twins after
+Every functional flop is a scan flop. The flops are swapped for their scan twins after
 the floorplan and stitched by location after a first global placement into
 8 chains whose lengths differ by at most 5% (611 and 612 flops). ``scan_en``
 is distributed by a buffer tree. Shift runs on ``scan_clk`` at 25 MHz with

@@ -36,6 +36,16 @@ s8    6e51346     release sign-off   +0.483        0       +0.099      0        
 s9    6e51346     same, rev. B       +0.261        0       +0.122      0         0      418,047      47.26%
 s10   3809c98     release, tag v1.0  +0.483        0       +0.099      0         0      416,237      42.16%
 s11   3809c98     same, rev. B       +0.261        0       +0.122      0         0      418,047      47.26%
+a9    323e918     routed, spares     +0.071        0       +0.131      0         0      -            42.43%
+b4    323e918     same, rev. B       -0.013        0       +0.126      0         0      -            47.66%
+q3    b2bb0a0     slack and limits   +0.404        0       +0.127      -         -      -            -
+q4    b2bb0a0     same, rev. B       +0.306        0       +0.120      -         -      -            -
+q5    09408b5     limits, rev. B     -             -       -           -         -      -            -
+q6    c35e491     same, rev. B       +0.306        0       +0.120      -         -      -            -
+s12   c35e491     record sign-off    +0.404        0       +0.127      0         0      433,975      42.43%
+s13   c35e491     same, rev. B       +0.306        0       +0.120      0         0      441,443      47.66%
+s14   923a818     release, v1.1      +0.404        0       +0.127      0         0      433,975      42.43%
+s15   923a818     same, rev. B       +0.306        0       +0.120      0         0      441,443      47.66%
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -61,6 +71,15 @@ repeated them at the release tag ``v1.0``.
 ``s8_worst_paths.rpt`` and ``s9_worst_paths.rpt`` are copies of the reports
 that ``make worst-paths`` wrote in that ``make signoff``.
 
+Runs a9 and b4 are the first layouts with the spare cells. Runs q3 to q6
+judged the spare layouts with slack and electrical alone: q4 failed
+electrical on clock trunk slew and one SRAM output's capacitance, q5 on the
+capacitance alone, and the ECO stage of c35e491 mended both (q6). Revision
+A's layout is the same from a9 to s14. Runs s12 and s13 are ``make signoff
+--record`` at c35e491, and s14 and s15 the ``--release`` runs at the release
+commit of 1.1, tagged ``v1.1``. ``s12_worst_paths.rpt`` and
+``s13_worst_paths.rpt`` are copies of that run's reports.
+
 Records
 -------
 
@@ -72,6 +91,9 @@ Records
   revision B needed from the flow.
 - ``r06_signoff_pass.rst``: the whole sign-off of revision A (s4) and the IR
   drop with the grid fed at the strap ends (s4i, s5i).
+- ``r08_release_1_1.rst``: spare cells, scan enable timed in the capture
+  mode, the ECO stage's clock and capacitance margins, and the sign-off
+  runs of release 1.1 (s12 to s15).
 - ``r07_closure.rst``: both revisions judged at one commit (s6 to s9), SRAM
   input slew, revision B's clock tree, worst paths per class, clock gates
   and the own checks' faults.

@@ -80,4 +80,65 @@ and inverters to the scan enable pins.
 Sign-off
 --------
 
-Filled in from runs s12 to s15 below.
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of c35e491
+with ``build/`` empty (runs s12 and s13, 52 minutes), then
+``make signoff SIGNOFF_FLAGS=--release`` at the release commit 923a818
+(runs s14 and s15), which adds only the run records. s12 ended
+``SIGNOFF PASS jongsong_dem: 30 passed`` and s13
+``SIGNOFF PASS jongsong_dem-b: 31 passed`` (record not applicable under
+``--record``), faults 10 of 10 in each, with the two spare faults among them,
+and the own checks printed ``make signoff: every part passed on both
+revisions``.
+
+================================  ==========  ==========  ==========  ==========
+figure                            A 1.0 (s8)  A (s12)     B 1.0 (s9)  B (s13)
+================================  ==========  ==========  ==========  ==========
+setup, func, ss (ns)              +0.483      +0.404      +0.261      +0.306
+hold, func, ff (ns)               +0.099      +0.127      +0.122      +0.120
+setup, shift, ss (ns)             +17.30      +17.41      +17.33      +17.17
+setup, capture, ss (ns)           +17.30      +15.26      +17.33      +15.13
+clock skew (ns)                   0.109       0.181       0.114       0.213
+cell area (um2)                   416,237     433,975     418,047     441,443
+utilization, routed               42.16%      42.43%      47.26%      47.66%
+power (mW)                        132.7       133.7       132.2       133.7
+IR drop, VPWR (mV)                11.27       11.31       11.28       11.33
+timed endpoints                   30,825      35,720      30,825      35,720
+SRAM input slew, worst at ss      0.128       0.133       0.133       0.131
+================================  ==========  ==========  ==========  ==========
+
+What moved, and why:
+
+- Setup in A lost 0.079 ns, within the 0.1 ns allowed. The worst path is
+  still the bin stage's vector pipeline (``u_bin.vector_1`` to
+  ``u_bin.vector_2[37]``), whose logic the projection clusters sit beside.
+  B gained 0.045 ns on the same path class.
+- Capture setup is now the scan enable tree (+15.26 and +15.13 ns), timed
+  for the first time. Capture hold stays with the scan data.
+- Skew rose because the 76 spare flops are clock sinks, some of them in the
+  clusters beside the pins, away from the rest of the tree. The routed tree
+  repair stopped at 178 ps (A) and 164 ps (B) by its own figure, over its
+  0.15 ns bound, where release 1.0 reached 0.16 and 0.11 ns.
+- Cell area and utilization count the spares (5,610 um2 with their
+  ties) and the buffers that the repair added around them.
+- The timed endpoints grew by 4,895, the scan enable pins of the capture
+  mode. One exception fewer is listed, the case analysis on ``scan_en`` in
+  the capture mode.
+- Power grew by 1 mW in both revisions, the clock pins of the spare flops
+  and the larger tree.
+
+The scan enable class in s12 and s13 repeats the figures of q3 above for A.
+The worst path reports are ``s12_worst_paths.rpt`` and
+``s13_worst_paths.rpt``.
+
+The release runs s14 (A) and s15 (B) at 923a818 ended ``SIGNOFF PASS``
+with 31 and 32 checks passed, record 17 of 17 against ``runs/signoff.csv``
+and faults 10 of 10 in each, and every own check passed again. Their final
+DEFs equal those of s12 and s13 byte for byte, and every figure above came
+out the same. ``make views`` on the s12 and s13 layouts first failed its
+package check on the capture SDC (50 of 51), which still wanted ``scan_en``
+held. The check was mended in ea53155, after the tag, and then passed 51 of
+51 on each package and ``make check-views`` 109 of 109.
+
+Not run or not checked: the CI flow's equivalence check runs before the
+spares are placed. The spare flops are not tested by scan, and no test uses
+a spare; the spare report holds only their connections and places.
