@@ -55,6 +55,25 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB) design
 
 $(SYNTH_REFERENCE): $(SYNTH_NETLIST)
 
+# The patched copy of release 1.2, synthesized alike for its sign-off's
+# equivalence check. Its file list is read when the rule runs, since make
+# writes the copy.
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SYNTH_NETLIST): build/eco/design.json $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB)
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl top $(TOP) out $(ECO_SYNTH_DIR) sdc constraints/flow.sdc \
+	    libs "$(CELL_LIB_SLOW) $(SRAM_LIB)" lefs "$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	    files "$$(python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')" \
+	    threads $(SYNTH_THREADS) 2> $(ECO_SYNTH_DIR)/synth.log \
+	    || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
 # The router's constraints as one file, with the sourced parts written in.
 $(SYNTH_SDC): $(CONSTRAINTS) $(SYNTH_NETLIST)
 	awk '/^set constraints /{next} /^source \[file join \$$constraints /{name = $$5; sub(/\]$$/, "", name); \
