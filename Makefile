@@ -21,11 +21,22 @@ SLOW_CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # RUN
+# ECO=1 points the checks and the sign-off run at the revision's metal-only
+# ECO layout of release 1.2 and at its patched design, built by mk/eco.mk.
 REVISION ?= A
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_b).toml
-SIGNOFF_DIR := build/signoff/$(DESIGN)$(if $(filter B,$(REVISION)),-b)
+ECO ?=
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_b)$(if $(ECO),_eco).toml
+SIGNOFF_DIR := build/signoff/$(DESIGN)$(if $(filter B,$(REVISION)),-b)$(if $(ECO),-eco)
 NUM_THREADS ?= 4
 RUN_DIR ?= build/$(DESIGN)$(if $(filter B,$(REVISION)),_b)
+ECO_RUN_DIR := $(RUN_DIR)_eco
+FINAL_DIR := $(if $(ECO),$(ECO_RUN_DIR),$(RUN_DIR))
+ECO_DIR := build/eco
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_PLAN := eco/layout_$(if $(filter B,$(REVISION)),b,a).eco
+ifneq ($(ECO),)
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')
+endif
 LOG_DIR := $(RUN_DIR)/logs
 NETLIST ?= $(SYNTH_NETLIST)
 SDC_FILE ?= $(SYNTH_SDC)
@@ -156,10 +167,11 @@ ci-checks check-floorplan: $(RUN_DIR)/3_scan.odb
 	CHECK_DEF=$(CHECK_DEF) FLOW_DIR=flow $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 IMAGE_DEF ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(RUN_DIR)/$(stage).def)))
+IMAGE_NAME ?= $(if $(filter B,$(REVISION)),b,a)
 image:
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(RUN_DIR)/layout.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(dir $(IMAGE_DEF))layout.png \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
-	convert $(RUN_DIR)/layout.png -resize 900x -colors 64 runs/layout_$(if $(filter B,$(REVISION)),b,a).png
+	convert $(dir $(IMAGE_DEF))layout.png -resize 900x -colors 64 runs/layout_$(IMAGE_NAME).png
 
 early: $(RUN_DIR)/3_scan.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/3_scan.def
@@ -173,20 +185,26 @@ clean-run:
 	rm -rf $(RUN_DIR)
 
 # CONTINUOUS INTEGRATION
-# Function checks on the sources, the flow through global placement with its
-# floorplan and scan checks, equivalence of that netlist with the RTL, and
-# the early sign-off of its constraints and taps. Each sign-off run gets its
-# own folder, since a run empties it.
+# Function checks on the sources and on the patched copy of release 1.2,
+# the flow through global placement with its floorplan and scan checks,
+# equivalence of that netlist with the RTL, and the early sign-off of its
+# constraints and taps. Each sign-off run gets its own folder, since a run
+# empties it.
 CI_DIR := build/ci
 
-.PHONY: ci ci-model ci-function ci-equivalence ci-early
-ci: ci-model ci-function gate-check gpl ci-equivalence ci-early
+.PHONY: ci ci-model ci-function ci-function-eco ci-equivalence ci-early
+ci: ci-model ci-function ci-function-eco gate-check gpl ci-equivalence ci-early
 
 ci-model:
 	python3 tests/model_selftest.py
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# The patched copy of release 1.2 gets the same function checks from its
+# own configuration.
+ci-function-eco: $(ECO_DESIGN)
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco
 
 ci-equivalence: $(RUN_DIR)/3_scan.odb
 	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(RUN_DIR)/3_scan.v
@@ -197,10 +215,10 @@ ci-early: $(RUN_DIR)/3_scan.odb
 # SCAN AND X SIMULATIONS
 # Both run on the final netlist with the kit's cell models. xprop-sim also
 # runs the RTL, which must stay known from the same start.
-FINAL_NETLIST ?= $(RUN_DIR)/final.v
+FINAL_NETLIST ?= $(FINAL_DIR)/final.v
 CELL_MODELS := -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL := tb/sram/$(SRAM).v
-SIM_DIR := build/sim$(if $(filter B,$(REVISION)),_b)
+SIM_DIR := build/sim$(if $(filter B,$(REVISION)),_b)$(if $(ECO),_eco)
 
 .PHONY: scan-sim xprop-sim
 scan-sim:
@@ -211,7 +229,7 @@ scan-sim:
 	grep -q '^SCAN SHIFT PASS' $(SIM_DIR)/scan_shift.log
 	! grep -q 'FAIL' $(SIM_DIR)/scan_shift.log
 
-xprop-sim:
+xprop-sim: $(if $(ECO),eco-source)
 	test -f $(FINAL_NETLIST)
 	mkdir -p $(SIM_DIR)
 	$(SIM_TOOL) $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES) scripts/xprop_sim.sv --top xprop_tb 2>&1 | tee $(SIM_DIR)/xprop_rtl.log
@@ -224,42 +242,68 @@ xprop-sim:
 # Both read the placed and final layouts as they stand, and fail if one is
 # missing. check-layout shows the utilization against the frozen outline and
 # holds the rest of the floorplan targets.
-CLOCK_REPORT := $(RUN_DIR)/reports/clock_report.txt
+CLOCK_REPORT := $(FINAL_DIR)/reports/clock_report.txt
 
 .PHONY: check-layout clock-report
 check-layout:
 	mkdir -p $(LOG_DIR)
 	CHECK_MODE=layout CHECK_DEF=$(RUN_DIR)/4_place.def FLOW_DIR=flow $(OPENROAD) -no_init -no_splash -exit \
 	    scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_layout_place.log
-	CHECK_MODE=layout CHECK_DEF=$(RUN_DIR)/final.def FLOW_DIR=flow $(OPENROAD) -no_init -no_splash -exit \
-	    scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_layout_final.log
+	CHECK_MODE=layout CHECK_DEF=$(FINAL_DIR)/final.def FLOW_DIR=flow $(OPENROAD) -no_init -no_splash -exit \
+	    scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_layout_final$(if $(ECO),_eco).log
 
 clock-report: $(PNR_SRAM_LIB)
 	mkdir -p $(LOG_DIR) $(dir $(CLOCK_REPORT))
-	CLOCK_DEF=$(RUN_DIR)/final.def CLOCK_SPEF=$(RUN_DIR)/final.spef CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_REPORT) \
-	    $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(LOG_DIR)/clock_report.log
+	CLOCK_DEF=$(FINAL_DIR)/final.def CLOCK_SPEF=$(FINAL_DIR)/final.spef CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_REPORT) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(LOG_DIR)/clock_report$(if $(ECO),_eco).log
 
 # SIGN-OFF
-# make signoff builds revision A, then revision B from A's final layout. The
-# sign-off command runs on both side by side while the project's own checks
-# run on each, and the path and SRAM slew reports are drawn from each run at
-# the end. Every part runs past a failure, and the target fails if any part
-# failed. SIGNOFF_FLAGS takes --record or --release.
+# make signoff builds revision A, then revision B from A's final layout,
+# holds both to the release 1.1 checksums, and applies the release 1.2
+# metal-only change to each. The sign-off command runs on the two 1.1
+# layouts side by side, then on the two ECO layouts, while the project's
+# own checks run on each. Two runs took up to 37 GB, so four at once would
+# not fit in the machine's 48 GB. The path and SRAM slew reports are drawn
+# from each run at the end. Every part runs past a failure, and the target
+# fails if any part failed. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 6
 SIGNOFF_LOG_DIR := build/signoff/logs
 
-.PHONY: signoff signoff-build signoff-command signoff-checks
+.PHONY: signoff signoff-build signoff-command signoff-checks signoff-pair
+ifeq ($(ECO),)
 signoff-build: $(RUN_DIR)/8_finish.odb
 	$(MAKE) image IMAGE_DEF=$(RUN_DIR)/final.def
+else
+signoff-build: $(ECO_RUN_DIR)/final.gds $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
+	$(MAKE) image IMAGE_DEF=$(ECO_RUN_DIR)/final.def IMAGE_NAME=eco_$(if $(filter B,$(REVISION)),b,a)
+endif
 
 # Magic, which the command runs for LVS, crashes when HOME is not set at all.
 # An empty HOME serves.
-signoff-command: $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) $(RUN_DIR)/views/$(DESIGN).pins
+signoff-command: $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) $(if $(ECO),$(ECO_DESIGN) $(ECO_SYNTH_NETLIST),$(RUN_DIR)/views/$(DESIGN).pins)
 	HOME="$${HOME-}" signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
 .NOTPARALLEL: signoff-checks
-signoff-checks: check-layout clock-report spare-report scan-sim xprop-sim gate-check
+signoff-checks: check-layout clock-report spare-report scan-sim xprop-sim gate-check $(if $(ECO),mask-diff clock-wiring)
+
+# One pair: the command on both revisions in the background, the own
+# checks in the foreground. ECO selects the pair.
+signoff-pair:
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@failed=""; tag=$(if $(ECO),_eco); \
+	$(MAKE) REVISION=A signoff-command > $(SIGNOFF_LOG_DIR)/command_a$$tag.log 2>&1 & command_a=$$!; \
+	$(MAKE) REVISION=B signoff-command > $(SIGNOFF_LOG_DIR)/command_b$$tag.log 2>&1 & command_b=$$!; \
+	for revision in A B; do \
+	    $(MAKE) REVISION=$$revision signoff-checks || failed="$$failed checks-$$revision$$tag"; \
+	done; \
+	wait $$command_a || failed="$$failed command-A$$tag"; \
+	wait $$command_b || failed="$$failed command-B$$tag"; \
+	for revision in A B; do \
+	    $(MAKE) -j 4 REVISION=$$revision worst-paths sram-slew || failed="$$failed reports-$$revision$$tag"; \
+	done; \
+	tail -n 4 $(SIGNOFF_LOG_DIR)/command_a$$tag.log $(SIGNOFF_LOG_DIR)/command_b$$tag.log; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
@@ -267,19 +311,14 @@ signoff:
 	for revision in A B; do \
 	    $(MAKE) REVISION=$$revision signoff-build || failed="$$failed build-$$revision"; \
 	done; \
-	$(MAKE) REVISION=A signoff-command > $(SIGNOFF_LOG_DIR)/command_a.log 2>&1 & command_a=$$!; \
-	$(MAKE) REVISION=B signoff-command > $(SIGNOFF_LOG_DIR)/command_b.log 2>&1 & command_b=$$!; \
+	$(MAKE) base-checksum || failed="$$failed base-checksum"; \
 	for revision in A B; do \
-	    $(MAKE) REVISION=$$revision signoff-checks || failed="$$failed checks-$$revision"; \
+	    $(MAKE) REVISION=$$revision ECO=1 signoff-build || failed="$$failed build-$$revision-eco"; \
 	done; \
-	wait $$command_a || failed="$$failed command-A"; \
-	wait $$command_b || failed="$$failed command-B"; \
-	for revision in A B; do \
-	    $(MAKE) -j 4 REVISION=$$revision worst-paths sram-slew || failed="$$failed reports-$$revision"; \
-	done; \
-	tail -n 4 $(SIGNOFF_LOG_DIR)/command_a.log $(SIGNOFF_LOG_DIR)/command_b.log; \
+	$(MAKE) signoff-pair || failed="$$failed 1.1"; \
+	$(MAKE) ECO=1 signoff-pair || failed="$$failed 1.2"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every part passed on both revisions"
+	echo "make signoff: every part passed on both revisions and both ECO layouts"
 
 # POWER FEED
 # The chip grid feeds the met5 straps at both die edges. Sign-off takes these
