@@ -1,12 +1,13 @@
 # SPARE CELLS
 # Reads the placed and final layouts as they stand, and fails if either is
 # missing or if any spare has an open input, a used output, a clock off the
-# tree, or has moved or changed since placement.
-SPARE_REPORT := $(RUN_DIR)/reports/spare_report.txt
+# tree, or has moved or changed since placement. With ECO=1 the final layout
+# is the metal-only change's, whose plan names the spares that it uses.
+SPARE_REPORT := $(FINAL_DIR)/reports/spare_report.txt
 
 .PHONY: spare-report
 spare-report: $(PNR_SRAM_LEF)
 	mkdir -p $(dir $(SPARE_REPORT))
-	python3 scripts/spare_report.py --placed $(RUN_DIR)/4_place.def --final $(RUN_DIR)/final.def \
+	python3 scripts/spare_report.py --placed $(RUN_DIR)/4_place.def --final $(FINAL_DIR)/final.def $(if $(ECO),--patch $(ECO_PLAN)) \
 	    --lef $(PNR_TECH_LEF) $(PNR_CELL_LEF) $(PNR_SRAM_LEF) --synth $(SYNTH_NETLIST) \
 	    --settings flow/jongsong_dem/settings.tcl --revision $(REVISION) --out $(SPARE_REPORT)

@@ -148,6 +148,7 @@ def main():
     parser.add_argument('--settings', required=True)
     parser.add_argument('--revision', required=True, choices=['A', 'B'])
     parser.add_argument('--out', required=True)
+    parser.add_argument('--patch', help='plan of a metal-only change that uses spares')
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -185,6 +186,44 @@ def main():
     for group in per_group:
         if group not in settings['clusters']:
             fault(f'group {group} is not in the settings')
+
+    # METAL-ONLY CHANGE
+    # Pins that the plan connects must be on the plan's nets, and each new
+    # net must hold exactly the pins that the plan puts on it. Every other
+    # pin of a spare is held to the spare rules below.
+    planned = {}
+    planned_nets = collections.defaultdict(set)
+    new_nets = set()
+    if arguments.patch:
+        with open(arguments.patch) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words or words[0].startswith('#'):
+                    continue
+                if words[0] == 'net' and len(words) == 2:
+                    new_nets.add(words[1].replace('\\', ''))
+                elif words[0] in ('cut', 'connect') and len(words) == 4:
+                    inst, pin, net = (word.replace('\\', '') for word in words[1:])
+                    if words[0] == 'connect':
+                        if inst.startswith('spare_'):
+                            planned[(inst, pin)] = net
+                        planned_nets[net].add((inst, pin))
+                    else:
+                        planned_nets[net].discard((inst, pin))
+                else:
+                    fail(f'{arguments.patch} line {number} is not a plan line: {line.strip()}')
+        if not planned:
+            fail(f'{arguments.patch} connects no spare')
+        for inst, pin in planned:
+            if inst not in spares:
+                fault(f'{inst}: the plan connects it, but it is not a spare of the layout')
+        for net in sorted(new_nets):
+            found = set(final['nets'].get(net, []))
+            if net not in final['nets']:
+                fault(f'new net {net} of the plan is not in the layout')
+            elif found != planned_nets[net]:
+                fault(f'new net {net} holds {sorted(found)}, the plan gives {sorted(planned_nets[net])}')
+    used = sorted({inst for inst, _ in planned})
 
     # UNCHANGED SINCE PLACEMENT
     placed_spares = {name for name in placed['components'] if name.startswith('spare_')}
@@ -235,6 +274,12 @@ def main():
         connected = dict(final['pins'][name])
         for pin, direction in directions[master].items():
             net = connected.get(pin)
+            if (name, pin) in planned:
+                if net != planned[(name, pin)]:
+                    fault(f'{name}: {pin} is on {net}, the plan gives {planned[(name, pin)]}')
+                elif direction == 'OUTPUT' and len(final['nets'][net]) < 2:
+                    fault(f'{name}: output {pin} drives nothing on {net}')
+                continue
             if direction == 'INPUT':
                 if net is None:
                     fault(f'{name}: input {pin} is open')
@@ -299,6 +344,19 @@ def main():
     lines += [f'{kind:12s} {count:5d}' for kind, count in sorted(kinds.items())]
     lines += ['', 'group        clusters spares']
     lines += [f'{group:12s} {per_group[group]:8d} {count:6d}' for group, count in sorted(groups.items())]
+    if arguments.patch:
+        left = {name: spare for name, spare in spares.items() if name not in used}
+        lines += ['', f'metal-only change {arguments.patch}: {len(used)} spares used, {len(left)} left',
+                  '', 'spare used                               pins from the plan']
+        for name in used:
+            pins = ' '.join(f'{pin}={net}' for (inst, pin), net in sorted(planned.items()) if inst == name)
+            lines.append(f'{name:40s} {pins}')
+        lines += ['', 'left by kind   count']
+        left_kinds = collections.Counter(kind for _, _, kind, _, _ in left.values())
+        lines += [f'{kind:12s} {count:7d}' for kind, count in sorted(left_kinds.items())]
+        lines += ['', 'left by group  spares']
+        left_groups = collections.Counter(group for group, _, _, _, _ in left.values())
+        lines += [f'{group:12s} {count:7d}' for group, count in sorted(left_groups.items())]
     lines += ['', 'cluster                      x_um      y_um  (centre of its cells)']
     for group, cluster in sorted(clusters):
         points = [(p[1] / units, p[2] / units) for g, c, _, _, p in spares.values() if (g, c) == (group, cluster) and p]
@@ -310,7 +368,8 @@ def main():
     lines.append('')
     lines += [f'FAIL {message}' for message in faults]
     verdict = 'SPARE REPORT FAIL' if faults else 'SPARE REPORT PASS'
-    lines.append(f'{verdict} {len(spares)} spares, {len(faults)} faults: inputs tied, outputs open, '
+    planned_text = f'{len(used)} used as the plan gives, the others ' if arguments.patch else ''
+    lines.append(f'{verdict} {len(spares)} spares, {len(faults)} faults: {planned_text}inputs tied, outputs open, '
                  f'clocks on the tree at {tree_root}, places unchanged since placement, clear of the keep-outs')
     with open(arguments.out, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
