@@ -2,7 +2,9 @@
 # The package is written from the routed layout as it stands, without
 # rebuilding any stage, and from the sign-off run that judged that layout.
 # Each timing view comes from sessions of its own with one corner loaded.
-VIEWS_DIR := $(RUN_DIR)/views
+# With ECO=1 the package is the release 1.2 one, of the metal-only ECO
+# layout and its sign-off run.
+VIEWS_DIR := $(FINAL_DIR)/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift capture
@@ -14,7 +16,7 @@ VIEW_MODEL_SDC := $(VIEW_WORK)/$(DESIGN)_model.sdc
 VIEW_CONSTRAINTS := $(wildcard constraints/*.sdc)
 VIEW_SRAM_LIB := $(PNR_SRAM_LIB)
 VIEW_SIGNED := $(VIEW_WORK)/signed_layout.txt
-VIEW_INPUTS := $(RUN_DIR)/final.def $(PNR_SRAM_LEF) $(VIEW_SRAM_LIB) $(VIEW_SIGNED)
+VIEW_INPUTS := $(FINAL_DIR)/final.def $(PNR_SRAM_LEF) $(VIEW_SRAM_LIB) $(VIEW_SIGNED)
 
 VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _pg.v)
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
@@ -23,7 +25,7 @@ VIEW_LIB := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).li
 VIEW_REPORTS := $(addprefix $(VIEWS_DIR)/$(DESIGN),_timing.rpt _worst_paths.rpt _spares.rpt _ir.rpt _ir.png _liberty_check.rpt)
 VIEW_FILES := $(VIEW_LAYOUT) $(VIEW_SDC) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_REPORTS) \
     $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .pins .scan)
-CHECK_VIEWS := python3 scripts/check_views.py --design $(DESIGN) --def $(RUN_DIR)/final.def \
+CHECK_VIEWS := python3 scripts/check_views.py --design $(DESIGN) --def $(FINAL_DIR)/final.def \
     --views $(VIEWS_DIR) --corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)"
 
 .PHONY: views pin-order check-views compare-liberty
@@ -35,32 +37,32 @@ views: $(VIEW_FILES)
 # Every view must come from the layout that the sign-off run judged: the DEF
 # and GDS that the run recorded as its inputs, or the DEF that it exported,
 # which comes without a GDS to compare.
-$(VIEW_SIGNED): $(RUN_DIR)/final.def $(RUN_DIR)/final.gds $(SIGNOFF_DIR)/report.json
+$(VIEW_SIGNED): $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(SIGNOFF_DIR)/report.json
 	mkdir -p $(@D)
-	def=$$(sha256sum $(RUN_DIR)/final.def | cut -d' ' -f1); gds=$$(sha256sum $(RUN_DIR)/final.gds | cut -d' ' -f1); \
+	def=$$(sha256sum $(FINAL_DIR)/final.def | cut -d' ' -f1); gds=$$(sha256sum $(FINAL_DIR)/final.gds | cut -d' ' -f1); \
 	if grep -q "\"$$def\"" $(SIGNOFF_DIR)/report.json; then \
 	    grep -q "\"$$gds\"" $(SIGNOFF_DIR)/report.json \
-	        || { echo "views: $(RUN_DIR)/final.gds is not the GDS that $(SIGNOFF_DIR) judged"; exit 1; }; \
-	    echo "$(RUN_DIR)/final.def $$def and final.gds $$gds, inputs of the sign-off run in $(SIGNOFF_DIR)" > $@; \
-	elif cmp -s $(RUN_DIR)/final.def $(SIGNOFF_DIR)/layout/final.def; then \
-	    echo "$(RUN_DIR)/final.def $$def, as exported by the sign-off run in $(SIGNOFF_DIR); final.gds not compared" > $@; \
+	        || { echo "views: $(FINAL_DIR)/final.gds is not the GDS that $(SIGNOFF_DIR) judged"; exit 1; }; \
+	    echo "$(FINAL_DIR)/final.def $$def and final.gds $$gds, inputs of the sign-off run in $(SIGNOFF_DIR)" > $@; \
+	elif cmp -s $(FINAL_DIR)/final.def $(SIGNOFF_DIR)/layout/final.def; then \
+	    echo "$(FINAL_DIR)/final.def $$def, as exported by the sign-off run in $(SIGNOFF_DIR); final.gds not compared" > $@; \
 	else \
-	    echo "views: $(RUN_DIR)/final.def ($$def) is not the layout that $(SIGNOFF_DIR) judged"; exit 1; \
+	    echo "views: $(FINAL_DIR)/final.def ($$def) is not the layout that $(SIGNOFF_DIR) judged"; exit 1; \
 	fi
 
 # LAYOUT VIEWS
 $(VIEW_LAYOUT) &: $(VIEW_INPUTS) scripts/write_views.tcl
 	mkdir -p $(VIEW_WORK)
-	VIEW_DEF=$(RUN_DIR)/final.def VIEW_DIR=$(VIEWS_DIR) \
+	VIEW_DEF=$(FINAL_DIR)/final.def VIEW_DIR=$(VIEWS_DIR) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl 2>&1 | tee $(VIEW_WORK)/views.log
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(RUN_DIR)/final.gds $(VIEW_SIGNED) scripts/gds_pins.py
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/final.gds $(VIEW_SIGNED) scripts/gds_pins.py
 	mkdir -p $(VIEWS_DIR)
 	$(PYTHON_EXE) scripts/gds_pins.py $< $@
 
 # Sign-off reads the pin-order file, so it is made before any run has judged
 # the layout, without the check above.
-$(VIEWS_DIR)/$(DESIGN).pins: $(RUN_DIR)/final.def scripts/pin_order.tcl
+$(VIEWS_DIR)/$(DESIGN).pins: $(FINAL_DIR)/final.def scripts/pin_order.tcl
 	mkdir -p $(VIEWS_DIR)
 	PIN_DEF=$< PIN_FILE=$@ $(OPENROAD) -no_init -no_splash -exit scripts/pin_order.tcl
 
@@ -80,7 +82,7 @@ define VIEW_PARASITICS_RULE
 $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEW_WORK)/$(DESIGN)_$(1)_slews.sdc &: $(VIEW_INPUTS) $(VIEW_CONSTRAINTS) \
         scripts/write_timing_view.tcl scripts/port_timing.tcl
 	mkdir -p $(VIEW_WORK)
-	VIEW_STEP=parasitics VIEW_DEF=$(RUN_DIR)/final.def VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_DIR) \
+	VIEW_STEP=parasitics VIEW_DEF=$(FINAL_DIR)/final.def VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_DIR) \
 	    VIEW_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(VIEW_SRAM_LIB)" \
 	    VIEW_RCX_RULES=$(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.$(PDK).$(VIEW_RC_$(1)).calibre \
 	    VIEW_CUT_LEF=$(VIEW_CUT_LEF) VIEW_PORT_SDC=$(FUNC_SDC) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(1).spef \
@@ -96,7 +98,7 @@ define VIEW_MODE_RULE
 $(VIEWS_DIR)/$(DESIGN)_$(1).sdc $(if $(filter func,$(1)),$(VIEW_MODEL_SDC)) &: $(VIEW_INPUTS) $(VIEW_CONSTRAINTS) \
         $(VIEWS_DIR)/$(DESIGN)_ss_100C_1v60.spef scripts/write_views.tcl
 	mkdir -p $(VIEW_WORK)
-	VIEW_MODE=$(1) VIEW_SDC=constraints/$(1).sdc VIEW_DEF=$(RUN_DIR)/final.def VIEW_DIR=$(VIEWS_DIR) \
+	VIEW_MODE=$(1) VIEW_SDC=constraints/$(1).sdc VIEW_DEF=$(FINAL_DIR)/final.def VIEW_DIR=$(VIEWS_DIR) \
 	    SLOW_LIBS="$(SLOW_CELL_LIB) $(VIEW_SRAM_LIB)" \
 	    VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_ss_100C_1v60.spef VIEW_MODEL_SDC=$(VIEW_MODEL_SDC) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl 2>&1 | tee $(VIEW_WORK)/constraints_$(1).log
@@ -109,7 +111,7 @@ $(VIEWS_DIR)/$(DESIGN)_$(1).lib $(VIEWS_DIR)/$(DESIGN)_$(1)_early.lib $(VIEW_WOR
         $(VIEW_INPUTS) $(VIEW_MODEL_SDC) \
         $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEW_WORK)/$(DESIGN)_$(1)_slews.sdc \
         scripts/write_timing_view.tcl scripts/port_timing.tcl
-	VIEW_STEP=model VIEW_DEF=$(RUN_DIR)/final.def VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_DIR) \
+	VIEW_STEP=model VIEW_DEF=$(FINAL_DIR)/final.def VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_DIR) \
 	    VIEW_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(VIEW_SRAM_LIB)" \
 	    VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(1).spef VIEW_SLEWS=$(VIEW_WORK)/$(DESIGN)_$(1)_slews.sdc \
 	    VIEW_MODEL_SDC=$(VIEW_MODEL_SDC) VIEW_PORTS=$(VIEW_WORK)/$(DESIGN)_$(1)_ports.tsv \
@@ -148,7 +150,7 @@ IR_SOURCES := signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_b).sources.toml
 $(VIEWS_DIR)/$(DESIGN)_ir.rpt $(VIEWS_DIR)/$(DESIGN)_ir.png &: $(IR_RUN)/report.json $(IR_SOURCES) $(VIEW_SIGNED) \
         scripts/ir_report.py
 	mkdir -p $(VIEWS_DIR)
-	$(PYTHON_EXE) scripts/ir_report.py --run $(IR_RUN) --sources $(IR_SOURCES) --def $(RUN_DIR)/final.def \
+	$(PYTHON_EXE) scripts/ir_report.py --run $(IR_RUN) --sources $(IR_SOURCES) --def $(FINAL_DIR)/final.def \
 	    --supply 1.8 --report $(VIEWS_DIR)/$(DESIGN)_ir.rpt --picture $(VIEWS_DIR)/$(DESIGN)_ir.png
 
 # LIBERTY AGAINST SIGN-OFF
@@ -193,8 +195,8 @@ $(PIN_ORDER): $(VIEWS_DIR)/$(DESIGN).pins
 # BOTH REVISIONS
 # The two packages must agree on the west, east and south pins, on the order
 # of the north pins, and on the pin set, directions and layers.
-RUN_DIR_A ?= build/$(DESIGN)
-RUN_DIR_B ?= build/$(DESIGN)_b
+RUN_DIR_A ?= build/$(DESIGN)$(if $(ECO),_eco)
+RUN_DIR_B ?= build/$(DESIGN)_b$(if $(ECO),_eco)
 check-views:
 	mkdir -p $(RUN_DIR_A)/views/work
 	python3 scripts/check_views.py --design $(DESIGN) --corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" \

@@ -1,5 +1,3 @@
-design = "design.json"
-
 [files]
 synth = "$synth"
 def = "$layout/final.def"

@@ -1,4 +1,5 @@
 include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem.common.toml", "signoff/jongsong_dem.sources.toml", "signoff/jongsong_dem.faults.toml"]
+design = "design.json"
 
 [vars]
 synth = "build/synth/jongsong_dem.v"

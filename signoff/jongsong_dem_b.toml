@@ -1,5 +1,6 @@
 include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem_b.limits.toml", "signoff/jongsong_dem.common.toml", "signoff/jongsong_dem_b.sources.toml", "signoff/jongsong_dem_b.faults.toml"]
 name = "jongsong_dem-b"
+design = "design.json"
 
 [vars]
 synth = "build/synth/jongsong_dem.v"
