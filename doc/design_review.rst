@@ -168,3 +168,75 @@ Second reading
        and the earlier cell wins a tie.
      - Equal-slope cases in ``test=terrain`` and the model's exhaustive key
        test.
+
+Release 1.2 change plan
+-----------------------
+
+The plan for the metal-only change of release 1.2 was read against the
+release 1.1 RTL, run records and sign-off configuration. Rows 16 to 20 are
+its findings. The run names are those of the run table (runs/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - The steep-gap term is taken from the tilt comparison, which already
+       ends on the lanes' worst paths (lane 3 to ``decide_longest`` +0.62 ns
+       in s12). Three spare gates behind it add 0.6 to 1 ns at ss and load
+       ``fill_mark[2]`` and ``decide_longest``.
+     - critical
+     - A slack estimate per lane comes before any RTL work, and the late net
+       drives only the last gates of the patch. If the change still can't
+       close, it leaves the release.
+     - Feasibility in record r09: estimates by ``make eco-plan`` and three
+       routed forms on both revisions. Lane 3 of revision A missed by 0.17
+       to 0.36 ns in every form, so the steep-gap flag left release 1.2.
+       The status change has sign-off setup and hold on both ECO layouts.
+   * - 17
+     - A long new net breaks an antenna ratio, and the router's repair puts
+       a diode into the filled 1.1 layout, so ``cells_added`` becomes 1 and
+       ``base_layers`` fails.
+     - major
+     - Antennas are cured by metal bridges alone (the route session's
+       bridge option), and the splice refuses any change to the components.
+     - Sign-off antenna check and ``[frozen]`` figures (``cells_added``,
+       ``cells_removed``, ``cells_moved``, ``cells_resized`` all 0, as goals)
+       on both ECO layouts.
+   * - 18
+     - Incremental routing after destroying the touched nets also moves
+       neighbouring nets and the clock trunks, which shifts skew and hold
+       where no hold buffer can be added, and changes more masks.
+     - major
+     - In a scratch session from the DEF every other net is held as special
+       wiring, only the touched nets are routed, and their wiring is
+       spliced into the patched DEF (``scripts/eco_splice.py``).
+     - ``nets_rerouted`` held to the plan's 13 touched nets as a goal, and
+       ``make clock-wiring``, which compares every clock net's wires and pins
+       between the 1.1 and 1.2 layouts.
+   * - 19
+     - No checksum of the 1.1 layouts was recorded, and ``build/`` can be
+       gone, so a rebuilt base silently becomes the ``[frozen]`` start.
+     - major
+     - The 1.1 release commit is built in a clean checkout of its own, and
+       its DEF and GDS checksums (GDS dates zeroed) are committed in
+       ``eco/release_1_1.sha256``.
+     - ``make base-checksum`` in ``make signoff``, and ``make mask-diff``,
+       which shows no base layer changed between the 1.1 and 1.2 GDS.
+   * - 20
+     - ``design`` is set in the common sign-off configuration, which an
+       included file can't override, so the ECO configurations would run the
+       rtl, bench and mutant checks on the unpatched RTL, and the base fault
+       files would plant faults in the base build.
+     - major
+     - ``design`` moves to the two base configurations. Each ECO
+       configuration takes the patched copy's design file, written by
+       ``make eco-source``, and has its own fault file whose builds remake
+       that copy.
+     - The ECO configurations' bench, coverage, mutants, rtl and equiv
+       checks on the patched RTL, and their faults seen to fail.

@@ -21,8 +21,8 @@ port                  dir   width  use
 ``map_valid``         out   1      east beat valid
 ``map_data``          out   64     east beat
 ``stat_frame_done``   out   1      one-cycle pulse with the last beat of each map
-``stat_overrun``      out   1      one-cycle pulse for each dropped frame start
-``stat_cfg_error``    out   1      one-cycle pulse for each rejected configuration word
+``stat_overrun``      out   1      set by a dropped frame start, held to the next ``stat_frame_done``
+``stat_cfg_error``    out   1      set by a rejected configuration word, held alike
 ``scan_clk``          in    1      scan clock, 40 ns
 ``test_mode``         in    1      selects ``scan_clk`` and opens every clock gate
 ``scan_en``           in    1      shift enable
@@ -109,7 +109,7 @@ the signed registers (bits 31:16 equal to bit 15 for indices 0x00-0x0B,
 bits 31:12 equal to bit 11 for 0x0C) and zero for the unsigned ones
 (bits 31:12 for 0x0D, bits 31:8 for 0x0E).
 
-A configuration word is rejected, changes nothing and pulses
+A configuration word is rejected, changes nothing and sets
 ``stat_cfg_error`` when any of these holds:
 
 - its index is above 0x0E,
@@ -134,7 +134,7 @@ Frames
   outside an open frame.
 - A frame start is accepted when a buffer is free (see below). Otherwise the
   frame is dropped whole, every beat up to the next frame start is ignored,
-  and ``stat_overrun`` pulses.
+  and ``stat_overrun`` is set.
 - Every accepted frame gives exactly one map, also when none of its points
   lands in the grid. Maps leave in the order of their frame starts.
 
@@ -149,7 +149,7 @@ is free again once its map has left. The rules, seen at the ports:
 
 - After reset both buffers are busy with the clear until cycle R+511, where
   R is the first cycle with ``rst_n`` high. A frame start in cycles R to
-  R+511 is dropped and pulses ``stat_overrun``, and a frame start in cycle
+  R+511 is dropped and sets ``stat_overrun``, and a frame start in cycle
   R+512 is the first that can be accepted.
 - A frame start in cycle c takes a buffer if one is free in cycle c. A
   buffer whose map has its last beat on the east port in cycle e is free
@@ -164,10 +164,17 @@ Timing at the ports
 event                                                cycle of the response
 ===================================================  =========================
 end of frame in cycle c, lanes idle                  first map beat in c+L, L = 27
-rejected configuration word in cycle c               ``stat_cfg_error`` in c+2
-dropped frame start in cycle c                       ``stat_overrun`` in c+2
+rejected configuration word in cycle c               ``stat_cfg_error`` high from c+2
+dropped frame start in cycle c                       ``stat_overrun`` high from c+2
 last beat of a map in cycle e                        ``stat_frame_done`` in e
+``stat_frame_done`` high in cycle e                  both flags low in e+1
 ===================================================  =========================
+
+The status pins are read once per map, so the two flags are held. Each
+stays high from its first cycle up to and including the next cycle e in
+which ``stat_frame_done`` is high, and is low in e+1 unless an event sets it
+again for e+1: a set wins over the clear. Reset clears both. Release 1.1
+pulsed each flag for the single cycle c+2 and held neither.
 
 The latency L holds whenever the lanes are idle at the frame's end, which is
 the case for every frame of 600 beats or more that follows the previous
@@ -206,10 +213,11 @@ configuration word and frame start             the word in cycle c applies to a 
 configuration word during reset                ignored
 configuration word during post-reset clear     taken
 frame start inside an open frame               closes the open frame, then opens a new one
-frame start with no free buffer                dropped whole, ``stat_overrun`` pulses
+frame start with no free buffer                dropped whole, ``stat_overrun`` is set
 point beat outside an open frame               ignored
 beats during reset                             ignored
-point or frame start during the clear          ignored; a frame start pulses ``stat_overrun``
+point or frame start during the clear          ignored; a frame start sets ``stat_overrun``
+status flag set in the cycle of its clear      the set wins, and the flag stays high
 =============================================  ====================================================
 
 Test mode

@@ -157,6 +157,22 @@ Output order
 Beat j of the map carries address j of banks 0 to 3, so the four lanes each
 send one cell a cycle, in lockstep.
 
+Status
+~~~~~~
+
+The north pins report to housekeeping, which reads them once per map.
+``stat_frame_done`` is high for one cycle with the last beat of each map.
+``stat_overrun`` rises two cycles after a dropped frame start, and
+``stat_cfg_error`` two cycles after a rejected configuration word. Each of
+the two flags then stays high up to and including the next cycle in which
+``stat_frame_done`` is high, and falls in the cycle after it. An event whose
+flag would rise in that cycle keeps it high instead, so a set wins over the
+clear. Reset clears both flags, as every other register.
+
+In release 1.1 both flags were one-cycle pulses, two cycles after their
+event. Release 1.2 holds them, as described above, by a metal-only change
+on the spare cells (section Spare cells).
+
 Architecture
 ------------
 

@@ -288,6 +288,84 @@ can catch them:
 The scan-clock input of the root mux survived until the scan run was added,
 which now catches it.
 
+Release 1.2
+-----------
+
+Release 1.2 holds the two status flags until the map is out (specification,
+section Status). The frozen RTL, model, testbench and cases stay as release
+1.1's. The patches in ``eco/`` change the status registers, the model, the
+case generator and the testbench, and ``make eco-source`` applies them to a
+copy in ``build/eco/src``, whose cases the patched generator writes again.
+The ECO sign-off configurations run the testbench, coverage and mutants on
+that copy, and ``make ci`` does so as well.
+
+The patched testbench checks both flags as levels in every cycle of every
+run. A flag is expected high from its set cycle (event plus 2) up to and
+including the next cycle in which ``stat_frame_done`` is expected, and low
+after every reset cycle. A set in the cycle after ``stat_frame_done`` keeps
+it high. The testbench takes its case folder from ``+cases=DIR``. The copy
+adds one run:
+
+==========  =====================================================================  ==========
+run         contents                                                               Verilator
+==========  =====================================================================  ==========
+status      both flags held for over 2,000 cycles; sets from 2 cycles before to     0.12 s
+            2 after ``stat_frame_done``; a start taken in the cycle its buffer
+            frees and the next one dropped; both flags cleared by one map; a
+            flag held through a queued map; 4-cycle resets with both flags high
+            and with a set on its way, and an 11-cycle reset with one flag high
+==========  =====================================================================  ==========
+
+The generator asserts, for each flag, a set in the clearing cycle, a clear at
+``stat_frame_done``, a reset while high and a hold of 2,000 cycles or more,
+and one ``stat_frame_done`` that clears both flags at once. The two events
+can't come in one cycle, since a dropped frame start and a rejected
+configuration word are two kinds of west beat, and one beat arrives per
+cycle. Both flags high together is the nearest case, and ``test=status``
+holds it.
+
+On the 1.1 RTL the new run fails at its first set (``MISMATCH cycle 12:
+stat_overrun 0, expected 1``), and the ten runs of 1.1 fail on the held
+levels wherever a flag is set. The base testbench, cases and RTL pass as
+before.
+
+The bench faults of the ECO configurations are mutants of the new logic,
+each planted in the copy by ``tests/faults/eco_mutant.py``:
+
+===================================  ==========================================  ===============================================
+fault                                change                                      first failure
+===================================  ==========================================  ===============================================
+``eco_status_overrun_pulse``         overrun flag back to a pulse                ``status``, cycle 12, ``stat_overrun`` 0
+``eco_status_error_pulse``           error flag back to a pulse                  ``status``, cycle 13, ``stat_cfg_error`` 0
+``eco_status_overrun_sticky``        overrun clear ignores ``stat_frame_done``   ``status``, cycle 2851
+``eco_status_error_sticky``          error clear ignores ``stat_frame_done``     ``status``, cycle 2851
+``eco_status_overrun_clear_early``   cleared by the frame-done input, a cycle    ``status``, cycle 2850
+                                     early
+``eco_status_overrun_clear_wins``    the clear wins over a set                   ``status``, cycle 9315
+``eco_status_error_clear_wins``      the clear wins over a set                   ``status``, cycle 5547
+``eco_status_overrun_no_reset``      reset keeps the overrun flag                ``status``, cycle 14202, outputs not low after
+                                                                                 a reset cycle
+``eco_status_error_no_reset``        reset keeps the error flag                  ``status``, cycle 14202
+===================================  ==========================================  ===============================================
+
+The cycles come from Verilator runs of each mutant by hand. In sign-off each
+is a fault that must fail the bench check. The ECO configurations also carry the own-check faults of the 1.1 configurations on
+the ECO layout, the bank and lane gate patches on the copy, and three of
+their own:
+
+================================  ==============================================  ===========================  ==========================================
+fault                             bad input                                       check                        message
+================================  ==============================================  ===========================  ==========================================
+``planned_spare_input_open``      an input of a spare that the plan uses taken    ``make ECO=1 spare-report``  ``B is on None, the plan gives ...``
+                                  off its net
+``base_layer_changed``            a 0.5 um square added on poly in the 1.2 GDS    ``make mask-diff``           ``mask_diff: base layers changed: 66/20
+                                                                                                               poly``
+``clock_wire_moved``              the first wire point of ``clk`` moved up by     ``make clock-wiring``        ``clock_wiring: clk: wiring differs``
+                                  0.34 um in the 1.2 DEF
+================================  ==============================================  ===========================  ==========================================
+
+``spare_output_used`` stays in, on a spare that the plan doesn't list.
+
 What is not checked
 -------------------
 
@@ -295,4 +373,6 @@ What is not checked
   deselected there.
 - ``scan_out`` is not compared in any run.
 - The two-lane build is not built, so none of its figures exist.
+- The steep-gap step flag is not in any release. Its feasibility study for
+  release 1.2 is in the run record r09.
 - The lane gates are checked on the RTL only, and in functional mode only.
