@@ -265,9 +265,11 @@ clock-report: $(PNR_SRAM_LIB)
 # own checks run on each. Two runs took up to 37 GB, so four at once would
 # not fit in the machine's 48 GB. The path and SRAM slew reports are drawn
 # from each run at the end. Every part runs past a failure, and the target
-# fails if any part failed. SIGNOFF_FLAGS takes --record or --release.
+# fails if any part failed. SIGNOFF_FLAGS takes --record or --release, and
+# SIGNOFF_PAIRS=1.2 judges the ECO layouts alone, after building all four.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 6
+SIGNOFF_PAIRS ?= 1.1 1.2
 SIGNOFF_LOG_DIR := build/signoff/logs
 
 .PHONY: signoff signoff-build signoff-command signoff-checks signoff-pair
@@ -315,10 +317,10 @@ signoff:
 	for revision in A B; do \
 	    $(MAKE) REVISION=$$revision ECO=1 signoff-build || failed="$$failed build-$$revision-eco"; \
 	done; \
-	$(MAKE) signoff-pair || failed="$$failed 1.1"; \
-	$(MAKE) ECO=1 signoff-pair || failed="$$failed 1.2"; \
+	if [ -n "$(filter 1.1,$(SIGNOFF_PAIRS))" ]; then $(MAKE) signoff-pair || failed="$$failed 1.1"; fi; \
+	if [ -n "$(filter 1.2,$(SIGNOFF_PAIRS))" ]; then $(MAKE) ECO=1 signoff-pair || failed="$$failed 1.2"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every part passed on both revisions and both ECO layouts"
+	echo "make signoff: every part passed, pairs $(SIGNOFF_PAIRS)"
 
 # POWER FEED
 # The chip grid feeds the met5 straps at both die edges. Sign-off takes these
