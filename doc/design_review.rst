@@ -194,10 +194,11 @@ its findings. The run names are those of the run table (runs/README.rst).
      - A slack estimate per lane comes before any RTL work, and the late net
        drives only the last gates of the patch. If the change still can't
        close, it leaves the release.
-     - Feasibility in record r09: estimates by ``make eco-plan`` and three
-       routed forms on both revisions. Lane 3 of revision A missed by 0.17
-       to 0.36 ns in every form, so the steep-gap flag left release 1.2.
-       The status change has sign-off setup and hold on both ECO layouts.
+     - Feasibility in record r09: estimates by ``make eco-plan``, three
+       routed forms on revision A and the last of them on revision B. Lane 3
+       of revision A missed by 0.17 to 0.36 ns in every form, so the
+       steep-gap flag left release 1.2. The status change has sign-off setup
+       and hold on both ECO layouts.
    * - 17
      - A long new net breaks an antenna ratio, and the router's repair puts
        a diode into the filled 1.1 layout, so ``cells_added`` becomes 1 and

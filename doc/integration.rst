@@ -130,10 +130,18 @@ ff        1.489 / 1.672 / 1.718             1.418 / 1.600 / 1.639
 ========  ================================  ================================
 
 Skew at the registers is 0.181 ns in revision A (s12) and 0.213 ns in
-revision B (s13), against 0.109 and 0.114 ns in release 1.0, since the spare
-flops joined the tree. Sign-off's insertion figure is 4.540 ns (s12) and
-4.447 ns (s13) at ss. Both trees are evened out after routing, so the two
-revisions' insertion delays differ by less than 0.2 ns at ss.
+revision B (s13), against 0.109 and 0.114 ns in release 1.0. It is the
+spread of the rising ``clk`` arrival over the 4,971 register clock pins at
+ss, the SRAM pins aside. The spare flops don't set it themselves: each
+shares its leaf with ordinary flops that arrive within 0.2 ps of it, and the
+spread is the same without them. It grew in the ungated part of the tree
+above the leaves, whose inputs now spread over 0.142 ns (A) and 0.188 ns
+(B) against 0.071 and 0.120 ns in a rebuild of 1.0, with another 0.13 to
+0.18 ns from the leaf stage. The gated lane branches hold at 0.101 and
+0.105 ns. Release 1.2 changes no clock wiring, so its skew is 1.1's.
+Sign-off's insertion figure is 4.540 ns (s12) and 4.447 ns (s13) at ss. Both
+trees are evened out after routing, so the two revisions' insertion delays
+differ by less than 0.2 ns at ss.
 
 Timing views
 ------------
@@ -327,6 +335,58 @@ outputs are open. A change disconnects the inputs that it uses from that net.
 The spare flops are clocked from ``clk``'s tree and are on no scan chain.
 The specification, section Spare cells, gives how a used spare flop joins a
 chain in metal.
+
+Release 1.2: change in metal only
+---------------------------------
+
+Release 1.2 holds ``stat_overrun`` and ``stat_cfg_error`` until the next
+``stat_frame_done`` (Interface, section Timing at the ports). The base layers
+are release 1.1's: every cell, tap, filler and tie cell stays where it was,
+with its size. The change uses 9 spares of each revision and rewires 17 nets.
+
+The procedure, all of it in ``make signoff``:
+
+1. The 1.1 layouts are built from the unchanged RTL and scripts and held to
+   the checksums of the 1.1 release commit built in a clean checkout of its
+   own (``eco/release_1_1.sha256``, ``make base-checksum``; GDS dates zeroed).
+2. ``eco/layout_a.eco`` and ``eco/layout_b.eco`` give, per revision, each new
+   net, each old connection that is cut and each new one. They were written
+   by ``make eco-plan`` from the 1.1 final layouts and are committed.
+3. ``make metal-eco`` applies a plan to the 1.1 final DEF, routes only the
+   touched nets with every other net held as fixed wiring, cures antennas
+   with metal bridges alone, splices the new wiring into the patched DEF,
+   then checks, extracts and streams it out into
+   ``build/jongsong_dem_eco`` (``_b_eco`` for B). The splice refuses any
+   change to components, pins or supply wiring.
+4. The ECO sign-off configurations hold the result to the 1.1 DEF
+   (``[frozen]``), and ``make mask-diff`` and ``make clock-wiring`` compare
+   the GDS layers and the clock nets' wiring.
+
+=====================  ==============================================  ==============================================
+                       revision A                                      revision B
+=====================  ==============================================  ==============================================
+spares used            ``lane_0_0``: ``nand2_2``, ``inv_2``,           ``lane_0_1``: ``nand2_2``, ``inv_2``,
+                       ``inv_4``, ``o21ai_2``, ``a21oi_2``,            ``inv_4``, ``o21ai_2``, ``a21oi_2``,
+                       ``mux2_2``, ``buf_2``, ``buf_8``;               ``mux2_2``, ``buf_2``, ``buf_8``;
+                       ``accumulator_1``: ``inv_4``                    ``accumulator_1``: ``buf_8``
+spares left            485 (76 flops)                                  485 (76 flops)
+nets rerouted          17 (6 old, 2 tie nets, 9 new)                   17 (6 old, 2 tie nets, 9 new)
+layers changed         li1, mcon, met1, via, met2, via2, met3, via3,   the same
+                       met4
+layers unchanged       via4, met5, and every layer below li1           the same
+clock nets' wiring     unchanged (516 nets)                            unchanged (532 nets)
+=====================  ==============================================  ==============================================
+
+The li1 and mcon masks change because the router reaches the cells' li1
+pins through ``L1M1`` vias. Each status flag is tapped after the first
+strong cell of its path to the north pin, and the frame-done flop is
+re-driven by a spare next to it, since the status flops' own outputs, of
+drive 1, could not drive the 200 to 400 um to a cluster within the 0.5 ns
+slew limit. The north pins keep their drivers and positions.
+
+The steep-gap step flag that was planned for release 1.2 is not in it: lane
+3 of revision A missed setup in every form that the spares allowed (record
+r09).
 
 Reset
 -----
