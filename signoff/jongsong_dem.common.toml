@@ -70,5 +70,3 @@ driver = "sky130_fd_sc_hd__clkbuf_8"
 name = ["test_mode", "scan_en"]
 driver = "sky130_fd_sc_hd__buf_2"
 
-[power]
-workload = "test=workload"

@@ -1,6 +1,9 @@
 include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem.common.toml", "signoff/jongsong_dem.sources.toml", "signoff/jongsong_dem.faults.toml"]
 design = "design.json"
 
+[power]
+workload = "test=workload"
+
 [vars]
 synth = "build/synth/jongsong_dem.v"
 layout = "build/jongsong_dem"

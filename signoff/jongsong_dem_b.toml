@@ -2,6 +2,9 @@ include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem_b.limits.to
 name = "jongsong_dem-b"
 design = "design.json"
 
+[power]
+workload = "test=workload"
+
 [vars]
 synth = "build/synth/jongsong_dem.v"
 layout = "build/jongsong_dem_b"

@@ -2,6 +2,9 @@ include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem.common.toml
 name = "jongsong_dem-eco"
 design = "build/eco/design.json"   # the patched copy of release 1.2, written by make eco-source
 
+[power]
+workload = "test=workload,cases=cases"   # the run's name, with the patched copy's case folder
+
 [vars]
 synth = "build/eco/synth/jongsong_dem.v"
 layout = "build/jongsong_dem_eco"
