@@ -46,6 +46,15 @@ s12   c35e491     record sign-off    +0.404        0       +0.127      0        
 s13   c35e491     same, rev. B       +0.306        0       +0.120      0         0      441,443      47.66%
 s14   923a818     release, v1.1      +0.404        0       +0.127      0         0      433,975      42.43%
 s15   923a818     same, rev. B       +0.306        0       +0.120      0         0      441,443      47.66%
+q7    -           1.2 first form     +0.404        0       +0.127      -         -      -            -
+e1    836fcee     1.2 ECO, GDS       +0.071        0       +0.131      -         0      433,975      42.43%
+e2    836fcee     same, rev. B       -0.013        0       +0.126      -         0      441,443      47.66%
+q8    9b364bc     1.2 quick          +0.404        0       +0.127      -         -      -            -
+q9    9b364bc     same, rev. B       +0.306        0       +0.120      -         -      -            -
+s16   0f84337     1.2 record         +0.404        0       +0.127      -         0      433,975      42.43%
+s17   0f84337     same, rev. B       +0.306        0       +0.120      -         0      441,443      47.66%
+s16p  3c03fb9     power, ir, record  -             -       -           -         -      -            -
+s17p  3c03fb9     same, rev. B       -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -80,6 +89,23 @@ A's layout is the same from a9 to s14. Runs s12 and s13 are ``make signoff
 commit of 1.1, tagged ``v1.1``. ``s12_worst_paths.rpt`` and
 ``s13_worst_paths.rpt`` are copies of that run's reports.
 
+Runs from q7 on are of release 1.2, the change in metal only on the 1.1
+layouts. q7 judged the first form of the status patch on revision A with
+equivalence, frozen, slack and electrical alone (``--only``), from a plan
+that was never committed, and failed electrical on the status flops'
+outputs (record r09). e1 and e2 are the ECO stage of both revisions with
+the committed plans; their figures are the router's and equal the 1.1
+layouts' (a9, b4). The ECO stage routes no global route, so overflow is not
+given. q8 and q9 passed equivalence, frozen, slack and electrical on those
+layouts. s16 and s17 are ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_PAIRS=1.2`` at 0f84337 from a clean checkout with ``build/``
+empty: every check passed but power and ir, which stopped because the
+workload's run name did not match the ECO bench (fixed in 115b6d0). s16p
+and s17p recorded power and IR drop alone on the same layouts at 3c03fb9.
+The base layouts of that build equal the 1.1 release's checksums.
+``s16_worst_paths.rpt`` and ``s17_worst_paths.rpt`` are copies of s16's and
+s17's path reports.
+
 Records
 -------
 
@@ -94,6 +120,9 @@ Records
 - ``r08_release_1_1.rst``: spare cells, scan enable timed in the capture
   mode, the ECO stage's clock and capacitance margins, and the sign-off
   runs of release 1.1 (s12 to s15).
+- ``r09_release_1_2.rst``: the change in metal only on the spares: the
+  feasibility of the steep-gap flag, the status patch, its layouts and
+  masks, and the sign-off runs of release 1.2 (s16 on).
 - ``r07_closure.rst``: both revisions judged at one commit (s6 to s9), SRAM
   input slew, revision B's clock tree, worst paths per class, clock gates
   and the own checks' faults.
