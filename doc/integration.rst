@@ -9,11 +9,11 @@ set of scan chains: revision A uses the full outline, and revision B gives a
 full-width strip along the north edge to the visual-odometry block.
 
 These notes hold what the hand-off package does not show by itself. Figures
-name the run that made them. Release 1.1's are s12 (revision A) and s13
-(revision B), ``make signoff`` from a clean checkout, whose layouts the
-release runs s14 and s15 repeat. Where a table still names s8 and s9, it
-holds release 1.0's figures, and release 1.1's package holds its own in
-``jongsong_dem_timing.rpt`` and ``jongsong_dem_liberty_check.rpt``.
+name the run that made them. Release 1.2's layouts are the ECO layouts of
+both revisions, judged in s20 (revision A) and s21 (revision B) of one
+``make signoff`` from a clean checkout. Release 1.1's are s12 and s13, whose
+layouts that run rebuilt byte for byte as the base of the change. Where a
+table names s8 and s9, it holds release 1.0's figures.
 
 Outline
 -------
@@ -114,19 +114,22 @@ Clock
 
 ``clk`` and ``scan_clk`` meet in one mux at the root, so both see the same
 tree. The insertion delay below counts from the ``clk`` pin to the register
-clock pins, with the 5% on-chip variation. The Liberty's
-``max_clock_tree_path`` and ``min_clock_tree_path`` carry the latest and the
-earliest arrival. Sign-off's own insertion figure (4.370 ns at ss in s8,
-4.186 ns in s9) is counted differently, and includes the driving cell
-that the constraints put on ``clk`` (``clkbuf_8``).
+clock pins, with the 5% on-chip variation, from the release 1.2 packages
+(``make views ECO=1`` on the ECO layouts and their sign-off runs). The
+Liberty's ``max_clock_tree_path`` and ``min_clock_tree_path`` carry the
+latest and the earliest arrival. Release 1.2 changes no clock wiring, so
+these are release 1.1's trees, which the spare flops made about 0.1 ns
+longer than release 1.0's (4.742 and 4.518 ns latest at ss in s8 and s9).
+Sign-off's own insertion figure is counted differently, and includes the
+driving cell that the constraints put on ``clk`` (``clkbuf_8``).
 
 ========  ================================  ================================
-corner    revision A (s8), ns               revision B (s9), ns
+corner    revision A (s20), ns              revision B (s21), ns
           earliest / mean late / latest     earliest / mean late / latest
 ========  ================================  ================================
-ss        4.069 / 4.560 / 4.742             3.879 / 4.366 / 4.518
-tt        2.244 / 2.518 / 2.612             2.143 / 2.411 / 2.486
-ff        1.489 / 1.672 / 1.718             1.418 / 1.600 / 1.639
+ss        4.184 / 4.732 / 5.018             4.121 / 4.649 / 4.934
+tt        2.310 / 2.605 / 2.755             2.278 / 2.570 / 2.718
+ff        1.513 / 1.710 / 1.792             1.509 / 1.705 / 1.789
 ========  ================================  ================================
 
 Skew at the registers is 0.181 ns in revision A (s12) and 0.213 ns in
@@ -192,9 +195,15 @@ The clock ports are taken as driven by a ``clkbuf_8`` and the other inputs by
 a ``buf_2``.
 
 Against the ``clk`` pin the ports need the figures below. Each is the worst
-port of its group in ns, from the package of each revision (``make views``
-on the layouts and sign-off runs s8 and s9) and its comparison with
-sign-off's own timing of the same layout, database and parasitics. In every
+port of its group in ns, from the release 1.2 package of each revision
+(``make views ECO=1`` on the ECO layouts and sign-off runs s20 and s21) and
+its comparison with sign-off's own timing of the same layout, database and
+parasitics. Against the release 1.1 packages (s12, s13), release 1.2
+made the late ``stat_*`` clock-to-output at ss 0.140 ns (A) and 0.158 ns
+(B) later, since the status patch taps the flags' paths to the north pins.
+In revision A nothing else moved. In revision B every other figure moved by
+12 to 14 ps, as the new wires' coupling moved the clock arrival a little
+(skew 0.213 to 0.211 ns). In every
 row the Liberty equals sign-off within 1 ps, and no arc is kinder than
 sign-off (``jongsong_dem_liberty_check.rpt``). The early clock-to-output
 comes from the early view. A negative setup means that data may arrive after
@@ -203,14 +212,14 @@ the clock edge at the pin.
 ======================================  ======  ======  ======  ======  ======  ======
 check                                   A ss    A tt    A ff    B ss    B tt    B ff
 ======================================  ======  ======  ======  ======  ======  ======
-``pt_*`` setup                          -2.092  -1.289  -0.879  -1.588  -1.029  -0.706
-``pt_*`` hold                           3.620   2.038   1.370   3.357   1.902   1.286
-``rst_n`` setup                         1.468   0.705   0.425   1.434   0.650   0.399
-``rst_n`` hold                          3.496   1.954   1.312   2.926   1.621   1.079
-``map_*`` clock-to-output, late         7.132   3.889   2.547   6.701   3.662   2.413
-``map_*`` clock-to-output, early        5.118   2.807   1.854   4.859   2.658   1.757
-``stat_*`` clock-to-output, late        6.716   3.662   2.416   6.454   3.518   2.315
-``stat_*`` clock-to-output, early       5.772   3.166   2.098   5.400   2.967   1.961
+``pt_*`` setup                          -2.226  -1.382  -0.927  -1.800  -1.135  -0.776
+``pt_*`` hold                           3.642   2.055   1.366   3.579   2.027   1.368
+``rst_n`` setup                         0.974   0.443   0.212   0.933   0.374   0.148
+``rst_n`` hold                          3.652   2.010   1.314   3.441   1.922   1.280
+``map_*`` clock-to-output, late         7.107   3.882   2.530   6.866   3.768   2.477
+``map_*`` clock-to-output, early        5.217   2.862   1.878   5.188   2.843   1.875
+``stat_*`` clock-to-output, late        7.055   3.836   2.514   6.928   3.786   2.485
+``stat_*`` clock-to-output, early       5.959   3.267   2.145   5.864   3.213   2.117
 ======================================  ======  ======  ======  ======  ======  ======
 
 Before the present view scripts, the same comparison failed on every port
