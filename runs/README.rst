@@ -55,6 +55,10 @@ s16   0f84337     1.2 record         +0.404        0       +0.127      -        
 s17   0f84337     same, rev. B       +0.306        0       +0.120      -         0      441,443      47.66%
 s16p  3c03fb9     power, ir, record  -             -       -           -         -      -            -
 s17p  3c03fb9     same, rev. B       -             -       -           -         -      -            -
+s18   0ba51a7     release, v1.2      +0.404        0       +0.127      0         0      433,975      42.43%
+s19   0ba51a7     same, rev. B       +0.306        0       +0.120      0         0      441,443      47.66%
+s20   0ba51a7     release, 1.2 ECO   +0.404        0       +0.127      -         0      433,975      42.43%
+s21   0ba51a7     same, rev. B       +0.306        0       +0.120      -         0      441,443      47.66%
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -105,6 +109,12 @@ and s17p recorded power and IR drop alone on the same layouts at 3c03fb9.
 The base layouts of that build equal the 1.1 release's checksums.
 ``s16_worst_paths.rpt`` and ``s17_worst_paths.rpt`` are copies of s16's and
 s17's path reports.
+
+Runs s18 to s21 are one ``make signoff SIGNOFF_FLAGS=--release`` at the
+release commit of 1.2, 0ba51a7, tagged ``v1.2``, from a clean checkout with
+``build/`` empty: the two 1.1 layouts (s18, s19), held to the 1.1 checksums,
+then the two ECO layouts (s20, s21). All four passed, and the ECO layouts'
+DEFs and GDS equal those of s16 and s17.
 
 Records
 -------

@@ -206,3 +206,45 @@ clock wiring.
 Not done in these runs: the base configurations were not judged again, since
 their layouts are byte-identical to s12 and s13 (same checksums); their
 record rows stand from s12 and s13.
+
+Release runs
+------------
+
+``make signoff SIGNOFF_FLAGS=--release`` at the release commit 0ba51a7, from
+a clean checkout with ``build/`` empty, took 2 h 16 min on 15 cores beside a
+CI run and a package build. It rebuilt the two 1.1 layouts, found them equal
+to the 1.1 checksums, applied the change, and judged all four:
+
+====  ===================  ===================================================
+run   configuration        verdict
+====  ===================  ===================================================
+s18   jongsong_dem         SIGNOFF PASS, 31 passed (lock, frozen, levels N/A),
+                           faults 10/10, record 17/17
+s19   jongsong_dem-b       SIGNOFF PASS, 32 passed (lock, levels N/A)
+s20   jongsong_dem-eco     SIGNOFF PASS, 31 passed (lock, rebuilt, levels
+                           N/A), frozen 6/6, goals 13/13, faults 19/19,
+                           record 17/17
+s21   jongsong_dem-b-eco   SIGNOFF PASS, 31 passed, goals 14/14, faults 19/19,
+                           record 17/17
+====  ===================  ===================================================
+
+The own checks passed on all four layouts in the same run: ``check_floorplan``
+on the placed and final layouts, the clock report, the spare report (on the
+ECO layouts with the plan: 9 used, 485 tied and open), scan shift,
+four-state and lane gate simulations (the ECO layouts with the patched
+RTL), the path and SRAM slew reports, and on the ECO layouts ``make
+mask-diff`` (base layers unchanged) and ``make clock-wiring`` (516 and 532
+clock nets unchanged). Every figure equals s12/s13 (1.1) and s16/s17 (1.2):
+setup +0.404/+0.306 ns, hold +0.127/+0.120 ns, skew 0.182/0.211 ns on the
+ECO layouts, power 133.69/133.70 mW, IR drop 11.31/11.33 mV.
+
+The ECO layouts of s20 and s21 equal those of s16 and s17 byte for byte:
+
+    b17768c9720553b9767b390f1bbe2a9b13ed1e3b7685c678b4d5369fbbea20aa  def      build/jongsong_dem_eco/final.def
+    b436cfa2973d19cf0c4de16261f9f4fd634db51c024e7dd3cfeac00c26885264  content  build/jongsong_dem_eco/final.gds
+    527d5d564ee752fa70e74e38e64c3f4e15cab9e4eeca37e24ceee11cb6c2f11c  def      build/jongsong_dem_b_eco/final.def
+    0e1f76ebb0e6d5819fd1b8381b40a0f9a13962af87ecb9ba337c859361823790  content  build/jongsong_dem_b_eco/final.gds
+
+CI (``.ci/run`` with an empty ``HOME``, clean clone) passed at 0ba51a7 in
+13 min 15 s, with the patched copy's function checks, and at 0f84337 in
+14 min 7 s.

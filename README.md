@@ -18,9 +18,13 @@ spare cells of release 1.1, on both revisions. The base layers are release
 1.1's, cell for cell: `make signoff` builds the 1.1 layouts from the
 unchanged RTL and scripts, holds them to the checksums of the 1.1 release
 commit, applies the committed patch of each revision (`eco/layout_a.eco`,
-`eco/layout_b.eco`) and signs off all four layouts. The record runs of the
-two ECO layouts are s16 and s17 (with power and IR drop recorded in s16p
-and s17p); the 1.1 layouts' records stand from s12 and s13. The steep-gap
+`eco/layout_b.eco`) and signs off all four layouts. Release 1.2 is commit
+0ba51a7, tagged `v1.2`: one `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of it with `build/` empty gave `SIGNOFF PASS` on all four
+(s18, s19 for the 1.1 layouts, s20, s21 for the ECO layouts), and every own
+check passed. The record runs of the two ECO layouts are s16 and s17 (with
+power and IR drop recorded in s16p and s17p); the 1.1 layouts' records
+stand from s12 and s13. The steep-gap
 step flag that was planned for 1.2 is not in it: lane 3 of revision A
 missed setup in every form that the spares allowed
 ([runs/r09_release_1_2.rst](runs/r09_release_1_2.rst)). Runs are listed in
@@ -30,12 +34,12 @@ layouts: `runs/layout_eco_a.png`, `runs/layout_eco_b.png`).
 
 ## Targets and results
 
-Figures of the ECO layouts of release 1.2 in runs s16 and s17 (power: s16p
-and s17p) unless a row says otherwise. Every timing figure equals release
+Figures of the ECO layouts of release 1.2 in the release runs s20 and s21,
+which equal the record runs s16 and s17 (power: s16p and s17p). Every timing figure equals release
 1.1's (s12, s13) to the picosecond: the patched paths have 2.0 ns of setup
 slack or more, and the worst paths lie elsewhere.
 
-| target | specification | revision A (s16) | revision B (s17) |
+| target | specification | revision A (s20) | revision B (s21) |
 |---|---|---|---|
 | functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 12.5 ns, setup slack >= 0 | setup +0.404 ns | setup +0.306 ns |
 | hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | hold +0.127 ns | hold +0.120 ns |
@@ -152,8 +156,9 @@ described under Status. Its patches are `eco/*.patch` (applied to a copy by
 `make eco-source`) and its plans `eco/layout_a.eco` and `eco/layout_b.eco`.
 The masks it changes are li1, mcon, met1, via, met2, via2, met3, via3 and
 met4, the same in both revisions; via4, met5 and every layer below li1 are
-unchanged. Its release commit and tag are named in the runs table and the
-record r09 once the `--release` runs have passed.
+unchanged. Its release commit is 0ba51a7, tagged `v1.2`; the `--release`
+runs s18 to s21 are listed in the runs table and the record r09. A clone
+that lacks the tags finds each release by its commit.
 
 Release 1.1 is commit 923a818, tagged `v1.1`. Its `--release` runs are s14
 (revision A) and s15 (revision B), from a clean checkout of that commit with
