@@ -248,3 +248,14 @@ The ECO layouts of s20 and s21 equal those of s16 and s17 byte for byte:
 CI (``.ci/run`` with an empty ``HOME``, clean clone) passed at 0ba51a7 in
 13 min 15 s, with the patched copy's function checks, and at 0f84337 in
 14 min 7 s.
+
+Hand-off packages
+-----------------
+
+``make views ECO=1`` for both revisions in the same checkout of 0ba51a7,
+from the ECO layouts and the runs s20 and s21: ``check_views`` 51 of 51 on
+each package, with every Liberty arc within 1 ps of sign-off (0 defects),
+and ``make check-views ECO=1`` 109 of 109. The tag ``v1.2`` was set on
+0ba51a7 after that. The integration notes' port timing and insertion tables
+come from these packages; the same packages built earlier from s16 and s17
+gave identical Liberty checks.

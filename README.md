@@ -157,8 +157,10 @@ described under Status. Its patches are `eco/*.patch` (applied to a copy by
 The masks it changes are li1, mcon, met1, via, met2, via2, met3, via3 and
 met4, the same in both revisions; via4, met5 and every layer below li1 are
 unchanged. Its release commit is 0ba51a7, tagged `v1.2`; the `--release`
-runs s18 to s21 are listed in the runs table and the record r09. A clone
-that lacks the tags finds each release by its commit.
+runs s18 to s21 are listed in the runs table and the record r09. Its
+packages (`make views ECO=1` on s20 and s21 at that commit) passed the
+package check, 51 of 51 items on each and `make check-views ECO=1` 109 of
+109. A clone that lacks the tags finds each release by its commit.
 
 Release 1.1 is commit 923a818, tagged `v1.1`. Its `--release` runs are s14
 (revision A) and s15 (revision B), from a clean checkout of that commit with
