@@ -54,7 +54,9 @@
       "+test=scan",
       "+test=random1",
       "+test=random2",
-      "+test=random3"
+      "+test=random3",
+      "+test=status",
+      "+test=step"
     ]
   },
   "spec": "doc/specification.rst",

@@ -32,12 +32,57 @@ reset       4-cycle resets from power-up, during the clear, in a map's last 16  
             cycles and mid-sweep; words and starts in the first cycles after
 scan        capture mode on scan_clk: status timing counted in scan_clk cycles     0.01 s
 random1..3  20,000 to 30,000 cycles of mixed traffic with resets                   0.6 s
+status      both flags held for over 2,000 cycles; sets from 2 cycles before to     0.11 s
+            2 after ``stat_frame_done``; a start taken in the cycle its buffer
+            frees and the next one dropped; both flags cleared by one map; a
+            flag held through a queued map; 4-cycle resets with both flags high
+            and with a set on its way, and an 11-cycle reset with one flag high
+step        closing gaps of 2 and 9 bins over the tilt limit, rising and falling;   0.07 s
+            differences at the limit and one over it; jumps across 1, 10 and 18
+            bins; cells flagged by both rules and by the spread alone; gaps that
+            only the max heights decide; unobserved cells inside a gap; tilt
+            limits 0, 454 and 455; the last bin of a sector; gaps that would
+            cross a sector boundary; every case in all four lanes
 ==========  =====================================================================  ==========
 
 The workload run prints ``FIGURE points_per_kcycle 1000``, ``FIGURE
 sweep_cycles 512`` and ``FIGURE map_latency_cycles 27``. Every run holds each
 map whose lanes were idle to a latency of exactly 27 cycles, and each queued
 map to max(c+27, e+15).
+
+Status flags
+~~~~~~~~~~~~
+
+The testbench checks both flags as levels in every cycle of every run. A
+flag is expected high from its set cycle (event plus 2) up to and including
+the next cycle in which ``stat_frame_done`` is expected, and low after every
+reset cycle. A set in the cycle after ``stat_frame_done`` keeps it high.
+
+The generator asserts, for each flag, a set in the clearing cycle, a clear at
+``stat_frame_done``, a reset while high and a hold of 2,000 cycles or more,
+and one ``stat_frame_done`` that clears both flags at once. The two events
+can't come in one cycle, since a dropped frame start and a rejected
+configuration word are two kinds of west beat, and one beat arrives per
+cycle. Both flags high together is the nearest case, and ``test=status``
+holds it.
+
+Step flag
+~~~~~~~~~
+
+The step flag is compared in every east beat with the rest of the cell. The
+step run gives each of its profiles to the same slot of all four lanes, and
+fills the other sectors with random ground. The model self-test replays the
+run's stimulus through the model and counts, for each lane, the observed
+cells that meet each situation listed for the step run, with the spread at
+or under T wherever only the gap rule is meant. It fails when a lane misses one, or
+when the committed maps are not the model's.
+
+The new rule changes the expected maps of every run that sends maps except
+repeats, whose observed cells are adjacent or alone in their sectors. The stimulus and event files
+of the runs of release 1.x are unchanged. On the 1.x RTL all runs but
+repeats fail, the status run at its first set (``MISMATCH cycle 12:
+stat_overrun 0, expected 1``) and the step run at its first flagged cell
+(cycle 881).
 
 Clock gates
 -----------
@@ -166,9 +211,10 @@ input and failed.
 =======================  ======================================  =============================================
 check                    what it holds                           bad input that made it fail
 =======================  ======================================  =============================================
-``model_selftest.py``    the model's key, fill, rock and tie     reference height taken from the last cell;
-                         rules; the key for all 4096 x 32        ties by ``>=``; the key shifted by 20
-                         inputs
+``model_selftest.py``    the model's key, fill, rock, tie and    reference height taken from the last cell;
+                         step rules; the key for all 4096 x 32   ties by ``>=``; the key shifted by 20; a
+                         inputs; each step situation in each     span of 9 taken as too long for the step;
+                         lane of the step run                    the step run without its frame at T = 0
 ``check_floorplan``      utilization, aspect, macros, halos,     a macro turned to R0 and a west pin moved
                          strip, pin sides and order, layers,     into the strip; a cut DEF
                          supplies, scan chains
@@ -288,68 +334,71 @@ can catch them:
 The scan-clock input of the root mux survived until the scan run was added,
 which now catches it.
 
+Mutants of the status and step flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drawn mutants seldom land in the few new lines, so the new logic has
+mutants of its own. Each is a fault of both sign-off configurations, whose
+build changes one text of the RTL in the fault's copy with
+``tests/faults/rtl_mutant.py``, and which must fail the bench check. The
+script fails when the old text is not found exactly once. Every mutant was
+also run by hand on a copy of the project with ``--only bench``, which
+failed:
+
+================================  ===============================================  =======================================
+fault                             change                                           first failure
+================================  ===============================================  =======================================
+``status_overrun_pulse``          overrun flag back to a pulse                     ``status``, cycle 12, ``stat_overrun``
+                                                                                   0
+``status_error_pulse``            error flag back to a pulse                       ``status``, cycle 13, ``stat_cfg_error``
+                                                                                   0
+``status_overrun_sticky``         overrun clear ignores ``stat_frame_done``        ``status``, cycle 2851
+``status_error_sticky``           error clear ignores ``stat_frame_done``          ``status``, cycle 2851
+``status_overrun_clear_early``    cleared by the frame-done input, a cycle early   ``status``, cycle 2850
+``status_overrun_clear_wins``     the clear wins over a set                        ``status``, cycle 9315
+``status_error_clear_wins``       the clear wins over a set                        ``status``, cycle 5547
+``status_overrun_no_reset``       reset keeps the overrun flag                     ``status``, cycle 14202, outputs not
+                                                                                   low after a reset cycle
+``status_error_no_reset``         reset keeps the error flag                       ``status``, cycle 14202
+``step_gap_term_removed``         the gap term left out (the rule of 1.x)          ``step``, cycle 881, map 0 beat 2
+``step_tilt_test_inverted``       the gap term on a passed tilt test               ``step``, cycle 881
+``step_rules_anded``              the two rules ANDed                              ``step``, cycle 881
+``step_span_one``                 the gap term for spans of 1 to 9                 ``step``, cycle 1008
+``step_span_ten``                 the gap term for spans of 2 to 10                ``step``, cycle 1020
+``step_at_bound``                 the gap term for a difference at the bound       ``step``, cycle 946
+``gap_close_span_one``            the closing-gap test from a span of 1, for the   ``step``, cycle 1008
+                                  fill as well
+``gap_close_span_ten``            the closing-gap test up to a span of 10, for     ``step``, cycle 1020
+                                  the fill as well
+``tilt_test_strict``              the tilt test passed only under the bound        ``step``, cycle 945
+``gap_span_wraps``                the span counter without its saturation at 10    ``step``, cycle 1038
+``gap_height_from_min``           the gap tracker keeps the min height             ``step``, cycle 1075
+``gap_crosses_sectors``           the gap tracker kept over the last bin           ``step``, cycle 944
+================================  ===============================================  =======================================
+
+Each status mutant also fails 1 to 7 other runs, and each step mutant 3 to
+10 others.
+
 Release 1.2
 -----------
 
-Release 1.2 holds the two status flags until the map is out (specification,
-section Status). The frozen RTL, model, testbench and cases stay as release
-1.1's. The patches in ``eco/`` change the status registers, the model, the
-case generator and the testbench, and ``make eco-source`` applies them to a
-copy in ``build/eco/src``, whose cases the patched generator writes again.
+Release 1.2 held the two status flags until the map is out (specification,
+section Status) as a change in metal only, so its RTL, model, testbench and
+cases stayed as release 1.1's. The patches in ``eco/`` change the status
+registers, the model, the case generator and the testbench, and ``make
+eco-source`` applies them to a copy in ``build/eco/src``, whose cases the
+patched generator writes again.
 The ECO sign-off configurations run the testbench, coverage and mutants on
 that copy, and ``make ci`` does so as well.
 
-The patched testbench checks both flags as levels in every cycle of every
-run. A flag is expected high from its set cycle (event plus 2) up to and
-including the next cycle in which ``stat_frame_done`` is expected, and low
-after every reset cycle. A set in the cycle after ``stat_frame_done`` keeps
-it high. The testbench takes its case folder from ``+cases=DIR``. The copy
-adds one run:
+The status run, the level checks of the testbench and the status mutants
+(Mutants of the status and step flags) came from these patches and are now
+in the base testbench and configurations. The testbench takes its case
+folder from ``+cases=DIR``, which the copy uses. The bench faults of the ECO
+configurations are the same nine status mutants, named with the prefix
+``eco_`` and planted in the copy by ``tests/faults/eco_mutant.py``.
 
-==========  =====================================================================  ==========
-run         contents                                                               Verilator
-==========  =====================================================================  ==========
-status      both flags held for over 2,000 cycles; sets from 2 cycles before to     0.12 s
-            2 after ``stat_frame_done``; a start taken in the cycle its buffer
-            frees and the next one dropped; both flags cleared by one map; a
-            flag held through a queued map; 4-cycle resets with both flags high
-            and with a set on its way, and an 11-cycle reset with one flag high
-==========  =====================================================================  ==========
-
-The generator asserts, for each flag, a set in the clearing cycle, a clear at
-``stat_frame_done``, a reset while high and a hold of 2,000 cycles or more,
-and one ``stat_frame_done`` that clears both flags at once. The two events
-can't come in one cycle, since a dropped frame start and a rejected
-configuration word are two kinds of west beat, and one beat arrives per
-cycle. Both flags high together is the nearest case, and ``test=status``
-holds it.
-
-On the 1.1 RTL the new run fails at its first set (``MISMATCH cycle 12:
-stat_overrun 0, expected 1``), and the ten runs of 1.1 fail on the held
-levels wherever a flag is set. The base testbench, cases and RTL pass as
-before.
-
-The bench faults of the ECO configurations are mutants of the new logic,
-each planted in the copy by ``tests/faults/eco_mutant.py``:
-
-===================================  ==========================================  ===============================================
-fault                                change                                      first failure
-===================================  ==========================================  ===============================================
-``eco_status_overrun_pulse``         overrun flag back to a pulse                ``status``, cycle 12, ``stat_overrun`` 0
-``eco_status_error_pulse``           error flag back to a pulse                  ``status``, cycle 13, ``stat_cfg_error`` 0
-``eco_status_overrun_sticky``        overrun clear ignores ``stat_frame_done``   ``status``, cycle 2851
-``eco_status_error_sticky``          error clear ignores ``stat_frame_done``     ``status``, cycle 2851
-``eco_status_overrun_clear_early``   cleared by the frame-done input, a cycle    ``status``, cycle 2850
-                                     early
-``eco_status_overrun_clear_wins``    the clear wins over a set                   ``status``, cycle 9315
-``eco_status_error_clear_wins``      the clear wins over a set                   ``status``, cycle 5547
-``eco_status_overrun_no_reset``      reset keeps the overrun flag                ``status``, cycle 14202, outputs not low after
-                                                                                 a reset cycle
-``eco_status_error_no_reset``        reset keeps the error flag                  ``status``, cycle 14202
-===================================  ==========================================  ===============================================
-
-The cycles come from Verilator runs of each mutant by hand. In sign-off each
-is a fault that must fail the bench check. The ECO configurations also carry the own-check faults of the 1.1 configurations on
+The ECO configurations also carry the own-check faults of the 1.1 configurations on
 the ECO layout, the bank and lane gate patches on the copy, and three of
 their own:
 
@@ -373,6 +422,4 @@ What is not checked
   deselected there.
 - ``scan_out`` is not compared in any run.
 - The two-lane build is not built, so none of its figures exist.
-- The steep-gap step flag is not in any release. Its feasibility study for
-  release 1.2 is in the run record r09.
 - The lane gates are checked on the RTL only, and in functional mode only.

@@ -166,6 +166,11 @@ def fill_height(start_height, end_height, start_bin, end_bin, bin_index):
     return (start_height * 65536 + 32768 + (bin_index - start_bin) * step) >> 16
 
 
+def steep_gap(heights, a, c, tilt_limit):
+    """Observed cell c closes a gap of 2 to 9 bins after a and fails the tilt test."""
+    return 2 <= c - a <= MAX_FILL_SPAN and abs(heights[c] - heights[a]) > tilt_limit * (c - a)
+
+
 def label_sector(words, sensor_height, tilt_limit, threshold):
     """Cells (height, label, step) of one sector from its 32 words, bin 0 first."""
     observed = [word[2] >= threshold for word in words]
@@ -173,11 +178,13 @@ def label_sector(words, sensor_height, tilt_limit, threshold):
     cells = []
     for k in range(BINS):
         high, low, _ = words[k]
+        before = [i for i in range(k) if observed[i]]
         if observed[k]:
-            cells.append((high, LABEL_OBSERVED, int(high - low > tilt_limit)))
+            spread = high - low > tilt_limit
+            gap = bool(before) and steep_gap(heights, before[-1], k, tilt_limit)
+            cells.append((high, LABEL_OBSERVED, int(spread or gap)))
             continue
 
-        before = [i for i in range(k) if observed[i]]
         after = [i for i in range(k + 1, BINS) if observed[i]]
         if before and after:
             a, c = before[-1], after[0]
@@ -267,18 +274,23 @@ class MapRecord:
         self.close = close
         self.frame_beats = frame.beats
         self.first_beat = first_beat
+        self.grid = frame.grid
         self.sweep_values = (frame.sensor_height, frame.tilt_limit, frame.threshold)
         cells = sweep(frame.grid, *self.sweep_values)
         self.beats = frame_beats(cells, sequence)
 
 
 class PortModel:
-    """Cycle model of the ports: maps in order with their close cycle, status pulses.
+    """Cycle model of the ports: maps in order with their close cycle, status flags.
 
     A map starts MAP_LATENCY cycles after its frame's end, or QUEUE_DELAY
     cycles after the previous map's last beat if that is later. Release
     times are kept as windows of one cycle, so AmbiguousStart is not raised
     for any sequence of beats.
+
+    overruns and config_errors hold the cycles in which a flag is set. A
+    set flag stays high up to and including the next cycle with
+    stat_frame_done high, and a reset clears it.
     """
 
     def __init__(self):
@@ -288,6 +300,8 @@ class PortModel:
         self.maps = []
         self.overruns = []
         self.config_errors = []
+        self.frame_done = []
+        self.resets = []
         self._clear_state()
 
     def _clear_state(self):
@@ -337,11 +351,14 @@ class PortModel:
         self.sequence += 1
         self.last_map_end = (first + ADDRESSES - 1, last + ADDRESSES - 1)
         self.release[frame.buffer] = self.last_map_end
+        self.frame_done.append(self.last_map_end[1])
         self.frame = None
 
     def _reset(self, cycle):
         self.overruns = [c for c in self.overruns if c <= cycle]
         self.config_errors = [c for c in self.config_errors if c <= cycle]
+        self.frame_done = [c for c in self.frame_done if c <= cycle]
+        self.resets.append(cycle)
         self._clear_state()
 
     def _config(self, cycle, data):
@@ -402,6 +419,22 @@ class PortModel:
                 else:
                     self._point(cycle, data)
         self.cycle += 1
+
+    def status_levels(self, sets):
+        """Cycles in which a status flag with the given set cycles is high."""
+        sets = set(sets)
+        done = set(self.frame_done)
+        resets = set(self.resets)
+        high = set()
+        level = False
+        for cycle in range(self.cycle + 1):
+            if cycle - 1 in resets:
+                level = False
+            else:
+                level = cycle in sets or (level and cycle - 1 not in done)
+            if level:
+                high.add(cycle)
+        return high
 
     def busy_until(self):
         """Cycle after which every map and status pulse has left the ports."""

@@ -927,13 +927,226 @@ def case_random(name, seed, cycles, frame_lengths, reset_rate=0.008):
     return case
 
 
+def run_length(cycles):
+    lengths = [0]
+    for cycle in sorted(cycles):
+        lengths.append(lengths[-1] + 1 if cycle - 1 in cycles else 1)
+    return lengths
+
+
+def case_status():
+    case = start_case('status', 1313)
+    rng = case.rng
+    terrain = Terrain(rng)
+    pose = (dm.IDENTITY_ROTATION, ZERO)
+    model = case.model
+
+    def scan(count):
+        return point_beats(rng, scan_points(rng, pose, terrain, count), 0)
+
+    def rejected_word():
+        case.config(rng.randint(0x0F, 0xFF), rng.getrandbits(32))
+
+    def dropped_start():
+        assert case.outcome() == 'drop', case.now()
+        case.beat(dm.point_beat(1000, rng.randint(-300, 300), 0, start=True))
+
+    def idle_until(cycle):
+        assert case.now() <= cycle, (case.now(), cycle)
+        case.idle(cycle - case.now())
+
+    def done_of(record):
+        return record.first_beat[1] + dm.ADDRESSES - 1
+
+    # both flags set during the clear and held long after it
+    dropped_start()
+    rejected_word()
+    case.idle(300)
+    rejected_word()
+    dropped_start()
+    case.idle(1800)
+    case.frame(scan(200), wait=False)
+    case.wait_idle()
+
+    # rejected words that set the flag from 2 cycles before to 2 after stat_frame_done
+    for offset in range(-2, 3):
+        rejected_word()
+        case.frame(scan(120))
+        done = done_of(model.maps[-1])
+        idle_until(done + offset - dm.STATUS_DELAY)
+        rejected_word()
+        case.wait_idle(20)
+
+    # dropped starts that set the flag from 1 cycle before to 1 after
+    # stat_frame_done, with the other buffer busy
+    for offset in range(-1, 2):
+        case.frame(scan(120))
+        case.frame(scan(60), wait=False)
+        dropped_start()
+        done = done_of(model.maps[-2])
+        idle_until(done + offset - dm.STATUS_DELAY)
+        dropped_start()
+        case.wait_idle(20)
+
+    # a start accepted in the cycle the buffer frees, the next one dropped
+    case.frame(scan(120))
+    case.frame(scan(60), wait=False)
+    rejected_word()
+    done = done_of(model.maps[-2])
+    idle_until(done)
+    case.frame(scan(1), end=False, wait=False)
+    dropped_start()
+    case.wait_idle(20)
+
+    # both flags set while a map is out, cleared by its last beat
+    case.frame(scan(100))
+    done = done_of(model.maps[-1])
+    idle_until(done - 300)
+    rejected_word()
+    case.idle(5)
+    case.frame(scan(50), wait=False)
+    dropped_start()
+    case.wait_idle(20)
+
+    # set after one map and held through the next, queued behind it
+    case.frame(scan(80))
+    case.frame(scan(80), wait=False)
+    done = done_of(model.maps[-2])
+    idle_until(done - 1)
+    rejected_word()
+    case.wait_idle(20)
+
+    # reset while both flags are high, then words and starts right after it
+    case.frame(scan(100))
+    case.frame(scan(60), wait=False)
+    dropped_start()
+    rejected_word()
+    case.idle(100)
+    case.reset(dm.MIN_RESET_CYCLES)
+    rejected_word()
+    dropped_start()
+    case.idle(dm.CLEAR_CYCLES)
+    case.frame(scan(150), wait=False)
+    case.wait_idle()
+
+    # reset with a set still on its way, and a long reset with one flag high
+    rejected_word()
+    case.reset(dm.MIN_RESET_CYCLES)
+    case.idle(40)
+    rejected_word()
+    case.idle(60)
+    case.reset(11)
+    case.idle(dm.CLEAR_CYCLES)
+    case.frame(scan(150), wait=False)
+
+    # content checks
+    case.wait_idle(20)
+    overrun = model.status_levels(model.overruns)
+    error = model.status_levels(model.config_errors)
+    done = set(model.frame_done)
+    for levels, sets in ((overrun, model.overruns), (error, model.config_errors)):
+        assert any(cycle - 1 in done and cycle - 1 in levels for cycle in sets), 'set wins'
+        assert any(cycle in levels and cycle + 1 not in levels for cycle in done), 'clear'
+        assert any(cycle in levels and cycle + 1 not in levels for cycle in model.resets), 'reset'
+        assert max(run_length(levels)) >= 2000, 'held'
+    assert any(cycle in overrun and cycle in error and cycle + 1 not in overrun | error
+               for cycle in done), 'both cleared'
+    return case
+
+
+def every_lane(slots, offset=0):
+    """Sectors holding the same profiles in each lane, heights moved by offset per lane."""
+    sectors = {}
+    for lane in range(dm.BANKS):
+        shift = offset * lane
+        for slot, profile in slots.items():
+            sectors[dm.SECTORS_PER_BANK * lane + slot] = {
+                b: [h + shift for h in v] if isinstance(v, list) else v + shift
+                for b, v in profile.items()}
+    return sectors
+
+
+def step_slots_moderate():
+    """Tilt limit 20: bounds of 40 at span 2 and 180 at span 9."""
+    return {
+        # over the bound at spans 2 and 9, at it, one over it
+        0: {0: 0, 2: 41, 4: 0, 5: 0},
+        1: {0: 0, 9: 181, 18: 0, 27: 181},
+        2: {1: 0, 3: 40, 5: 0, 14: 180, 23: 0, 30: 140},
+        3: {0: 0, 4: 81, 9: -20, 15: 101},
+
+        # jumps across 1, 10 and 18 bins
+        4: {0: 0, 1: 900, 2: -900, 3: 0, 13: 1500, 31: -1900},
+        5: {5: 0, 15: 300, 25: -300},
+
+        # spread and gap rules, max heights against min heights
+        6: {0: 0, 3: [100, 70], 10: 0, 11: [30, 0], 20: 0, 21: [20, 0], 25: 0, 28: [80, 61]},
+        7: {2: [100, 81], 4: [139, 139], 10: [100, 100], 12: [141, 125],
+            20: [0, -19], 22: [40, 40]},
+
+        # gaps over a sector boundary, then the last bin
+        8: {28: 0},
+        9: {1: 900, 7: 900},
+        10: {31: 0},
+        11: {1: -900},
+        12: {22: 0, 31: 181},
+        13: {29: 0, 31: -41},
+        15: {23: 0, 31: 200},
+    }
+
+
+def step_slots_level():
+    """Tilt limit 0: any height change across a gap is a step."""
+    return {
+        0: {0: 5, 2: 6, 4: 5, 6: 5, 15: 6, 24: 5},
+        1: {0: 5, 1: 900, 11: 0, 21: 0, 31: 7},
+        2: {3: [7, 6], 5: [8, 8], 7: [10, 9], 9: 10},
+        3: {31: 3},
+        4: {2: 4},
+        5: {29: 0, 31: 1},
+        6: {30: -6},
+        7: {0: -5, 22: -6, 31: -7},
+    }
+
+
+def step_slots_steep(hits):
+    """Tilt limits of 455 and 454, at which 9 bins take the whole height range."""
+    def cell(height):
+        return [height] * hits
+
+    return {
+        0: {0: cell(-2048), 9: cell(2047), 18: cell(-2048), 20: cell(-1137), 22: cell(-2048),
+            31: cell(2047)},
+        1: {0: cell(2047), 4: [1000], 9: cell(-2048), 11: cell(-2048 + 909), 13: cell(1000)},
+        2: {0: cell(0), 1: [500], 2: cell(909), 4: cell(1817), 6: cell(908)},
+        3: {31: cell(-2048)},
+        4: {3: cell(2047)},
+    }
+
+
+def case_step():
+    case = start_case('step', 1414)
+    rng = case.rng
+    plans = (((250, 20, 1), step_slots_moderate(), 37, 1),
+             ((0, 0, 1), step_slots_level(), -11, 1),
+             ((-300, 455, 1), step_slots_steep(1), 0, 1),
+             ((100, 454, 2), step_slots_steep(2), 0, 2),
+             ((-150, 33, 1), step_slots_moderate(), -45, 1),
+             ((120, 7, 1), {}, 0, 1))
+    for sweep, slots, offset, hits in plans:
+        case.configure(sweep=sweep)
+        case.frame(terrain_frame(rng, every_lane(slots, offset), hits))
+    return case
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     cases = [case_workload, case_terrain, case_repeats, case_config, case_overrun,
              case_reset, case_scan,
              lambda: case_random('random1', 707, 30000, [(300, 900), (20, 300), 1]),
              lambda: case_random('random2', 808, 30000, [(1, 12), (12, 120), (500, 700)]),
-             lambda: case_random('random3', 909, 20000, [1, (2, 40), (600, 640)], 0.04)]
+             lambda: case_random('random3', 909, 20000, [1, (2, 40), (600, 640)], 0.04),
+             case_status, case_step]
     for build in cases:
         build().write()
 

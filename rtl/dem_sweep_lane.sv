@@ -104,7 +104,6 @@ module dem_sweep_lane (
   assign entry_bin      = clr_addr[4:0];
   assign entry_observed = clr_en && word_count >= sweep_threshold;
   assign entry_spread   = 13'(word_max) - 13'(word_min);
-  assign entry_step     = entry_observed && entry_spread > $signed({1'b0, sweep_tilt});
 
   // GAP TRACKER
   // span counts the bins from the last observed cell of the sector and
@@ -124,6 +123,13 @@ module dem_sweep_lane (
   assign gap_tilt_ok    = {3'd0, gap_magnitude} <= gap_bound;
   assign gap_close      = entry_observed && previous_valid && gap_span >= 4'd2 && gap_span <= 4'd9;
   assign gap_longest    = previous_valid && gap_span == 4'd9;
+
+  // STEP FLAG
+  // The spread rule, or an observed cell that closes a gap of 2 to 9 bins
+  // with a height difference over the tilt limit times the span (release
+  // 2.0). Registered with the cell as it enters the window.
+  assign entry_step     = entry_observed && entry_spread > $signed({1'b0, sweep_tilt})
+                          || gap_close && !gap_tilt_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

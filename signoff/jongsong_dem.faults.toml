@@ -66,3 +66,113 @@ build = "python3 tests/faults/spare_output_used.py build/jongsong_dem/final.def 
 command = "make spare-report"
 says = "spare_status_pins_inv_2_0: output Y drives u_status.stat_overrun"
 needs = ["build/jongsong_dem/final.def", "build/jongsong_dem/4_place.def", "build/synth/jongsong_dem.v"]
+
+# STATUS FLAGS
+# Each build changes one text of the RTL in the fault's own copy.
+[[fault]]
+name = "status_overrun_pulse"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv 'stat_overrun    <= overrun || (stat_overrun && !stat_frame_done);' 'stat_overrun    <= overrun;'"
+fails = "bench"
+
+[[fault]]
+name = "status_error_pulse"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv 'stat_cfg_error  <= cfg_error || (stat_cfg_error && !stat_frame_done);' 'stat_cfg_error  <= cfg_error;'"
+fails = "bench"
+
+[[fault]]
+name = "status_overrun_sticky"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv '(stat_overrun && !stat_frame_done)' 'stat_overrun'"
+fails = "bench"
+
+[[fault]]
+name = "status_error_sticky"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv '(stat_cfg_error && !stat_frame_done)' 'stat_cfg_error'"
+fails = "bench"
+
+[[fault]]
+name = "status_overrun_clear_early"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv '(stat_overrun && !stat_frame_done)' '(stat_overrun && !frame_done)'"
+fails = "bench"
+
+[[fault]]
+name = "status_overrun_clear_wins"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv 'stat_overrun    <= overrun || (stat_overrun && !stat_frame_done);' 'stat_overrun    <= (overrun || stat_overrun) && !stat_frame_done;'"
+fails = "bench"
+
+[[fault]]
+name = "status_error_clear_wins"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv 'stat_cfg_error  <= cfg_error || (stat_cfg_error && !stat_frame_done);' 'stat_cfg_error  <= (cfg_error || stat_cfg_error) && !stat_frame_done;'"
+fails = "bench"
+
+[[fault]]
+name = "status_overrun_no_reset"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv \"stat_overrun    <= 1'b0;\" 'stat_overrun    <= stat_overrun;'"
+fails = "bench"
+
+[[fault]]
+name = "status_error_no_reset"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv \"stat_cfg_error  <= 1'b0;\" 'stat_cfg_error  <= stat_cfg_error;'"
+fails = "bench"
+
+
+# STEP FLAG
+[[fault]]
+name = "step_gap_term_removed"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' ';'"
+fails = "bench"
+
+[[fault]]
+name = "step_tilt_test_inverted"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' '|| gap_close && gap_tilt_ok;'"
+fails = "bench"
+
+[[fault]]
+name = "step_rules_anded"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' '&& gap_close && !gap_tilt_ok;'"
+fails = "bench"
+
+[[fault]]
+name = "step_span_one"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' \"|| entry_observed && previous_valid && gap_span >= 4'd1 && gap_span <= 4'd9 && !gap_tilt_ok;\""
+fails = "bench"
+
+[[fault]]
+name = "step_span_ten"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' \"|| entry_observed && previous_valid && gap_span >= 4'd2 && gap_span <= 4'd10 && !gap_tilt_ok;\""
+fails = "bench"
+
+[[fault]]
+name = "step_at_bound"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' \"|| gap_close && !({3'd0, gap_magnitude} < gap_bound);\""
+fails = "bench"
+
+[[fault]]
+name = "gap_close_span_one"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv \"gap_span >= 4'd2 && gap_span <= 4'd9;\" \"gap_span >= 4'd1 && gap_span <= 4'd9;\""
+fails = "bench"
+
+[[fault]]
+name = "gap_close_span_ten"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv \"gap_span >= 4'd2 && gap_span <= 4'd9;\" \"gap_span >= 4'd2 && gap_span <= 4'd10;\""
+fails = "bench"
+
+[[fault]]
+name = "tilt_test_strict"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv \"{3'd0, gap_magnitude} <= gap_bound;\" \"{3'd0, gap_magnitude} < gap_bound;\""
+fails = "bench"
+
+[[fault]]
+name = "gap_span_wraps"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv \"gap_span != 4'd10\" \"1'b1\""
+fails = "bench"
+
+[[fault]]
+name = "gap_height_from_min"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv 'previous_height <= word_max;' 'previous_height <= word_min;'"
+fails = "bench"
+
+[[fault]]
+name = "gap_crosses_sectors"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv 'if (entry_bin == LAST_BIN) begin' \"if (1'b0) begin\""
+fails = "bench"
+

@@ -95,6 +95,18 @@ def tilt_limit_boundary():
     assert [s for _, _, s in step[2:4]] == [0, 1]
 
 
+@check
+def step_at_steep_gap():
+    words = sector_words({0: 0, 2: 41, 4: 0, 13: 181, 14: 0, 24: 500, 29: 500, 31: 519})
+    assert [s for _, _, s in dm.label_sector(words, 0, 20, 1)] == [
+        0, 0, 1, 0, 1] + [0] * 8 + [1, 0] + [0] * 14 + [0, 0, 0]
+    for spread, step in ((0, 1), (20, 1), (21, 1)):
+        cells = dm.label_sector(sector_words({3: 0, 5: (41, 41 - spread, 1)}), 0, 20, 1)
+        assert cells[5][2] == step, spread
+    level = dm.label_sector(sector_words({3: 7, 5: 7, 7: 8}), 0, 0, 1)
+    assert [s for _, _, s in level[3:8]] == [0, 0, 0, 0, 1]
+
+
 # OCCLUSION
 
 @check
@@ -174,6 +186,98 @@ def port_timing():
     model.step(1, 1, dm.point_beat(1000, 0, 0, start=True, end=True))
     assert model.overruns == [release + 2, release + dm.CLEAR_CYCLES + 1]
     assert model.maps[0].first_beat == (start + 27, start + 27)
+
+
+# STEP CASE
+# Replays the step case's stimulus through the model and counts, in each
+# lane, the gap situations that the directed step cases must reach.
+
+STEP_SITUATIONS = (
+    'span 2 flagged, rising', 'span 2 flagged, falling', 'span 9 flagged, rising',
+    'span 9 flagged, falling', 'at the bound, rising', 'at the bound, falling',
+    'one over the bound', 'span 1 jump', 'span 10 jump', 'gap over 10 bins',
+    'both rules', 'spread rule only', 'max heights decide', 'tilt limit 0 flagged',
+    'tilt limit 0 level', 'last bin flagged', 'across sectors', 'unobserved cell in gap')
+
+
+def gap_situations(previous, words, tilt_limit, threshold):
+    """Situation names of the observed cells of one sector, given the sector before it in the lane."""
+    names = []
+    observed = [b for b in range(dm.BINS) if words[b][2] >= threshold]
+    counted = [b for b in range(dm.BINS) if words[b][2] > 0]
+    for c in observed:
+        high, low, _ = words[c]
+        spread = high - low > tilt_limit
+        before = [b for b in observed if b < c]
+        if spread and not (before and dm.steep_gap([w[0] for w in words], before[-1], c, tilt_limit)):
+            names.append('spread rule only')
+        if not before:
+            if previous is not None:
+                earlier = [b for b in range(dm.BINS) if previous[b][2] >= threshold]
+                if earlier:
+                    span = dm.BINS - earlier[-1] + c
+                    difference = high - previous[earlier[-1]][0]
+                    if 2 <= span <= 9 and abs(difference) > tilt_limit * span:
+                        names.append('across sectors')
+            continue
+        a = before[-1]
+        span, difference = c - a, high - words[a][0]
+        bound = tilt_limit * span
+        steep = 2 <= span <= 9 and abs(difference) > bound
+        rising = 'rising' if difference > 0 else 'falling'
+        if steep and spread:
+            names.append('both rules')
+        if 2 <= span <= 9 and not spread:
+            if steep and span in (2, 9):
+                names.append('span %d flagged, %s' % (span, rising))
+            if abs(difference) == bound and difference:
+                names.append('at the bound, %s' % rising)
+            if abs(difference) == bound + 1:
+                names.append('one over the bound')
+            if steep != (abs(low - words[a][1]) > bound):
+                names.append('max heights decide')
+            if tilt_limit == 0:
+                names.append('tilt limit 0 flagged' if steep else 'tilt limit 0 level')
+            if steep and c == dm.BINS - 1:
+                names.append('last bin flagged')
+            if steep and any(a < b < c for b in counted):
+                names.append('unobserved cell in gap')
+        if not spread and span == 1 and abs(difference) > tilt_limit:
+            names.append('span 1 jump')
+        if not spread and span == 10 and abs(difference) > bound:
+            names.append('span 10 jump')
+        if not spread and span > 10 and abs(difference) > tilt_limit * 9:
+            names.append('gap over 10 bins')
+    return names
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith('//')]
+
+
+@check
+def step_case_reaches_every_situation_in_every_lane():
+    base = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'cases', 'step')
+    model = dm.PortModel()
+    for row in read_hex(base + '_stim.hex'):
+        model.step(row >> 53 & 1, row >> 52 & 1, row & ((1 << 52) - 1))
+    expected = read_hex(base + '_maps.hex')
+    assert [beat for record in model.maps for beat in record.beats] == expected, 'stale maps'
+    found = [set() for _ in range(dm.BANKS)]
+    for record in model.maps:
+        _, tilt_limit, threshold = record.sweep_values
+        for lane in range(dm.BANKS):
+            previous = None
+            for slot in range(dm.SECTORS_PER_BANK):
+                sector = dm.SECTORS_PER_BANK * lane + slot
+                words = [record.grid.get(dm.cell_address(sector, b), dm.EMPTY_WORD)
+                         for b in range(dm.BINS)]
+                found[lane].update(gap_situations(previous, words, tilt_limit, threshold))
+                previous = words
+    for lane in range(dm.BANKS):
+        missing = [name for name in STEP_SITUATIONS if name not in found[lane]]
+        assert not missing, (lane, missing)
 
 
 def main():
