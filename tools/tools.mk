@@ -9,8 +9,11 @@ SYNTH_THREADS ?= 4
 
 # ROUTER OPTIONS
 # The tree builder trades skew for slack unless it is bounded. Unbounded, the
-# tree spread the arrivals by 1.7 ns on this block.
-CTS_TOOL_OPTIONS := -max_skew 0.25
+# tree spread the arrivals by 1.7 ns on this block. With -max_skew 0.25 and
+# timing on, release 2.0's tree came out at 0.128 ns (0.183 at 0.15); built
+# for skew alone (-no_timing) at 0.1 it came out at 0.134 ns with the spare
+# flops left off, and the routed repair takes it from there.
+CTS_TOOL_OPTIONS := -max_skew 0.1 -no_timing
 ROUTED_CLOCK_HOOK := tools/hooks/routed_clock_tree.tcl
 
 # KIT
