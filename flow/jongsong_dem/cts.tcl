@@ -15,7 +15,104 @@ if {[info exists ::env(CTS_TOOL_OPTIONS)]} {
     set tool_options $::env(CTS_TOOL_OPTIONS)
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding_sites -right $conb_padding_sites
+
+# Spare flops stay out of the tree builder's clusters, so that none gets a
+# leaf of its own or one behind a lane gate. They are hung on the tree below.
+set spare_flops [lmap inst [scan_flops] {
+    if {![is_spare $inst]} continue
+    set inst
+}]
+foreach inst $spare_flops {
+    [$inst findITerm CLK] disconnect
+}
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$tool_options
+
+# SMALL LEAVES
+# A leaf of a few flops is lightly loaded and sets the early end of the
+# spread. Its flops move to the nearest leaf of the same branch, and its
+# buffer goes.
+set leaves [clock_leaves]
+set merged 0
+foreach leaf $leaves {
+    lassign $leaf net driver spot flops domain
+    if {$flops >= $clock_leaf_min_flops} {
+        continue
+    }
+    set best {}
+    set best_distance 1e12
+    foreach other $leaves {
+        lassign $other other_net other_driver other_spot other_flops other_domain
+        if {$other_domain ne $domain || $other_flops < $clock_leaf_min_flops} {
+            continue
+        }
+        set distance [expr {abs([lindex $spot 0] - [lindex $other_spot 0]) + abs([lindex $spot 1] - [lindex $other_spot 1])}]
+        if {$distance < $best_distance} {
+            set best $other_net
+            set best_distance $distance
+        }
+    }
+    if {$best eq {}} {
+        flow_fail "leaf [$net getName] of $flops flops has no larger leaf in $domain"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $best
+        }
+    }
+    puts [format "CLOCK leaf %s of %d flops into %s, %.1f um away" [$net getName] $flops [$best getName] $best_distance]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr merged
+}
+record_figure clock_leaves_merged $merged
+
+# SPARE FLOP CLOCKS
+# Each spare flop hangs on the nearest leaf that clocks ordinary flops
+# straight from clk, with no lane or bank gate above it.
+set ungated_leaves {}
+foreach leaf [clock_leaves] {
+    set domain [lindex $leaf 4]
+    set head [[block] findInst $domain]
+    if {$head ne "NULL" && [is_clock_gate $head]} {
+        continue
+    }
+    lappend ungated_leaves $leaf
+}
+set longest_stub 0.0
+set hung [dict create]
+foreach inst $spare_flops {
+    lassign [centre_um $inst] x y
+    set best {}
+    set best_distance 1e12
+    foreach leaf $ungated_leaves {
+        lassign $leaf net driver spot flops
+        set key [$net getName]
+        if {$flops < $spare_leaf_min_flops || ([dict exists $hung $key] && [dict get $hung $key] >= $spare_flops_per_leaf)} {
+            continue
+        }
+        lassign $spot lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq {} || $best_distance > $spare_clock_stub_um} {
+        flow_fail "spare flop [$inst getName] is [format %.1f $best_distance] um from the nearest ungated leaf with room"
+    }
+    [$inst findITerm CLK] connect $best
+    dict incr hung [$best getName]
+    set longest_stub [expr {max($longest_stub, $best_distance)}]
+}
+record_figure spare_clock_stub_um [format %.1f $longest_stub]
+
+# The spare flops' loads and the merged leaves are evened out on the
+# estimated wires before the repairs.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_tree -max_skew $cts_repair_skew_ns -no_timing
 set_propagated_clock [all_clocks]
 
 # Port delays count from the mean arrival at the registers, which only

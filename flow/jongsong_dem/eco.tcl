@@ -94,6 +94,16 @@ global_route -end_incremental
 detailed_route -output_drc [report_file eco_drc.rpt]
 check_unique_names
 
+# ROUTED CLOCK TREE AGAIN
+# A clock driver resized here moves the arrivals that the route stage's
+# repair balanced, so the repair runs again on the extracted wires.
+if {$upsized > 0} {
+    extract_parasitics -ext_model_file [env_value RCX_RULES]
+    write_spef [stage_file 7_eco spef]
+    read_spef [stage_file 7_eco spef]
+    source [env_value ROUTED_CLOCK_HOOK]
+}
+
 # REPORTS
 extract_parasitics -ext_model_file [env_value RCX_RULES]
 write_spef [stage_file 7_eco spef]

@@ -35,6 +35,25 @@ report_slack_summary final
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > [report_file setup_paths.rpt]
 report_checks -path_delay min -group_path_count 10 -digits 3 > [report_file hold_paths.rpt]
 report_clock_skew > [report_file clock_skew.rpt]
+
+# REGISTER SKEW
+# The spread of clk's rising arrivals over the flop clock pins, without the
+# derates, as the clock report measures it. The SRAM clock pins are left
+# out, since their view is typical only.
+unset_timing_derate
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![is_scan_flop $inst]} {
+        continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set register_skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+record_figure final_register_skew_ns [format %.3f $register_skew]
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef [stage_file final spef]
 with_test_mode_released {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file electrical.rpt]
 }
@@ -55,3 +74,8 @@ write_verilog [stage_file final v]
 set ::env(MERGE_DEF) [stage_file final def]
 set ::env(MERGE_GDS) [stage_file final gds]
 exec [env_value PYTHON_EXE] [file join $flow_dir lib merge_gds.py] >@ stdout 2>@ stderr
+
+# The layout is written for a look before the flow fails on its skew.
+if {$register_skew > $clock_skew_limit_ns} {
+    flow_fail "register skew [format %.3f $register_skew] ns is over $clock_skew_limit_ns ns"
+}

@@ -88,7 +88,7 @@ if {$session eq "patch"} {
 
 # FINISH SESSION
 # The spliced layout is checked, extracted and timed as the finish stage
-# does, and streamed out. Fill and taps are the 1.1 layout's.
+# does, and streamed out. Fill and taps are the base layout's.
 if {$session eq "finish"} {
     read_def [stage_file final def]
     set ::clock_tree_built 1
@@ -107,6 +107,7 @@ if {$session eq "finish"} {
     }
     record_figure drc_markers $drc_markers
 
+    set_cut_resistances
     extract_parasitics -ext_model_file [env_value RCX_RULES]
     write_spef [stage_file final spef]
     read_spef [stage_file final spef]

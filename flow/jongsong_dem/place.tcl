@@ -22,10 +22,11 @@ with_test_mode_released repair_design
 report_utilization repair
 
 # SPARE CELLS
-# Clusters go where each unit's registers sit, and one more beside the east
-# and north pins, clear of the channel mouths and of the north strip. Spare
-# flops join the register tree at the root clock net, the net that clocks
-# the most flops.
+# Clusters of the fixed groups go where each unit's registers sit, clear of
+# the channel mouths and of the north strip. The sweep group is spread over the lanes' window, decision and
+# output registers, the egress and the status unit by a cover of the fewest
+# microns for its count, on bins with ungated flops nearby, whose leaves can
+# then clock the spare flops. Spare flops join the root clock net for now.
 set clock_sinks [dict create]
 foreach inst [scan_flops] {
     dict incr clock_sinks [[[$inst findITerm CLK] getNet] getName]
@@ -39,6 +40,7 @@ if {$revision eq "A"} {
     set strip_bottom [expr {$strip_bottom - $north_strip_um}]
 }
 set keepouts [spare_keepouts $spare_mouth_um $macro_halo_um $strip_bottom]
+set grid [cell_density $spare_bin_um]
 set clusters {}
 foreach {group prefixes count} $spare_groups {
     set registers [unit_registers $prefixes]
@@ -47,38 +49,166 @@ foreach {group prefixes count} $spare_groups {
     }
     set index 0
     foreach centre [spare_centres $registers $count] {
-        lappend clusters spare_${group}_$index $centre
+        lappend clusters spare_${group}_$index [sparse_spot {*}$centre $spare_cluster_reach_um $keepouts grid \
+            $spare_bin_density $spare_search_um]
         incr index
     }
 }
-foreach {group edge} $spare_pin_groups {
-    set ports [lsearch -all -inline -glob [lmap bterm [[block] getBTerms] {$bterm getName}] [dict get $spare_pin_ports $edge]]
-    set xs {}
-    set ys {}
-    foreach name $ports {
-        set box [[[block] findBTerm $name] getBBox]
-        lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    if {$edge eq "east"} {
-        set x [expr {[microns [$core xMax]] - $spare_pin_distance_um}]
-    } else {
-        set y [expr {$strip_bottom - $spare_mouth_um - $spare_pin_distance_um}]
-    }
-    lappend clusters spare_${group}_pins [list $x $y]
+set ungated [lmap inst [scan_flops] {
+    if {[[$inst findITerm CLK] getNet] ne $clock_net} continue
+    centre_um $inst
+}]
+set covered [name_registers $spare_distance_registers]
+set candidates [spare_candidates $spare_cluster_reach_um $keepouts $grid $spare_bin_density \
+    $ungated $spare_leaf_flops $spare_leaf_reach_um]
+set cover_file [stage_file spare_cover txt]
+set handle [open $cover_file w]
+puts $handle "count $spare_cover_clusters"
+puts $handle "radius $spare_cover_radius_um"
+puts $handle "spacing [expr {2 * $spare_cluster_reach_um}]"
+foreach inst $covered {
+    puts $handle "register [centre_um $inst]"
 }
+foreach candidate $candidates {
+    puts $handle "candidate $candidate"
+}
+close $handle
+if {[catch {exec [env_value PYTHON_EXE] [file join $flow_dir lib spare_cover.py] $cover_file} answer]} {
+    flow_fail "spare cover: $answer"
+}
+set index 0
+foreach line [split $answer \n] {
+    if {[regexp {^radius (\S+)$} $line -> radius]} {
+        record_figure spare_cover_radius_um $radius
+    } elseif {[regexp {^centre (\S+) (\S+)$} $line -> x y]} {
+        lappend clusters spare_${spare_cover_group}_$index [sparse_spot $x $y $spare_cluster_reach_um $keepouts grid \
+            $spare_bin_density $spare_search_um]
+        incr index
+    }
+}
+if {$index != $spare_cover_clusters} {
+    flow_fail "spare cover gave $index clusters of $spare_cover_clusters"
+}
+
 set spares 0
-set grid [cell_density $spare_bin_um]
-foreach {name centre} $clusters {
-    lassign [sparse_spot {*}$centre $spare_cluster_reach_um $keepouts grid $spare_bin_density $spare_search_um] x y
-    puts [format "SPARE cluster %-24s at %8.2f %8.2f for %8.2f %8.2f" $name $x $y {*}$centre]
-    incr spares [add_spare_cluster $name $x $y $spare_mix $spare_tie_master $clock_net]
+foreach {name spot} $clusters {
+    puts [format "SPARE cluster %-24s at %8.2f %8.2f" $name {*}$spot]
+    incr spares [add_spare_cluster $name {*}$spot $spare_mix $spare_tie_master $clock_net]
 }
 global_connect
 record_figure spare_clusters [expr {[llength $clusters] / 2}]
 record_figure spare_cells $spares
+
+# SPARE FLOPS ON THE CHAINS
+# Each spare flop goes into the chain hop after its nearest chain flop that
+# has a successor, on the shortest chain within the balance. Revision B puts
+# each one after the same predecessor as revision A's list does.
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set traced [trace_scan_chain $chain]
+    if {[string match FAIL* $traced]} {
+        flow_fail $traced
+    }
+    lappend chains $traced
+}
+set spare_flops [lsort [lmap inst [scan_flops] {
+    if {![is_spare $inst]} continue
+    $inst getName
+}]]
+if {$revision eq "B"} {
+    set predecessors [spare_predecessors [env_value REVISION_A_SCAN_CHAINS]]
+    foreach name $spare_flops {
+        if {![dict exists $predecessors $name]} {
+            flow_fail "spare flop $name is on no chain of revision A's list"
+        }
+    }
+    set pending $spare_flops
+    while {[llength $pending] > 0} {
+        set waiting {}
+        foreach name $pending {
+            lassign [dict get $predecessors $name] chain before
+            set order [lindex $chains $chain]
+            set position [lsearch -exact [lmap inst $order {$inst getName}] $before]
+            if {$position < 0} {
+                lappend waiting $name
+                continue
+            }
+            lset chains $chain [insert_spare_flop $order $position [[block] findInst $name]]
+        }
+        if {[llength $waiting] == [llength $pending]} {
+            flow_fail "spare flops $waiting follow no flop of their chains"
+        }
+        set pending $waiting
+    }
+} else {
+    set total [expr {[llength [scan_flops]]}]
+    set capacity [expr {($total + $scan_chain_count - 1) / $scan_chain_count + $scan_chain_spare_slack}]
+    foreach name $spare_flops {
+        set spare [[block] findInst $name]
+        lassign [centre_um $spare] sx sy
+        set best {}
+        set best_distance 1e12
+        for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+            set order [lindex $chains $chain]
+            if {[llength $order] >= $capacity} {
+                continue
+            }
+            for {set position 0} {$position < [llength $order] - 1} {incr position} {
+                set inst [lindex $order $position]
+                if {[is_spare $inst]} {
+                    continue
+                }
+                lassign [centre_um $inst] x y
+                set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+                if {$distance < $best_distance} {
+                    set best [list $chain $position]
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq {}} {
+            flow_fail "no chain has room for spare flop $name"
+        }
+        lassign $best chain position
+        lset chains $chain [insert_spare_flop [lindex $chains $chain] $position $spare]
+    }
+}
+
+set lengths {}
+set lines {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set traced [trace_scan_chain $chain]
+    if {[string match FAIL* $traced]} {
+        flow_fail $traced
+    }
+    if {[lmap inst $traced {$inst getName}] ne [lmap inst [lindex $chains $chain] {$inst getName}]} {
+        flow_fail "chain $chain traces other than it was stitched"
+    }
+    lappend lengths [llength $traced]
+    foreach inst $traced {
+        lappend lines "$chain [$inst getName]"
+    }
+}
+record_figure scan_chain_lengths $lengths
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest - $shortest > $scan_chain_balance_pct / 100.0 * $shortest} {
+    flow_fail "scan chains are out of balance: $lengths"
+}
+if {[tcl::mathop::+ {*}$lengths] != [llength [scan_flops]]} {
+    flow_fail "[llength [scan_flops]] scan flops but [tcl::mathop::+ {*}$lengths] on chains"
+}
+if {$revision eq "B"} {
+    set handle [open [env_value REVISION_A_SCAN_CHAINS]]
+    set expected [split [string trim [read $handle]] \n]
+    close $handle
+    if {$lines ne $expected} {
+        flow_fail "the chains with spare flops differ from revision A's list"
+    }
+}
+set handle [open [stage_file scan_chains txt] w]
+puts $handle [join $lines \n]
+close $handle
 
 # LEGALIZE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding_sites -right $conb_padding_sites

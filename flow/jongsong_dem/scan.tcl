@@ -126,7 +126,8 @@ if {$flop_count < $scan_chain_count} {
 
 # Revision B keeps the chains that revision A stitched, flop for flop and in
 # the same order, so that both revisions share one scan test. Its own
-# placement moves only the scan enable buffers.
+# placement moves only the scan enable buffers. The spare flops on revision
+# A's list join in the placement stage, once they exist.
 if {$revision eq "B"} {
     set chain_file [env_value REVISION_A_SCAN_CHAINS]
     if {![file readable $chain_file]} {
@@ -140,6 +141,9 @@ if {$revision eq "B"} {
         incr line_number
         if {![regexp {^([0-9]+) (\S+)$} $line -> chain name] || $chain >= $scan_chain_count} {
             flow_fail "$chain_file line $line_number is not a chain and a flop: $line"
+        }
+        if {[string match spare_* $name]} {
+            continue
         }
         set inst [[block] findInst $name]
         if {$inst eq "NULL" || ![is_scan_flop $inst]} {
@@ -318,15 +322,16 @@ if {[tcl::mathop::+ {*}$lengths] != [llength [scan_flops]]} {
 }
 
 # CHAIN LIST
-# One line per flop, chain by chain from scan_in to scan_out. Revision B
-# reads revision A's list and must trace back the same one.
+# One line per flop, chain by chain from scan_in to scan_out, before the
+# spare flops join in the placement stage. Revision B reads revision A's
+# final list and must trace back the same one without the spares.
 set lines {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     foreach inst [lindex $traced_chains $chain] {
         lappend lines "$chain [$inst getName]"
     }
 }
-set handle [open [stage_file scan_chains txt] w]
+set handle [open [stage_file 3_scan chains] w]
 puts $handle [join $lines \n]
 close $handle
 if {$revision eq "B"} {

@@ -75,6 +75,7 @@ set met5_strap_offset_um 13.6
 set scan_chain_count 8
 set scan_chain_balance_pct 5.0
 set scan_band_um 40.0              ;# height of one serpentine band
+set scan_chain_spare_slack 3       ;# spare flops a chain may take over an even share
 set scan_enable_leaf_fanout 24
 set scan_enable_branch_fanout 12
 set scan_enable_buffer sky130_fd_sc_hd__buf_4
@@ -87,6 +88,7 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_4
 # LEF's mean of met2 and met3.
 set wire_capacitance_ff_per_um 0.19
 set wire_resistance_ohm_per_um 0.52
+set cut_resistance_ohm {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # PLACEMENT
 set place_density 0.55
@@ -95,9 +97,12 @@ set conb_padding_sites 1
 # CLOCK TREE
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_min_flops 0         ;# smaller leaves are merged into a neighbour
+set cts_repair_skew_ns 0.08
 set setup_margin_ns 0.05
 set hold_margin_ns 0.1
-set routed_clock_skew_ns 0.15      ;# revision A's routed tree reached 0.16 ns unaided
+set routed_clock_skew_ns 0.10      ;# routed repair's aim, under the 0.15 ns register skew target
+set clock_skew_limit_ns 0.15       ;# register skew of the final layout
 
 # ROUTING
 set signal_layers met1-met4
@@ -111,39 +116,44 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 
 # SPARE CELLS
 # Each cluster holds the mix once, and the tie cell that holds its inputs
-# low. Clusters per group are spread over the group's registers, and the pin
-# groups add one cluster inside the east and north pins. The mix is derived
-# in the specification.
+# low. The lanes, the egress and the status unit get as many clusters as it
+# takes to put every listed register within spare_distance_um of a free spare
+# of each core kind, on the denser revision B; the other groups keep a fixed
+# count. The mix and the counts are derived in the specification.
 set spare_mix {
     sdfxtp_1 2
-    nand2_2 1
+    nand2_2 2
     nor2_2 1
+    a21oi_2 1
+    o21ai_2 1
     inv_2 1
     inv_4 1
     buf_2 1
     buf_8 1
     mux2_2 1
-    xor2_2 1
-    a21oi_2 1
-    o21ai_2 1
     conb_1 1
 }
-set spare_groups {
-    projection {u_ingress u_rotate u_bin} 8
-    lane_0 {u_lane_0} 4
-    lane_1 {u_lane_1} 4
-    lane_2 {u_lane_2} 4
-    lane_3 {u_lane_3} 4
-    accumulator {u_accum u_grid_ctrl} 6
-    egress {u_egress} 3
-    status {u_config u_status} 3
+set spare_core_kinds {nand2_ nor2_ a21oi_ o21ai_ inv_ buf_8 sdfxtp_}
+set spare_distance_um 100.0
+set spare_distance_registers {
+    u_lane_*.window_* u_lane_*.fill_* u_lane_*.decide_* u_lane_*.anchor_* u_lane_*.cell_*
+    u_egress.* u_status.*
 }
-set spare_pin_groups {egress east status north}
-set spare_pin_ports {east map_* north stat_*}
-set spare_pin_distance_um 60.0
+set spare_cover_group sweep
+set spare_cover_clusters 36
+set spare_cover_radius_um 85.0     ;# cluster centre to register, before legalization
+set spare_groups {
+    projection {u_ingress u_rotate u_bin} 6
+    accumulator {u_accum u_grid_ctrl} 5
+}
 set spare_tie_master sky130_fd_sc_hd__conb_1
 set spare_mouth_um 40.0            ;# keep-out in front of each column channel's ends
 set spare_cluster_reach_um 20.0    ;# half side of a legalized cluster
 set spare_bin_um 20.0
-set spare_bin_density 0.3          ;# most cell area in a bin that takes a cluster
+set spare_bin_density 0.5
 set spare_search_um 200.0
+set spare_leaf_flops 1 
+set spare_leaf_reach_um 110.0
+set spare_clock_stub_um 250.0      ;# leaf driver to spare flop clock pin, Manhattan
+set spare_leaf_min_flops 6         ;# ordinary flops on a leaf that takes spare flops
+set spare_flops_per_leaf 4

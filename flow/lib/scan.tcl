@@ -12,11 +12,11 @@ proc is_scan_flop {inst} {
     return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
 }
 
-# Spare flops are on no chain.
+# Spare flops are scan flops too, and join the chains once they are placed.
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[is_scan_flop $inst] && ![string match spare_* [$inst getName]]} {
+        if {[is_scan_flop $inst]} {
             lappend flops $inst
         }
     }

@@ -175,16 +175,137 @@ proc add_spare_cluster {name x y mix tie_master clock_net} {
             lappend placed $inst
         }
     }
-    set columns 4
+    set columns 3
     set index 0
     foreach inst $placed {
         set column [expr {$index % $columns}]
         set row [expr {$index / $columns}]
-        set px [expr {$x + ($column - $columns / 2) * 10.0}]
-        set py [expr {$y + ($row - 1) * $row_height}]
+        set px [expr {$x + ($column - 1) * 10.0}]
+        set py [expr {$y + ($row - 2) * $row_height}]
         $inst setLocation [dbu $px] [dbu $py]
         $inst setPlacementStatus PLACED
         incr index
     }
     return [expr {[llength $placed] - 1}]
+}
+
+proc centre_um {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Scan flops whose names match any of the patterns, spares left out.
+proc name_registers {patterns} {
+    set registers {}
+    foreach inst [scan_flops] {
+        if {[is_spare $inst]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend registers $inst
+                break
+            }
+        }
+    }
+    return $registers
+}
+
+# Bin centres that may take a cluster: under the density limit, clear of the
+# keep-outs, and with enough ungated flops within reach for a clock leaf.
+proc spare_candidates {reach boxes grid limit ungated flops reach_um} {
+    lassign $grid x0 y0 bin_um density
+    set core [[ord::get_db_block] getCoreArea]
+    set x1 [microns [$core xMax]]
+    set y1 [microns [$core yMax]]
+    set buckets [dict create]
+    foreach point $ungated {
+        lassign $point x y
+        dict lappend buckets [expr {int($x / $reach_um)}],[expr {int($y / $reach_um)}] $point
+    }
+    set candidates {}
+    set columns [expr {int(($x1 - $x0) / $bin_um)}]
+    set rows [expr {int(($y1 - $y0) / $bin_um)}]
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set bx [expr {$x0 + ($column + 0.5) * $bin_um}]
+            set by [expr {$y0 + ($row + 0.5) * $bin_um}]
+            if {$bx - $reach < $x0 || $by - $reach < $y0 || $bx + $reach > $x1 || $by + $reach > $y1} {
+                continue
+            }
+            set used [expr {[dict exists $density $column,$row] ? [dict get $density $column,$row] : 0.0}]
+            if {$used > $limit || [overlaps_keepout $bx $by $reach $boxes]} {
+                continue
+            }
+            set near 0
+            set bucket_x [expr {int($bx / $reach_um)}]
+            set bucket_y [expr {int($by / $reach_um)}]
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key [expr {$bucket_x + $dx}],[expr {$bucket_y + $dy}]
+                    if {![dict exists $buckets $key]} {
+                        continue
+                    }
+                    foreach point [dict get $buckets $key] {
+                        lassign $point x y
+                        if {hypot($x - $bx, $y - $by) <= $reach_um} {
+                            incr near
+                        }
+                    }
+                }
+            }
+            if {$near >= $flops} {
+                lappend candidates [list $bx $by]
+            }
+        }
+    }
+    return $candidates
+}
+
+# A spare flop goes into the hop after position in a chain's order: its scan
+# input takes the hop's net, its output drives the next flop's scan input,
+# and its scan enable shares the net of the flop before it.
+proc insert_spare_flop {order position spare} {
+    set before [lindex $order $position]
+    set after [lindex $order [expr {$position + 1}]]
+    if {$after eq ""} {
+        flow_fail "spare flop [$spare getName] would end a chain after [$before getName]"
+    }
+    set scan_input [$after findITerm SCD]
+    set net [$scan_input getNet]
+    $scan_input disconnect
+    foreach pin {SCD SCE} {
+        [$spare findITerm $pin] disconnect
+    }
+    [$spare findITerm SCD] connect $net
+    [$spare findITerm SCE] connect [[$before findITerm SCE] getNet]
+    set hop [odb::dbNet_create [ord::get_db_block] scan_hop_[$spare getName]]
+    [$spare findITerm Q] connect $hop
+    $scan_input connect $hop
+    return [linsert $order [expr {$position + 1}] $spare]
+}
+
+# Chain and predecessor of each spare flop in a chain list.
+proc spare_predecessors {path} {
+    if {![file readable $path]} {
+        flow_fail "chain list $path is missing"
+    }
+    set handle [open $path]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    set predecessors [dict create]
+    set previous {}
+    foreach line $lines {
+        if {![regexp {^([0-9]+) (\S+)$} $line -> chain name]} {
+            flow_fail "$path holds a line that is not a chain and a flop: $line"
+        }
+        if {[string match spare_* $name]} {
+            if {[lindex $previous 0] ne $chain} {
+                flow_fail "$path starts chain $chain with spare flop $name"
+            }
+            dict set predecessors $name [list $chain [lindex $previous 1]]
+        }
+        set previous [list $chain $name]
+    }
+    return $predecessors
 }

@@ -26,6 +26,24 @@ proc open_stage {stage} {
         flow_fail "database $database is missing"
     }
     read_db $database
+    set_cut_resistances
+}
+
+# EXTRACTION
+# The kit's resistance per cut, which the platform's technology LEF leaves at
+# zero, and the first corner of the rules file, as sign-off's extraction
+# takes them. Without either, this extraction read 17% more capacitance and
+# no via resistance, and the routed clock repair balanced a tree that
+# sign-off read 0.045 ns wider.
+proc set_cut_resistances {} {
+    foreach {layer ohms} $::cut_resistance_ohm {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {$tech_layer eq "NULL"} {
+            flow_fail "no cut layer $layer in the technology"
+        }
+        $tech_layer setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 max
 }
 
 proc save_stage {stage} {

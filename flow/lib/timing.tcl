@@ -114,3 +114,56 @@ proc with_test_mode_released {body} {
         flow_fail "with test_mode released: $message"
     }
 }
+
+# CLOCK TREE NETS
+proc is_clock_gate {inst} {
+    return [string match *dlclkp* [[$inst getMaster] getName]]
+}
+
+proc is_clock_repeater {inst} {
+    return [regexp {__(clkbuf|clkinv|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# The first cell above a clock net that is not a tree buffer: a clock gate,
+# the root mux, or the port's own net when nothing drives it.
+proc clock_domain {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![is_clock_repeater $inst]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return [$inst getName]
+        }
+    }
+}
+
+# Leaf nets of the tree: driven by a tree buffer, with flop clock pins on
+# them. Each entry: net, driver, driver position in um, ordinary flop count,
+# and the cell that heads its branch.
+proc clock_leaves {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_clock_repeater [$driver getInst]]} {
+            continue
+        }
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [is_scan_flop [$iterm getInst]] && ![is_spare [$iterm getInst]]} {
+                incr flops
+            }
+        }
+        if {$flops == 0} {
+            continue
+        }
+        set inst [$driver getInst]
+        lappend leaves [list $net $inst [centre_um $inst] $flops [clock_domain $net]]
+    }
+    return $leaves
+}
