@@ -22,7 +22,8 @@ FAST_CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # RUN
 # ECO=1 points the checks and the sign-off run at the revision's metal-only
-# ECO layout of release 1.2 and at its patched design, built by mk/eco.mk.
+# ECO layout and at its patched design, built by mk/eco.mk from the plan and
+# patches in eco/. Release 2.0 holds none, and release 1.2's stay at its tag.
 REVISION ?= A
 ECO ?=
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_b)$(if $(ECO),_eco).toml
@@ -88,9 +89,10 @@ REVISION_A_DEF ?= $(REVISION_A_DIR)/final.def
 export REVISION_A_SCAN_CHAINS REVISION_A_DEF
 ifeq ($(REVISION),B)
 STAGE_INPUTS_3_scan := $(REVISION_A_SCAN_CHAINS)
+STAGE_INPUTS_4_place := $(REVISION_A_SCAN_CHAINS)
 
 $(REVISION_A_SCAN_CHAINS):
-	$(MAKE) REVISION=A scan
+	$(MAKE) REVISION=A place
 	test -f $@
 
 $(REVISION_A_DEF):
@@ -133,7 +135,7 @@ endef
 $(eval $(call STAGE_RULE,1_floorplan,$(STAGE_INPUTS_1_floorplan),))
 $(eval $(call STAGE_RULE,2_pdn,$(RUN_DIR)/1_floorplan.def,))
 $(eval $(call STAGE_RULE,3_scan,$(RUN_DIR)/2_pdn.def,$(SDC_FILE) $(FUNC_SDC) $(STAGE_INPUTS_3_scan)))
-$(eval $(call STAGE_RULE,4_place,$(RUN_DIR)/3_scan.def,$(SDC_FILE) $(FUNC_SDC)))
+$(eval $(call STAGE_RULE,4_place,$(RUN_DIR)/3_scan.def,$(SDC_FILE) $(FUNC_SDC) $(STAGE_INPUTS_4_place)))
 $(eval $(call STAGE_RULE,5_cts,$(RUN_DIR)/4_place.def,$(SDC_FILE)))
 $(eval $(call STAGE_RULE,6_route,$(RUN_DIR)/5_cts.def,$(SDC_FILE) $(ROUTED_CLOCK_HOOK)))
 $(eval $(call STAGE_RULE,7_eco,$(RUN_DIR)/6_route.def,$(SDC_FILE)))
@@ -185,15 +187,16 @@ clean-run:
 	rm -rf $(RUN_DIR)
 
 # CONTINUOUS INTEGRATION
-# Function checks on the sources and on the patched copy of release 1.2,
-# the flow through global placement with its floorplan and scan checks,
+# Function checks on the sources and on the patched copy of a change in
+# metal when eco/ holds one, the flow through global placement with its floorplan and scan checks,
 # equivalence of that netlist with the RTL, and the early sign-off of its
 # constraints and taps. Each sign-off run gets its own folder, since a run
 # empties it.
 CI_DIR := build/ci
 
 .PHONY: ci ci-model ci-function ci-function-eco ci-equivalence ci-early
-ci: ci-model ci-function ci-function-eco gate-check gpl ci-equivalence ci-early
+ECO_PLANNED := $(wildcard eco/layout_a.eco)
+ci: ci-model ci-function $(if $(ECO_PLANNED),ci-function-eco) gate-check gpl ci-equivalence ci-early
 
 ci-model:
 	python3 tests/model_selftest.py
@@ -201,8 +204,8 @@ ci-model:
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-# The patched copy of release 1.2 gets the same function checks from its
-# own configuration.
+# A patched copy for a change in metal gets the same function checks from
+# its own configuration.
 ci-function-eco: $(ECO_DESIGN)
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco
 
@@ -242,9 +245,7 @@ xprop-sim: $(if $(ECO),eco-source)
 # Both read the placed and final layouts as they stand, and fail if one is
 # missing. check-layout shows the utilization against the frozen outline and
 # holds the rest of the floorplan targets.
-CLOCK_REPORT := $(FINAL_DIR)/reports/clock_report.txt
-
-.PHONY: check-layout clock-report
+.PHONY: check-layout
 check-layout:
 	mkdir -p $(LOG_DIR)
 	CHECK_MODE=layout CHECK_DEF=$(RUN_DIR)/4_place.def FLOW_DIR=flow $(OPENROAD) -no_init -no_splash -exit \
@@ -252,24 +253,20 @@ check-layout:
 	CHECK_MODE=layout CHECK_DEF=$(FINAL_DIR)/final.def FLOW_DIR=flow $(OPENROAD) -no_init -no_splash -exit \
 	    scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_layout_final$(if $(ECO),_eco).log
 
-clock-report: $(PNR_SRAM_LIB)
-	mkdir -p $(LOG_DIR) $(dir $(CLOCK_REPORT))
-	CLOCK_DEF=$(FINAL_DIR)/final.def CLOCK_SPEF=$(FINAL_DIR)/final.spef CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_REPORT) \
-	    $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(LOG_DIR)/clock_report$(if $(ECO),_eco).log
-
 # SIGN-OFF
 # make signoff builds revision A, then revision B from A's final layout,
-# holds both to the release 1.1 checksums, and applies the release 1.2
-# metal-only change to each. The sign-off command runs on the two 1.1
-# layouts side by side, then on the two ECO layouts, while the project's
-# own checks run on each. Two runs took up to 37 GB, so four at once would
-# not fit in the machine's 48 GB. The path and SRAM slew reports are drawn
-# from each run at the end. Every part runs past a failure, and the target
-# fails if any part failed. SIGNOFF_FLAGS takes --record or --release, and
-# SIGNOFF_PAIRS=1.2 judges the ECO layouts alone, after building all four.
+# and runs the sign-off command on both side by side while the project's own
+# checks run on each. Two runs took up to 37 GB, so four at once would not
+# fit in the machine's 48 GB. The path and SRAM slew reports and the clock
+# report on sign-off's extraction are drawn from each run at the end. When
+# eco/ holds a plan for a change in metal, both base layouts are held to the
+# checksums of their release, the change is applied to each, and the ECO
+# layouts are judged as a second pair. Every part runs past a failure, and
+# the target fails if any part failed. SIGNOFF_FLAGS takes --record or
+# --release; SIGNOFF_PAIRS=eco judges the ECO layouts alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 6
-SIGNOFF_PAIRS ?= 1.1 1.2
+SIGNOFF_PAIRS ?= base $(if $(ECO_PLANNED),eco)
 SIGNOFF_LOG_DIR := build/signoff/logs
 
 .PHONY: signoff signoff-build signoff-command signoff-checks signoff-pair
@@ -303,6 +300,7 @@ signoff-pair:
 	wait $$command_b || failed="$$failed command-B$$tag"; \
 	for revision in A B; do \
 	    $(MAKE) -j 4 REVISION=$$revision worst-paths sram-slew || failed="$$failed reports-$$revision$$tag"; \
+	    $(MAKE) REVISION=$$revision clock-stages || failed="$$failed clock-$$revision$$tag"; \
 	done; \
 	tail -n 4 $(SIGNOFF_LOG_DIR)/command_a$$tag.log $(SIGNOFF_LOG_DIR)/command_b$$tag.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
@@ -313,12 +311,14 @@ signoff:
 	for revision in A B; do \
 	    $(MAKE) REVISION=$$revision signoff-build || failed="$$failed build-$$revision"; \
 	done; \
-	$(MAKE) base-checksum || failed="$$failed base-checksum"; \
-	for revision in A B; do \
-	    $(MAKE) REVISION=$$revision ECO=1 signoff-build || failed="$$failed build-$$revision-eco"; \
-	done; \
-	if [ -n "$(filter 1.1,$(SIGNOFF_PAIRS))" ]; then $(MAKE) signoff-pair || failed="$$failed 1.1"; fi; \
-	if [ -n "$(filter 1.2,$(SIGNOFF_PAIRS))" ]; then $(MAKE) ECO=1 signoff-pair || failed="$$failed 1.2"; fi; \
+	if [ -n "$(ECO_PLANNED)" ]; then \
+	    $(MAKE) base-checksum || failed="$$failed base-checksum"; \
+	    for revision in A B; do \
+	        $(MAKE) REVISION=$$revision ECO=1 signoff-build || failed="$$failed build-$$revision-eco"; \
+	    done; \
+	fi; \
+	if [ -n "$(filter base,$(SIGNOFF_PAIRS))" ]; then $(MAKE) signoff-pair || failed="$$failed base"; fi; \
+	if [ -n "$(filter eco,$(SIGNOFF_PAIRS))" ]; then $(MAKE) ECO=1 signoff-pair || failed="$$failed eco"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed, pairs $(SIGNOFF_PAIRS)"
 

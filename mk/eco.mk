@@ -1,7 +1,6 @@
 # PATCHED COPY
-# Release 1.2 is a metal-only change on the 1.1 layouts. The frozen RTL,
-# model, bench and cases stay as they are, and the patches in eco/ are
-# applied to a copy of them. The copy's own cases come from its patched
+# A change in metal only leaves the frozen RTL, model, bench and cases as
+# they are, and the patches in eco/ are applied to a copy of them. The copy's own cases come from its patched
 # generator, and its design file points at the copy.
 ECO_COPY := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -20,23 +19,8 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) design.json scripts/eco_design.py
 	python3 $(ECO_COPY)/model/gen_cases.py > $(ECO_DIR)/gen_cases.log
 	python3 scripts/eco_design.py design.json $(ECO_COPY) $@
 
-# PATCH PLAN
-# The plan of each revision is derived from its 1.1 final layout: the nets
-# that the logic change joins, the nearest free spare cluster, and the
-# estimated slack before and after. The plan file is committed.
-ECO_BASE_DEF ?= $(RUN_DIR)/final.def
-ECO_CHANGES ?= status
-
-.PHONY: eco-plan
-eco-plan: $(PNR_SRAM_LEF) $(PNR_SRAM_LIB)
-	test -f $(ECO_BASE_DEF)
-	mkdir -p $(ECO_RUN_DIR)
-	FLOW_DIR=flow ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_PLAN=$(ECO_PLAN) ECO_CHANGES="$(ECO_CHANGES)" \
-	    ECO_PLAN_REPORT=$(ECO_RUN_DIR)/eco_plan.rpt \
-	    $(PNR_TOOL) scripts/eco_plan.tcl 2>&1 | tee $(ECO_RUN_DIR)/eco_plan.log
-
 # METAL-ONLY CHANGE
-# Applies the committed plan to the 1.1 final layout of the revision, routes
+# Applies the committed plan to the base final layout of the revision, routes
 # only the touched nets with every other net's wiring held, splices the new
 # wiring into the patched layout, then checks, extracts and streams it out.
 # No cell is added, moved or resized.

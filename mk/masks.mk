@@ -1,5 +1,5 @@
 # MASKS AND CLOCK WIRING OF THE ECO
-# Both compare a revision's 1.1 layout with its metal-only ECO layout as they
+# Both compare a revision's base layout with its metal-only ECO layout as they
 # stand, and fail if a file is missing. mask-diff fails if any layer below
 # li1 differs, and clock-wiring if any clock net's wires or pins differ.
 BEFORE_RUN_DIR ?= $(RUN_DIR)
@@ -29,17 +29,25 @@ gds-checksum:
 	python3 scripts/gds_checksum.py $(addsuffix /final.gds,$(CHECKSUM_RUN_DIRS))
 	sha256sum $(addsuffix /final.def,$(CHECKSUM_RUN_DIRS))
 
-# RELEASE 1.1 BASE
-# The layouts that the metal-only change starts from must be release 1.1's
-# byte for byte. eco/release_1_1.sha256 holds the checksums of the 1.1
-# release commit built in a clean checkout of its own; GDS dates are zeroed.
-BASE_CHECKSUMS := eco/release_1_1.sha256
+# BASE OF A CHANGE IN METAL
+# The layouts that a metal-only change starts from must be those of the
+# release that it changes, byte for byte. eco/base.sha256 holds the checksums
+# of that release's commit, built in a clean checkout of its own; GDS dates
+# are zeroed. make base-checksums writes the file from the layouts in build/.
+BASE_CHECKSUMS := eco/base.sha256
 
-.PHONY: base-checksum
-base-checksum:
+.PHONY: base-checksum base-checksums
+build/eco/base_checksums.txt: FORCE
 	mkdir -p build/eco
 	{ for revision in build/$(DESIGN) build/$(DESIGN)_b; do \
 	      echo "$$(sha256sum < $$revision/final.def | cut -d' ' -f1)  def      $$revision/final.def"; \
 	      python3 scripts/gds_checksum.py $$revision/final.gds | grep '  content  '; \
-	  done; } > build/eco/base_checksums.txt
-	diff $(BASE_CHECKSUMS) build/eco/base_checksums.txt && echo "base-checksum: both 1.1 layouts equal release 1.1"
+	  done; } > $@
+
+base-checksum: build/eco/base_checksums.txt
+	test -f $(BASE_CHECKSUMS)
+	diff $(BASE_CHECKSUMS) build/eco/base_checksums.txt && echo "base-checksum: both base layouts equal the release"
+
+base-checksums: build/eco/base_checksums.txt
+	mkdir -p $(dir $(BASE_CHECKSUMS))
+	cp build/eco/base_checksums.txt $(BASE_CHECKSUMS)
