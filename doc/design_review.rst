@@ -175,6 +175,12 @@ Release 1.2 change plan
 The plan for the metal-only change of release 1.2 was read against the
 release 1.1 RTL, run records and sign-off configuration. Rows 16 to 20 are
 its findings. The run names are those of the run table (runs/README.rst).
+Release 1.2 stays at its commit 0ba51a7 (tag ``v1.2``). Its patches, plans,
+ECO sign-off configurations and the 1.1 checksums left main with release
+2.0. The checks named below ran on the way to that commit: the record runs
+s16 and s17 at 0f84337 and the release runs s18 to s21 at 0ba51a7, which
+stand. The metal-only stage and its own checks remain in the flow for the
+next change in metal.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +203,9 @@ its findings. The run names are those of the run table (runs/README.rst).
      - Feasibility in record r09: estimates by ``make eco-plan``, three
        routed forms on revision A and the last of them on revision B. Lane 3
        of revision A missed by 0.17 to 0.36 ns in every form, so the
-       steep-gap flag left release 1.2. The status change has sign-off setup
-       and hold on both ECO layouts.
+       steep-gap flag left release 1.2 and came with the base layers of
+       release 2.0. The status change has sign-off setup and hold on both
+       ECO layouts (s16, s17; release runs s20, s21).
    * - 17
      - A long new net breaks an antenna ratio, and the router's repair puts
        a diode into the filled 1.1 layout, so ``cells_added`` becomes 1 and
@@ -208,7 +215,7 @@ its findings. The run names are those of the run table (runs/README.rst).
        bridge option), and the splice refuses any change to the components.
      - Sign-off antenna check and ``[frozen]`` figures (``cells_added``,
        ``cells_removed``, ``cells_moved``, ``cells_resized`` all 0, as goals)
-       on both ECO layouts.
+       on both ECO layouts (s16, s17, s20, s21).
    * - 18
      - Incremental routing after destroying the touched nets also moves
        neighbouring nets and the clock trunks, which shifts skew and hold
@@ -217,18 +224,19 @@ its findings. The run names are those of the run table (runs/README.rst).
      - In a scratch session from the DEF every other net is held as special
        wiring, only the touched nets are routed, and their wiring is
        spliced into the patched DEF (``scripts/eco_splice.py``).
-     - ``nets_rerouted`` held to the plan's 13 touched nets as a goal, and
+     - ``nets_rerouted`` held to the plan's 17 touched nets as a goal, and
        ``make clock-wiring``, which compares every clock net's wires and pins
-       between the 1.1 and 1.2 layouts.
+       between the 1.1 and 1.2 layouts (s16, s17, s20, s21).
    * - 19
      - No checksum of the 1.1 layouts was recorded, and ``build/`` can be
        gone, so a rebuilt base silently becomes the ``[frozen]`` start.
      - major
      - The 1.1 release commit is built in a clean checkout of its own, and
        its DEF and GDS checksums (GDS dates zeroed) are committed in
-       ``eco/release_1_1.sha256``.
-     - ``make base-checksum`` in ``make signoff``, and ``make mask-diff``,
-       which shows no base layer changed between the 1.1 and 1.2 GDS.
+       ``eco/release_1_1.sha256`` at the release 1.2 commit.
+     - ``make base-checksum``, and ``make mask-diff``, which shows no base
+       layer changed between the 1.1 and 1.2 GDS, in every ``make signoff``
+       of release 1.2 (s16 to s21).
    * - 20
      - ``design`` is set in the common sign-off configuration, which an
        included file can't override, so the ECO configurations would run the
@@ -240,4 +248,77 @@ its findings. The run names are those of the run table (runs/README.rst).
        ``make eco-source``, and has its own fault file whose builds remake
        that copy.
      - The ECO configurations' bench, coverage, mutants, rtl and equiv
-       checks on the patched RTL, and their faults seen to fail.
+       checks on the patched RTL, and their faults seen to fail, at the
+       release 1.2 commit (s16, s17, s20, s21).
+
+Release 2.0 base-layer spin plan
+--------------------------------
+
+The plan for release 2.0 was read against the requirements, the whole plan,
+and the release 1.1 and 1.2 RTL, records and scripts. Rows 21 to 24 are its
+findings. The function changes held in every case tried: sector ends, the
+first sweep after reset, T = 0, spans of 9 and 10 bins, and an event in the
+frame-done cycle. So did the latency and chain-length budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - Circles of 100 um over a lane's registers in a 683 um column need
+       about 8 clusters per lane, some 53 in all. At 1.5% of the cells that
+       is about 9 cells per cluster, fewer than the mix's kinds, so a
+       register within 100 um of a cluster can still lie 150 um from the
+       ``o21ai_2``, ``a21oi_2`` or ``buf_8`` that the step patch of release
+       1.2 needed in lane 3 of revision A.
+     - major
+     - The distance rule is per core kind (NAND2, NOR2, AOI21, OAI21,
+       inverter, buffer of drive 8, scan flop), and the count follows from
+       it on the worse revision, up to about 2% of the cells (specification,
+       section Spare cells).
+     - Spare report distance rule on both final layouts in ``make signoff``
+       (runs FIGURE-TBD).
+   * - 22
+     - The routed clock repair meets its bound on the router's extraction,
+       and the later ECO stage resizes trunk drivers (1.1, revision B:
+       ``clkbuf_8`` to ``clkbuf_16`` and five capacitance repairs), so
+       0.164 ns at the repair became 0.213 ns at sign-off. Balance at clock
+       tree synthesis doesn't survive routing either (record r07: revision B
+       0.050 ns placed, 0.294 ns routed).
+     - major
+     - The tree is judged after its last change: no stage after the routed
+       repair resizes a clock buffer unless the repair runs again after it.
+       The flow fails when the final layout's clock report spread exceeds
+       0.15 ns.
+     - Clock report with the repair's, the ECO stage's and sign-off's
+       figures in ``make signoff``.
+   * - 23
+     - Spare clusters among the lane registers sit behind the lane gates
+       (enable ``start | busy | ~rst_n``). A spare flop joined to its
+       nearest leaf is gated, so a later status change that registers
+       ``map_last`` in it would hold 1 after ``busy`` falls.
+     - minor
+     - Spare flops hang on ungated ``clk`` leaves that ordinary flops share,
+       with a clock stub of at most 250 um, and clusters go only where an
+       ungated flop lies within 110 um.
+     - Spare report clock-root rule; clock report spare-flop table.
+   * - 24
+     - The chain tracer skips ``spare_`` flops, so a chain through one
+       breaks. The spare report would flag each chained spare flop three
+       times (scan pins not tied, ``Q`` loaded). ``eco/rtl.patch`` no longer
+       applies to a status unit that holds the flags, and
+       ``eco/layout_a.eco`` names 1.1 nets that a new synthesis doesn't
+       keep.
+     - minor
+     - The chain tracer, the spare report and the specification accept
+       spare flops on chains. The 1.2 patches, plans, configurations and 1.1
+       checksums leave main and stay at commit 0ba51a7 (tag ``v1.2``). The
+       metal-only stage runs in ``make signoff`` only when ``eco/`` holds a
+       plan.
+     - Scan shift simulation over all 8 chains and spare report in ``make
+       signoff``; release 1.2 stays at its tag.

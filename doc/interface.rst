@@ -22,6 +22,7 @@ port                  dir   width  use
 ``map_data``          out   64     east beat
 ``stat_frame_done``   out   1      one-cycle pulse with the last beat of each map
 ``stat_overrun``      out   1      set by a dropped frame start, held to the next ``stat_frame_done``
+                                   (release 2.0 and 1.2; a one-cycle pulse in 1.0 and 1.1)
 ``stat_cfg_error``    out   1      set by a rejected configuration word, held alike
 ``scan_clk``          in    1      scan clock, 40 ns
 ``test_mode``         in    1      selects ``scan_clk`` and opens every clock gate
@@ -76,14 +77,19 @@ reset has sequence number 0. Between maps ``map_data`` is 0.
 Each 15-bit cell holds the height in bits 11:0 (signed, 4 mm per LSB), the
 label in bits 13:12 and the step flag in bit 14.
 
-=====  ==========
-label  meaning
-=====  ==========
-0      unknown
-1      observed
-2      filled
-3      occluded
-=====  ==========
+=====  ==========  ==================================================================
+label  meaning     step flag (bit 14)
+=====  ==========  ==================================================================
+0      unknown     0
+1      observed    1 when the cell's max - min exceeds T, or when the last observed
+                   cell before it in its sector lies 2 to 9 bins back and their
+                   heights differ by more than T times that distance (release 2.0;
+                   release 1.x sets it by max - min alone)
+2      filled      0
+3      occluded    0
+=====  ==========  ==================================================================
+
+The specification (section Sweep) gives both rules exactly.
 
 Configuration registers
 -----------------------
@@ -173,8 +179,9 @@ last beat of a map in cycle e                        ``stat_frame_done`` in e
 The status pins are read once per map, so the two flags are held. Each
 stays high from its first cycle up to and including the next cycle e in
 which ``stat_frame_done`` is high, and is low in e+1 unless an event sets it
-again for e+1: a set wins over the clear. Reset clears both. Release 1.1
-pulsed each flag for the single cycle c+2 and held neither.
+again for e+1: a set wins over the clear. Reset clears both. Releases 1.0
+and 1.1 pulsed each flag for the single cycle c+2 and held neither. Release
+1.2 held them as 2.0 does, by a change in metal only.
 
 The latency L holds whenever the lanes are idle at the frame's end, which is
 the case for every frame of 600 beats or more that follows the previous

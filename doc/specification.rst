@@ -92,7 +92,10 @@ active at its frame start. For a cell k with word (max, min, n):
 
 The label of cell k is the first that applies:
 
-1. **Observed.** Height h(k). The step flag is set when max - min > T.
+1. **Observed.** Height h(k). The step flag is set when max - min > T (the
+   spread rule), or when k closes a steep gap: the last observed cell a
+   before k in the same sector has ``2 <= k - a <= 9`` and ``|h(k) - h(a)| >
+   T * (k - a)``.
 2. **Filled.** Let a be the last observed cell before k and c the first
    observed cell after k in the same sector. Both exist, c - a <= 9 (a gap of
    at most 8 bins), and ``|h(c) - h(a)| <= T * (c - a)``. The height is::
@@ -113,6 +116,12 @@ The label of cell k is the first that applies:
 
    The height is ref and the step flag is 0.
 4. **Unknown.** Height 0, step flag 0.
+
+The steep-gap rule is the closing-gap test of rule 2 with the tilt test
+failed, seen from the cell that closes the gap. Adjacent observed cells and
+gaps of more than 8 bins don't take it, and a is looked for in k's own
+sector only, so no gap spans two sectors. It changes no label and no
+height. In release 1.x the step flag follows the spread rule alone.
 
 Bins are measured to their centres in half-bin units, so bin b is at
 distance 2b+1 from the sensor. With the sensor at 250, flat ground at 0 in
@@ -169,9 +178,9 @@ the two flags then stays high up to and including the next cycle in which
 flag would rise in that cycle keeps it high instead, so a set wins over the
 clear. Reset clears both flags, as every other register.
 
-In release 1.1 both flags were one-cycle pulses, two cycles after their
-event. Release 1.2 holds them, as described above, by a metal-only change
-on the spare cells (section Spare cells).
+In releases 1.0 and 1.1 both flags were one-cycle pulses, two cycles after
+their event. Release 1.2 held them as above by a change in metal only on
+1.1's spare cells, and release 2.0 holds them in the RTL.
 
 Architecture
 ------------
@@ -270,6 +279,12 @@ flag, the slope key and, for an observed cell that closes a gap, the fill
 slope S, over two cycles. The decision is then a select plus the steepest
 cell loop: a key compare and select, and the running minimum.
 
+The step flag is formed as the cell enters the window, from its spread and
+from the closing-gap and tilt tests that the window already makes for the
+fill. It is registered there and travels with the cell. The steepest-cell
+loop and the label decision don't read it, so the latency and the
+throughput are unchanged.
+
 Lane interface: the lane sees ``start`` for one cycle, loads address 0 on
 the edge that ends that cycle, and puts cell 0 in its output register 12
 cycles after address 0 is on port 1. It holds ``busy`` from that edge until
@@ -309,7 +324,10 @@ RTL freeze
 
 The RTL was frozen after the first whole sign-off run, at commit 72f7c96.
 From then on an RTL change needs a reason from a sign-off report, a row of
-the design review or a failing test.
+the design review or a failing test. Release 2.0 reopened it for two
+changes only, the held status flags and the steep-gap step flag, whose
+reasons are in the release 1.2 record. The outline, pins, macro places and
+power grid stayed as they were.
 
 At freeze the placed revision A layout held 404,235 um2 of standard cells
 (without taps and fill), 65,588 um2 of taps and 2,276,308 um2 of macros.
@@ -416,14 +434,56 @@ macro to its capture register has half a cycle (6.25 ns less the
 uncertainty). The capture register is placed in front of the macro's
 ``dout1`` pins.
 
+Clock tree
+~~~~~~~~~~
+
+Register skew is at most 0.15 ns at ss_100C_1v60 on sign-off's extraction,
+in both revisions, as the project's clock report measures it: the spread of
+the clock arrival over every register's clock pin. The ungated upper levels
+of the tree are balanced at clock tree synthesis, and no early leaf is a
+small buffer of a few sinks. In release 1.1 the ungated levels above the
+leaves spread the leaf inputs over 0.142 ns (A) and 0.188 ns (B), and
+leaves of spare flops alone and early ``clkbuf_4`` leaves of four to six
+sinks added to that.
+
+The figure of the final layout is the one judged. In release 1.1 the
+stage after the routed repair resized trunk buffers, and revision B went
+from 0.164 ns at the repair to 0.213 ns. No stage after the routed repair
+resizes a clock buffer unless the repair runs again after it, and the flow
+fails when the clock report of the final layout shows a spread above
+0.15 ns. The clock report in ``make signoff`` gives the repair's, the ECO
+stage's and sign-off's figures side by side.
+
+Spare flops hang on ungated ``clk`` leaves that ordinary flops share. They
+are kept out of the tree builder's clusters and are then joined to the
+nearest ungated leaf that drives at least six ordinary flops, at most four
+spare flops a leaf. None sits behind a lane or bank gate, none has a leaf of
+its own, and the clock stub from its leaf driver to its clock pin is at most
+250 um (Manhattan, between cell centres). A stub of that length adds about
+40 fF to its leaf, which the routed repair evens out. A spare flop behind a lane gate would hold its value while the
+lane is idle, so a status bit built from it would stay at 1 after ``busy``
+falls.
+
 Scan
 ~~~~
 
-Every functional flop is a scan flop. The flops are swapped for their scan twins after
-the floorplan and stitched by location after a first global placement into
-8 chains whose lengths differ by at most 5% (611 and 612 flops). ``scan_en``
-is distributed by a buffer tree. Shift runs on ``scan_clk`` at 25 MHz with
-``test_mode`` high, which opens every clock gate and deselects the SRAMs.
+Every functional flop and every spare flop is a scan flop. The functional
+flops are swapped for their scan twins after the floorplan and stitched by
+location after a first global placement. The spare flops join the chains in
+the placement stage, once their clusters stand: each goes into the hop after
+its nearest chain flop, on a chain that holds at most an even share plus 3.
+Its ``SCD`` takes the hop, its ``Q`` drives the next flop's ``SCD`` and
+nothing else, its ``SCE`` shares its predecessor's scan enable net, and its
+``D`` stays tied low. The 4,895 functional and 94 spare flops form 8
+chains of 617 to 627 flops, within 5% of each other, so scan tests the spare
+flops too. ``scan_en`` is distributed by a buffer tree. Shift runs
+on ``scan_clk`` at 25 MHz with ``test_mode`` high, which opens every clock
+gate and deselects the SRAMs.
+
+Revision B keeps revision A's chains: the same functional flops in the same
+order, and each spare flop after the same predecessor. In release 1.x the
+spare flops were on no chain, and the chains held 612 (seven) and 611
+flops.
 
 In the capture mode ``scan_en`` is not held. Its tree is timed against
 ``scan_clk`` to every scan enable pin, with half the scan period as its input
@@ -433,71 +493,92 @@ Spare cells
 ~~~~~~~~~~~
 
 The base layers carry spare cells, so that a functional change after the
-base layers are made needs new metal masks only. We place 494 spares (1.5%
-of the 33,268 cells of the synthesized netlist) in 38 clusters of 13 cells.
-Each cluster holds one copy of this mix:
+base layers are made needs new metal masks only. Each cluster holds one copy
+of this mix of 13 cells:
 
 ==============================  ======  ===================================================
 cell                            copies  reason
 ==============================  ======  ===================================================
 ``sdfxtp_1``                    2       a missed pipeline register, status bit or retimed
                                         flag, as the block's own flops are
-``nand2_2``, ``nor2_2``         1 each  decode and enable terms, the commonest fix
-``inv_2``, ``inv_4``            1 each  polarity fixes, and a stronger one to drive a
-                                        changed net
-``buf_2``, ``buf_8``            1 each  a hold fix, and re-driving a long net across the
-                                        macro field
-``mux2_2``                      1       a select or bypass in a data path, such as a
-                                        configuration field or the forwarding choice
-``xor2_2``                      1       sign, compare and count fixes in the slope key,
-                                        binning and address arithmetic
-``a21oi_2``, ``o21ai_2``        1 each  an and-or or or-and term in one stage, as in the
-                                        accumulator's forwarding and the lane's decision
-``conb_1``                      1       a changed constant, such as a reset value
+``nand2_2``                     2       decode and enable terms. The step flag's last form
+                                        in release 1.2 needed a NAND2 and used an
+                                        ``o21ai_2`` as the second
+``nor2_2``                      1       the other polarity of a decode term; release 1.2
+                                        needed none
+``a21oi_2``, ``o21ai_2``        1 each  an and-or or or-and term in one stage; release 1.2
+                                        used both for the status flags' next states
+``inv_2``, ``inv_4``            1 each  polarity fixes, and a stronger one to re-drive a
+                                        tapped net, as release 1.2 did for the frame-done
+                                        flop
+``buf_2``, ``buf_8``            1 each  a next-state net of more than 100 um to its flop,
+                                        and re-driving a long net
+``mux2_2``                      1       a select or bypass in a data path; release 1.2 built
+                                        one flag's next state with it, selected by the flag
+``conb_1``                      1       the cluster's tie, and a changed constant
 ==============================  ======  ===================================================
 
-Clusters are placed where the logic that they serve sits, after the timing
-driven global placement. Each group's registers are cut into equal runs
-along the longer side of their spread, and each run's median position is the
-target of one cluster. The cluster then goes to the nearest 20 um bin whose
-cell area is at most 30% of the bin, so that it moves little of the logic
-around it:
+The status change of release 1.2 took 8 of one cluster's 10 logic cells,
+every kind but ``nor2_2`` and ``xor2_2``. No change of release 1.2 used the
+``xor2_2``, so it leaves the mix, and its place goes to a second
+``nand2_2``. The cluster keeps its size and every core kind below.
 
-=====================================  ========  ====================================
-group                                  clusters  registers that place them
-=====================================  ========  ====================================
-projection, west band                  8         ingress, rotation and binning
-lane 0 to lane 3                       4 each    the lane's own
-accumulator and grid control           6         accumulator and grid control
-egress                                 4         egress (3), and one inside the east
-                                                 pins in the east band
-configuration and status               4         configuration and status (3), and one
-                                                 below the north pins
-=====================================  ========  ====================================
+Every register of the lanes' window, decision and output stages
+(``window_*``, ``fill_*``, ``decide_*``, ``anchor_*``, ``cell_*``), of the
+egress and of the status unit lies within 100 um of a free spare of each
+core kind: ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, an inverter,
+``buf_8`` and ``sdfxtp_1``. The distance is taken between cell centres. In
+release 1.2 the step flag met setup in all four lanes of revision B, where
+a cluster lay within 60 um of each step flop, and missed by 0.17 to 0.36 ns
+in lane 3 of revision A, whose free clusters lay 150 to 230 um away. A
+rule per cluster is not enough, since a register near one cluster can still
+be far from the kind that a change needs once that cluster's copy is used.
 
-The status registers sit in the central channel and the configuration
-registers in the west band, so three of this group's clusters are there, and
-the fourth is in the north outer channel under the north pins. No cluster
-comes within 40 um of the ends of a column channel, where the nets to the
-SRAMs enter, or reaches the north strip that revision B cedes, so both
-revisions hold the same spares.
+The clusters are placed after the timing-driven global placement:
 
-Every input of a spare is tied low by one ``conb_1`` for each cluster, and
-every output is left open. The spares and their tie cells are fixed once
-legalized, and every spare but the flops is marked so that no repair resizes
-or removes it. The flops stay open to the tree builder, which connects their
-clock pins to ``clk``'s tree, so that using one touches no clock wiring.
-Spares are named ``spare_GROUP_CLUSTER_CELL_COPY`` and their tie cells
+=====================================  ========  ==========================================
+group                                  clusters  placed by
+=====================================  ========  ==========================================
+projection, west band                  6         the ingress, rotation and binning
+                                                 registers, cut into equal runs
+accumulator and grid control           5         their registers, likewise
+sweep: lanes, egress and status        36        a cover of the registers of the distance
+                                                 rule, each within 85 um of a cluster
+                                                 centre before legalization
+=====================================  ========  ==========================================
+
+The 47 clusters hold 611 cells, 1.8% of the 33,399 cells of the
+synthesized netlist (release 1.x: 494 in 38 clusters, 1.5%). The cover
+reaches every listed register within 81.2 um of a cluster centre in
+revision A and 83.3 um in revision B; 32 clusters needed 84 um and more.
+Release 1.x's clusters inside the east pins and below the north pins are
+gone, since no ungated leaf lies within reach of their flops and the cover
+serves the egress and status registers. The sweep
+group's count is set for revision B, the denser of the two, and both final
+layouts are held to the rule. A cluster goes to the nearest 20 um bin whose
+cell area is at most 50% of the bin. The sweep group, whose registers sit
+largely behind the lane gates, takes only bins with an ungated flop within
+110 um, so that a leaf that ordinary flops share can clock its spare flops.
+No cluster comes within 40 um of the ends of a column channel, where the
+nets to the SRAMs enter, or reaches the north strip that revision B cedes,
+so both revisions hold the same spares under the same names.
+
+Every input of a spare but the flops' scan and clock pins is tied low by
+the cluster's ``conb_1``, and every output but the flops' ``Q`` is left
+open. The spares and their tie cells are fixed once legalized, and every
+spare but the flops is marked so that no repair resizes or removes it. The
+flops' clock pins are joined to ungated leaves of ``clk`` once the tree is
+built. Spares are named
+``spare_GROUP_CLUSTER_CELL_COPY`` and their tie cells
 ``tie_spare_GROUP_CLUSTER``.
 
-Spare flops are on no scan chain, because a chain would use their outputs
-and the chain lengths would move with every change. A spare flop that is
-put to use joins a chain in metal. Its ``SCE`` moves from the tie net to the
-nearest ``scan_enable_net_*`` leaf net, and it is cut into the chain of the
-nearest chain flop: its ``SCD`` takes that flop's ``Q``, and the flop's
-successor takes the spare's ``Q`` on its ``SCD``. That chain grows by one
-flop, which keeps the 8 chains within 5% of each other, and the scan record
-is traced anew from the netlist.
+A spare flop put to use in metal is already on a chain, and keeps its scan
+connections. Its ``D`` is cut from the tie and joined to the new logic, and
+its ``Q`` may then drive the new logic as well, so the chain still passes
+through it and neither the chain lengths nor the scan record change. Its
+clock is ungated, so a register that must hold its value while a lane is
+idle takes its hold through the cluster's ``mux2_2``. In release 1.x a used
+spare flop joined a chain in metal instead.
 
 Power
 -----
