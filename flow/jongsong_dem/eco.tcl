@@ -104,6 +104,92 @@ if {$upsized > 0} {
     source [env_value ROUTED_CLOCK_HOOK]
 }
 
+# SPARE FLOP LEAVES
+# The routed clock repair may move a leaf's ordinary flops to another leaf
+# and leave spare flops alone on it. Each such spare flop moves to the
+# nearest ungated leaf that clocks ordinary flops, and an emptied leaf
+# buffer goes. This comes after the last clock repair, which would move
+# sinks again, and only these nets are routed anew.
+proc spare_flop_alone {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [is_scan_flop $other] && ![is_spare $other]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set rehung 0
+set changed_nets {}
+global_route -start_incremental
+set ungated_leaves {}
+foreach leaf [clock_leaves] {
+    set head [[block] findInst [lindex $leaf 4]]
+    if {($head eq "NULL" || ![is_clock_gate $head]) && [lindex $leaf 3] >= $spare_leaf_min_flops} {
+        lappend ungated_leaves $leaf
+    }
+}
+foreach inst [scan_flops] {
+    if {![is_spare $inst] || ![spare_flop_alone $inst]} {
+        continue
+    }
+    lassign [centre_um $inst] x y
+    set best {}
+    set best_distance 1e12
+    foreach leaf $ungated_leaves {
+        lassign [lindex $leaf 2] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+            set best [lindex $leaf 0]
+            set best_distance $distance
+        }
+    }
+    if {$best eq {} || $best_distance > $spare_clock_stub_um} {
+        flow_fail "spare flop [$inst getName] is alone on its leaf and [format %.1f $best_distance] um from another"
+    }
+    set clock_pin [$inst findITerm CLK]
+    set old [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    lappend changed_nets [$best getName]
+    puts "ECO spare flop [$inst getName] from [$old getName] to [$best getName], [format %.1f $best_distance] um"
+    set loads 0
+    foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        set driver [[$old getFirstOutput] getInst]
+        set feed [[$driver findITerm A] getNet]
+        set changed_nets [lsearch -all -inline -exact -not $changed_nets [$old getName]]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        lappend changed_nets [$feed getName]
+    } else {
+        lappend changed_nets [$old getName]
+    }
+    incr rehung
+}
+record_figure eco_spare_flops_rehung $rehung
+detailed_placement
+foreach name [lsort -unique $changed_nets] {
+    set net [[block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc [report_file eco_spare_drc.rpt]
+foreach inst [scan_flops] {
+    if {[is_spare $inst] && [spare_flop_alone $inst]} {
+        flow_fail "spare flop [$inst getName] is still alone on its leaf"
+    }
+}
+
+
 # REPORTS
 extract_parasitics -ext_model_file [env_value RCX_RULES]
 write_spef [stage_file 7_eco spef]
