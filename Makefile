@@ -194,9 +194,9 @@ clean-run:
 # empties it.
 CI_DIR := build/ci
 
-.PHONY: ci ci-model ci-function ci-function-eco ci-equivalence ci-early
+.PHONY: ci ci-model ci-function ci-function-eco ci-gate-check ci-equivalence ci-early
 ECO_PLANNED := $(wildcard eco/layout_a.eco)
-ci: ci-model ci-function $(if $(ECO_PLANNED),ci-function-eco) gate-check gpl ci-equivalence ci-early
+ci: ci-model ci-function $(if $(ECO_PLANNED),ci-function-eco) gpl ci-gate-check ci-equivalence ci-early
 
 ci-model:
 	python3 tests/model_selftest.py
@@ -208,6 +208,10 @@ ci-function:
 # its own configuration.
 ci-function-eco: $(ECO_DESIGN)
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco
+
+# The lane gate check runs on the RTL and on the CI flow's last netlist.
+ci-gate-check: $(RUN_DIR)/3_scan.odb
+	$(MAKE) gate-check GATE_CHECK_NETLIST=$(RUN_DIR)/3_scan.v
 
 ci-equivalence: $(RUN_DIR)/3_scan.odb
 	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(RUN_DIR)/3_scan.v
@@ -228,7 +232,7 @@ scan-sim:
 	test -f $(FINAL_NETLIST)
 	mkdir -p $(SIM_DIR)
 	$(SIM_TOOL) $(CELL_MODELS) $(SRAM_MODEL) $(FINAL_NETLIST) scripts/scan_shift_sim.sv --top scan_shift_tb \
-	    +flops=$$(grep -E '^ *sky130_fd_sc_hd__sdf' $(FINAL_NETLIST) | grep -c -v -E '^ *\S+ spare_') 2>&1 | tee $(SIM_DIR)/scan_shift.log
+	    +flops=$$(grep -c -E '^ *sky130_fd_sc_hd__sdf' $(FINAL_NETLIST)) +spare_flops=$$(grep -E '^ *sky130_fd_sc_hd__sdf' $(FINAL_NETLIST) | grep -c -E '^ *\S+ spare_') 2>&1 | tee $(SIM_DIR)/scan_shift.log
 	grep -q '^SCAN SHIFT PASS' $(SIM_DIR)/scan_shift.log
 	! grep -q 'FAIL' $(SIM_DIR)/scan_shift.log
 
@@ -242,7 +246,7 @@ xprop-sim: $(if $(ECO),eco-source)
 	! grep -q 'FAIL' $(SIM_DIR)/xprop_rtl.log $(SIM_DIR)/xprop_final.log
 
 # LAYOUT REPORTS
-# Both read the placed and final layouts as they stand, and fail if one is
+# It reads the placed and final layouts as they stand, and fails if one is
 # missing. check-layout shows the utilization against the frozen outline and
 # holds the rest of the floorplan targets.
 .PHONY: check-layout

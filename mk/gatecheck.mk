@@ -1,20 +1,59 @@
 # LANE CLOCK GATE CHECK
 # The sweep lanes' clocks reach no port or macro pin, so the testbench can't
-# judge their gates. This simulation looks inside the RTL and replays every
-# functional case. GATE_CHECK_ARGS takes its fault plusargs.
-GATE_CHECK_CASES := workload terrain repeats config overrun reset random1 random2 random3
+# judge their gates. This simulation counts the edges at each lane gate cell
+# and replays every functional case, on the RTL and on the final netlist, and
+# both must pass. GATE_CHECK_ARGS takes its fault plusargs.
+GATE_CHECK_CASES := workload terrain repeats config overrun reset random1 random2 random3 status step
 GATE_CHECK_DIR ?= $(SIM_DIR)/gate_check
+GATE_CHECK_NETLIST ?= $(FINAL_NETLIST)
+GATE_CHECK_PROBES := $(GATE_CHECK_DIR)/netlist/gate_check_probes.svh
 GATE_CHECK_ARGS ?=
+
+# The netlist's gate cells and the registers that the check reads, found by
+# their instance names: one gate cell per lane, the lane start register, and
+# each lane's busy and last-cell registers.
+.PHONY: gate-check-probes
+gate-check-probes:
+	test -f $(GATE_CHECK_NETLIST)
+	mkdir -p $(dir $(GATE_CHECK_PROBES))
+	awk '$$1 ~ /__s?dlclkp_[0-9]+$$/ && $$2 ~ /^\\u_lane_gate_[0-3]\./ { \
+	         lane = $$2; sub(/^\\u_lane_gate_/, "", lane); lane = substr(lane, 1, 1); gates[lane]++; \
+	         print "`define LANE_CLOCK_" lane " dut." $$2 " .GCLK"; \
+	         print "`define LANE_ENABLE_" lane " dut." $$2 " .GATE" } \
+	     $$1 ~ /__s?e?df[a-z]*_[0-9]+$$/ && $$2 ~ /^\\u_grid_ctrl\.lane_start(\$$.*)?$$/ { \
+	         starts++; print "`define LANE_START dut." $$2 " .Q" } \
+	     $$1 ~ /__s?e?df[a-z]*_[0-9]+$$/ && $$2 ~ /^\\u_lane_[0-3]\.(busy|cell_last)(\$$.*)?$$/ { \
+	         lane = $$2; sub(/^\\u_lane_/, "", lane); lane = substr(lane, 1, 1); \
+	         kind = $$2 ~ /\.busy/ ? "LANE_BUSY_" : "CELL_LAST_"; registers[kind lane]++; \
+	         print "`define " kind lane " dut." $$2 " .Q" } \
+	     END { for (lane = 0; lane < 4; lane++) \
+	               if (gates[lane] != 1 || registers["LANE_BUSY_" lane] != 1 || registers["CELL_LAST_" lane] != 1) bad = bad " " lane; \
+	           if (bad != "" || starts != 1) { \
+	               printf "GATE CHECK FAIL the netlist lacks or repeats the gate cell or registers of lanes%s, or has %d lane start registers\n", bad, starts; \
+	               exit 1 } }' \
+	    $(GATE_CHECK_NETLIST) > $(GATE_CHECK_PROBES).tmp
+	mv $(GATE_CHECK_PROBES).tmp $(GATE_CHECK_PROBES)
 
 .PHONY: gate-check
 gate-check:
-	mkdir -p $(GATE_CHECK_DIR)
-	status=0; \
-	for name in $(GATE_CHECK_CASES); do \
-	    $(SIM_TOOL) $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES) scripts/gate_check_sim.sv --top gate_check_tb \
-	        +test=$$name $(GATE_CHECK_ARGS) > $(GATE_CHECK_DIR)/$$name.log 2>&1 || status=1; \
-	    grep -E '^(fault|case|lane|GATE CHECK)' $(GATE_CHECK_DIR)/$$name.log | tail -n 8; \
-	    grep -q '^GATE CHECK PASS' $(GATE_CHECK_DIR)/$$name.log || status=1; \
-	    ! grep -q 'FAIL' $(GATE_CHECK_DIR)/$$name.log || status=1; \
+	mkdir -p $(GATE_CHECK_DIR)/rtl $(GATE_CHECK_DIR)/netlist
+	failed=""; \
+	$(MAKE) --no-print-directory gate-check-probes || failed=" netlist"; \
+	for design in rtl netlist; do \
+	    if [ $$design = rtl ]; then sources="$(RTL_FILES)"; defines=""; \
+	    else sources="$(GATE_CHECK_NETLIST)"; defines="-DGATE_CHECK_NETLIST -I$(dir $(GATE_CHECK_PROBES))"; \
+	         test -f $(GATE_CHECK_PROBES) || continue; fi; \
+	    for name in $(GATE_CHECK_CASES); do \
+	        log=$(GATE_CHECK_DIR)/$$design/$$name.log; \
+	        status=0; \
+	        $(SIM_TOOL) $(CELL_MODELS) $(SRAM_MODEL) $$defines $$sources scripts/gate_check_sim.sv --top gate_check_tb \
+	            +test=$$name $(GATE_CHECK_ARGS) > $$log 2>&1 || status=1; \
+	        echo "$$design $$name:"; \
+	        grep -E '^(fault|case|lane|GATE CHECK)' $$log | awk '!/^GATE CHECK FAIL lane/ || shown++ < 3'; \
+	        grep -q '^GATE CHECK PASS' $$log || status=1; \
+	        ! grep -q 'FAIL' $$log || status=1; \
+	        if [ $$status -ne 0 ] && [ "$${failed% $$design}" = "$$failed" ]; then failed="$$failed $$design"; fi; \
+	    done; \
 	done; \
-	exit $$status
+	if [ -n "$$failed" ]; then echo "GATE CHECK FAIL on:$$failed (netlist $(GATE_CHECK_NETLIST))"; exit 1; fi; \
+	echo "GATE CHECK PASS $(words $(GATE_CHECK_CASES)) cases on the RTL and on the netlist $(GATE_CHECK_NETLIST)"

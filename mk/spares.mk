@@ -1,8 +1,11 @@
 # SPARE CELLS
 # Reads the placed and final layouts as they stand, and fails if either is
-# missing or if any spare has an open input, a used output, a clock off the
-# tree, or has moved or changed since placement. With ECO=1 the final layout
-# is the metal-only change's, whose plan names the spares that it uses.
+# missing, if a listed register lies too far from a free spare of a core
+# kind, if a spare has an open input or a used output, if a spare flop is off
+# its chain, drives logic or hangs on a gated, lone or distant clock leaf, or
+# if a spare has moved or changed since placement. With ECO=1 the final
+# layout is the metal-only change's, whose plan names the spares that it
+# uses.
 SPARE_REPORT := $(FINAL_DIR)/reports/spare_report.txt
 
 .PHONY: spare-report

@@ -189,6 +189,49 @@ foreach pin $all_sinks {
     }
 }
 
+# SPARE FLOPS
+# Each spare flop's leaf net, the cell that drives it, and the Manhattan
+# length of the stub from the driver's output pin to the flop's clock pin.
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        give_up "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set spare_rows {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+        continue
+    }
+    set pin [plain "[$inst getName]/CLK"]
+    set net [$clock getNet]
+    if {$net eq "NULL" || ![dict exists $groups $pin]} {
+        give_up "spare flop [$inst getName] is off $clock_name's tree"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        give_up "the leaf net [$net getName] of [$inst getName] has no driving cell"
+    }
+    lassign [pin_point $driver] driver_x driver_y
+    lassign [pin_point $clock] clock_x clock_y
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    lappend spare_rows [format "%-36s %-30s %-40s %5d  %-10s %8.3f %8.1f" [$inst getName] [plain [$net getName]] \
+        "[plain [[$driver getInst] getName]] ([string map {sky130_fd_sc_hd__ {}} [[[$driver getInst] getMaster] getName]])" \
+        $sinks [dict get $groups $pin] [dict get $arrivals $pin] \
+        [expr {abs($driver_x - $clock_x) + abs($driver_y - $clock_y)}]]
+}
+
 set lines {}
 lappend lines "Clock $clock_name insertion delay in ns, rising edge, slow corner with extracted wires, no derate"
 lappend lines "Layout $::env(CLOCK_DEF)"
@@ -211,10 +254,38 @@ foreach group [concat ungated [lsort -unique $gates]] {
 lappend lines ""
 lappend lines "Skew is the spread of arrivals within a group. The SRAM clock pins load"
 lappend lines "the tree with the capacitance of a typical-only view, so their figures are"
-lappend lines "estimates."
+lappend lines "estimates. The register skew is that of the flops group."
+lappend lines ""
+lappend lines "Spare flops: leaf net and its driver, the leaf's sinks, the group, the arrival"
+lappend lines "in ns and the stub in um from the driver's output pin to the clock pin"
+lappend lines [format "%-36s %-30s %-40s %5s  %-10s %8s %8s" "spare flop" "leaf net" "leaf driver" sinks group arrival stub_um]
+if {[llength $spare_rows] > 0} {
+    lappend lines {*}[lsort $spare_rows]
+} else {
+    lappend lines "none"
+}
+
+# VERDICT
+# CLOCK_SKEW_LIMIT_NS, when set, bounds the register skew.
+set register_skew [lindex [summary flops $flop_sinks] end]
+set verdict "CLOCK REPORT PASS register skew $register_skew ns"
+if {[info exists ::env(CLOCK_SKEW_LIMIT_NS)] && $::env(CLOCK_SKEW_LIMIT_NS) ne ""} {
+    set limit $::env(CLOCK_SKEW_LIMIT_NS)
+    if {![string is double -strict $limit]} {
+        give_up "CLOCK_SKEW_LIMIT_NS is $limit, not a number"
+    }
+    if {$register_skew > $limit} {
+        set verdict "CLOCK REPORT FAIL register skew $register_skew ns, over the limit of $limit ns"
+    } else {
+        append verdict ", within the limit of $limit ns"
+    }
+}
+lappend lines "" $verdict
 
 set handle [open $::env(CLOCK_REPORT) w]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
-puts "CLOCK REPORT PASS"
+if {[string match "CLOCK REPORT FAIL*" $verdict]} {
+    exit 1
+}

@@ -55,12 +55,43 @@ module gate_check_tb;
 
   initial scan_clk = 1'b0;
 
+  // PROBES
+  // The gate cells and registers that the check reads, by their RTL names. A
+  // netlist run includes instead the file that make writes from the
+  // netlist's instance names, since synthesis keeps the gate cells' names
+  // and suffixes the registers'.
+`ifdef GATE_CHECK_NETLIST
+  `include "gate_check_probes.svh"
+`else
+  `define LANE_CLOCK_0  dut.u_lane_gate_0.u_cell.GCLK
+  `define LANE_CLOCK_1  dut.u_lane_gate_1.u_cell.GCLK
+  `define LANE_CLOCK_2  dut.u_lane_gate_2.u_cell.GCLK
+  `define LANE_CLOCK_3  dut.u_lane_gate_3.u_cell.GCLK
+  `define LANE_ENABLE_0 dut.u_lane_gate_0.u_cell.GATE
+  `define LANE_ENABLE_1 dut.u_lane_gate_1.u_cell.GATE
+  `define LANE_ENABLE_2 dut.u_lane_gate_2.u_cell.GATE
+  `define LANE_ENABLE_3 dut.u_lane_gate_3.u_cell.GATE
+  `define LANE_BUSY_0   dut.u_lane_0.busy
+  `define LANE_BUSY_1   dut.u_lane_1.busy
+  `define LANE_BUSY_2   dut.u_lane_2.busy
+  `define LANE_BUSY_3   dut.u_lane_3.busy
+  `define CELL_LAST_0   dut.u_lane_0.cell_last
+  `define CELL_LAST_1   dut.u_lane_1.cell_last
+  `define CELL_LAST_2   dut.u_lane_2.cell_last
+  `define CELL_LAST_3   dut.u_lane_3.cell_last
+  `define LANE_START    dut.u_grid_ctrl.lane_start
+`endif
+
+  wire [LANES-1:0] lane_clock = {`LANE_CLOCK_3, `LANE_CLOCK_2, `LANE_CLOCK_1, `LANE_CLOCK_0};
+  wire [LANES-1:0] lane_busy = {`LANE_BUSY_3, `LANE_BUSY_2, `LANE_BUSY_1, `LANE_BUSY_0};
+  wire             lane_start = `LANE_START;
+
   // LANE CLOCK EDGES
   int lane_edges [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     initial lane_edges[lane] = 0;
-    always @(posedge dut.lane_clk[lane])
+    always @(posedge lane_clock[lane])
       lane_edges[lane]++;
   end
 
@@ -75,7 +106,7 @@ module gate_check_tb;
 
   always @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++)
-      late_enable[lane] <= dut.lane_start | dut.lane_busy[lane] | ~rst_n;
+      late_enable[lane] <= lane_start | lane_busy[lane] | ~rst_n;
   end
 
   initial begin
@@ -85,24 +116,24 @@ module gate_check_tb;
     void'($value$plusargs("fault_lane=%d", fault_lane));
     case (fault_lane)
       0: begin
-        if (fault == "open") force dut.u_lane_gate_0.enable = 1'b1;
-        if (fault == "late") force dut.u_lane_gate_0.enable = late_enable[0];
-        if (fault == "marker") force dut.u_lane_0.cell_last = 1'b0;
+        if (fault == "open") force `LANE_ENABLE_0 = 1'b1;
+        if (fault == "late") force `LANE_ENABLE_0 = late_enable[0];
+        if (fault == "marker") force `CELL_LAST_0 = 1'b0;
       end
       1: begin
-        if (fault == "open") force dut.u_lane_gate_1.enable = 1'b1;
-        if (fault == "late") force dut.u_lane_gate_1.enable = late_enable[1];
-        if (fault == "marker") force dut.u_lane_1.cell_last = 1'b0;
+        if (fault == "open") force `LANE_ENABLE_1 = 1'b1;
+        if (fault == "late") force `LANE_ENABLE_1 = late_enable[1];
+        if (fault == "marker") force `CELL_LAST_1 = 1'b0;
       end
       2: begin
-        if (fault == "open") force dut.u_lane_gate_2.enable = 1'b1;
-        if (fault == "late") force dut.u_lane_gate_2.enable = late_enable[2];
-        if (fault == "marker") force dut.u_lane_2.cell_last = 1'b0;
+        if (fault == "open") force `LANE_ENABLE_2 = 1'b1;
+        if (fault == "late") force `LANE_ENABLE_2 = late_enable[2];
+        if (fault == "marker") force `CELL_LAST_2 = 1'b0;
       end
       3: begin
-        if (fault == "open") force dut.u_lane_gate_3.enable = 1'b1;
-        if (fault == "late") force dut.u_lane_gate_3.enable = late_enable[3];
-        if (fault == "marker") force dut.u_lane_3.cell_last = 1'b0;
+        if (fault == "open") force `LANE_ENABLE_3 = 1'b1;
+        if (fault == "late") force `LANE_ENABLE_3 = late_enable[3];
+        if (fault == "marker") force `CELL_LAST_3 = 1'b0;
       end
       default: ;
     endcase
@@ -179,7 +210,7 @@ module gate_check_tb;
         pt_valid = 1'b0;
       end
       in_reset = !rst_n;
-      start = dut.lane_start;
+      start = lane_start;
       reset_cycles += in_reset;
       for (int lane = 0; lane < LANES; lane++)
         edges_before[lane] = lane_edges[lane];

@@ -3,6 +3,7 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__sdf\w+$")
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -38,9 +39,6 @@ def read_netlist(path, design):
             continue
         master, instance = cell.group(1), plain(cell.group(2))
         pins = {pin: plain(net) for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", cell.group(3))}
-        if SCAN_FLOP.match(master) and instance.startswith("spare_"):
-            # Spare flops are on no chain.
-            continue
         if SCAN_FLOP.match(master):
             flops[instance] = pins
             if "SCD" in pins:
@@ -128,13 +126,19 @@ def main():
                              if one != other)
             fail(f"the netlist's chains differ from {arguments.expect} from entry {differing + 1} on")
 
+    # The spare flops are on the chains like the others, and the header counts
+    # them per chain.
+    spares = [sum(1 for name in chain if name.startswith(SPARE_PREFIX)) for chain in chains]
+    lengths = " ".join(str(len(chain)) for chain in chains)
     with open(arguments.out, "w") as handle:
         handle.write(f"# Traced by scripts/scan_chains.py in {arguments.netlist}: chain and flop, from scan_in[i]"
-                     f" to scan_out[i], lengths {' '.join(str(len(chain)) for chain in chains)}\n")
+                     f" to scan_out[i], lengths {lengths}\n")
+        handle.write(f"# Spare flops ({SPARE_PREFIX}*) per chain: {' '.join(str(count) for count in spares)}\n")
         for index, chain in enumerate(chains):
             for name in chain:
                 handle.write(f"{index} {name}\n")
-    print(f"scan_chains: {len(chains)} chains of {' '.join(str(len(chain)) for chain in chains)} flops, none inverted")
+    print(f"scan_chains: {len(chains)} chains of {lengths} flops, {sum(spares)} spare flops among them "
+          f"({' '.join(str(count) for count in spares)}), none inverted")
 
 
 main()

@@ -6,8 +6,8 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam real PERIOD_NS = 40.0;
   localparam int FLUSH_CYCLES = 1000;
-  localparam int MAX_LENGTH = 700;
-  localparam int PATTERN_LENGTH = 700;    // at least the longest chain plus 16
+  localparam int MAX_LENGTH = 800;
+  localparam int PATTERN_LENGTH = 800;    // at least the longest chain plus 16
   localparam int SHIFT_CYCLES = MAX_LENGTH + PATTERN_LENGTH;
   localparam int SPREAD_PERCENT = 5;
 
@@ -80,6 +80,7 @@ module scan_shift_tb;
 
   initial begin
     int flops;
+    int spare_flops;
     int total;
     int shortest;
     int longest;
@@ -156,7 +157,8 @@ module scan_shift_tb;
       fail($sformatf("chains hold %0d flops, the netlist has %0d scan flops", total, flops));
 
     if (errors == 0) begin
-      $display("SCAN SHIFT PASS %0d chains, %0d to %0d flops", CHAINS, shortest, longest);
+      $display("SCAN SHIFT PASS %0d chains, %0d to %0d flops, %0d in all%s", CHAINS, shortest, longest, total,
+               $value$plusargs("spare_flops=%d", spare_flops) ? $sformatf(", %0d of them spare flops", spare_flops) : "");
     end else begin
       $display("SCAN SHIFT FAIL %0d errors", errors);
       $error("scan shift");

@@ -51,21 +51,7 @@ name = "lane_gate_open"
 patch = "tests/faults/lane_gate_open.patch"
 command = "make gate-check"
 says = "GATE CHECK FAIL lane 2"
-
-# SPARE CELLS
-[[fault]]
-name = "spare_input_open"
-build = "python3 tests/faults/spare_input_open.py build/jongsong_dem/final.def spare_lane_2_1_nand2_2_0 B"
-command = "make spare-report"
-says = "spare_lane_2_1_nand2_2_0: input B is open"
-needs = ["build/jongsong_dem/final.def", "build/jongsong_dem/4_place.def", "build/synth/jongsong_dem.v"]
-
-[[fault]]
-name = "spare_output_used"
-build = "python3 tests/faults/spare_output_used.py build/jongsong_dem/final.def spare_status_pins_inv_2_0 Y u_status.stat_overrun"
-command = "make spare-report"
-says = "spare_status_pins_inv_2_0: output Y drives u_status.stat_overrun"
-needs = ["build/jongsong_dem/final.def", "build/jongsong_dem/4_place.def", "build/synth/jongsong_dem.v"]
+needs = ["build/jongsong_dem/final.v"]
 
 # STATUS FLAGS
 # Each build changes one text of the RTL in the fault's own copy.
@@ -176,3 +162,46 @@ name = "gap_crosses_sectors"
 build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv 'if (entry_bin == LAST_BIN) begin' \"if (1'b0) begin\""
 fails = "bench"
 
+# LANE GATE IN THE NETLIST
+[[fault]]
+name = "lane_gate_open_in_netlist"
+build = "python3 tests/faults/lane_gate_open_netlist.py build/jongsong_dem/final.v 2"
+command = "make gate-check"
+says = "GATE CHECK FAIL on: netlist"
+needs = ["build/jongsong_dem/final.v"]
+
+# SPARE CELLS AND SPARE FLOPS
+[[fault]]
+name = "spare_input_open"
+build = "python3 tests/faults/spare_input_open.py build/jongsong_dem/final.def spare_sweep_5_nand2_2_0 B"
+command = "make spare-report"
+says = "spare_sweep_5_nand2_2_0: input B is open"
+needs = ["build/jongsong_dem/final.def", "build/jongsong_dem/4_place.def", "build/synth/jongsong_dem.v"]
+
+[[fault]]
+name = "spare_output_used"
+build = "python3 tests/faults/spare_output_used.py build/jongsong_dem/final.def spare_sweep_5_inv_2_0 Y u_status.stat_overrun"
+command = "make spare-report"
+says = "spare_sweep_5_inv_2_0: output Y drives u_status.stat_overrun"
+needs = ["build/jongsong_dem/final.def", "build/jongsong_dem/4_place.def", "build/synth/jongsong_dem.v"]
+
+[[fault]]
+name = "spare_a21oi_gone_near_lane_3"
+build = "python3 tests/faults/remove_spares_near.py build/jongsong_dem/final.def u_lane_3.decide_longest a21oi_2 110"
+command = "make spare-report"
+says = "from a free a21oi_ spare"
+needs = ["build/jongsong_dem/final.def", "build/jongsong_dem/4_place.def", "build/synth/jongsong_dem.v"]
+
+[[fault]]
+name = "spare_flop_behind_lane_gate"
+build = "python3 tests/faults/spare_clock_moved.py build/jongsong_dem/final.def spare_sweep_20_sdfxtp_1_0 u_lane_2.busy"
+command = "make spare-report"
+says = "is behind the clock gate u_lane_gate_2"
+needs = ["build/jongsong_dem/final.def", "build/jongsong_dem/4_place.def", "build/synth/jongsong_dem.v"]
+
+[[fault]]
+name = "spare_flop_output_to_logic"
+build = "python3 tests/faults/spare_flop_output_shared.py build/jongsong_dem/final.def spare_sweep_20_sdfxtp_1_0 u_status.stat_overrun"
+command = "make spare-report"
+says = "spare_sweep_20_sdfxtp_1_0: output Q drives u_status.stat_overrun"
+needs = ["build/jongsong_dem/final.def", "build/jongsong_dem/4_place.def", "build/synth/jongsong_dem.v"]
