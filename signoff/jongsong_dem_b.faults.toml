@@ -13,7 +13,7 @@ needs = ["build/jongsong_dem_b/4_place.def", "build/jongsong_dem/4_place.def"]
 name = "scan_chain_cut"
 build = "python3 tests/faults/cut_scan_chain.py build/jongsong_dem_b/final.v u_status.stat_frame_done"
 command = "make REVISION=B scan-sim"
-says = "chain 3: the first bit did not arrive"
+says = "chain 2: the first bit did not arrive"
 needs = ["build/jongsong_dem_b/final.v"]
 
 [[fault]]
@@ -48,7 +48,7 @@ fails = "bench"
 [[fault]]
 name = "lane_gate_open"
 patch = "tests/faults/lane_gate_open.patch"
-command = "make gate-check"
+command = "make REVISION=B gate-check"
 says = "GATE CHECK FAIL lane 2"
 needs = ["build/jongsong_dem_b/final.v"]
 
