@@ -154,6 +154,17 @@ foreach inst [scan_flops] {
     $clock_pin disconnect
     $clock_pin connect $best
     lappend changed_nets [$best getName]
+
+    # A stub of 150 um on a clkbuf_4 leaf passed the clock pin slew limit at
+    # the typical corner (164 ps on 150 in revision B), so such a leaf's
+    # driver goes one size up.
+    set driver [[$best getFirstOutput] getInst]
+    set size [lsearch -exact $cts_buffers [[$driver getMaster] getName]]
+    if {$size == 0} {
+        replace_cell [$driver getName] [lindex $cts_buffers 1]
+        lappend changed_nets [[[$driver findITerm A] getNet] getName]
+        puts "ECO clock driver [$driver getName] up for the spare flops on [$best getName]"
+    }
     puts "ECO spare flop [$inst getName] from [$old getName] to [$best getName], [format %.1f $best_distance] um"
     set loads 0
     foreach iterm [$old getITerms] {
