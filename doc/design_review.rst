@@ -282,7 +282,7 @@ frame-done cycle. So did the latency and chain-length budgets.
        it on the worse revision, up to about 2% of the cells (specification,
        section Spare cells).
      - Spare report distance rule on both final layouts in ``make signoff``
-       (runs FIGURE-TBD).
+       (runs s24 and s25, worst 96.3 and 93.0 um).
    * - 22
      - The routed clock repair meets its bound on the router's extraction,
        and the later ECO stage resizes trunk drivers (1.1, revision B:

@@ -280,12 +280,27 @@ in the IR analysis is the specification's figure, not a measurement.
 Scan
 ----
 
-Every flop is on one of 8 chains. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, chains 0 to 6 through 612 flops and chain 7 through 611.
+Every flop, the 94 spare flops included, is on one of 8 chains. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``:
+
+=====  =====  ===========
+chain  flops  spare flops
+=====  =====  ===========
+0      617    5
+1      619    7
+2      622    10
+3      627    15
+4      625    13
+5      627    15
+6      627    15
+7      625    14
+=====  =====  ===========
+
 The chains are numbered west to east, and each chain's pins sit under its
 band. No link inverts the data. The package's ``jongsong_dem.scan`` lists
 each chain's flops in shift order from ``scan_in``, traced in the netlist.
-Revision B has the same chains, flop for flop.
+Revision B has the same chains, flop for flop. In release 1.x the chains
+held 612 flops (chains 0 to 6) and 611 (chain 7), without the spare flops.
 
 =============  =============  ===========  ====================================
 mode           ``test_mode``  ``scan_en``  clock
@@ -301,101 +316,88 @@ gate and deselects the SRAMs. In functional use both must be tied low.
 period as its budget, like the scan data. The capture mode's constraints
 leave ``scan_en`` free, so that its tree is timed against ``scan_clk`` for
 setup and hold at every scan enable pin. The tester must hold it low through
-the capture edge within that budget.
+the capture edge within that budget. A spare flop captures 0 in the capture
+mode, since its ``D`` is tied low.
 
 Spare cells
 -----------
 
-The base layers carry 494 spare cells for a change in metal only, in 38
-clusters of 13. Every cluster holds the same mix, so the counts by kind are
-fixed:
+The base layers carry 611 spare cells for a change in metal only, in 47
+clusters of 13. Every cluster holds the same mix:
 
 ==============================  =====
 cell                            count
 ==============================  =====
-``sky130_fd_sc_hd__sdfxtp_1``   76
-``nand2_2``, ``nor2_2``         38 each
-``inv_2``, ``inv_4``            38 each
-``buf_2``, ``buf_8``            38 each
-``mux2_2``, ``xor2_2``          38 each
-``a21oi_2``, ``o21ai_2``        38 each
-``conb_1``                      38
+``sky130_fd_sc_hd__sdfxtp_1``   94
+``nand2_2``                     94
+``nor2_2``                      47
+``a21oi_2``, ``o21ai_2``        47 each
+``inv_2``, ``inv_4``            47 each
+``buf_2``, ``buf_8``            47 each
+``mux2_2``                      47
+``conb_1``                      47
 ==============================  =====
 
 =============================  ========  =======  =============================================
 group                          clusters  spares   where
 =============================  ========  =======  =============================================
-projection                     8         104      west band, among ingress, rotation and binning
-lane 0 to lane 3               4 each    52 each  central channel under each macro column
-accumulator and grid control   6         78       central channel between columns 0 and 2
-egress                         4         52       central channel under column 3, and the east
-                                                  band inside the ``map_*`` pins
-configuration and status       4         52       west band and central channel, and the north
-                                                  outer channel below the ``stat_*`` pins
+projection                     6         78       west band, among ingress, rotation and binning
+accumulator and grid control   5         65       central channel between columns 0 and 2
+sweep                          36        468      central channel, over the lanes' window,
+                                                  decision and output registers, the egress and
+                                                  the status unit
 =============================  ========  =======  =============================================
+
+Every register of the lanes' window, decision and output stages, of the
+egress and of the status unit lies within 100 um of a free spare of each
+core kind (``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, an inverter,
+``buf_8`` and ``sdfxtp_1``), on both layouts. The worst distances, by the
+spare report of the record runs, are:
+
+==========  ==========  ==========
+core kind   A (um)      B (um)
+==========  ==========  ==========
+nand2       79.2        82.8
+nor2        92.6        87.1
+a21oi       85.4        83.9
+o21ai       83.9        85.6
+inverter    73.9        81.4
+buf_8       96.3        93.0
+sdfxtp      84.9        84.3
+==========  ==========  ==========
 
 Both revisions hold the same spares under the same names
 (``spare_GROUP_CLUSTER_CELL_COPY``), each placed by its own layout, since no
 cluster reaches the north strip. The package's ``jongsong_dem_spares.rpt``
-lists every spare with its cell and position, and each cluster's centre.
-Inputs are tied low by one ``conb_1`` per cluster
-(``tie_spare_GROUP_CLUSTER``, net ``tie_spare_GROUP_CLUSTER_low``) and
-outputs are open. A change disconnects the inputs that it uses from that net.
-The spare flops are clocked from ``clk``'s tree and are on no scan chain.
-The specification, section Spare cells, gives how a used spare flop joins a
-chain in metal.
+lists every spare with its cell and position, each cluster's centre, the
+distances by kind and each spare flop's clock leaf. Inputs are tied low by
+one ``conb_1`` per cluster (``tie_spare_GROUP_CLUSTER``, net
+``tie_spare_GROUP_CLUSTER_low``) and outputs are open. A change disconnects
+the inputs that it uses from that net.
 
-Release 1.2: change in metal only
----------------------------------
+The spare flops are on the scan chains and are clocked from ungated leaves
+of ``clk`` that ordinary flops share. A change that uses one cuts its ``D``
+from the tie and joins it to the new logic, and may load its ``Q`` beside
+the next scan input, so the chains stay as they are. Its clock is never
+gated, so a value that must hold while a lane is idle takes its hold through
+a ``mux2_2``.
 
-Release 1.2 holds ``stat_overrun`` and ``stat_cfg_error`` until the next
-``stat_frame_done`` (Interface, section Timing at the ports). The base layers
-are release 1.1's: every cell, tap, filler and tie cell stays where it was,
-with its size. The change uses 9 spares of each revision and rewires 17 nets.
+Change in metal only
+--------------------
 
-The procedure, all of it in ``make signoff``:
-
-1. The 1.1 layouts are built from the unchanged RTL and scripts and held to
-   the checksums of the 1.1 release commit built in a clean checkout of its
-   own (``eco/release_1_1.sha256``, ``make base-checksum``; GDS dates zeroed).
-2. ``eco/layout_a.eco`` and ``eco/layout_b.eco`` give, per revision, each new
-   net, each old connection that is cut and each new one. They were written
-   by ``make eco-plan`` from the 1.1 final layouts and are committed.
-3. ``make metal-eco`` applies a plan to the 1.1 final DEF, routes only the
-   touched nets with every other net held as fixed wiring, cures antennas
-   with metal bridges alone, splices the new wiring into the patched DEF,
-   then checks, extracts and streams it out into
-   ``build/jongsong_dem_eco`` (``_b_eco`` for B). The splice refuses any
-   change to components, pins or supply wiring.
-4. The ECO sign-off configurations hold the result to the 1.1 DEF
-   (``[frozen]``), and ``make mask-diff`` and ``make clock-wiring`` compare
-   the GDS layers and the clock nets' wiring.
-
-=====================  ==============================================  ==============================================
-                       revision A                                      revision B
-=====================  ==============================================  ==============================================
-spares used            ``lane_0_0``: ``nand2_2``, ``inv_2``,           ``lane_0_1``: ``nand2_2``, ``inv_2``,
-                       ``inv_4``, ``o21ai_2``, ``a21oi_2``,            ``inv_4``, ``o21ai_2``, ``a21oi_2``,
-                       ``mux2_2``, ``buf_2``, ``buf_8``;               ``mux2_2``, ``buf_2``, ``buf_8``;
-                       ``accumulator_1``: ``inv_4``                    ``accumulator_1``: ``buf_8``
-spares left            485 (76 flops)                                  485 (76 flops)
-nets rerouted          17 (6 old, 2 tie nets, 9 new)                   17 (6 old, 2 tie nets, 9 new)
-layers changed         li1, mcon, met1, via, met2, via2, met3, via3,   the same
-                       met4
-layers unchanged       via4, met5, and every layer below li1           the same
-clock nets' wiring     unchanged (516 nets)                            unchanged (532 nets)
-=====================  ==============================================  ==============================================
-
-The li1 and mcon masks change because the router reaches the cells' li1
-pins through ``L1M1`` vias. Each status flag is tapped after the first
-strong cell of its path to the north pin, and the frame-done flop is
-re-driven by a spare next to it, since the status flops' own outputs, of
-drive 1, could not drive the 200 to 400 um to a cluster within the 0.5 ns
-slew limit. The north pins keep their drivers and positions.
-
-The steep-gap step flag that was planned for release 1.2 is not in it: lane
-3 of revision A missed setup in every form that the spares allowed (record
-r09).
+The flow keeps a stage for a functional change in metal only, and it runs in
+``make signoff`` when ``eco/`` holds a plan (``eco/layout_a.eco``,
+``eco/layout_b.eco``). The base layouts are built from the unchanged RTL and
+scripts and held to the checksums of their release commit
+(``eco/base.sha256``, ``make base-checksum``; GDS dates zeroed). ``make
+metal-eco`` applies a plan, routes only the touched nets with every other
+net held as fixed wiring, cures antennas with metal bridges alone, splices
+the new wiring into the base DEF, then checks, extracts and streams it out.
+``make mask-diff`` and ``make clock-wiring`` compare the GDS layers and the
+clock nets' wiring with the base. Release 1.2 was such a change on the
+layouts of release 1.1, and its patches, plans and configurations stay at
+its commit (0ba51a7, tag ``v1.2``). Release 2.0 holds the 1.2 function in
+its RTL.
 
 Reset
 -----

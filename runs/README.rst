@@ -59,6 +59,14 @@ s18   0ba51a7     release, v1.2      +0.404        0       +0.127      0        
 s19   0ba51a7     same, rev. B       +0.306        0       +0.120      0         0      441,443      47.66%
 s20   0ba51a7     release, 1.2 ECO   +0.404        0       +0.127      -         0      433,975      42.43%
 s21   0ba51a7     same, rev. B       +0.306        0       +0.120      -         0      441,443      47.66%
+q10   -           2.0 RTL, 1.1 flow  +0.560        0       +0.096      -         -      -            -
+a10   633280a     routed, GDS        +0.121        0       +0.111      0         0      -            -
+b5    633280a     same, rev. B       +0.386        0       +0.130      0         0      -            -
+s22   deaca9d     record sign-off    +0.440        0       +0.088      0         0      443,060      42.57%
+s23   deaca9d     rev. B, failed     +0.640        0       +0.114      0         0      444,737      47.72%
+q11   a87e782     clocks, rev. B     -             -       -           -         -      -            -
+s24   a87e782     record sign-off    +0.440        0       +0.088      0         0      443,060      42.57%
+s25   a87e782     same, rev. B       +0.640        0       +0.114      0         0      444,749      47.72%
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -133,6 +141,10 @@ Records
 - ``r09_release_1_2.rst``: the change in metal only on the spares: the
   feasibility of the steep-gap flag, the status patch, its layouts and
   masks, and the sign-off runs of release 1.2 (s16 on).
+- ``r10_release_2_0.rst``: the base-layer spin of release 2.0: the step
+  flag and held status flags in the RTL, spares by a distance rule and on
+  the scan chains, the clock tree to 0.15 ns of register skew, and its
+  sign-off runs (q10 on).
 - ``r07_closure.rst``: both revisions judged at one commit (s6 to s9), SRAM
   input slew, revision B's clock tree, worst paths per class, clock gates
   and the own checks' faults.

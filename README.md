@@ -12,61 +12,65 @@ layout (revision B) that gives up a strip along the north edge.
 
 ![Layout of revision A](runs/layout_a.png)
 
-**Status:** release 1.2 holds the north status flags `stat_overrun` and
-`stat_cfg_error` until the map is out, by a change in metal only on the
-spare cells of release 1.1, on both revisions. The base layers are release
-1.1's, cell for cell: `make signoff` builds the 1.1 layouts from the
-unchanged RTL and scripts, holds them to the checksums of the 1.1 release
-commit, applies the committed patch of each revision (`eco/layout_a.eco`,
-`eco/layout_b.eco`) and signs off all four layouts. Release 1.2 is commit
-0ba51a7, tagged `v1.2`: one `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of it with `build/` empty gave `SIGNOFF PASS` on all four
-(s18, s19 for the 1.1 layouts, s20, s21 for the ECO layouts), and every own
-check passed. The record runs of the two ECO layouts are s16 and s17 (with
-power and IR drop recorded in s16p and s17p); the 1.1 layouts' records
-stand from s12 and s13. The steep-gap
-step flag that was planned for 1.2 is not in it: lane 3 of revision A
-missed setup in every form that the spares allowed
-([runs/r09_release_1_2.rst](runs/r09_release_1_2.rst)). Runs are listed in
-[runs/README.rst](runs/README.rst). The picture is made by `make image` from
-revision A's final layout (revision B: `runs/layout_b.png`; the ECO
-layouts: `runs/layout_eco_a.png`, `runs/layout_eco_b.png`).
+**Status:** release 2.0 is a base-layer spin of both revisions. Its RTL
+holds the north status flags `stat_overrun` and `stat_cfg_error` until the
+map is out (release 1.2's change, made in metal then) and sets the step flag
+at a steep gap in all four sweep lanes. Spare cells now lie within 100 um of
+the lanes' window, decision and output registers, the egress and the status
+unit for each core kind, and the spare flops are on the scan chains and on
+ungated clock leaves. The register skew is 0.141 ns (A) and 0.116 ns (B)
+against a target of 0.15 ns. One `make signoff SIGNOFF_FLAGS=--record` from
+a clean checkout of a87e782 with `build/` empty gave `SIGNOFF PASS` on both
+revisions (s24, s25), and every own check passed. The release runs are
+listed under Releases, and all runs in [runs/README.rst](runs/README.rst)
+with the record [runs/r10_release_2_0.rst](runs/r10_release_2_0.rst). The
+picture is made by `make image` from revision A's final layout (revision B:
+`runs/layout_b.png`).
 
 ## Targets and results
 
-Figures of the ECO layouts of release 1.2 in the release runs s20 and s21,
-which equal the record runs s16 and s17 (power: s16p and s17p). Every timing figure equals release
-1.1's (s12, s13) to the picosecond: the patched paths have 2.0 ns of setup
-slack or more, and the worst paths lie elsewhere.
+Figures of the record runs s24 (revision A) and s25 (revision B) at
+a87e782, on sign-off's extraction.
 
-| target | specification | revision A (s20) | revision B (s21) |
+| target | specification | revision A (s24) | revision B (s25) |
 |---|---|---|---|
-| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 12.5 ns, setup slack >= 0 | setup +0.404 ns | setup +0.306 ns |
-| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | hold +0.127 ns | hold +0.120 ns |
-| scan shift on `scan_clk` | 25 MHz | shift setup +17.41 ns, hold +0.127 ns | shift setup +17.17 ns, hold +0.120 ns |
-| scan capture on `scan_clk`, `scan_en` timed | 25 MHz | capture setup +15.26 ns, hold +0.127 ns | capture setup +15.13 ns, hold +0.120 ns |
-| scan chains | 8, lengths within 5% | 8 chains of 612 (7) and 611 | the same chains |
-| change in metal only | no cell added, removed, moved or resized | 0, 0, 0, 0; 17 nets rerouted, as the plan gives | 0, 0, 0, 0; 17 nets rerouted |
-| base layers | unchanged | every layer below li1 and via4, met5 unchanged (`make mask-diff`); clock wiring unchanged (`make clock-wiring`) | the same |
-| spare cells | about 1.5% of the cells, in clusters | 494 in 38 clusters; 9 used, 485 left | 9 used, 485 left |
-| clock gates on the grid banks and sweep lanes | present, closed while idle | 8 bank gates (every bench run), 4 lane gates (`make gate-check`) | the same |
-| clock tree | one tree | skew 0.182 ns | skew 0.211 ns |
+| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 12.5 ns, setup slack >= 0 | setup +0.440 ns | setup +0.640 ns |
+| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | hold +0.088 ns | hold +0.114 ns |
+| scan shift on `scan_clk` | 25 MHz | shift setup +16.88 ns, hold +0.088 ns | shift setup +16.22 ns, hold +0.114 ns |
+| scan capture on `scan_clk`, `scan_en` timed | 25 MHz | capture setup +15.60 ns, hold +0.088 ns | capture setup +14.53 ns, hold +0.114 ns |
+| scan chains | 8, lengths within 5% | 8 chains of 617 to 627 flops, the 94 spare flops among them (`make scan-sim`) | the same chains |
+| register skew at ss on sign-off's extraction | at most 0.15 ns (release 2.0's target) | 0.141 ns (routed repair 0.095, ECO stage 0.095 on the flow's extraction) | 0.116 ns (0.127, 0.146) |
+| spare cells | about 1.5 to 2% of the cells; each listed register within 100 um of a free spare of each core kind | 611 in 47 clusters, 1.8%; worst distance 96.3 um (`buf_8`) | worst 93.0 um (`buf_8`) |
+| clock gates on the grid banks and sweep lanes | present, closed while idle | 8 bank gates (every bench run), 4 lane gates on the RTL and the final netlist (`make gate-check`) | the same |
 | west input delay | 5.0 ns | in every mode's constraints | the same |
 | east and north output delay | 6.25 ns, 5.6 ns | in every mode's constraints | the same |
 | latency, frame end to first map beat | at most 28 cycles | 27 cycles (testbench, workload run) | same netlist |
 | throughput | 1 point per cycle | 1000 points per 1,000 cycles | same netlist |
 | sweep of one grid with 4 lanes | 512 cycles | 512 cycles | same netlist |
-| outline | about 2:1 at 42% (A), 47% (B); die at most 6,665,000 um2 (A), 5,933,000 um2 (B) | die 3640.90 x 1830.56 um (6,664,886 um2), 42.43% | die 3640.90 x 1629.28 um (5,932,046 um2), 47.66% |
+| outline | about 2:1 at 42% (A), 47% (B); die at most 6,665,000 um2 (A), 5,933,000 um2 (B) | die 3640.90 x 1830.56 um (6,664,886 um2), 42.57% | die 3640.90 x 1629.28 um (5,932,046 um2), 47.72% |
 | layers | signals met1 to met4, met5 power only | routed so; `check_floorplan` and sign-off | the same |
 | SRAM input slew | none stated; the SRAM view's tables end at 0.04 ns | held to 0.2 ns (estimate) | the same |
-| static IR drop, SRAMs at 10 mW | within 3% per rail | 11.31 mV, 0.63%, fed at the met5 strap ends (s16p) | 11.33 mV, 0.63% (s17p) |
+| static IR drop, SRAMs at 10 mW | within 3% per rail | 11.3 mV, 0.63%, fed at the met5 strap ends | 11.4 mV, 0.63% |
 | DRC, LVS | clean | 0 violations, LVS pass | the same |
-| size | about 35,000 cells | 33,268 cells in the synthesized netlist of 1.1, which the layouts hold; 31,925 in the netlist synthesized from the patched RTL, the equivalence reference | the same |
+| size | about 35,000 cells | 33,399 cells in the synthesized netlist, which the layouts hold | the same netlist |
 
 Every figure through the SRAMs rests on a typical-only view with derates and
 on tables extrapolated beyond 0.04 ns at their inputs, so it is an estimate.
-Power on the workload is 133.69 mW (A) and 133.70 mW (B), of which 97.2 mW
-are the SRAMs (s16p, s17p).
+Power on the workload is 134.03 mW (A) and 134.47 mW (B), of which 97.2 mW
+are the SRAMs.
+
+The README of release 1.1 and 1.2 gave 33,268 cells for the 1.1 netlist and
+31,925 for the netlist synthesized from 1.2's patched RTL. Both were
+synthesized again here with the same script and settings: each repeats to
+the byte, at any thread count and with either file list, keeps the same
+4,895 registers, and meets the clock by the estimate. The difference lies
+spread over the whole design (654 cells fewer in the rotation unit, 474 in
+the lanes, 3 in the status unit whose RTL changed), because synthesis draws
+the mapping anew when the text changes: with eight seeds the 1.1 RTL gives
+31,818 to 33,268 cells and the patched RTL 31,925 to 33,125. Counts of
+netlists from different RTL compare only to within about 4%. Release 2.0's
+netlist has 33,399 cells (33,389 without buffers and ties), and its layouts
+hold it.
 
 ## Building
 
@@ -79,33 +83,30 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, testbench with coverage and mutants, lane clock gate check, flow through global placement with the floorplan and scan checks, equivalence of that netlist with the RTL, early sign-off of the constraints and taps |
+| `make ci` | the test command: model self-test, testbench with coverage and mutants, flow through global placement with the floorplan and scan checks, lane clock gate check on the RTL and that netlist, equivalence of that netlist with the RTL, early sign-off of the constraints and taps |
 | `make synth` | synthesis into `build/synth/` |
-| `make finish` | every layout stage into `build/jongsong_dem/` (revision B: `REVISION=B`) |
-| `make signoff` | both revisions from a clean checkout to GDS, held to release 1.1's checksums, the release 1.2 change on each, the sign-off command on the two 1.1 layouts and then on the two ECO layouts, the own checks, and the path and SRAM slew reports; `SIGNOFF_FLAGS=--release` or `--record` pass on, `SIGNOFF_PAIRS=1.2` judges the ECO layouts alone |
-| `make eco-source` | the patched copy of release 1.2 in `build/eco/src`: the patches of `eco/` applied to the RTL, model and testbench, cases generated again |
-| `make metal-eco` | the change in metal only on a revision's 1.1 final layout, into `build/jongsong_dem_eco` (`REVISION=B`: `_b_eco`) |
-| `make eco-plan` | a revision's patch plan from its 1.1 final layout, with distances and estimated slack; the plans are committed |
-| `make mask-diff`, `make clock-wiring`, `make base-checksum` | GDS layers changed by the ECO, clock nets' wiring compared, base layouts held to the 1.1 checksums |
+| `make finish` | every layout stage into `build/jongsong_dem/` (revision B: `REVISION=B`); fails on a register skew over 0.15 ns on the flow's extraction |
+| `make signoff` | both revisions from a clean checkout to GDS, the sign-off command on both, the own checks, the path and SRAM slew reports and the clock report by stage on sign-off's extraction; `SIGNOFF_FLAGS=--release` or `--record` pass on. When `eco/` holds a plan for a change in metal, it also holds the base layouts to `eco/base.sha256`, applies the change and judges the ECO layouts as a second pair |
+| `make eco-source`, `make metal-eco` | the patched copy of a change in metal (`build/eco/src`) and the change on a revision's final layout (`build/jongsong_dem_eco`, `REVISION=B`: `_b_eco`); used when `eco/` holds patches and a plan |
+| `make mask-diff`, `make clock-wiring`, `make base-checksum` | GDS layers changed by a change in metal, clock nets' wiring compared, base layouts held to `eco/base.sha256` (`make base-checksums` writes it) |
 | `ECO=1` | points `spare-report`, `check-layout`, `clock-report`, `scan-sim`, `xprop-sim`, `gate-check` and `views` at the ECO layout and the patched design |
 | `make views` | a revision's hand-off package from its layout and sign-off run (`REVISION=B` for B) |
 | `make check-views` | both packages complete, and their pins in agreement |
 | `make worst-paths`, `make sram-slew` | the worst path per class and the SRAM input slews of a sign-off run |
-| `make spare-report` | every spare cell's kind and place, with its inputs tied, outputs open, and place unchanged since placement |
+| `make spare-report` | every spare cell's kind and place, inputs tied, outputs open, place unchanged since placement, spare flops on the chains and on shared ungated leaves, and each listed register's distance to the nearest free spare of each core kind |
+| `make clock-report`, `make clock-stages` | insertion and skew by group with each spare flop's leaf and stub; the register skew after the routed repair, after the ECO stage and on sign-off's extraction |
 
 `build/` may be a link to a cache folder. Every stage is redone when the
-content of its inputs changes. The sign-off of one pair of layouts from a
-clean checkout has taken 52 to 72 minutes on 15 cores (s12 and s13: 52
-minutes; s16 and s17, with the builds of all four layouts: 80), in up to 37 GB, and `make
-signoff` judges two pairs one after the other. Magic, which the sign-off command runs for LVS,
-crashes when `HOME` is not set at all, so `make signoff` sets it empty in
-that case.
+content of its inputs changes. The layouts of both revisions take about 3
+minutes, and `make signoff` from a clean checkout took 40 minutes on 15
+cores (s24 and s25), in up to 37 GB. Magic, which the sign-off command runs
+for LVS, crashes when `HOME` is not set at all, so `make signoff` sets it
+empty in that case.
 
 ## Hand-off package
 
-`make views ECO=1` writes each revision's release 1.2 package into
-`build/jongsong_dem_eco/views` or `build/jongsong_dem_b_eco/views` (without
-`ECO=1`, the 1.1 package of the base layout):
+`make views` writes each revision's package into
+`build/jongsong_dem/views` or `build/jongsong_dem_b/views`:
 
 | file | contents |
 |---|---|
@@ -117,7 +118,7 @@ that case.
 | `jongsong_dem_MODE.sdc` | constraints of `func`, `shift`, `capture` |
 | `jongsong_dem.pins`, `jongsong_dem.scan` | pin order, scan chains traced in the netlist |
 | `jongsong_dem_timing.rpt`, `jongsong_dem_worst_paths.rpt` | setup and hold per mode and corner, worst path per class |
-| `jongsong_dem_spares.rpt` | every spare cell with its kind and position, counts by kind and group |
+| `jongsong_dem_spares.rpt` | every spare cell with its kind and position, counts by kind and group, distances by core kind, spare flops' chains and clock leaves |
 | `jongsong_dem_ir.rpt`, `jongsong_dem_ir.png` | IR drop per supply net, drop map, feed points |
 | `jongsong_dem_liberty_check.rpt` | the Liberty's port arcs against sign-off's timing |
 
@@ -128,32 +129,35 @@ What an integrator needs beyond the views is in
 
 ## Spare cells
 
-Both revisions carry 494 spare cells under the same names, for a change in
-metal only: in each of 38 clusters two `sdfxtp_1` scan flops and one each of
-`nand2_2`, `nor2_2`, `inv_2`, `inv_4`, `buf_2`, `buf_8`, `mux2_2`,
-`xor2_2`, `a21oi_2`, `o21ai_2` and `conb_1`, so 76 flops and 38 of every
-other kind. The clusters sit with the logic: 8 in the west band with the
-projection, 4 in each lane, 6 with the accumulator and grid control, 4 with
-the egress (one inside the east pins), and 4 with configuration and status
-(one below the north pins). None is near the ends of a column channel or in
-the north strip. Inputs are tied low, outputs are open, and the flops are
-clocked from `clk`'s tree and are on no scan chain. The specification
-(section Spare cells) gives the reasons for the mix, and the integration
-notes give the groups and how a spare flop joins a chain.
-
-Release 1.2 uses 9 spares in each revision: in revision A eight of cluster
-`lane_0_0` (`nand2_2`, `inv_2`, `inv_4`, `o21ai_2`, `a21oi_2`, `mux2_2`,
-`buf_2`, `buf_8`) and the `inv_4` of `accumulator_1`; in revision B the same
-eight of `lane_0_1` and the `buf_8` of `accumulator_1`. 485 are left in each,
-all 76 flops among them: 36 or 37 of each used kind and 38 of `nor2_2`,
-`xor2_2` and `conb_1`. The spare report of the ECO layout (`make
-spare-report ECO=1`) lists them by kind and group.
+Both revisions carry 611 spare cells under the same names, for a change in
+metal only: in each of 47 clusters two `sdfxtp_1` scan flops, two `nand2_2`
+and one each of `nor2_2`, `a21oi_2`, `o21ai_2`, `inv_2`, `inv_4`, `buf_2`,
+`buf_8`, `mux2_2` and `conb_1`. Release 1.2 used every kind of the old mix
+but `nor2_2` and `xor2_2`, and its step-flag forms needed a second NAND2, so
+`xor2_2` gave way to a second `nand2_2`. Six clusters sit with the
+projection, five with the accumulator and grid control, and 36 cover the
+lanes' window, decision and output registers, the egress and the status
+unit, so that each of those registers lies within 100 um of a free spare of
+each core kind (worst: 96.3 um in A, 93.0 um in B, both `buf_8`). None is
+near the ends of a column channel or in the north strip. Inputs are tied
+low and outputs are open. The spare flops are on the scan chains (`D` tied,
+`Q` to the next scan input only) and hang on ungated `clk` leaves that
+ordinary flops share, with a stub of at most 250 um. The specification
+(section Spare cells) gives the reasons for the mix and the rule for using
+a spare flop, and the integration notes give the groups.
 
 ## Releases
 
-Release 1.2 is the change in metal only on release 1.1's layouts,
-described under Status. Its patches are `eco/*.patch` (applied to a copy by
-`make eco-source`) and its plans `eco/layout_a.eco` and `eco/layout_b.eco`.
+Release 2.0 is a base-layer spin of both revisions in the locked outlines,
+with the same pins, pin order, macro places and power grid as release 1.x.
+Its record runs are s24 and s25 at a87e782. Its release commit and runs are
+given in [runs/r10_release_2_0.rst](runs/r10_release_2_0.rst). Release 1.2's
+patches, plans, ECO configurations and 1.1 checksums stay at its commit.
+
+Release 1.2 is the change in metal only on release 1.1's layouts that held
+the status flags. Its patches were `eco/*.patch` (applied to a copy by
+`make eco-source`) and its plans `eco/layout_a.eco` and `eco/layout_b.eco`,
+which are at its commit.
 The masks it changes are li1, mcon, met1, via, met2, via2, met3, via3 and
 met4, the same in both revisions; via4, met5 and every layer below li1 are
 unchanged. Its release commit is 0ba51a7, tagged `v1.2`; the `--release`
@@ -182,40 +186,40 @@ the tags finds both releases by these commits.
 
 ## Open items and weaknesses
 
-- The steep-gap step flag planned for release 1.2 is not built. Lane 3 of
-  revision A missed setup by 0.17 to 0.36 ns in the three forms that its
-  spares allowed, since no cluster lies within 150 um of its
-  `window_step[1]`. It needs a base-layer spin, or spares near each lane's
-  step flop.
-- Clock skew is 0.18 ns (A) and 0.21 ns (B). The spare flops don't set it:
-  the ungated tree above the leaves spreads its leaf inputs over 0.142 and
-  0.188 ns, against 0.071 and 0.120 ns in a rebuild of 1.0, and the routed
-  tree repair stops at 0.16 to 0.18 ns against its bound of 0.15 ns. The
-  next base-layer spin should balance the ungated upper levels (a bound near
-  0.15 ns at the tree), keep spare flops on existing leaves (no leaf of spare
-  flops alone, five in A and six in B today), avoid clkbuf_4 leaves of four
-  to six sinks at the early end, and judge the routed repair by the clock
-  report's register spread on sign-off's extraction, whose east-west gradient
-  in revision B the router's extraction does not show.
+- Register skew meets its target with little margin in revision A (0.141
+  ns on 0.15). The flow's extraction reads the clock nets differently from
+  sign-off's (about 17% more capacitance, varying from net to net), so the
+  routed repair's 0.095 ns becomes 0.141 ns at sign-off. The flow's own
+  check judges its own extraction, and only `make clock-stages` in `make
+  signoff` judges sign-off's.
+- Small leaves stay in the tree: revision B's earliest leaves hold five to
+  seven flops, and it has twelve leaves of two to four. Merging leaves of
+  fewer than five flops into their neighbours made the register skew worse
+  (revision A 0.194 ns on the flow's extraction), as did larger sink
+  clusters (0.185 ns), so neither is in the flow.
+- Spare flop clock stubs reach 227 um (A) and 195 um (B) against their bound
+  of 250 um, since the lanes' registers are gated and the nearest shared
+  ungated leaf can lie that far. In revision B the routed repair left four
+  spare flops alone on two leaves; the ECO stage moves them to the nearest
+  shared leaf and sizes that leaf's `clkbuf_4` up.
 - The two-lane build is not built (LANES = 4 only), so design review row 7
   has no test.
 - Lane 2's last-cell marker stuck at 0 keeps that lane's clock gate open;
-  the bench can't see it (mutant survivor), `make gate-check` catches it.
-  The lane gate check runs on the RTL only.
+  the bench can't see it (mutant survivor), `make gate-check` catches it on
+  the RTL and the netlist.
 - Every SRAM figure is an estimate (typical-only view, derates 1.73 and
   0.65, inputs beyond the tables' 0.04 ns).
 - The LEF abstract shows each met5 strap as a pin along its whole length,
   while the block was analysed only as fed at the strap ends.
-- Hold margin is about +0.12 ns at ff, set by scan data.
-- The CI flow stops at global placement, before the spares are placed, so
-  its equivalence check runs on a netlist without them. The sign-off runs'
-  equivalence check covers the final netlist with the spares and the patch.
-- The spare flops are on no scan chain and untested by scan.
+- Hold margin is +0.088 ns (A) and +0.114 ns (B) at ff, set by scan data
+  hops.
+- The CI flow stops at global placement, before the spares are placed and
+  chained, so its equivalence check runs on a netlist without them. The
+  sign-off runs' equivalence check covers the final netlist.
+- A spare flop captures a tied 0, so scan shifts through it but tests none
+  of its data path.
 - The two status events can't come in one cycle at the ports, so the
   testbench holds both flags high together instead.
-- The base configurations' record rows are those of s12 and s13, whose
-  layouts the 1.2 commit rebuilds byte for byte; only the ECO
-  configurations were recorded again.
 
 ## Layout of the repository
 
@@ -231,7 +235,7 @@ the tags finds both releases by these commits.
 | `mk/` | make rules of the hand-off package, reports and own checks |
 | `signoff/` | sign-off configurations, the specification's limits, feed points and faults |
 | `views/` | committed pin-order files of both revisions |
-| `eco/` | release 1.2: patches of the RTL, model, case generator and testbench, each revision's patch plan, and the 1.1 layouts' checksums |
+| `eco/` | the base layouts' checksums of the last release, for the next change in metal; patches and plans of such a change |
 | `doc/` | specification, interface, integration notes, design review and verification |
 | `runs/` | run table, run records, sign-off report excerpts and layout pictures |
 | `tools/` | the tool include, synthesis script, hooks and tool notes |
