@@ -9,11 +9,9 @@ set of scan chains: revision A uses the full outline, and revision B gives a
 full-width strip along the north edge to the visual-odometry block.
 
 These notes hold what the hand-off package does not show by itself. Figures
-name the run that made them. Release 1.2's layouts are the ECO layouts of
-both revisions, judged in s20 (revision A) and s21 (revision B) of one
-``make signoff`` from a clean checkout. Release 1.1's are s12 and s13, whose
-layouts that run rebuilt byte for byte as the base of the change. Where a
-table names s8 and s9, it holds release 1.0's figures.
+name the run that made them. Release 2.0's layouts are judged in s24
+(revision A) and s25 (revision B), the record runs of one ``make signoff``
+from a clean checkout, whose release runs are named in the run table.
 
 Outline
 -------
@@ -29,7 +27,7 @@ item                         revision A              revision B
 die (um)                     3640.90 x 1830.56       3640.90 x 1629.28
 core (um)                    3620.66 x 1808.80       3620.66 x 1607.52
 north strip (um)             held free, 201.28       ceded
-utilization, routed          42.43% (s12)            47.66% (s13)
+utilization, routed          42.57% (s24)            47.72% (s25)
 ===========================  ======================  ======================
 
 The strip height is the height at which revision B's own cells, taps and
@@ -114,37 +112,36 @@ Clock
 
 ``clk`` and ``scan_clk`` meet in one mux at the root, so both see the same
 tree. The insertion delay below counts from the ``clk`` pin to the register
-clock pins, with the 5% on-chip variation, from the release 1.2 packages
-(``make views ECO=1`` on the ECO layouts and their sign-off runs). The
-Liberty's ``max_clock_tree_path`` and ``min_clock_tree_path`` carry the
-latest and the earliest arrival. Release 1.2 changes no clock wiring, so
-these are release 1.1's trees, which the spare flops made about 0.1 ns
-longer than release 1.0's (4.742 and 4.518 ns latest at ss in s8 and s9).
-Sign-off's own insertion figure is counted differently, and includes the
-driving cell that the constraints put on ``clk`` (``clkbuf_8``).
+clock pins, with the 5% on-chip variation, from the release 2.0 packages
+(``make views`` on the layouts and sign-off runs s26 and s27 of the release
+commit, whose layouts equal those of s24 and s25). The Liberty's
+``max_clock_tree_path`` and ``min_clock_tree_path`` carry the latest and the
+earliest arrival. Sign-off's own insertion figure is counted differently,
+and includes the driving cell that the constraints put on ``clk``
+(``clkbuf_8``).
 
 ========  ================================  ================================
-corner    revision A (s20), ns              revision B (s21), ns
+corner    revision A, ns                    revision B, ns
           earliest / mean late / latest     earliest / mean late / latest
 ========  ================================  ================================
-ss        4.184 / 4.732 / 5.018             4.121 / 4.649 / 4.934
-tt        2.310 / 2.605 / 2.755             2.278 / 2.570 / 2.718
-ff        1.513 / 1.710 / 1.792             1.509 / 1.705 / 1.789
+ss        4.136 / 4.632 / 4.723             4.598 / 5.160 / 5.388
+tt        2.293 / 2.572 / 2.631             2.539 / 2.835 / 2.955
+ff        1.523 / 1.715 / 1.753             1.669 / 1.866 / 1.929
 ========  ================================  ================================
 
-Skew at the registers is 0.181 ns in revision A (s12) and 0.213 ns in
-revision B (s13), against 0.109 and 0.114 ns in release 1.0. It is the
-spread of the rising ``clk`` arrival over the 4,971 register clock pins at
-ss, the SRAM pins aside. The spare flops don't set it themselves: each
-shares its leaf with ordinary flops that arrive within 0.2 ps of it, and the
-spread is the same without them. It grew in the ungated part of the tree
-above the leaves, whose inputs now spread over 0.142 ns (A) and 0.188 ns
-(B) against 0.071 and 0.120 ns in a rebuild of 1.0, with another 0.13 to
-0.18 ns from the leaf stage. The gated lane branches hold at 0.101 and
-0.105 ns. Release 1.2 changes no clock wiring, so its skew is 1.1's.
-Sign-off's insertion figure is 4.540 ns (s12) and 4.447 ns (s13) at ss. Both
-trees are evened out after routing, so the two revisions' insertion delays
-differ by less than 0.2 ns at ss.
+Revision B's tree is about 0.5 ns longer than revision A's at ss (release
+1.2: 0.08 ns shorter). Both trees were built for skew alone, and revision
+B's has more, smaller leaves (438 against 299) at the same depth of 13 levels. The top
+must take each revision's own views, and a top that must serve both
+revisions balances its tree to the later one.
+
+Skew at the registers is 0.141 ns in revision A (s24) and 0.116 ns in
+revision B (s25), against 0.182 and 0.211 ns in release 1.2. It is the
+spread of the rising ``clk`` arrival over the 4,989 register clock pins at
+ss on sign-off's extraction, the SRAM pins aside, as ``make clock-stages``
+reports it. Each spare flop hangs on an ungated leaf that it shares with
+ordinary flops. Sign-off's insertion figure is 4.445 ns (s24) and 4.945 ns
+(s25) at ss.
 
 Timing views
 ------------
@@ -195,31 +192,27 @@ The clock ports are taken as driven by a ``clkbuf_8`` and the other inputs by
 a ``buf_2``.
 
 Against the ``clk`` pin the ports need the figures below. Each is the worst
-port of its group in ns, from the release 1.2 package of each revision
-(``make views ECO=1`` on the ECO layouts and sign-off runs s20 and s21) and
-its comparison with sign-off's own timing of the same layout, database and
-parasitics. Against the release 1.1 packages (s12, s13), release 1.2
-made the late ``stat_*`` clock-to-output at ss 0.140 ns (A) and 0.158 ns
-(B) later, since the status patch taps the flags' paths to the north pins.
-In revision A nothing else moved. In revision B every other figure moved by
-12 to 14 ps, as the new wires' coupling moved the clock arrival a little
-(skew 0.213 to 0.211 ns). In every
-row the Liberty equals sign-off within 1 ps, and no arc is kinder than
-sign-off (``jongsong_dem_liberty_check.rpt``). The early clock-to-output
-comes from the early view. A negative setup means that data may arrive after
-the clock edge at the pin.
+port of its group in ns, from the release 2.0 package of each revision
+(``make views`` on s26 and s27) and its comparison with sign-off's own
+timing of the same layout, database and parasitics. In every row the
+Liberty equals sign-off within 1 ps, and no arc is kinder than sign-off
+(``jongsong_dem_liberty_check.rpt``, 0 defects on each). The early
+clock-to-output comes from the early view. A negative setup means that data
+may arrive after the clock edge at the pin. Against release 1.2, revision
+B's longer tree moves its setup figures down and its hold and
+clock-to-output figures up by 0.3 to 0.6 ns at ss.
 
 ======================================  ======  ======  ======  ======  ======  ======
 check                                   A ss    A tt    A ff    B ss    B tt    B ff
 ======================================  ======  ======  ======  ======  ======  ======
-``pt_*`` setup                          -2.226  -1.382  -0.927  -1.800  -1.135  -0.776
-``pt_*`` hold                           3.642   2.055   1.366   3.579   2.027   1.368
-``rst_n`` setup                         0.974   0.443   0.212   0.933   0.374   0.148
-``rst_n`` hold                          3.652   2.010   1.314   3.441   1.922   1.280
-``map_*`` clock-to-output, late         7.107   3.882   2.530   6.866   3.768   2.477
-``map_*`` clock-to-output, early        5.217   2.862   1.878   5.188   2.843   1.875
-``stat_*`` clock-to-output, late        7.055   3.836   2.514   6.928   3.786   2.485
-``stat_*`` clock-to-output, early       5.959   3.267   2.145   5.864   3.213   2.117
+``pt_*`` setup                          -2.032  -1.275  -0.868  -2.956  -1.703  -1.134
+``pt_*`` hold                           3.605   2.050   1.389   4.151   2.315   1.538
+``rst_n`` setup                         0.883   0.302   0.109   0.948   0.397   0.210
+``rst_n`` hold                          3.865   2.153   1.465   4.151   2.270   1.494
+``map_*`` clock-to-output, late         7.114   3.890   2.565   7.410   4.056   2.668
+``map_*`` clock-to-output, early        5.309   2.927   1.942   5.854   3.186   2.090
+``stat_*`` clock-to-output, late        7.145   3.943   2.611   7.727   4.218   2.770
+``stat_*`` clock-to-output, early       6.105   3.380   2.242   6.269   3.437   2.266
 ======================================  ======  ======  ======  ======  ======  ======
 
 Before the present view scripts, the same comparison failed on every port
@@ -251,10 +244,10 @@ each strap as a pin along its whole length, but the block has been analysed
 only as fed at the ends.
 
 ==========  ==============================  ==============================
-net         revision A (s12)                revision B (s13)
+net         revision A (s24)                revision B (s25)
 ==========  ==============================  ==============================
-``VPWR``    11.31 mV, 0.63%                 11.33 mV, 0.63%
-``VGND``    9.75 mV, 0.54%                  9.80 mV, 0.54%
+``VPWR``    11.3 mV, 0.63%                  11.4 mV, 0.63%
+``VGND``    9.77 mV, 0.54%                  9.82 mV, 0.55%
 ==========  ==============================  ==============================
 
 The analysis is static at 1.8 V with ideal supplies at the feed points, each

@@ -67,6 +67,8 @@ s23   deaca9d     rev. B, failed     +0.640        0       +0.114      0        
 q11   a87e782     clocks, rev. B     -             -       -           -         -      -            -
 s24   a87e782     record sign-off    +0.440        0       +0.088      0         0      443,060      42.57%
 s25   a87e782     same, rev. B       +0.640        0       +0.114      0         0      444,749      47.72%
+s26   3389be5     release, v2.0      +0.440        0       +0.088      0         0      443,060      42.57%
+s27   3389be5     same, rev. B       +0.640        0       +0.114      0         0      444,749      47.72%
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow

@@ -167,6 +167,18 @@ What moved, and why:
 The worst path reports are ``s24_worst_paths.rpt`` and
 ``s25_worst_paths.rpt``.
 
+The release commit is 3389be5 (tag ``v2.0``), which adds only the run
+records and documents to a87e782. ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of it with ``build/`` empty (runs s26 and s27, 40
+minutes) ended ``SIGNOFF PASS jongsong_dem: 31 passed`` and ``SIGNOFF PASS
+jongsong_dem-b: 32 passed``, with record 17 of 17, faults 35 of 35 and
+frozen 5 of 5 (B), and ``make signoff: every part passed, pairs base``.
+Both final DEFs equal those of s24 and s25 byte for byte (A ``b6cee195``,
+B ``0cbb2168``). ``make views`` on s26 and s27 passed the package check, 51
+of 51 items on each (0 Liberty defects), and ``make check-views`` 109 of
+109, after which the tag was set. ``make base-checksums`` in the same
+checkout wrote ``eco/base.sha256``.
+
 Synthesis count
 ---------------
 

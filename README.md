@@ -21,8 +21,9 @@ unit for each core kind, and the spare flops are on the scan chains and on
 ungated clock leaves. The register skew is 0.141 ns (A) and 0.116 ns (B)
 against a target of 0.15 ns. One `make signoff SIGNOFF_FLAGS=--record` from
 a clean checkout of a87e782 with `build/` empty gave `SIGNOFF PASS` on both
-revisions (s24, s25), and every own check passed. The release runs are
-listed under Releases, and all runs in [runs/README.rst](runs/README.rst)
+revisions (s24, s25), and every own check passed. Release 2.0 is commit
+3389be5, tagged `v2.0`, whose `--release` runs s26 and s27 passed as well
+(see Releases). Runs are listed and all runs in [runs/README.rst](runs/README.rst)
 with the record [runs/r10_release_2_0.rst](runs/r10_release_2_0.rst). The
 picture is made by `make image` from revision A's final layout (revision B:
 `runs/layout_b.png`).
@@ -150,9 +151,16 @@ a spare flop, and the integration notes give the groups.
 
 Release 2.0 is a base-layer spin of both revisions in the locked outlines,
 with the same pins, pin order, macro places and power grid as release 1.x.
-Its record runs are s24 and s25 at a87e782. Its release commit and runs are
-given in [runs/r10_release_2_0.rst](runs/r10_release_2_0.rst). Release 1.2's
-patches, plans, ECO configurations and 1.1 checksums stay at its commit.
+Its record runs are s24 and s25 at a87e782. Its release commit is 3389be5,
+tagged `v2.0`: one `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of it with `build/` empty gave `SIGNOFF PASS` on both revisions
+(s26: 31 checks passed, s27: 32, record 17 of 17 and faults 35 of 35 on
+each), every own check passed, and both final DEFs equal those of s24 and
+s25 byte for byte. Its packages (`make views` on s26 and s27) passed the
+package check, 51 of 51 items on each, and `make check-views` 109 of 109.
+`eco/base.sha256` holds the checksums of its layouts, made in that
+checkout, as the base of the next change in metal. Release 1.2's patches,
+plans, ECO configurations and 1.1 checksums stay at its commit.
 
 Release 1.2 is the change in metal only on release 1.1's layouts that held
 the status flags. Its patches were `eco/*.patch` (applied to a copy by
@@ -193,7 +201,7 @@ the tags finds both releases by these commits.
   check judges its own extraction, and only `make clock-stages` in `make
   signoff` judges sign-off's.
 - Small leaves stay in the tree: revision B's earliest leaves hold five to
-  seven flops, and it has twelve leaves of two to four. Merging leaves of
+  seven flops, and it has ten leaves of two to four. Merging leaves of
   fewer than five flops into their neighbours made the register skew worse
   (revision A 0.194 ns on the flow's extraction), as did larger sink
   clusters (0.185 ns), so neither is in the flow.
