@@ -382,38 +382,39 @@ Each status mutant also fails 1 to 7 other runs, and each step mutant 3 to
 Release 1.2
 -----------
 
-Release 1.2 held the two status flags until the map is out (specification,
-section Status) as a change in metal only, so its RTL, model, testbench and
-cases stayed as release 1.1's. The patches in ``eco/`` change the status
-registers, the model, the case generator and the testbench, and ``make
-eco-source`` applies them to a copy in ``build/eco/src``, whose cases the
-patched generator writes again.
-The ECO sign-off configurations run the testbench, coverage and mutants on
-that copy, and ``make ci`` does so as well.
+Release 1.2 held the two status flags until the map is out as a change in
+metal only, so its RTL, model, testbench and cases stayed as release 1.1's,
+and patches in ``eco/`` changed a copy of them. Its ECO configurations ran
+the testbench, coverage and mutants on that copy, with the status mutants
+and three faults of the metal-only checks (``mask-diff``, ``clock-wiring``
+and the plan's spares). Those patches and configurations stay at its commit
+(0ba51a7, tag ``v1.2``). The status run, the level checks of the testbench
+and the status mutants came from them and are now in the base testbench and
+configurations. The testbench still takes its case folder from
+``+cases=DIR``, which a patched copy uses.
 
-The status run, the level checks of the testbench and the status mutants
-(Mutants of the status and step flags) came from these patches and are now
-in the base testbench and configurations. The testbench takes its case
-folder from ``+cases=DIR``, which the copy uses. The bench faults of the ECO
-configurations are the same nine status mutants, named with the prefix
-``eco_`` and planted in the copy by ``tests/faults/eco_mutant.py``.
+Spare cells, scan and the lane gates
+------------------------------------
 
-The ECO configurations also carry the own-check faults of the 1.1 configurations on
-the ECO layout, the bank and lane gate patches on the copy, and three of
-their own:
+The own checks hold the spares, the chains and the lane gates on both final
+layouts, and each is seen to fail on a bad input (faults of both
+configurations):
 
 ================================  ==============================================  ===========================  ==========================================
 fault                             bad input                                       check                        message
 ================================  ==============================================  ===========================  ==========================================
-``planned_spare_input_open``      an input of a spare that the plan uses taken    ``make ECO=1 spare-report``  ``B is on None, the plan gives ...``
-                                  off its net
-``base_layer_changed``            a 0.5 um square added on poly in the 1.2 GDS    ``make mask-diff``           ``mask_diff: base layers changed: 66/20
-                                                                                                               poly``
-``clock_wire_moved``              the first wire point of ``clk`` moved up by     ``make clock-wiring``        ``clock_wiring: clk: wiring differs``
-                                  0.34 um in the 1.2 DEF
+``spare_a21oi_gone_near_lane_3``  the ``a21oi_2`` spares within 110 um of         ``make spare-report``        ``... from a free a21oi_ spare``
+                                  ``u_lane_3.decide_longest`` taken out
+``spare_flop_behind_lane_gate``   a spare flop's clock moved to lane 2's gated    ``make spare-report``        ``is behind the clock gate u_lane_gate_2``
+                                  leaf
+``spare_flop_output_to_logic``    a spare flop's ``Q`` also drives a status       ``make spare-report``        ``output Q drives u_status.stat_overrun``
+                                  flop's ``D``
+``spare_input_open``              an input of a spare taken off its tie           ``make spare-report``        ``input B is open``
+``spare_output_used``             a spare's output joined to logic                ``make spare-report``        ``output Y drives u_status.stat_overrun``
+``scan_chain_cut``                a scan input of chain 2 tied low in the final   ``make scan-sim``            ``chain 2: the first bit did not arrive``
+                                  netlist
+``lane_gate_open_in_netlist``     lane 2's gate held open in the final netlist    ``make gate-check``          ``GATE CHECK FAIL on: netlist``
 ================================  ==============================================  ===========================  ==========================================
-
-``spare_output_used`` stays in, on a spare that the plan doesn't list.
 
 What is not checked
 -------------------
@@ -422,4 +423,5 @@ What is not checked
   deselected there.
 - ``scan_out`` is not compared in any run.
 - The two-lane build is not built, so none of its figures exist.
-- The lane gates are checked on the RTL only, and in functional mode only.
+- The lane gates are checked on the RTL and the final netlist, in
+  functional mode only, with the kit's cell models and no timing.
