@@ -1,5 +1,5 @@
 # FUNCTIONAL CLOCK
-create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name clk -period 10.0 [get_ports clk]
 
 # SCAN CLOCK
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]

@@ -33,10 +33,13 @@ set_output_delay {*}$outside -max 5.6 $north
 set_output_delay {*}$outside -min 0.0 $north
 
 # SOUTH
-# rst_n comes from the chip's reset synchronizer and is given 40% of the
-# period, as the west port is. The remaining 7.1 ns at clk cover a buffer tree
-# to about 5,000 flops across the block and the reset gate before each one.
-set_input_delay {*}$outside -max [expr {0.4 * $port_period}] [get_ports rst_n]
+# rst_n comes from the chip's reset synchronizer and is given 5.0 ns in
+# every mode, the figure that it had at 80 MHz (40% of 12.5 ns), now held in
+# ns as the west, east and north budgets are. At 10 ns this leaves 5.0 ns
+# inside the block: the ingress, egress and status unit take rst_n
+# directly; the lanes, banks and accumulator take a local reset register
+# one cycle behind it (specification, section Reset).
+set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # The scan ports get half the period each way. Inside, scan_in reaches the

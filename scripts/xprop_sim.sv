@@ -48,7 +48,7 @@ module xprop_tb;
   bit  functional;
 
   initial begin
-    period_ns = 12.5;
+    period_ns = 10.0;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
     wait (functional);

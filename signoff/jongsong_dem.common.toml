@@ -49,7 +49,7 @@ output_ns = [0.0, 5.6]
 
 [[timing.port]]
 name = "rst_n"
-input_pct = [0, 40]
+input_ns = [0.0, 5.0]
 driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]
