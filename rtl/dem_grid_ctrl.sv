@@ -16,9 +16,9 @@ module dem_grid_ctrl (
   input  logic               acc_close_buf,
   output logic               lane_start,
   output logic               sweep_buf,
-  output logic signed [11:0] sweep_height,
-  output logic [11:0]        sweep_tilt,
-  output logic [7:0]         sweep_threshold,
+  output logic [3:0][11:0]   sweep_height,     // a copy for each lane
+  output logic [3:0][11:0]   sweep_tilt,
+  output logic [3:0][7:0]    sweep_threshold,
   input  logic               lane_busy,
   input  logic               map_last,
   output logic [1:0]         owner_lane,
@@ -142,11 +142,16 @@ module dem_grid_ctrl (
     end
   end
 
+  // Each lane reads its own copy of the sweep values, which placement puts
+  // beside that lane. All four load on the launch, a cycle before the lanes
+  // start, and hold through the sweep.
   always_ff @(posedge clk) begin
-    if (launch) begin
-      sweep_height    <= stored_height[launch_buf];
-      sweep_tilt      <= stored_tilt[launch_buf];
-      sweep_threshold <= stored_threshold[launch_buf];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (launch) begin
+        sweep_height[lane]    <= stored_height[launch_buf];
+        sweep_tilt[lane]      <= stored_tilt[launch_buf];
+        sweep_threshold[lane] <= stored_threshold[launch_buf];
+      end
     end
   end
 

@@ -36,6 +36,20 @@ module jongsong_dem #(
   // Scan chains are stitched into the netlist after synthesis.
   assign scan_out = 8'd0;
 
+  // LOCAL RESETS
+  // The lanes and the accumulator take their reset from registers of their
+  // own, one cycle behind rst_n, which spares rst_n's budget the fanout to
+  // some 4,000 flops. Neither reaches a port in reset. The banks stay on
+  // rst_n, because the post-reset clear writes address 0 on the first edge
+  // after rst_n rises and the macros must not be blocked then.
+  logic [3:0] lane_rst_n;
+  logic       accum_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    lane_rst_n  <= {4{rst_n}};
+    accum_rst_n <= rst_n;
+  end
+
   // INGRESS
   logic               in_valid;
   logic               in_cfg;
@@ -103,9 +117,9 @@ module jongsong_dem #(
   logic               acc_close_buf;
   logic               lane_start;
   logic               sweep_buf;
-  logic signed [11:0] sweep_height;
-  logic [11:0]        sweep_tilt;
-  logic [7:0]         sweep_threshold;
+  logic [3:0][11:0]   sweep_height;
+  logic [3:0][11:0]   sweep_tilt;
+  logic [3:0][7:0]    sweep_threshold;
   logic [3:0]         lane_busy;
   logic               map_last;
   logic [1:0]         owner_lane;
@@ -193,7 +207,7 @@ module jongsong_dem #(
 
   dem_accum u_accum (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (accum_rst_n),
     .in_tag        (bin_tag),
     .in_sector     (bin_sector),
     .in_bin        (bin_bin),
@@ -399,18 +413,18 @@ module jongsong_dem #(
 
   dem_clock_gate u_lane_gate_0 (
     .clk         (core_clk),
-    .enable      (lane_start | lane_busy[0] | ~rst_n),
+    .enable      (lane_start | lane_busy[0] | ~lane_rst_n[0]),
     .test_enable (test_mode),
     .gated_clk   (lane_clk[0])
   );
 
   dem_sweep_lane u_lane_0 (
     .clk             (lane_clk[0]),
-    .rst_n           (rst_n),
+    .rst_n           (lane_rst_n[0]),
     .start           (lane_start),
-    .sweep_height    (sweep_height),
-    .sweep_tilt      (sweep_tilt),
-    .sweep_threshold (sweep_threshold),
+    .sweep_height    (sweep_height[0]),
+    .sweep_tilt      (sweep_tilt[0]),
+    .sweep_threshold (sweep_threshold[0]),
     .rd_data         (lane_rd_data[0]),
     .rd_en           (lane_rd_en[0]),
     .rd_addr         (lane_rd_addr[0]),
@@ -425,18 +439,18 @@ module jongsong_dem #(
 
   dem_clock_gate u_lane_gate_1 (
     .clk         (core_clk),
-    .enable      (lane_start | lane_busy[1] | ~rst_n),
+    .enable      (lane_start | lane_busy[1] | ~lane_rst_n[1]),
     .test_enable (test_mode),
     .gated_clk   (lane_clk[1])
   );
 
   dem_sweep_lane u_lane_1 (
     .clk             (lane_clk[1]),
-    .rst_n           (rst_n),
+    .rst_n           (lane_rst_n[1]),
     .start           (lane_start),
-    .sweep_height    (sweep_height),
-    .sweep_tilt      (sweep_tilt),
-    .sweep_threshold (sweep_threshold),
+    .sweep_height    (sweep_height[1]),
+    .sweep_tilt      (sweep_tilt[1]),
+    .sweep_threshold (sweep_threshold[1]),
     .rd_data         (lane_rd_data[1]),
     .rd_en           (lane_rd_en[1]),
     .rd_addr         (lane_rd_addr[1]),
@@ -451,18 +465,18 @@ module jongsong_dem #(
 
   dem_clock_gate u_lane_gate_2 (
     .clk         (core_clk),
-    .enable      (lane_start | lane_busy[2] | ~rst_n),
+    .enable      (lane_start | lane_busy[2] | ~lane_rst_n[2]),
     .test_enable (test_mode),
     .gated_clk   (lane_clk[2])
   );
 
   dem_sweep_lane u_lane_2 (
     .clk             (lane_clk[2]),
-    .rst_n           (rst_n),
+    .rst_n           (lane_rst_n[2]),
     .start           (lane_start),
-    .sweep_height    (sweep_height),
-    .sweep_tilt      (sweep_tilt),
-    .sweep_threshold (sweep_threshold),
+    .sweep_height    (sweep_height[2]),
+    .sweep_tilt      (sweep_tilt[2]),
+    .sweep_threshold (sweep_threshold[2]),
     .rd_data         (lane_rd_data[2]),
     .rd_en           (lane_rd_en[2]),
     .rd_addr         (lane_rd_addr[2]),
@@ -477,18 +491,18 @@ module jongsong_dem #(
 
   dem_clock_gate u_lane_gate_3 (
     .clk         (core_clk),
-    .enable      (lane_start | lane_busy[3] | ~rst_n),
+    .enable      (lane_start | lane_busy[3] | ~lane_rst_n[3]),
     .test_enable (test_mode),
     .gated_clk   (lane_clk[3])
   );
 
   dem_sweep_lane u_lane_3 (
     .clk             (lane_clk[3]),
-    .rst_n           (rst_n),
+    .rst_n           (lane_rst_n[3]),
     .start           (lane_start),
-    .sweep_height    (sweep_height),
-    .sweep_tilt      (sweep_tilt),
-    .sweep_threshold (sweep_threshold),
+    .sweep_height    (sweep_height[3]),
+    .sweep_tilt      (sweep_tilt[3]),
+    .sweep_threshold (sweep_threshold[3]),
     .rd_data         (lane_rd_data[3]),
     .rd_en           (lane_rd_en[3]),
     .rd_addr         (lane_rd_addr[3]),

@@ -47,7 +47,7 @@ module gate_check_tb;
   real period_ns;
 
   initial begin
-    period_ns = 12.5;
+    period_ns = 10.0;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
@@ -165,11 +165,13 @@ module gate_check_tb;
     int    edges_before [LANES];
     bit    start;
     bit    in_reset;
+    bit    lane_reset;                   // the lanes' local reset, a cycle behind rst_n
     bit    expected;
     int    passed;
 
     errors = 0;
     reset_cycles = 0;
+    lane_reset = 1'b1;
     rst_n = 1'b0;
     pt_valid = 1'b0;
     pt_data = '0;
@@ -218,12 +220,12 @@ module gate_check_tb;
       @(negedge clk);
 
       for (int lane = 0; lane < LANES; lane++) begin
-        expected = in_reset || start || remaining[lane] > 0;
+        expected = lane_reset || start || remaining[lane] > 0;
         passed = lane_edges[lane] - edges_before[lane];
         if (passed != int'(expected))
-          fail($sformatf("lane %0d cycle %0d: %0d edges, expected %0d (reset %b, start %b, %0d window edges left)",
-                         lane, cycle, passed, expected, in_reset, start, remaining[lane]));
-        if (in_reset) begin
+          fail($sformatf("lane %0d cycle %0d: %0d edges, expected %0d (lane reset %b, start %b, %0d window edges left)",
+                         lane, cycle, passed, expected, lane_reset, start, remaining[lane]));
+        if (lane_reset) begin
           remaining[lane] = 0;
         end else if (start) begin
           remaining[lane] = SWEEP_EDGES - 1;
@@ -236,6 +238,7 @@ module gate_check_tb;
           idle_cycles[lane]++;
         end
       end
+      lane_reset = in_reset;
     end
 
     // SUMMARY

@@ -161,6 +161,36 @@ name = "gap_crosses_sectors"
 build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv 'if (entry_bin == LAST_BIN) begin' \"if (1'b0) begin\""
 fails = "bench"
 
+# LOCAL RESETS AND LANE COPIES
+# The lane reset faults change no port, so only the lane gate check sees them.
+[[fault]]
+patch = "tests/faults/bank_local_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "lane_reset_late"
+patch = "tests/faults/lane_reset_late.patch"
+command = "make REVISION=B gate-check"
+says = "GATE CHECK FAIL lane 3"
+needs = ["build/jongsong_dem_b/final.v"]
+
+[[fault]]
+name = "lane_gate_without_reset"
+build = "python3 tests/faults/rtl_mutant.py rtl/jongsong_dem.sv '(lane_start | lane_busy[1] | ~lane_rst_n[1])' '(lane_start | lane_busy[1])'"
+command = "make REVISION=B gate-check"
+says = "GATE CHECK FAIL lane 1"
+needs = ["build/jongsong_dem_b/final.v"]
+
+[[fault]]
+name = "sweep_height_other_buffer"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_grid_ctrl.sv 'sweep_height[lane]    <= stored_height[launch_buf];' 'sweep_height[lane]    <= stored_height[lane == 2 ? ~launch_buf : launch_buf];'"
+fails = "bench"
+
+[[fault]]
+name = "threshold_copy_never_loaded"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_grid_ctrl.sv 'sweep_threshold[lane] <= stored_threshold[launch_buf];' 'sweep_threshold[lane] <= lane == 1 ? sweep_threshold[lane] : stored_threshold[launch_buf];'"
+fails = "bench"
+
 # LANE GATE IN THE NETLIST
 [[fault]]
 name = "lane_gate_open_in_netlist"
