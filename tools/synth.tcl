@@ -42,9 +42,9 @@ set_keep_registers
 read_rtl -top $top -ignore_assertions {*}[dict get $options files]
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
-# Aim 5% beyond the layout's late derate, to leave room for what placement
+# Aim 8% beyond the layout's late derate, to leave room for what placement
 # and the clock tree take from the estimate.
-set_timing_derate -late 1.10
+set_timing_derate -late 1.13
 
 # SYNTHESIS
 synthesize -stages $out/stages

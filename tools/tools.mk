@@ -85,6 +85,25 @@ $(SYNTH_SDC): $(CONSTRAINTS) $(SYNTH_NETLIST)
 	! grep -q 'file join' $@.tmp
 	mv $@.tmp $@
 
+# TRIAL SYNTHESIS
+# The binning unit alone at the release clock, and at TRIAL_PERIOD to find
+# how much room its CORDIC stages leave.
+TRIAL_DIR := build/trial
+TRIAL_PERIOD ?= 8.5
+
+.PHONY: trial-bin
+trial-bin:
+	mkdir -p $(TRIAL_DIR)
+	for period in 10.0 $(TRIAL_PERIOD); do \
+	    sed "s/-period 10.0 /-period $$period /" constraints/trial_bin.sdc > $(TRIAL_DIR)/trial_bin_$$period.sdc; \
+	    grep -q -- "-period $$period " $(TRIAL_DIR)/trial_bin_$$period.sdc || exit 1; \
+	    $(SYNTH_TOOL) tools/trial.tcl top dem_bin out $(TRIAL_DIR)/dem_bin_$$period sdc $(TRIAL_DIR)/trial_bin_$$period.sdc \
+	        libs "$(CELL_LIB_SLOW)" lefs "$(TECH_LEF) $(CELL_LEF)" files rtl/dem_bin.sv \
+	        threads $(SYNTH_THREADS) 2> $(TRIAL_DIR)/dem_bin_$$period.log \
+	        || { tail -n 20 $(TRIAL_DIR)/dem_bin_$$period.log; exit 1; }; \
+	    grep 'FLOW-040' $(TRIAL_DIR)/dem_bin_$$period.log || exit 1; \
+	done
+
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
