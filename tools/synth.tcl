@@ -46,6 +46,12 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 # and the clock tree take from the estimate.
 set_timing_derate -late 1.13
 
+# The binning unit's CORDIC stages, three dependent iterations each, are the
+# longest paths of the block. Met to the picosecond by the estimate, they
+# missed by 0.03 ns (A) and 0.14 ns (B) once laid out at 10 ns, so they are
+# built with 0.4 ns in hand.
+set_path_margin -to [get_cells {u_bin.vector_* u_bin.magnitude_4* u_bin.sector_4*}] 0.4
+
 # SYNTHESIS
 synthesize -stages $out/stages
 
