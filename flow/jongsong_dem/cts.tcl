@@ -26,6 +26,16 @@ foreach inst $spare_flops {
     [$inst findITerm CLK] disconnect
 }
 
+# The lane and bank gates keep their sdlclkp_4. Left free, the tree builder
+# and the repairs took them to sdlclkp_1 and balanced the rest around them:
+# at 10 ns the tree came out with 0.089 ns of skew at 4.7 ns and 0.193 ns
+# once routed and extracted as sign-off does (run a15), against 0.036 ns at
+# 5.5 ns and 0.150 ns with the gates held (run a16).
+foreach inst [[block] getInsts] {
+    if {[is_clock_gate $inst]} {
+        set_dont_touch [$inst getName]
+    }
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$tool_options
 
 # SMALL LEAVES
@@ -82,7 +92,25 @@ foreach leaf [clock_leaves] {
 }
 set longest_stub 0.0
 set hung [dict create]
+
+# Flops whose nearest ungated leaf lies farthest go first, so that a flop in
+# a thin part of the tree is not left without room by its neighbours.
+set spare_order {}
 foreach inst $spare_flops {
+    lassign [centre_um $inst] x y
+    set nearest 1e12
+    foreach leaf $ungated_leaves {
+        lassign $leaf net driver spot flops
+        if {$flops < $spare_leaf_min_flops} {
+            continue
+        }
+        lassign $spot lx ly
+        set nearest [expr {min($nearest, abs($lx - $x) + abs($ly - $y))}]
+    }
+    lappend spare_order [list $inst $nearest]
+}
+foreach entry [lsort -real -decreasing -index 1 $spare_order] {
+    set inst [lindex $entry 0]
     lassign [centre_um $inst] x y
     set best {}
     set best_distance 1e12
@@ -100,6 +128,13 @@ foreach inst $spare_flops {
         }
     }
     if {$best eq {} || $best_distance > $spare_clock_stub_um} {
+        set near {}
+        foreach leaf $ungated_leaves {
+            lassign $leaf net driver spot flops
+            lassign $spot lx ly
+            lappend near [list [$net getName] $flops [format %.1f [expr {abs($lx - $x) + abs($ly - $y)}]]]
+        }
+        puts "nearest ungated leaves (net, flops, um): [lrange [lsort -real -index 2 $near] 0 5]"
         flow_fail "spare flop [$inst getName] is [format %.1f $best_distance] um from the nearest ungated leaf with room"
     }
     [$inst findITerm CLK] connect $best

@@ -156,12 +156,13 @@ foreach inst [scan_flops] {
     lappend changed_nets [$best getName]
 
     # A stub of 150 um on a clkbuf_4 leaf passed the clock pin slew limit at
-    # the typical corner (164 ps on 150 in revision B), so such a leaf's
-    # driver goes one size up.
+    # the typical corner (164 ps on 150 in revision B), so a leaf driver
+    # smaller than clkbuf_8 becomes a clkbuf_8.
     set driver [[$best getFirstOutput] getInst]
     set size [lsearch -exact $cts_buffers [[$driver getMaster] getName]]
-    if {$size == 0} {
-        replace_cell [$driver getName] [lindex $cts_buffers 1]
+    set stub_driver_size [lsearch -exact $cts_buffers sky130_fd_sc_hd__clkbuf_8]
+    if {$size >= 0 && $size < $stub_driver_size} {
+        replace_cell [$driver getName] [lindex $cts_buffers $stub_driver_size]
         lappend changed_nets [[[$driver findITerm A] getNet] getName]
         puts "ECO clock driver [$driver getName] up for the spare flops on [$best getName]"
     }
@@ -200,6 +201,190 @@ foreach inst [scan_flops] {
     }
 }
 
+
+# CLOCK BRANCH TRIM
+# The routed repair balances the tree on this tool's extraction and by its
+# own measure, which takes in the clock gate and macro pins. OpenROAD's
+# extraction, which sign-off uses, put 0.05 to 0.16 ns more on the register
+# arrivals at 10 ns, more on some branches than on others, and read the
+# spread 0.193 ns where this one read 0.156 (run a14). The trim therefore
+# times the tree on OpenROAD's extraction of the routed layout. Each round
+# tries the buffers above the registers furthest outside a band of the aim's
+# width around the median, one size down and one size up, and keeps the
+# change that brings them nearest the band without widening the spread.
+# Sizing leaves the wires as they are, so one extraction serves every round.
+# Setup and hold are then repaired, and only the changed nets are routed anew.
+proc register_arrivals {} {
+    set arrivals [dict create]
+    foreach inst [scan_flops] {
+        set pin [get_pins [$inst getName]/CLK]
+        dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+proc clock_pin_slew_ok {inst} {
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set limit [expr {[is_clock_repeater $load] || [is_clock_gate $load] ? $::clock_input_slew_ns : $::trim_register_slew_ns}]
+        if {[get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] slew_max] > $limit} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc clock_ancestors {name} {
+    set ancestors {}
+    set net [[[[block] findInst $name] findITerm CLK] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[is_clock_repeater $inst]} {
+            lappend ancestors $inst
+            set net [[$inst findITerm A] getNet]
+        } elseif {[is_clock_gate $inst]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return $ancestors
+}
+
+proc spread_of {arrivals} {
+    set values [dict values $arrivals]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc band_excess {arrivals low high} {
+    set excess 0.0
+    foreach value [dict values $arrivals] {
+        if {$value < $low} {
+            set excess [expr {$excess + ($low - $value) ** 2}]
+        } elseif {$value > $high} {
+            set excess [expr {$excess + ($value - $high) ** 2}]
+        }
+    }
+    return $excess
+}
+
+set ::env(EXTRACT_CUT_RESISTANCES) $cut_resistance_ohm
+set trimmed {}
+for {set pass 0} {$pass < $trim_passes} {incr pass} {
+    set ::env(EXTRACT_DEF) [stage_file 7_eco_trim_$pass def]
+    set ::env(EXTRACT_SPEF) [stage_file 7_eco_trim_$pass spef]
+    write_def $::env(EXTRACT_DEF)
+    exec [env_value OPENROAD] -no_init -no_splash -exit [file join $flow_dir lib extract_openroad.tcl] \
+        > [file join [env_value RESULTS_DIR] logs 7_eco_extract_$pass.log] 2>@ stderr
+    read_spef $::env(EXTRACT_SPEF)
+    unset_timing_derate
+
+    set arrivals [register_arrivals]
+    set spread [spread_of $arrivals]
+    record_figure eco_trim_skew_before_${pass}_ns [format %.3f $spread]
+    set changed_nets {}
+    set changed_cells {}
+
+    for {set round 0} {$round < $trim_rounds && $spread > $trim_skew_ns} {incr round} {
+        set ordered [lsort -real -stride 2 -index 1 $arrivals]
+        set median [lindex $ordered [expr {2 * ([llength $ordered] / 4) + 1}]]
+        set low [expr {$median - $trim_skew_ns / 2}]
+        set high [expr {$median + $trim_skew_ns / 2}]
+        set excess [band_excess $arrivals $low $high]
+
+        # Buffers above the registers furthest outside the band, a few per leaf.
+        set candidates {}
+        set leaves {}
+        foreach end [list $ordered [lreverse $ordered]] {
+            set taken 0
+            foreach {name arrival} [lrange $end 0 1999] {
+                if {[string is double -strict $name]} {
+                    lassign [list $arrival $name] name arrival
+                }
+                if {$arrival >= $low && $arrival <= $high} {
+                    break
+                }
+                set leaf [lindex [clock_ancestors $name] 0]
+                if {[dict exists $leaves $leaf]} {
+                    continue
+                }
+                dict set leaves $leaf 1
+                lappend candidates {*}[lrange [clock_ancestors $name] 0 $trim_levels]
+                if {[incr taken] >= $trim_leaves} {
+                    break
+                }
+            }
+        }
+
+        set best {}
+        set best_excess [expr {$excess * (1.0 - $trim_gain)}]
+        foreach inst [lsort -unique $candidates] {
+            set old_master [[$inst getMaster] getName]
+            set size [lsearch -exact $trim_sizes $old_master]
+            if {$size < 0} {
+                continue
+            }
+            foreach step {-1 1} {
+                set new_master [lindex $trim_sizes [expr {$size + $step}]]
+                if {$new_master eq {}} {
+                    continue
+                }
+                replace_cell [$inst getName] $new_master
+                set trial [register_arrivals]
+                set trial_excess [band_excess $trial $low $high]
+                if {$trial_excess < $best_excess && [spread_of $trial] <= $spread && [clock_pin_slew_ok $inst]} {
+                    set best [list $inst $old_master $new_master]
+                    set best_excess $trial_excess
+                }
+                replace_cell [$inst getName] $old_master
+            }
+        }
+        if {$best eq {}} {
+            break
+        }
+        lassign $best inst old_master new_master
+        replace_cell [$inst getName] $new_master
+        lappend trimmed $inst
+        lappend changed_cells $inst
+        set arrivals [register_arrivals]
+        set new_spread [spread_of $arrivals]
+        puts [format "ECO clock trim %s %s to %s, spread %.3f to %.3f ns" [$inst getName] \
+            $old_master $new_master $spread $new_spread]
+        set spread $new_spread
+    }
+
+    record_figure eco_trim_skew_after_${pass}_ns [format %.3f $spread]
+    read_constraints
+    set_propagated_clock [all_clocks]
+
+    foreach inst [lsort -unique $changed_cells] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                lappend changed_nets [[$iterm getNet] getName]
+            }
+        }
+    }
+    if {$changed_nets eq {}} {
+        break
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -skip_pin_swap
+    repair_timing -hold -hold_margin $routed_hold_margin_ns
+    detailed_placement
+    foreach name [lsort -unique $changed_nets] {
+        set net [[block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [report_file eco_trim_drc_$pass.rpt]
+    check_unique_names
+}
+record_figure eco_trim_cells [llength [lsort -unique $trimmed]]
 
 # REPORTS
 extract_parasitics -ext_model_file [env_value RCX_RULES]

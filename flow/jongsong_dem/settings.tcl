@@ -95,7 +95,7 @@ set place_density 0.55
 set conb_padding_sites 1
 
 # CLOCK TREE
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_min_flops 0         ;# smaller leaves are merged into a neighbour
 set cts_repair_skew_ns 0.08
@@ -103,6 +103,14 @@ set setup_margin_ns 0.05
 set hold_margin_ns 0.1
 set routed_clock_skew_ns 0.10      ;# routed repair's aim, under the 0.15 ns register skew target
 set clock_skew_limit_ns 0.15       ;# register skew of the final layout
+set trim_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set trim_skew_ns 0.09              ;# ECO trim's aim, for sign-off's wider reading
+set trim_leaves 30                 ;# leaves at each end outside the band whose buffers a round tries
+set trim_levels 8                  ;# tree levels above each such register that are tried
+set trim_gain 0.005                ;# least share of the excess that a round takes off
+set trim_rounds 40
+set trim_passes 1                  ;# extractions, each followed by sizing and routing
+set trim_register_slew_ns 0.19     ;# at ss, about 0.14 ns at typical
 
 # ROUTING
 set signal_layers met1-met4
@@ -155,5 +163,5 @@ set spare_search_um 200.0
 set spare_leaf_flops 1 
 set spare_leaf_reach_um 110.0
 set spare_clock_stub_um 250.0      ;# leaf driver to spare flop clock pin, Manhattan
-set spare_leaf_min_flops 6         ;# ordinary flops on a leaf that takes spare flops
+set spare_leaf_min_flops 4         ;# ordinary flops on a leaf that takes spare flops
 set spare_flops_per_leaf 4
