@@ -282,11 +282,35 @@ for {set pass 0} {$pass < $trim_passes} {incr pass} {
     read_spef $::env(EXTRACT_SPEF)
     unset_timing_derate
 
+    set changed_nets {}
+    set changed_cells {}
+
+    # Leaves whose clock pins pass the slew aim go one size up first. The
+    # stubs to spare flops made the sharpest edge 147 ps at typical in
+    # revision B (run b6), against a limit of 150 ps.
+    set tree_cells [dict create]
+    foreach name [dict keys [register_arrivals]] {
+        foreach inst [clock_ancestors $name] {
+            dict set tree_cells $inst 1
+        }
+    }
+    foreach inst [dict keys $tree_cells] {
+        if {[clock_pin_slew_ok $inst]} {
+            continue
+        }
+        set size [lsearch -exact $trim_sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $trim_sizes] - 1} {
+            continue
+        }
+        replace_cell [$inst getName] [lindex $trim_sizes [expr {$size + 1}]]
+        lappend changed_cells $inst
+        puts "ECO clock leaf [$inst getName] up for its pin slew"
+    }
+    record_figure eco_trim_slew_cells_${pass} [llength $changed_cells]
+
     set arrivals [register_arrivals]
     set spread [spread_of $arrivals]
     record_figure eco_trim_skew_before_${pass}_ns [format %.3f $spread]
-    set changed_nets {}
-    set changed_cells {}
 
     for {set round 0} {$round < $trim_rounds && $spread > $trim_skew_ns} {incr round} {
         set ordered [lsort -real -stride 2 -index 1 $arrivals]

@@ -110,7 +110,7 @@ set trim_levels 8                  ;# tree levels above each such register that 
 set trim_gain 0.005                ;# least share of the excess that a round takes off
 set trim_rounds 40
 set trim_passes 1                  ;# extractions, each followed by sizing and routing
-set trim_register_slew_ns 0.19     ;# at ss, about 0.14 ns at typical
+set trim_register_slew_ns 0.18     ;# at ss, about 0.13 ns at typical
 
 # ROUTING
 set signal_layers met1-met4
