@@ -57,3 +57,19 @@ $(PATHS_REPORT_DIR)/sram_slew.rpt: $(SLEW_PARTS)
 	test "$$(grep -h '^SRAM INPUT SLEW AT ' $^ | wc -l)" -eq $(words $^)
 	for part in $^; do cat $$part; echo; echo; done > $@.tmp
 	mv $@.tmp $@
+
+# 10 NS WORKLIST
+# Endpoints under WORKLIST_THRESHOLD at the old period in the sign-off runs
+# of WORKLIST_OLD (REVISION=FOLDER of a run's timing results), grouped by
+# scripts/worklist_groups.tsv, with their slack in the runs of WORKLIST_NEW.
+WORKLIST_THRESHOLD ?= 2.5
+WORKLIST_OLD ?=
+WORKLIST_NEW ?= A=build/signoff/$(DESIGN)/timing B=build/signoff/$(DESIGN)-b/timing
+WORKLIST_OUT ?= build/reports/worklist.rst
+
+.PHONY: worklist
+worklist:
+	test -n "$(WORKLIST_OLD)" || { echo "worklist: WORKLIST_OLD names no runs"; exit 1; }
+	mkdir -p $(dir $(WORKLIST_OUT))
+	python3 scripts/worklist.py --threshold $(WORKLIST_THRESHOLD) --old $(WORKLIST_OLD) \
+	    $(if $(WORKLIST_NEW),--new $(WORKLIST_NEW)) --groups scripts/worklist_groups.tsv --out $(WORKLIST_OUT)
