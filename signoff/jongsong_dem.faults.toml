@@ -14,7 +14,7 @@ needs = ["build/jongsong_dem/4_place.def"]
 name = "scan_chain_cut"
 build = "python3 tests/faults/cut_scan_chain.py build/jongsong_dem/final.v u_status.stat_frame_done"
 command = "make scan-sim"
-says = "chain 2: the first bit did not arrive"
+says = "chain 4: the first bit did not arrive"
 needs = ["build/jongsong_dem/final.v"]
 
 [[fault]]

@@ -13,7 +13,7 @@ needs = ["build/jongsong_dem_b/4_place.def", "build/jongsong_dem/4_place.def"]
 name = "scan_chain_cut"
 build = "python3 tests/faults/cut_scan_chain.py build/jongsong_dem_b/final.v u_status.stat_frame_done"
 command = "make REVISION=B scan-sim"
-says = "chain 2: the first bit did not arrive"
+says = "chain 4: the first bit did not arrive"
 needs = ["build/jongsong_dem_b/final.v"]
 
 [[fault]]
