@@ -322,3 +322,95 @@ frame-done cycle. So did the latency and chain-length budgets.
        plan.
      - Scan shift simulation over all 8 chains and spare report in ``make
        signoff``; release 1.2 stays at its tag.
+
+Release 3.0 speed grade plan
+----------------------------
+
+The plan for release 3.0 was read against the requirements, the whole plan,
+the specification's limits and testbench, and the release 2.0 RTL,
+constraints, worst-path reports and records. Rows 25 to 29 are its
+findings. The SRAM half-cycle read, the accumulator loop, the port paths
+with their budgets kept in ns, scan shift and capture, hold, the exact
+27-cycle latency and 15-cycle queue delay, the period of the power
+workload, the lane copies of the sweep values and IR drop held in every
+case tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - Stages 1 to 3 of the binning unit each hold three dependent CORDIC
+       iterations of about 3.45 ns at ss (``u_bin.vector_1[21]`` to
+       ``vector_2[39]``, +0.44 ns at 12.5 ns in s24). Ten iterations and the
+       range product can't be spread over five stages with fewer than three
+       iterations in one, so rebalancing the stages leaves -2.06 ns (A) and
+       -1.86 ns (B) at 10 ns.
+     - major
+     - The iterations get faster carry networks, with the sign ready early,
+       bit exact. A trial synthesis of the binning unit at 10 ns comes
+       before the rest of the work.
+     - ``make trial-bin``: the unit alone meets 10 ns and 8.5 ns by the
+       estimate with release 2.0's text, and the form that sums both
+       directions and picks by the sign gives the same netlist (record r11).
+       Setup at ss of both final layouts in the record runs s28 and s29,
+       with the binning unit's worst path in the record.
+   * - 26
+     - The plan's table showed only the worst path of each class. The
+       capture reports give ``u_lane_0.fill_difference[8]`` to
+       ``decide_offset``, the 13 by 16 gap-fill product, at +1.12 ns (A) and
+       +1.22 ns (B) at 12.5 ns, so -1.38 and -1.28 ns at 10 ns, and no
+       planned remedy touched it.
+     - major
+     - The worklist is every endpoint under +2.5 ns at 12.5 ns in sta.tsv of
+       both revisions, grouped by the logic that sets it, each group with its
+       remedy.
+     - ``scripts/worklist.py`` on the release 2.0 sign-off runs and on the
+       record runs s28 and s29: the worklist table of record r11, with each
+       group's worst slack in 2.0 and in 3.0.
+   * - 27
+     - ``rst_n`` was budgeted at 40% of the period, 4.0 ns at 10 ns, which
+       breaks port timing in ns. Revision B's reset path (+0.84 ns at
+       12.5 ns, through buffers alone to ``u_lane_0.cell_data[8]``) is
+       -0.66 ns at 10 ns even with 4.0 ns and -1.66 ns with 5.0 ns.
+     - major
+     - ``rst_n`` keeps 5.0 ns, written in ns. The lanes and the accumulator,
+       whose outputs don't reach a port in reset, take a local reset
+       register one cycle behind ``rst_n``. The ingress, egress and status
+       unit stay on the direct reset, and so do the banks, for the
+       post-reset clear of address 0.
+     - The testbench's reset run at 10 ns; the four-state simulation with a
+       reset of exactly the minimum 4 cycles and the lane gate check, on the
+       RTL and both final netlists in ``make signoff``; the reset group of
+       the worklist in s28 and s29; the fault that puts the banks on a local
+       reset.
+   * - 28
+     - Release 2.0 caught 27 of 30 general mutants against a bar of 26. New
+       arithmetic draws new mutants, and two more survivors would fail the
+       check, while a locked testbench and frozen cases leave no way to
+       answer them.
+     - major
+     - The model's reference behaviour and the release 2.0 cases stay. The
+       case generator may add stimuli to the existing runs' case files to
+       answer a survivor.
+     - The mutant check of both configurations on the release 3.0 RTL: 28
+       of 30 and 19 (A) or 20 (B) of 20, no new survivor, so no stimulus was
+       added (verification document, section Local resets and lane copies);
+       the mutant check in the record and release runs.
+   * - 29
+     - A 3.5 ns insertion target lies below every tree of this block that
+       met 0.15 ns of skew (4.19 to 4.95 ns by sign-off's count), and it
+       gains about 0.11 to 0.17 ns of on-chip variation, since the ports are
+       timed against the mean arrival and the variation acts only on the
+       divergent part.
+     - minor
+     - Insertion delay is reported for each revision and not bounded. The
+       integration notes give the top the new figures.
+     - The clock report in ``make signoff`` (s28, s29); the insertion table
+       of the integration notes from the release 3.0 packages.
+

@@ -179,11 +179,25 @@ Port timing
 -----------
 
 Budgets count from the mean clock arrival at the registers. The west,
-east and north budgets are the specification's. The south budgets are ours:
+east and north budgets are the specification's, and stay in ns at the
+100 MHz of release 3.0. The south budgets are ours:
 
-- ``rst_n`` gets 40% of the period (5.0 ns at ``clk``), as the west port
-  does. The remaining 7.1 ns cover a buffer tree to about 5,000 flops across
-  the block.
+============  ================  ======================  ======================
+port          budget            left inside at 10 ns    left inside at 12.5 ns
+============  ================  ======================  ======================
+``pt_*``      5.0 ns, input     5.0 ns                  7.5 ns
+``map_*``     6.25 ns, output   3.75 ns                 6.25 ns
+``stat_*``    5.6 ns, output    4.4 ns                  6.9 ns
+``rst_n``     5.0 ns, input     5.0 ns                  7.5 ns
+============  ================  ======================  ======================
+
+- ``rst_n`` keeps the 5.0 ns that it had through release 2.0, where it was
+  written as 40% of the 12.5 ns period. It is now written in ns in every
+  mode. The 5.0 ns left inside cover a buffer tree to the ingress, egress,
+  status, configuration, rotation, binning and grid control units and the
+  banks. The lanes and the accumulator take their reset from registers one
+  cycle behind ``rst_n`` (specification, section Reset), so their 4,000 or
+  so flops are not on the tree from the pin.
 - ``scan_in``, ``scan_en`` and ``scan_out`` get half of the 40 ns scan period
   each way. Inside the block a scan input reaches the first flop of its chain
   and a scan output leaves the last flop, with no logic between.
@@ -397,9 +411,10 @@ Reset
 
 ``rst_n`` is synchronous to ``clk``, active low, and must stay low for at
 least 4 cycles (Interface, section Reset). It comes from the chip's
-reset synchronizer with the budget above. After it rises the block clears
-both grid buffers in 512 cycles, and the west port takes nothing until the
-clear ends.
+reset synchronizer with the budget above, 5.0 ns at 100 MHz as at 80 MHz.
+After it rises the block clears both grid buffers in 512 cycles, and the
+west port takes nothing until the clear ends. Inside, the lanes and the
+accumulator leave reset one cycle after the rest, which no port shows.
 
 Revision B
 ----------

@@ -1,7 +1,8 @@
 Interface
 =========
 
-jongsong_dem has one functional clock (``clk``, 80 MHz) and one scan clock
+jongsong_dem has one functional clock (``clk``, 100 MHz from release 3.0
+on, 80 MHz before) and one scan clock
 (``scan_clk``, 25 MHz). Every functional port is synchronous to ``clk``.
 A cycle is the interval between two rising edges of ``clk``. An input "in
 cycle c" is the value sampled at the rising edge that ends cycle c, and an
@@ -14,7 +15,7 @@ Ports
 ====================  ====  =====  =========================================================
 port                  dir   width  use
 ====================  ====  =====  =========================================================
-``clk``               in    1      functional clock, 12.5 ns
+``clk``               in    1      functional clock, 10 ns (12.5 ns through release 2.0)
 ``rst_n``             in    1      synchronous reset, active low
 ``pt_valid``          in    1      west beat valid
 ``pt_data``           in    52     west beat
@@ -200,7 +201,10 @@ and the status outputs are low in the cycle after ``rst_n`` is first
 sampled low, the SRAMs are neither read nor written, and the west port takes
 nothing. Reset is ORed into every clock gate's enable, so registers behind a
 closed gate are cleared too. The 4 cycles cover the gate latch's cycle and
-two pipeline cycles of margin.
+two pipeline cycles of margin. From release 3.0 on, the lanes and the
+accumulator leave reset one cycle after the rest of the block, from
+registers of their own. No port shows this: every output has the same
+value in every cycle as in release 2.0, reset included.
 
 After ``rst_n`` rises, all eight banks are written with zero through port 0,
 one address a cycle, which takes 512 cycles. The configuration registers

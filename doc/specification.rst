@@ -8,7 +8,8 @@ and ground range, and accumulated into one of two grid buffers. When a frame
 ends, four sweep lanes read that buffer, label and fill every cell, and send
 the map out of the east port while the other buffer fills. The block is one
 flat level in sky130hd with eight 512x32 SRAM macros (two buffers of four
-banks) and closes at 80 MHz.
+banks) and closes at 100 MHz from release 3.0 on (80 MHz through release
+2.0).
 
 Ports, beat formats, configuration registers, reset and the outcome of
 requests that meet are given in the interface document (Interface). This
@@ -196,7 +197,8 @@ unit                function                                                    
 ``dem_rotate``      nine 16x16 products, sums, rounding, translation                3
 ``dem_bin``         height check, CORDIC, sector, range, bin                        5
 ``dem_accum``       read-modify-write with same-cell forwarding                     4
-``dem_grid_ctrl``   frame acceptance, buffer states, post-reset clear, lane start   -
+``dem_grid_ctrl``   frame acceptance, buffer states, post-reset clear, lane start,  -
+                    a copy of the sweep values for each lane
 ``dem_sram_bank``   one SRAM macro, port muxes, read capture register, clock gate   -
 ``dem_sweep_lane``  address walk, window, fill, steepest-cell loop, labels, clear    12
 ``dem_egress``      beat packing, east output register, sequence number             1
@@ -289,8 +291,42 @@ Lane interface: the lane sees ``start`` for one cycle, loads address 0 on
 the edge that ends that cycle, and puts cell 0 in its output register 12
 cycles after address 0 is on port 1. It holds ``busy`` from that edge until
 the edge on which cell 511 leaves its output register. Its clock runs
-behind a clock gate enabled by ``start | busy | ~rst_n``, and by
+behind a clock gate enabled by ``start | busy | ~lane_rst_n``, and by
 ``test_mode`` through the gate's test input.
+
+Each lane reads its own copy of H, T and N, held in ``dem_grid_ctrl`` and
+placed beside the lane. All four copies load on the launch, one cycle before
+``start``, from the buffer being launched, exactly as the single set of
+registers did through release 2.0, and hold through the sweep. At 10 ns the
+path from one shared set to the occlusion compare of the farthest lane
+missed by 0.035 ns (run a11).
+
+Reset
+~~~~~
+
+``rst_n`` has 5.0 ns inside the block at 10 ns. The ingress, egress and
+status unit, whose outputs reach a port in reset, take it directly, and so
+do the configuration, rotation, binning and grid control units and the
+banks. The four lanes and the accumulator take their reset from registers
+of their own (``lane_rst_n[3:0]``, ``accum_rst_n``), loaded from ``rst_n``
+every cycle and placed by their loads. Their registers therefore leave reset
+one cycle after the others. Neither unit drives a port, and both hold their
+reset values while idle: no point reaches the accumulator earlier than the
+ninth cycle after reset, and no lane starts before the post-reset clear has
+ended. The ports see the same values in every cycle as with one reset,
+which the testbench's reset run checks against the model.
+
+Each lane gate's enable takes the lane's own reset, so the gate is open for
+as long as the lane's registers are in reset. A reset of the minimum 4
+cycles clears the lanes on three gated edges.
+
+The banks stay on ``rst_n``. The post-reset clear writes address 0 on the
+first edge after ``rst_n`` rises, and a bank on a delayed reset would still
+block its macro and drop that write (a fault that the testbench catches).
+
+At 12.5 ns, 40% of the period gave ``rst_n`` the same 5.0 ns. One tree from
+the pin to about 5,000 flops then left +0.84 ns in revision B (s25). At
+10 ns the same tree would miss by about 1.66 ns.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -319,6 +355,21 @@ The bound is 28, so one register is spare for the wires across the macro
 field. The bound is stated for frames of at least 600 beats, for which the
 lanes are always idle at the frame's end.
 
+Release 3.0 keeps every one of these registers in its cycle at 10 ns. No
+stage was added, and no path is a multicycle path. Three changes carry the
+shorter period:
+
+- Synthesis for 10 ns builds the carry networks of the CORDIC iterations,
+  the rotation products, the slope-key products and the gap-fill product
+  for the period. The text of ``dem_bin`` is release 2.0's: summing both
+  directions of an iteration and choosing by the sign of y synthesized to
+  the same netlist, byte for byte. Alone at 10 ns the binning unit takes
+  3,567 cells and meets 8.5 ns as well by the estimate (``make
+  trial-bin``), so each stage of three iterations has about 1.5 ns to
+  spare before layout. In the block its stages get 0.4 ns in hand.
+- The lanes read their own copies of H, T and N (section Sweep lane).
+- The lanes and the accumulator take a local reset (section Reset).
+
 RTL freeze
 ----------
 
@@ -326,7 +377,9 @@ The RTL was frozen after the first whole sign-off run, at commit 72f7c96.
 From then on an RTL change needs a reason from a sign-off report, a row of
 the design review or a failing test. Release 2.0 reopened it for two
 changes only, the held status flags and the steep-gap step flag, whose
-reasons are in the release 1.2 record. The outline, pins, macro places and
+reasons are in the release 1.2 record. Release 3.0 reopened it for the
+local resets and the lane copies of the sweep values, whose reasons are
+the 10 ns worklist of its record. The outline, pins, macro places and
 power grid stayed as they were.
 
 At freeze the placed revision A layout held 404,235 um2 of standard cells
@@ -399,19 +452,24 @@ Clocking
 ``clk`` and ``scan_clk`` meet in one mux cell at the root, selected by
 ``test_mode``, so exactly one clock is live in each mode and no functional
 path crosses between clocks. One tree is built from the mux output. Clock
-gates (``sdlclkp``, test enable on ``test_mode``) sit on each SRAM's clock
-pins and on each lane's registers. The gate's enable is the access or the
-lane's busy flag, ORed with the reset. The tree is built with a skew bound of
-0.25 ns on estimated wires, and evened out again to 0.15 ns once routed and
-extracted, because routed clock nets differ in capacitance per micron by
-what lies around them.
+gates (``sdlclkp_4``, test enable on ``test_mode``) sit on each SRAM's
+clock pins and on each lane's registers. The gate's enable is the access or
+the lane's busy flag, ORed with the reset that the gate's registers see.
+The tree is built for skew alone on estimated wires, evened out again once
+routed and extracted, and trimmed in the ECO stage on the extraction that
+sign-off uses (section Clock tree).
 
 ========  ========  ============================================
 clock     period    uncertainty (setup, hold)
 ========  ========  ============================================
-clk       12.5 ns   0.375 ns, 0.05 ns
+clk       10 ns     0.375 ns, 0.05 ns
 scan_clk  40 ns     0.375 ns, 0.05 ns
 ========  ========  ============================================
+
+Release 3.0 is the 100 MHz speed grade. Through release 2.0 ``clk`` was
+12.5 ns. The port budgets stay in ns (integration notes, section Port timing),
+so the west and north ports and ``rst_n`` keep 5.0, 4.4 and 5.0 ns inside
+the block and the east port 3.75 ns.
 
 Setup is closed at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% on-chip
 variation on cells and wires. The SRAMs have only a typical timing view.
@@ -430,7 +488,7 @@ needed. Timing at these pins between 0.04 and 0.2 ns is extrapolated from
 the tables, so those figures are estimates as well.
 
 The SRAM's read data leaves after the falling edge, so the path from the
-macro to its capture register has half a cycle (6.25 ns less the
+macro to its capture register has half a cycle (5 ns less the
 uncertainty). The capture register is placed in front of the macro's
 ``dout1`` pins.
 
@@ -448,20 +506,41 @@ sinks added to that.
 
 The figure of the final layout is the one judged. In release 1.1 the
 stage after the routed repair resized trunk buffers, and revision B went
-from 0.164 ns at the repair to 0.213 ns. No stage after the routed repair
-resizes a clock buffer unless the repair runs again after it, and the flow
-fails when the clock report of the final layout shows a spread above
-0.15 ns. The clock report in ``make signoff`` gives the repair's, the ECO
-stage's and sign-off's figures side by side.
+from 0.164 ns at the repair to 0.213 ns. Since release 3.0 the last change
+to the tree is the ECO stage's trim, and the flow fails when the clock
+report of the final layout shows a spread above 0.15 ns. The clock report
+in ``make signoff`` gives the repair's, the ECO stage's and sign-off's
+figures side by side.
+
+At 10 ns three things changed in how the tree is built:
+
+- The lane and bank gates keep the ``sdlclkp_4`` of the RTL. Left free, the
+  tree builder took them down to ``sdlclkp_1`` and balanced the tree around
+  them, and the registers' spread came out at 0.193 ns on sign-off's
+  extraction (run a15) instead of 0.118 ns (run a16).
+- ``clkbuf_2`` is among the tree's cells, so that a leaf of a few flops
+  needn't be an early ``clkbuf_4``.
+- The router's extraction and OpenROAD's, which sign-off uses, differ by
+  0.05 to 0.16 ns in a register's clock arrival, branch by branch. The
+  routed repair balances on the first. The ECO stage therefore extracts the
+  routed layout with OpenROAD and trims the tree on that: tree cells whose
+  register pins are over 0.18 ns of slew at ss go one size up, and then,
+  one step at a time, the buffer above the registers furthest outside a
+  band of 0.09 ns around the median goes one size down or up, whichever
+  brings them nearest the band without widening the spread. Sizing keeps
+  the wires, so one extraction serves every step. Setup and hold are
+  repaired after the trim, and only the changed nets are routed anew.
 
 Spare flops hang on ungated ``clk`` leaves that ordinary flops share. They
 are kept out of the tree builder's clusters and are then joined to the
-nearest ungated leaf that drives at least six ordinary flops, at most four
-spare flops a leaf. None sits behind a lane or bank gate, none has a leaf of
+nearest ungated leaf that drives at least four ordinary flops (six
+through release 2.0, when one sweep cluster found no such leaf within
+250 um at 10 ns), at most four spare flops a leaf, those farthest from such
+a leaf first. None sits behind a lane or bank gate, none has a leaf of
 its own, and the clock stub from its leaf driver to its clock pin is at most
 250 um (Manhattan, between cell centres). A stub of that length adds about
-40 fF to its leaf, which the routed repair evens out. A spare flop behind a lane gate would hold its value while the
-lane is idle, so a status bit built from it would stay at 1 after ``busy``
+40 fF to its leaf, which the routed repair evens out. A spare flop behind
+a lane gate would hold its value while the lane is idle, so a status bit built from it would stay at 1 after ``busy``
 falls.
 
 Scan

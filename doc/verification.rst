@@ -188,10 +188,12 @@ stretch                                                             ``clocked la
 (``bank_gate_late.patch``)
 lane 1 gate enable held high       ``+fault=open +fault_lane=1``    ``lane 1 cycle 8: 1 edges, expected 0``
                                                                     in all 9 cases
-lane 3 gate enable one cycle late  ``+fault=late +fault_lane=3``    ``lane 3 cycle 8: 1 edges, expected 0``
-                                                                    after the reset, then ``lane 3 cycle``
-                                                                    ``1232: 0 edges, expected 1`` at the
-                                                                    first start edge, in all 9 cases
+lane 3 gate enable one cycle late  ``+fault=late +fault_lane=3``    ``lane 3 cycle 1232: 0 edges, expected 1``
+                                                                    at the first start edge, in all 9 cases
+                                                                    (through release 2.0 also ``lane 3 cycle``
+                                                                    ``8: 1 edges, expected 0`` after the
+                                                                    reset, which the lane's own reset now
+                                                                    covers)
 lane 2 last-cell marker held low   ``+fault=marker +fault_lane=2``  ``lane 2 cycle 1757: 1 edges, expected 0``
                                                                     in all 9 cases
 lane 2 gate enable tied high       ``make gate-check`` on the       fails, while the testbench passes all 10
@@ -393,6 +395,60 @@ and the status mutants came from them and are now in the base testbench and
 configurations. The testbench still takes its case folder from
 ``+cases=DIR``, which a patched copy uses.
 
+Local resets and lane copies
+----------------------------
+
+Release 3.0 gives the lanes and the accumulator a reset one cycle behind
+``rst_n`` and each lane its own copy of the sweep values. The testbench is
+release 2.0's, unchanged, so it holds the ports to 2.0's behaviour in every
+cycle, reset included. The lane gate check judges each lane's gate against
+the lane's own reset, one cycle behind ``rst_n``. The function checks of
+both configurations on the release 3.0 RTL (``--only
+lock,design,bench,coverage,mutants``) gave:
+
+=========================  ===========================  ===========================  ==================
+figure                     revision A configuration     revision B configuration     release 2.0
+=========================  ===========================  ===========================  ==================
+testbench                  12 of 12 runs at 10 ns       12 of 12 runs at 10 ns       12 of 12 at 12.5 ns
+all modules                28 of 30 (3 proved           28 of 30                     27 of 30
+                           equivalent)
+control logic              19 of 20 (1 proved           20 of 20 (3 proved           19 of 20
+                           equivalent, 1 set aside)     equivalent, 1 set aside)
+line coverage              99.45% (545 of 548)          99.45% (545 of 548)          99.4% (541 of 544)
+branch coverage            99.03% (204 of 206)          99.03% (204 of 206)          99.0% (204 of 206)
+=========================  ===========================  ===========================  ==================
+
+The draw over all modules is release 2.0's, with its survivors 7 and 25.
+Control mutant 94 survives in A and is proved equivalent in B, as the
+timing of that proof allows. The control draw gained one mutant in the new
+logic, ``launch`` stuck at 1 at the lane copies' load, which the step run
+catches, and a mutant of ``lane_rst_n[0]`` is caught by the step run as
+well. No survivor is new, so no stimulus was added to the cases.
+
+Each change has faults of its own in both configurations, each seen to
+fail on its check:
+
+===============================  ===========================================  ===================  ========================================
+fault                            bad input                                    check                first failure
+===============================  ===========================================  ===================  ========================================
+``bank_local_reset.patch``       the banks on a reset one cycle behind        testbench            ``clock edge on port 0 with both ports``
+                                 ``rst_n``, like the lanes                                         ``deselected`` on all 8 banks, then map
+                                                                                                   beats against the model, in 11 runs
+``lane_reset_late``              lane 3's reset two cycles behind ``rst_n``   ``make gate-check``  ``lane 3 cycle 9: 1 edges, expected 0``
+``lane_gate_without_reset``      lane 1's gate enable without its reset term  ``make gate-check``  ``lane 1 cycle 2: 0 edges, expected 1``
+``sweep_height_other_buffer``    lane 2's height copy from the other buffer   testbench            map beats against the model, in 9 runs
+``threshold_copy_never_loaded``  lane 1's threshold copy never loaded         testbench            map beats against the model, in 11 runs
+===============================  ===========================================  ===================  ========================================
+
+The testbench passes the two lane reset faults: they change no port, and
+the simulator starts every register at zero, so a gate that stays shut in
+reset shows nothing. The four-state simulation passes them on the RTL as
+well, since a change from 0 to unknown on a gated clock counts as an edge
+there. Only the lane gate check sees them. The four-state simulation also
+passes the banks on a delayed reset: address 0 of each bank holds unknowns
+after reset, but it judges only the control outputs and the map beats'
+unknown bits, and no map beat shows one.
+
 Spare cells, scan and the lane gates
 ------------------------------------
 
@@ -411,7 +467,7 @@ fault                             bad input                                     
                                   flop's ``D``
 ``spare_input_open``              an input of a spare taken off its tie           ``make spare-report``        ``input B is open``
 ``spare_output_used``             a spare's output joined to logic                ``make spare-report``        ``output Y drives u_status.stat_overrun``
-``scan_chain_cut``                a scan input of chain 2 tied low in the final   ``make scan-sim``            ``chain 2: the first bit did not arrive``
+``scan_chain_cut``                a scan input of chain 4 tied low in the final   ``make scan-sim``            ``chain 4: the first bit did not arrive``
                                   netlist
 ``lane_gate_open_in_netlist``     lane 2's gate held open in the final netlist    ``make gate-check``          ``GATE CHECK FAIL on: netlist``
 ================================  ==============================================  ===========================  ==========================================

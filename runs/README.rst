@@ -69,6 +69,25 @@ s24   a87e782     record sign-off    +0.440        0       +0.088      0        
 s25   a87e782     same, rev. B       +0.640        0       +0.114      0         0      444,749      47.72%
 s26   3389be5     release, v2.0      +0.440        0       +0.088      0         0      443,060      42.57%
 s27   3389be5     same, rev. B       +0.640        0       +0.114      0         0      444,749      47.72%
+a11   -           routed, 10 ns      -0.035        -0.062  +0.119      -         0      -            42.79%
+a12   -           routed, 10 ns      +0.004        0       +0.114      -         0      -            42.74%
+a13   -           routed, 10 ns      +0.009        0       +0.114      -         0      -            42.74%
+a14   -           routed, 10 ns      +0.020        0       +0.124      -         0      -            42.77%
+q12   -           parasitics, a14    -             -       -           -         -      -            -
+a15   -           routed, 10 ns      +0.020        0       +0.127      -         0      -            -
+a15b  -           ECO stage, failed  -             -       -           -         -      -            -
+a15c  -           routed, 10 ns      -0.009        -       +0.142      -         0      -            -
+a15d  -           clock tree only    -             -       -           -         -      -            -
+a15e  -           clock tree only    -             -       -           -         -      -            -
+a16   -           routed, 10 ns      -0.029        -       +0.119      -         0      -            42.80%
+a17   -           routed, 10 ns      +0.146        0       +0.112      -         0      -            42.77%
+b6    -           same, rev. B       -0.008        -       +0.111      -         0      -            48.06%
+q13   -           slack, clocks, B   +0.275        0       +0.113      -         -      -            -
+a18   762dba3     routed, 10 ns      +0.089        0       +0.112      -         0      -            42.77%
+b7    762dba3     same, rev. B       -0.060        -       +0.108      -         0      -            48.07%
+s28   762dba3     record, faults     +0.399        0       +0.114      -         0      456,354      42.77%
+s29   762dba3     same, rev. B       +0.247        0       +0.110      -         0      465,076      48.07%
+q14   -           faults, s28/s29    -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -126,6 +145,30 @@ release commit of 1.2, 0ba51a7, tagged ``v1.2``, from a clean checkout with
 then the two ECO layouts (s20, s21). All four passed, and the ECO layouts'
 DEFs and GDS equal those of s16 and s17.
 
+Runs from a11 on are of release 3.0, at 10 ns. a11 to a18 are layouts of
+revision A in the working tree, in that order, with the clock tree's
+register spread as the main figure; record r11 gives each change and its
+spread on both extractions. a11 to a16 ran before the commits that hold
+their changes (a12 and a13 before 5000dc7, a14 to a16 before 53e7139), so
+their commit is not given. a17 and b6 ran on the synthesis and flow that
+31fe790 and 53e7139 then committed, before the flow's slew step; a18 and b7
+on the content of 762dba3, whose clean checkout repeated a18 in s28.
+The flow's setup of b6 and b7 is negative where sign-off's is positive
+(q13 on b6: +0.275 ns). a15b stopped in the ECO stage on a destroyed
+instance; a15d and a15e were stopped after their tree and its first trim
+figure (record r11). Overflow was not recorded for these runs. q12 is the
+sign-off extraction of a14 alone, and q13 the checks slack, clocks and
+electrical on b6 (all passed, clock slew 147.29 ps at tt).
+
+s28 and s29 are ``make signoff SIGNOFF_FLAGS=--record`` at 762dba3 from a
+clean checkout with ``build/`` empty (41 minutes). Both failed the faults
+check on ``scan_chain_cut`` alone, whose expected message named chain 2
+while the cut flop is on chain 4 in release 3.0; every other check and own
+check passed. q14 ran ``--only faults`` in the same checkout with the
+message corrected: 40 of 40 on each configuration. ``runs/signoff.csv``
+holds s28's and s29's figures, and ``s28_worst_paths.rpt`` and
+``s29_worst_paths.rpt`` are copies of that run's path reports.
+
 Records
 -------
 
@@ -147,6 +190,10 @@ Records
   flag and held status flags in the RTL, spares by a distance rule and on
   the scan chains, the clock tree to 0.15 ns of register skew, and its
   sign-off runs (q10 on).
+- ``r11_speed_grade_3_0.rst``: the 100 MHz speed grade of release 3.0:
+  the trial synthesis of the binning unit, the 10 ns worklist, local resets
+  and lane copies, the clock tree on sign-off's extraction, and its
+  sign-off runs (a11 on).
 - ``r07_closure.rst``: both revisions judged at one commit (s6 to s9), SRAM
   input slew, revision B's clock tree, worst paths per class, clock gates
   and the own checks' faults.

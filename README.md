@@ -7,71 +7,72 @@ azimuth (64 sectors) and ground range (32 bins) into one of two grid buffers,
 and, at the end of each frame, sweeps the buffer with four lanes that label
 every cell observed, filled, occluded or unknown. The map leaves the east
 port as 512 beats of four cells. It is one flat sky130hd block of about
-33,000 cells and eight 512x32 SRAM macros, closed at 80 MHz, with a second
-layout (revision B) that gives up a strip along the north edge.
+40,000 cells and eight 512x32 SRAM macros, closed at 100 MHz (80 MHz
+through release 2.0), with a second layout (revision B) that gives up a
+strip along the north edge.
 
 ![Layout of revision A](runs/layout_a.png)
 
-**Status:** release 2.0 is a base-layer spin of both revisions. Its RTL
-holds the north status flags `stat_overrun` and `stat_cfg_error` until the
-map is out (release 1.2's change, made in metal then) and sets the step flag
-at a steep gap in all four sweep lanes. Spare cells now lie within 100 um of
-the lanes' window, decision and output registers, the egress and the status
-unit for each core kind, and the spare flops are on the scan chains and on
-ungated clock leaves. The register skew is 0.141 ns (A) and 0.116 ns (B)
-against a target of 0.15 ns. One `make signoff SIGNOFF_FLAGS=--record` from
-a clean checkout of a87e782 with `build/` empty gave `SIGNOFF PASS` on both
-revisions (s24, s25), and every own check passed. Release 2.0 is commit
-3389be5, tagged `v2.0`, whose `--release` runs s26 and s27 passed as well
-(see Releases). Runs are listed and all runs in [runs/README.rst](runs/README.rst)
-with the record [runs/r10_release_2_0.rst](runs/r10_release_2_0.rst). The
-picture is made by `make image` from revision A's final layout (revision B:
+**Status:** release 3.0 is the block's 100 MHz speed grade: release 2.0's
+function, cycle for cycle at every port, closed at 10 ns in both revisions
+with the same outline, pins, pin order, power grid and port budgets in ns.
+The lanes and the accumulator take their reset from local registers one
+cycle behind `rst_n`, each lane reads its own copy of the sweep values, and
+synthesis builds the arithmetic for 10 ns. The ECO stage trims the clock
+tree on the extraction that sign-off uses. One `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 762dba3 with `build/` empty
+(s28, s29) passed every check and every own check but one fault, whose
+expected message still named release 2.0's scan chain; with the message
+corrected the faults check passed 40 of 40 on each configuration (q14).
+The release runs are listed under Releases. Release 2.0 (3389be5, tag
+`v2.0`) stays the 80 MHz grade. Runs are listed in [runs/README.rst](runs/README.rst) with the record
+[runs/r11_speed_grade_3_0.rst](runs/r11_speed_grade_3_0.rst). The picture
+is made by `make image` from revision A's final layout (revision B:
 `runs/layout_b.png`).
 
 ## Targets and results
 
-Figures of the record runs s24 (revision A) and s25 (revision B) at
-a87e782, on sign-off's extraction.
+Figures of the record runs s28 (revision A) and s29 (revision B) at
+762dba3, on sign-off's extraction, with release 2.0's (s24, s25, at
+12.5 ns) beside them.
 
-| target | specification | revision A (s24) | revision B (s25) |
-|---|---|---|---|
-| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 12.5 ns, setup slack >= 0 | setup +0.440 ns | setup +0.640 ns |
-| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | hold +0.088 ns | hold +0.114 ns |
-| scan shift on `scan_clk` | 25 MHz | shift setup +16.88 ns, hold +0.088 ns | shift setup +16.22 ns, hold +0.114 ns |
-| scan capture on `scan_clk`, `scan_en` timed | 25 MHz | capture setup +15.60 ns, hold +0.088 ns | capture setup +14.53 ns, hold +0.114 ns |
-| scan chains | 8, lengths within 5% | 8 chains of 617 to 627 flops, the 94 spare flops among them (`make scan-sim`) | the same chains |
-| register skew at ss on sign-off's extraction | at most 0.15 ns (release 2.0's target) | 0.141 ns (routed repair 0.095, ECO stage 0.095 on the flow's extraction) | 0.116 ns (0.127, 0.146) |
-| spare cells | about 1.5 to 2% of the cells; each listed register within 100 um of a free spare of each core kind | 611 in 47 clusters, 1.8%; worst distance 96.3 um (`buf_8`) | worst 93.0 um (`buf_8`) |
-| clock gates on the grid banks and sweep lanes | present, closed while idle | 8 bank gates (every bench run), 4 lane gates on the RTL and the final netlist (`make gate-check`) | the same |
-| west input delay | 5.0 ns | in every mode's constraints | the same |
-| east and north output delay | 6.25 ns, 5.6 ns | in every mode's constraints | the same |
-| latency, frame end to first map beat | at most 28 cycles | 27 cycles (testbench, workload run) | same netlist |
-| throughput | 1 point per cycle | 1000 points per 1,000 cycles | same netlist |
-| sweep of one grid with 4 lanes | 512 cycles | 512 cycles | same netlist |
-| outline | about 2:1 at 42% (A), 47% (B); die at most 6,665,000 um2 (A), 5,933,000 um2 (B) | die 3640.90 x 1830.56 um (6,664,886 um2), 42.57% | die 3640.90 x 1629.28 um (5,932,046 um2), 47.72% |
-| layers | signals met1 to met4, met5 power only | routed so; `check_floorplan` and sign-off | the same |
-| SRAM input slew | none stated; the SRAM view's tables end at 0.04 ns | held to 0.2 ns (estimate) | the same |
-| static IR drop, SRAMs at 10 mW | within 3% per rail | 11.3 mV, 0.63%, fed at the met5 strap ends | 11.4 mV, 0.63% |
-| DRC, LVS | clean | 0 violations, LVS pass | the same |
-| size | about 35,000 cells | 33,399 cells in the synthesized netlist, which the layouts hold | the same netlist |
+| target | specification | A, 3.0 (s28) | B, 3.0 (s29) | A, 2.0 (s24) | B, 2.0 (s25) |
+|---|---|---|---|---|---|
+| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 10.0 ns (12.5 ns through 2.0), setup slack >= 0 | +0.399 ns | +0.247 ns | +0.440 ns | +0.640 ns |
+| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.114 ns | +0.110 ns | +0.088 ns | +0.114 ns |
+| scan shift on `scan_clk` | 25 MHz | setup +16.91 ns | +17.29 ns | +16.88 ns | +16.22 ns |
+| scan capture on `scan_clk`, `scan_en` timed | 25 MHz | setup +15.68 ns | +15.02 ns | +15.60 ns | +14.53 ns |
+| scan chains | 8, lengths within 5% | 8 chains of 631 to 640 flops, the 94 spare flops among them (`make scan-sim`) | the same chains | 617 to 627 | the same |
+| register skew at ss on sign-off's extraction | at most 0.15 ns | 0.123 ns | 0.100 ns | 0.141 ns | 0.116 ns |
+| clock insertion, mean at ss | reported, not bounded | 4.208 ns | 4.491 ns | 4.445 ns | 4.945 ns |
+| spare cells | each listed register within 100 um of a free spare of each core kind | 611 in 47 clusters, 1.5% of the cells; worst 86.7 um (`buf_8`) | worst 90.3 um (`buf_8`) | 96.3 um | 93.0 um |
+| clock gates on the grid banks and sweep lanes | present, closed while idle | 8 bank gates (every bench run), 4 lane gates on the RTL and the final netlist (`make gate-check`) | the same | the same | the same |
+| west input, `rst_n` | 5.0 ns each | in every mode's constraints | the same | `rst_n` as 40% of 12.5 ns | the same |
+| east and north output delay | 6.25 ns, 5.6 ns | in every mode's constraints | the same | the same | the same |
+| latency, frame end to first map beat | at most 28 cycles | 27 cycles (testbench, workload run) | same netlist | 27 cycles | same netlist |
+| throughput | 1 point per cycle | 1000 points per 1,000 cycles | same netlist | the same | same netlist |
+| outline | die at most 6,665,000 um2 (A), 5,933,000 um2 (B) | 3640.90 x 1830.56 um, 42.77% | 3640.90 x 1629.28 um, 48.07% | 42.57% | 47.72% |
+| layers | signals met1 to met4, met5 power only | routed so; `check_floorplan` and sign-off | the same | the same | the same |
+| static IR drop, SRAMs at 10 mW | within 3% per rail | 12.16 mV, 0.68% | 12.20 mV, 0.68% | 11.3 mV | 11.4 mV |
+| power on the workload | reported | 150.25 mW at 100 MHz | 150.32 mW | 134.03 mW at 80 MHz | 134.47 mW |
+| DRC, LVS | clean | 0 violations, LVS pass | the same | the same | the same |
+| size | about 35,000 cells, at most 70,000 | 40,031 cells in the synthesized netlist, which the layouts hold | the same netlist | 33,399 | the same |
 
 Every figure through the SRAMs rests on a typical-only view with derates and
 on tables extrapolated beyond 0.04 ns at their inputs, so it is an estimate.
-Power on the workload is 134.03 mW (A) and 134.47 mW (B), of which 97.2 mW
-are the SRAMs.
+Power on the workload at 100 MHz is 150.25 mW (A) and 150.32 mW (B), of
+which 101.4 mW are the SRAMs; at 80 MHz release 2.0 took 134.03 and
+134.47 mW, of which 97.2 mW were the SRAMs.
 
-The README of release 1.1 and 1.2 gave 33,268 cells for the 1.1 netlist and
-31,925 for the netlist synthesized from 1.2's patched RTL. Both were
-synthesized again here with the same script and settings: each repeats to
-the byte, at any thread count and with either file list, keeps the same
-4,895 registers, and meets the clock by the estimate. The difference lies
-spread over the whole design (654 cells fewer in the rotation unit, 474 in
-the lanes, 3 in the status unit whose RTL changed), because synthesis draws
-the mapping anew when the text changes: with eight seeds the 1.1 RTL gives
-31,818 to 33,268 cells and the patched RTL 31,925 to 33,125. Counts of
-netlists from different RTL compare only to within about 4%. Release 2.0's
-netlist has 33,399 cells (33,389 without buffers and ties), and its layouts
-hold it.
+Synthesis for 10 ns gives 40,031 cells (FLOW-040 counts 40,039 with the
+buffers it leaves to layout) where release 2.0's netlist at 12.5 ns had
+33,399. The 96 new registers are the lane copies of the sweep values and
+the local resets add five. The rest is arithmetic built for the shorter
+period: wider carry networks and product trees in the CORDIC, rotation,
+slope-key and gap-fill logic, and 0.4 ns of margin on the CORDIC
+registers. Synthesis draws the mapping anew when the text changes, so
+counts of netlists from different RTL compare only to within about 4%
+(record r10, section Synthesis count). The ceiling is 70,000.
 
 ## Building
 
@@ -86,7 +87,9 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 |---|---|
 | `make ci` | the test command: model self-test, testbench with coverage and mutants, flow through global placement with the floorplan and scan checks, lane clock gate check on the RTL and that netlist, equivalence of that netlist with the RTL, early sign-off of the constraints and taps |
 | `make synth` | synthesis into `build/synth/` |
-| `make finish` | every layout stage into `build/jongsong_dem/` (revision B: `REVISION=B`); fails on a register skew over 0.15 ns on the flow's extraction |
+| `make finish` | every layout stage into `build/jongsong_dem/` (revision B: `REVISION=B`); the ECO stage trims the clock tree on OpenROAD's extraction; fails on a register skew over 0.15 ns on the flow's extraction |
+| `make trial-bin` | the binning unit synthesized alone at 10 ns and at `TRIAL_PERIOD` (8.5 ns) |
+| `make worklist WORKLIST_OLD="A=... B=..."` | the 10 ns worklist: endpoints under +2.5 ns at the old period in the named sign-off runs, by group, with their slack in this checkout's sign-off runs |
 | `make signoff` | both revisions from a clean checkout to GDS, the sign-off command on both, the own checks, the path and SRAM slew reports and the clock report by stage on sign-off's extraction; `SIGNOFF_FLAGS=--release` or `--record` pass on. When `eco/` holds a plan for a change in metal, it also holds the base layouts to `eco/base.sha256`, applies the change and judges the ECO layouts as a second pair |
 | `make eco-source`, `make metal-eco` | the patched copy of a change in metal (`build/eco/src`) and the change on a revision's final layout (`build/jongsong_dem_eco`, `REVISION=B`: `_b_eco`); used when `eco/` holds patches and a plan |
 | `make mask-diff`, `make clock-wiring`, `make base-checksum` | GDS layers changed by a change in metal, clock nets' wiring compared, base layouts held to `eco/base.sha256` (`make base-checksums` writes it) |
@@ -99,8 +102,8 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 `build/` may be a link to a cache folder. Every stage is redone when the
 content of its inputs changes. The layouts of both revisions take about 3
-minutes, and `make signoff` from a clean checkout took 40 minutes on 15
-cores (s24 and s25), in up to 37 GB. Magic, which the sign-off command runs
+minutes at 8 threads, and `make signoff` from a clean checkout took 41
+minutes on 15 cores (s28 and s29), in up to 37 GB. Magic, which the sign-off command runs
 for LVS, crashes when `HOME` is not set at all, so `make signoff` sets it
 empty in that case.
 
@@ -139,15 +142,25 @@ but `nor2_2` and `xor2_2`, and its step-flag forms needed a second NAND2, so
 projection, five with the accumulator and grid control, and 36 cover the
 lanes' window, decision and output registers, the egress and the status
 unit, so that each of those registers lies within 100 um of a free spare of
-each core kind (worst: 96.3 um in A, 93.0 um in B, both `buf_8`). None is
-near the ends of a column channel or in the north strip. Inputs are tied
-low and outputs are open. The spare flops are on the scan chains (`D` tied,
-`Q` to the next scan input only) and hang on ungated `clk` leaves that
-ordinary flops share, with a stub of at most 250 um. The specification
-(section Spare cells) gives the reasons for the mix and the rule for using
-a spare flop, and the integration notes give the groups.
+each core kind (worst in 3.0: 86.7 um in A, 90.3 um in B, both `buf_8`).
+None is near the ends of a column channel or in the north strip. Inputs are
+tied low and outputs are open. The spare flops are on the scan chains (`D`
+tied, `Q` to the next scan input only) and hang on ungated `clk` leaves of
+at least four ordinary flops, with a stub of at most 250 um (178.7 um in A,
+235.5 um in B, by the clock report). The specification (section Spare cells) gives the reasons
+for the mix and the rule for using a spare flop, and the integration notes
+give the groups.
 
 ## Releases
+
+Release 3.0 is the 100 MHz speed grade of release 2.0: the same function,
+cycle for cycle at every port, in the same outlines with the same pins, pin
+order, power grid and port budgets in ns. Its record runs are s28 and s29 at
+762dba3. Its release commit and runs are given in
+[runs/r11_speed_grade_3_0.rst](runs/r11_speed_grade_3_0.rst). A top built
+for release 2.0 must take 3.0's views, since the trees and therefore the
+port timing and insertion delay changed (integration notes, sections Clock
+and Port timing).
 
 Release 2.0 is a base-layer spin of both revisions in the locked outlines,
 with the same pins, pin order, macro places and power grid as release 1.x.
@@ -194,32 +207,36 @@ the tags finds both releases by these commits.
 
 ## Open items and weaknesses
 
-- Register skew meets its target with little margin in revision A (0.141
-  ns on 0.15). The flow's extraction reads the clock nets differently from
-  sign-off's (about 17% more capacitance, varying from net to net), so the
-  routed repair's 0.095 ns becomes 0.141 ns at sign-off. The flow's own
-  check judges its own extraction, and only `make clock-stages` in `make
-  signoff` judges sign-off's.
-- Small leaves stay in the tree: revision B's earliest leaves hold five to
-  seven flops, and it has ten leaves of two to four. Merging leaves of
-  fewer than five flops into their neighbours made the register skew worse
-  (revision A 0.194 ns on the flow's extraction), as did larger sink
-  clusters (0.185 ns), so neither is in the flow.
-- Spare flop clock stubs reach 227 um (A) and 195 um (B) against their bound
-  of 250 um, since the lanes' registers are gated and the nearest shared
-  ungated leaf can lie that far. In revision B the routed repair left four
-  spare flops alone on two leaves; the ECO stage moves them to the nearest
-  shared leaf and sizes that leaf's `clkbuf_4` up.
+- The register skew is judged on sign-off's extraction, which differs from
+  the layout program's by 0.05 to 0.16 ns in a register's clock arrival,
+  branch by branch. The ECO stage therefore extracts the routed layout with
+  OpenROAD for its clock trim, and only `make clock-stages` in `make
+  signoff` judges sign-off's figure; the flow's own check reads its own
+  extraction.
+- The trim sizes clock buffers one step at a time; a step of an upper
+  buffer moves hundreds of registers by 0.05 to 0.2 ns, so the trim stops
+  near 0.10 to 0.12 ns. Moving registers between leaves, tried as a finer
+  step, made the spread worse (record r11).
+- Revision B's worst setup on the flow's extraction is -0.060 ns at the end
+  of the flow while sign-off reads +0.247 ns. The flow does not stop on
+  setup, so only sign-off judges it.
+- The reset into the banks' macro block and clock gate enable stays on
+  `rst_n` for the post-reset clear, and sets revision A's worst setup path
+  (+0.399 ns).
+- Spare flop clock stubs reach 178.7 um (A) and 235.5 um (B) against their
+  bound of 250 um, and spare flops may hang on leaves of four ordinary flops
+  (six through release 2.0).
 - The two-lane build is not built (LANES = 4 only), so design review row 7
   has no test.
 - Lane 2's last-cell marker stuck at 0 keeps that lane's clock gate open;
   the bench can't see it (mutant survivor), `make gate-check` catches it on
-  the RTL and the netlist.
+  the RTL and the netlist. The lane reset faults, too, are seen only by the
+  lane gate check.
 - Every SRAM figure is an estimate (typical-only view, derates 1.73 and
   0.65, inputs beyond the tables' 0.04 ns).
 - The LEF abstract shows each met5 strap as a pin along its whole length,
   while the block was analysed only as fed at the strap ends.
-- Hold margin is +0.088 ns (A) and +0.114 ns (B) at ff, set by scan data
+- Hold margin is +0.114 ns (A) and +0.110 ns (B) at ff, set by scan data
   hops.
 - The CI flow stops at global placement, before the spares are placed and
   chained, so its equivalence check runs on a netlist without them. The
