@@ -553,9 +553,9 @@ the placement stage, once their clusters stand: each goes into the hop after
 its nearest chain flop, on a chain that holds at most an even share plus 3.
 Its ``SCD`` takes the hop, its ``Q`` drives the next flop's ``SCD`` and
 nothing else, its ``SCE`` shares its predecessor's scan enable net, and its
-``D`` stays tied low. The 4,895 functional and 94 spare flops form 8
-chains of 617 to 627 flops, within 5% of each other, so scan tests the spare
-flops too. ``scan_en`` is distributed by a buffer tree. Shift runs
+``D`` stays tied low. The 4,996 functional and 94 spare flops form 8
+chains of 631 to 640 flops in release 3.0 (617 to 627 in 2.0), within 5% of
+each other, so scan tests the spare flops too. ``scan_en`` is distributed by a buffer tree. Shift runs
 on ``scan_clk`` at 25 MHz with ``test_mode`` high, which opens every clock
 gate and deselects the SRAMs.
 
@@ -626,10 +626,11 @@ sweep: lanes, egress and status        36        a cover of the registers of the
                                                  centre before legalization
 =====================================  ========  ==========================================
 
-The 47 clusters hold 611 cells, 1.8% of the 33,399 cells of the
-synthesized netlist (release 1.x: 494 in 38 clusters, 1.5%). The cover
-reaches every listed register within 81.2 um of a cluster centre in
-revision A and 83.3 um in revision B; 32 clusters needed 84 um and more.
+The 47 clusters hold 611 cells, 1.5% of the 40,031 cells of release 3.0's
+synthesized netlist (2.0: 1.8% of 33,399; release 1.x: 494 in 38
+clusters, 1.5%). The cover reaches every listed register within 79.1 um
+of a cluster centre in revision A and 78.7 um in revision B (s28, s29;
+2.0: 81.2 and 83.3 um).
 Release 1.x's clusters inside the east pins and below the north pins are
 gone, since no ungated leaf lies within reach of their flops and the cover
 serves the egress and status registers. The sweep
