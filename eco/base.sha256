@@ -1,4 +1,4 @@
-b6cee19546603e31da76642ae50dde75cea2a448bc33c4eee524ad05fd2e613f  def      build/jongsong_dem/final.def
-871f9accd2e2cb2ffce1dd90d45b4077cea528c2557746ba33a67eb445f1ab54  content  build/jongsong_dem/final.gds
-0cbb2168708bbe98bc48542d7a9a7c94ac8b530c7efc23560fa16130a4212aa6  def      build/jongsong_dem_b/final.def
-67f02099a2fddf8526162860ad97954d34b71f4a8be783e9d66a3abcbd9d8f24  content  build/jongsong_dem_b/final.gds
+cb15203a3c5238a3730c92368e24fa394f7830d8e6bebb45d47e6a5bd493aaee  def      build/jongsong_dem/final.def
+ca80d455dbd6a8f9db3e273331cf56d41ff2abd2f5184531d0011985c7e1e92e  content  build/jongsong_dem/final.gds
+f90564f19adf35f975a7cc2a6678511dfc5da0d453b3893334b499936acbc1b1  def      build/jongsong_dem_b/final.def
+dc318ca90fecf469b01e8e4799d885f7a272cac61b6c528baca044da5530fe96  content  build/jongsong_dem_b/final.gds
