@@ -9,9 +9,12 @@ set of scan chains: revision A uses the full outline, and revision B gives a
 full-width strip along the north edge to the visual-odometry block.
 
 These notes hold what the hand-off package does not show by itself. Figures
-name the run that made them. Release 2.0's layouts are judged in s24
-(revision A) and s25 (revision B), the record runs of one ``make signoff``
-from a clean checkout, whose release runs are named in the run table.
+name the run that made them. Release 3.0's layouts are judged in s28
+(revision A) and s29 (revision B), the record runs of one ``make signoff``
+from a clean checkout of 762dba3, and again in the release runs s30 and
+s31 and their repeat s32 and s33 at the release commit 9e85212, whose
+final DEFs equal those of s28 and s29 byte for byte. The packages behind
+the tables are ``make views`` on s32 and s33.
 
 Outline
 -------
@@ -27,7 +30,7 @@ item                         revision A              revision B
 die (um)                     3640.90 x 1830.56       3640.90 x 1629.28
 core (um)                    3620.66 x 1808.80       3620.66 x 1607.52
 north strip (um)             held free, 201.28       ceded
-utilization, routed          42.57% (s24)            47.72% (s25)
+utilization, routed          42.77% (s28)            48.07% (s29)
 ===========================  ======================  ======================
 
 The strip height is the height at which revision B's own cells, taps and
@@ -112,36 +115,43 @@ Clock
 
 ``clk`` and ``scan_clk`` meet in one mux at the root, so both see the same
 tree. The insertion delay below counts from the ``clk`` pin to the register
-clock pins, with the 5% on-chip variation, from the release 2.0 packages
-(``make views`` on the layouts and sign-off runs s26 and s27 of the release
-commit, whose layouts equal those of s24 and s25). The Liberty's
+clock pins, with the 5% on-chip variation, from the release 3.0 packages
+(``make views`` on the layouts and sign-off runs s32 and s33 of the release
+commit, whose layouts equal those of s28 and s29). The Liberty's
 ``max_clock_tree_path`` and ``min_clock_tree_path`` carry the latest and the
 earliest arrival. Sign-off's own insertion figure is counted differently,
 and includes the driving cell that the constraints put on ``clk``
-(``clkbuf_8``).
+(``clkbuf_8``). Insertion is reported, not bounded.
 
 ========  ================================  ================================
 corner    revision A, ns                    revision B, ns
           earliest / mean late / latest     earliest / mean late / latest
 ========  ================================  ================================
-ss        4.136 / 4.632 / 4.723             4.598 / 5.160 / 5.388
-tt        2.293 / 2.572 / 2.631             2.539 / 2.835 / 2.955
-ff        1.523 / 1.715 / 1.753             1.669 / 1.866 / 1.929
+ss        3.923 / 4.386 / 4.562             4.174 / 4.682 / 4.777
+tt        2.142 / 2.407 / 2.489             2.296 / 2.590 / 2.637
+ff        1.408 / 1.590 / 1.648             1.521 / 1.721 / 1.760
 ========  ================================  ================================
 
-Revision B's tree is about 0.5 ns longer than revision A's at ss (release
-1.2: 0.08 ns shorter). Both trees were built for skew alone, and revision
-B's has more, smaller leaves (438 against 299) at the same depth of 13 levels. The top
-must take each revision's own views, and a top that must serve both
-revisions balances its tree to the later one.
+Against release 2.0 (s26, s27) the mean late arrival at ss fell by
+0.246 ns (A) and 0.478 ns (B). The clock gates are now held at
+``sdlclkp_4`` through the tree step, where the tree builder had left 17 of
+the 24 gates at ``sdlclkp_1``, and the stronger gates drive their branches
+faster (record r11, section Clock tree). Revision B's tree is still about
+0.3 ns longer than revision A's at ss (release 2.0: 0.5 ns), with 12 to 14
+levels against 10 to 11; A's tree ends in 406 leaf nets and B's in 350
+(counted in the final DEFs of s32 and s33). The top must take each
+revision's own views, and a top that must serve both revisions balances
+its tree to the later one. A top built for release 2.0 must be balanced
+again.
 
-Skew at the registers is 0.141 ns in revision A (s24) and 0.116 ns in
-revision B (s25), against 0.182 and 0.211 ns in release 1.2. It is the
-spread of the rising ``clk`` arrival over the 4,989 register clock pins at
+Skew at the registers is 0.123 ns in revision A (s28) and 0.100 ns in
+revision B (s29), against 0.141 and 0.116 ns in release 2.0. It is the
+spread of the rising ``clk`` arrival over the 5,090 register clock pins at
 ss on sign-off's extraction, the SRAM pins aside, as ``make clock-stages``
-reports it. Each spare flop hangs on an ungated leaf that it shares with
-ordinary flops. Sign-off's insertion figure is 4.445 ns (s24) and 4.945 ns
-(s25) at ss.
+reports it; s32 and s33 gave the same figures. Each spare flop hangs on an
+ungated leaf that it shares with ordinary flops. Sign-off's insertion
+figure is 4.208 ns (s28) and 4.491 ns (s29) at ss, against 4.445 and
+4.945 ns in release 2.0.
 
 Timing views
 ------------
@@ -206,27 +216,32 @@ The clock ports are taken as driven by a ``clkbuf_8`` and the other inputs by
 a ``buf_2``.
 
 Against the ``clk`` pin the ports need the figures below. Each is the worst
-port of its group in ns, from the release 2.0 package of each revision
-(``make views`` on s26 and s27) and its comparison with sign-off's own
+port of its group in ns, from the release 3.0 package of each revision
+(``make views`` on s32 and s33) and its comparison with sign-off's own
 timing of the same layout, database and parasitics. In every row the
 Liberty equals sign-off within 1 ps, and no arc is kinder than sign-off
 (``jongsong_dem_liberty_check.rpt``, 0 defects on each). The early
 clock-to-output comes from the early view. A negative setup means that data
-may arrive after the clock edge at the pin. Against release 1.2, revision
-B's longer tree moves its setup figures down and its hold and
-clock-to-output figures up by 0.3 to 0.6 ns at ss.
+may arrive after the clock edge at the pin. Against release 2.0 (s26, s27)
+the data ports' figures move by 0.26 to 0.84 ns (A) and 0.47 to 1.01 ns
+(B) at ss: setup up, hold and clock-to-output down. The shorter trees
+account for 0.25 ns (A) and 0.48 ns (B) of it (see Clock); the status
+outputs, which move most, have paths built again for 10 ns. ``rst_n`` may
+now arrive up to 0.28 ns (A) and 0.43 ns (B) after the clock edge at the
+pin at ss, where release 2.0 needed it 0.88 and 0.95 ns before, since the
+lanes' and the accumulator's flops have left its tree (see Reset).
 
 ======================================  ======  ======  ======  ======  ======  ======
 check                                   A ss    A tt    A ff    B ss    B tt    B ff
 ======================================  ======  ======  ======  ======  ======  ======
-``pt_*`` setup                          -2.032  -1.275  -0.868  -2.956  -1.703  -1.134
-``pt_*`` hold                           3.605   2.050   1.389   4.151   2.315   1.538
-``rst_n`` setup                         0.883   0.302   0.109   0.948   0.397   0.210
-``rst_n`` hold                          3.865   2.153   1.465   4.151   2.270   1.494
-``map_*`` clock-to-output, late         7.114   3.890   2.565   7.410   4.056   2.668
-``map_*`` clock-to-output, early        5.309   2.927   1.942   5.854   3.186   2.090
-``stat_*`` clock-to-output, late        7.145   3.943   2.611   7.727   4.218   2.770
-``stat_*`` clock-to-output, early       6.105   3.380   2.242   6.269   3.437   2.266
+``pt_*`` setup                          -1.634  -1.054  -0.719  -2.078  -1.290  -0.872
+``pt_*`` hold                           3.342   1.872   1.262   3.621   2.054   1.373
+``rst_n`` setup                         -0.275  -0.107  -0.026  -0.430  -0.272  -0.183
+``rst_n`` hold                          2.805   1.547   1.056   3.617   2.014   1.347
+``map_*`` clock-to-output, late         6.821   3.710   2.428   6.941   3.806   2.509
+``map_*`` clock-to-output, early        4.880   2.667   1.756   5.170   2.861   1.900
+``stat_*`` clock-to-output, late        6.399   3.477   2.282   6.720   3.665   2.421
+``stat_*`` clock-to-output, early       5.266   2.880   1.897   5.576   3.053   2.027
 ======================================  ======  ======  ======  ======  ======  ======
 
 Before the present view scripts, the same comparison failed on every port
@@ -257,19 +272,20 @@ each strap's centre line) and in the package's IR report. The abstract shows
 each strap as a pin along its whole length, but the block has been analysed
 only as fed at the ends.
 
-==========  ==============================  ==============================
-net         revision A (s24)                revision B (s25)
-==========  ==============================  ==============================
-``VPWR``    11.3 mV, 0.63%                  11.4 mV, 0.63%
-``VGND``    9.77 mV, 0.54%                  9.82 mV, 0.55%
-==========  ==============================  ==============================
+==========  ==============================  ==============================  ==========================
+net         revision A (s32)                revision B (s33)                release 2.0 (s24, s25)
+==========  ==============================  ==============================  ==========================
+``VPWR``    12.16 mV, 0.68%                 12.20 mV, 0.68%                 11.3 mV, 11.4 mV
+``VGND``    10.46 mV, 0.58%                 10.55 mV, 0.59%                 9.77 mV, 9.82 mV
+==========  ==============================  ==============================  ==========================
 
 The analysis is static at 1.8 V with ideal supplies at the feed points, each
 SRAM at 10 mW as the specification states and the cells at the activity of
 the testbench's workload run. The worst point is the centre of an SRAM in
-the second column from the west. The drop adds to the chip grid's own drop
-up to the strap ends, which leaves the chip at least 2.37% of the
-specification's 3% per rail. Sign-off runs before s6 fed each strap along
+the second column from the west. At 100 MHz the cells draw more current
+than at 80 MHz, and the drop rose by about 0.9 mV on each rail. The drop
+adds to the chip grid's own drop up to the strap ends, which leaves the
+chip at least 2.32% of the specification's 3% per rail. Sign-off runs before s6 fed each strap along
 its whole pin and read 1.54 mV (0.085%). ``make views IR_RUN=DIR`` takes the
 IR drop from another run of the same layout.
 
@@ -293,20 +309,22 @@ runs from ``scan_in[i]`` to ``scan_out[i]``:
 =====  =====  ===========
 chain  flops  spare flops
 =====  =====  ===========
-0      617    5
-1      619    7
-2      622    10
-3      627    15
-4      625    13
-5      627    15
-6      627    15
-7      625    14
+0      631    6
+1      631    6
+2      636    11
+3      640    15
+4      636    12
+5      640    16
+6      638    14
+7      638    14
 =====  =====  ===========
 
 The chains are numbered west to east, and each chain's pins sit under its
 band. No link inverts the data. The package's ``jongsong_dem.scan`` lists
 each chain's flops in shift order from ``scan_in``, traced in the netlist.
-Revision B has the same chains, flop for flop. In release 1.x the chains
+Revision B has the same chains, flop for flop (both packages of s32 and
+s33). Release 2.0's chains held 617 to 627 flops; release 3.0's lane copies
+and local resets add 101 flops. In release 1.x the chains
 held 612 flops (chains 0 to 6) and 611 (chain 7), without the spare flops.
 
 =============  =============  ===========  ====================================
@@ -359,19 +377,19 @@ Every register of the lanes' window, decision and output stages, of the
 egress and of the status unit lies within 100 um of a free spare of each
 core kind (``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, an inverter,
 ``buf_8`` and ``sdfxtp_1``), on both layouts. The worst distances, by the
-spare report of the record runs, are:
+spare reports of the release 3.0 packages (s32, s33), are:
 
-==========  ==========  ==========
-core kind   A (um)      B (um)
-==========  ==========  ==========
-nand2       79.2        82.8
-nor2        92.6        87.1
-a21oi       85.4        83.9
-o21ai       83.9        85.6
-inverter    73.9        81.4
-buf_8       96.3        93.0
-sdfxtp      84.9        84.3
-==========  ==========  ==========
+==========  ==========  ==========  ==================
+core kind   A (um)      B (um)      2.0, A / B (um)
+==========  ==========  ==========  ==================
+nand2       79.0        80.8        79.2 / 82.8
+nor2        82.4        86.7        92.6 / 87.1
+a21oi       83.7        82.5        85.4 / 83.9
+o21ai       80.9        81.3        83.9 / 85.6
+inverter    82.6        79.2        73.9 / 81.4
+buf_8       86.7        90.3        96.3 / 93.0
+sdfxtp      82.2        84.1        84.9 / 84.3
+==========  ==========  ==========  ==================
 
 Both revisions hold the same spares under the same names
 (``spare_GROUP_CLUSTER_CELL_COPY``), each placed by its own layout, since no
@@ -433,7 +451,7 @@ pin                  x (um)         y, A (um)     y, B (um)
 ===================  =============  ============  ============
 
 Placement, sizing, buffering, the clock tree and routing are redone, so
-revision B has its own timing views. Its tree is about 0.2 ns shorter at ss
-(see Clock), its worst setup slack is +0.261 ns at ss against +0.483 ns in
-revision A (s9, s8), and its port figures differ from revision A's by up to
-0.57 ns (see Port timing). Its met5 grid has four straps fewer per net.
+revision B has its own timing views. Its tree is about 0.3 ns longer at ss
+(see Clock), its worst setup slack is +0.247 ns at ss against +0.399 ns in
+revision A (s29, s28), and its port figures differ from revision A's by up
+to 0.81 ns (``rst_n`` hold at ss; see Port timing). Its met5 grid has four straps fewer per net.

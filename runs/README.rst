@@ -88,6 +88,11 @@ b7    762dba3     same, rev. B       -0.060        -       +0.108      -        
 s28   762dba3     record, faults     +0.399        0       +0.114      -         0      456,354      42.77%
 s29   762dba3     same, rev. B       +0.247        0       +0.110      -         0      465,076      48.07%
 q14   -           faults, s28/s29    -             -       -           -         -      -            -
+s30   9e85212     release, v3.0      +0.399        0       +0.114      -         0      456,354      42.77%
+s31   9e85212     same, rev. B       +0.247        0       +0.110      -         0      465,076      48.07%
+s32   9e85212     release, repeated  +0.399        0       +0.114      -         0      456,354      42.77%
+s33   9e85212     same, rev. B       +0.247        0       +0.110      -         0      465,076      48.07%
+q15   4dffdc0     lock, working tree -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -168,6 +173,19 @@ check passed. q14 ran ``--only faults`` in the same checkout with the
 message corrected: 40 of 40 on each configuration. ``runs/signoff.csv``
 holds s28's and s29's figures, and ``s28_worst_paths.rpt`` and
 ``s29_worst_paths.rpt`` are copies of that run's path reports.
+
+s30 and s31 are ``make signoff SIGNOFF_FLAGS=--release`` at the release
+commit of 3.0, 9e85212, from a clean checkout with ``build/`` empty (38
+minutes): ``SIGNOFF PASS`` on both revisions (31 and 32 checks passed,
+record 17 of 17 and faults 40 of 40 on each), every own check passed, and
+both final DEFs equal those of s28 and s29. The machine that held their
+build folder was replaced, so s32 and s33 repeat them on the new machine
+from a clean checkout of the same commit: the same verdicts, counts, final
+DEFs and figures. ``s32_s33_release_verdicts.txt`` holds each check's
+verdict line of s32 and s33. In a clean checkout the command finds no
+locked limits beside it and reports the lock check not applicable; q15 ran
+``--only lock`` in the working tree, where it passed 3 of 3 on each
+configuration.
 
 Records
 -------

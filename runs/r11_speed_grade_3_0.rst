@@ -364,19 +364,45 @@ mean and latest arrivals of each revision from the release packages.
 Release
 -------
 
-The release commit adds to 762dba3 only this record, the documents, the
-run table and the record figures, and the corrected message of
-``scan_chain_cut``. ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of it with ``build/`` empty is named s30 (A) and s31 (B). Its
-verdicts, the packages and their check, and the tag ``v3.0`` follow in the
-commits after it.
+The release commit 9e85212 adds to 762dba3 only this record, the
+documents, the run table and the record figures, and the corrected message
+of ``scan_chain_cut``. ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of it with ``build/`` empty (s30, s31) took 38 minutes:
+
+- s30: ``SIGNOFF PASS jongsong_dem: 31 passed; not applicable: lock,
+  frozen, levels``, record 17 of 17, faults 40 of 40, goals 5 of 5;
+- s31: ``SIGNOFF PASS jongsong_dem-b: 32 passed; not applicable: lock,
+  levels``, record 17 of 17, faults 40 of 40, frozen 5 of 5, goals 6 of 6;
+- every own check passed (``make signoff: every part passed, pairs
+  base``), and both final DEFs equal those of s28 and s29 byte for byte.
+
+``make views`` on s30 and s31 passed the package check, 51 of 51 items on
+each revision, with 0 defects in the Liberty against sign-off, and ``make
+check-views`` 109 of 109. ``make base-checksums`` in that checkout wrote
+``eco/base.sha256``, the base of the next change in metal (4dffdc0). A
+clean clone of 9e85212 passed ``.ci/run`` with an empty ``HOME`` in 4
+minutes 50 seconds.
+
+The build folder of s30 and s31 was lost with the machine, so the release
+run was made again on its replacement from a clean checkout of 9e85212
+with ``build/`` empty (s32, s33, 38 minutes, 15 cores): the same verdicts
+and counts as s30 and s31, every own check passed, final DEFs byte for
+byte those of s28 to s31 (A ``cb15203a...``, B ``f90564f1...``), register
+skew on sign-off's extraction 0.123 and 0.100 ns, and ``make
+base-checksums`` wrote the same four checksums. ``make views`` on s32 and
+s33 passed 51 of 51 on each, and ``make check-views`` 109 of 109; the
+integration notes take their tables from these packages, whose port and
+clock figures equal those read from the packages of s30 and s31.
+
+The tag ``v3.0`` is set on 9e85212, the commit where ``--release`` passed
+on both revisions and ``make check-views`` passed.
 
 Not run or not checked
 ----------------------
 
 - The record runs failed one fault on a stale message; its corrected form
   was run with ``--only faults`` in the same checkout, and the release runs
-  repeat every check.
+  s30 to s33 passed every check, that fault included.
 - The CI flow stops before the spares exist, so its equivalence check covers
   a netlist without them. The sign-off runs' equivalence check covers the
   final netlists.

@@ -19,13 +19,12 @@ with the same outline, pins, pin order, power grid and port budgets in ns.
 The lanes and the accumulator take their reset from local registers one
 cycle behind `rst_n`, each lane reads its own copy of the sweep values, and
 synthesis builds the arithmetic for 10 ns. The ECO stage trims the clock
-tree on the extraction that sign-off uses. One `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of 762dba3 with `build/` empty
-(s28, s29) passed every check and every own check but one fault, whose
-expected message still named release 2.0's scan chain; with the message
-corrected the faults check passed 40 of 40 on each configuration (q14).
-The release runs are listed under Releases. Release 2.0 (3389be5, tag
-`v2.0`) stays the 80 MHz grade. Runs are listed in [runs/README.rst](runs/README.rst) with the record
+tree on the extraction that sign-off uses. Release 3.0 is signed off:
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of its release
+commit 9e85212 (tag `v3.0`) gave `SIGNOFF PASS` on both revisions at 10 ns
+(s30, s31, repeated on a replacement machine as s32, s33), with every own
+check passed (see Releases). Release 2.0 (3389be5, tag `v2.0`) stays the
+80 MHz grade. Runs are listed in [runs/README.rst](runs/README.rst) with the record
 [runs/r11_speed_grade_3_0.rst](runs/r11_speed_grade_3_0.rst). The picture
 is made by `make image` from revision A's final layout (revision B:
 `runs/layout_b.png`).
@@ -33,7 +32,8 @@ is made by `make image` from revision A's final layout (revision B:
 ## Targets and results
 
 Figures of the record runs s28 (revision A) and s29 (revision B) at
-762dba3, on sign-off's extraction, with release 2.0's (s24, s25, at
+762dba3, on sign-off's extraction, which the release runs s30 to s33 at
+9e85212 repeated on the same layouts, with release 2.0's (s24, s25, at
 12.5 ns) beside them.
 
 | target | specification | A, 3.0 (s28) | B, 3.0 (s29) | A, 2.0 (s24) | B, 2.0 (s25) |
@@ -102,8 +102,8 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 `build/` may be a link to a cache folder. Every stage is redone when the
 content of its inputs changes. The layouts of both revisions take about 3
-minutes at 8 threads, and `make signoff` from a clean checkout took 41
-minutes on 15 cores (s28 and s29), in up to 37 GB. Magic, which the sign-off command runs
+minutes at 8 threads, and `make signoff` from a clean checkout took 38 to
+41 minutes on 15 cores (s28 to s33), in up to 37 GB. Magic, which the sign-off command runs
 for LVS, crashes when `HOME` is not set at all, so `make signoff` sets it
 empty in that case.
 
@@ -156,7 +156,17 @@ give the groups.
 Release 3.0 is the 100 MHz speed grade of release 2.0: the same function,
 cycle for cycle at every port, in the same outlines with the same pins, pin
 order, power grid and port budgets in ns. Its record runs are s28 and s29 at
-762dba3. Its release commit and runs are given in
+762dba3. Its release commit is 9e85212, tagged `v3.0`: one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it with `build/` empty
+gave `SIGNOFF PASS` on both revisions (s30: 31 checks passed, s31: 32,
+record 17 of 17 and faults 40 of 40 on each), every own check passed, and
+both final DEFs equal those of s28 and s29 byte for byte. s32 and s33
+repeated that run on a replacement machine with the same verdicts and the
+same DEFs. Its packages (`make views` on s30 and s31, and again on s32 and
+s33) passed the package check, 51 of 51 items on each, and `make
+check-views` 109 of 109. `eco/base.sha256` holds the checksums of its
+layouts, made by `make base-checksums` in the release checkout, as the
+base of the next change in metal. The record is
 [runs/r11_speed_grade_3_0.rst](runs/r11_speed_grade_3_0.rst). A top built
 for release 2.0 must take 3.0's views, since the trees and therefore the
 port timing and insertion delay changed (integration notes, sections Clock
@@ -171,8 +181,7 @@ checkout of it with `build/` empty gave `SIGNOFF PASS` on both revisions
 each), every own check passed, and both final DEFs equal those of s24 and
 s25 byte for byte. Its packages (`make views` on s26 and s27) passed the
 package check, 51 of 51 items on each, and `make check-views` 109 of 109.
-`eco/base.sha256` holds the checksums of its layouts, made in that
-checkout, as the base of the next change in metal. Release 1.2's patches,
+Its layouts' checksums are in `eco/base.sha256` at its commit. Release 1.2's patches,
 plans, ECO configurations and 1.1 checksums stay at its commit.
 
 Release 1.2 is the change in metal only on release 1.1's layouts that held
@@ -245,6 +254,10 @@ the tags finds both releases by these commits.
   of its data path.
 - The two status events can't come in one cycle at the ports, so the
   testbench holds both flags high together instead.
+- From a clean checkout the sign-off command finds no locked limits beside
+  the repository and reports its lock check not applicable (s30 to s33);
+  `signoff run --only lock` in a working tree with the limits beside it
+  passed 3 of 3 on each configuration (q15).
 
 ## Layout of the repository
 
