@@ -420,7 +420,9 @@ branch coverage            99.03% (204 of 206)          99.03% (204 of 206)     
 
 The draw over all modules is release 2.0's, with its survivors 7 and 25.
 Control mutant 94 survives in A and is proved equivalent in B, as the
-timing of that proof allows. The control draw gained one mutant in the new
+timing of that proof allows; in the release runs (s30 to s33) its proof did
+not finish in either configuration, so both gave 19 of 20 on control logic
+and 28 of 30 on all modules, and both passed the mutants check. The control draw gained one mutant in the new
 logic, ``launch`` stuck at 1 at the lane copies' load, which the step run
 catches, and a mutant of ``lane_rst_n[0]`` is caught by the step run as
 well. No survivor is new, so no stimulus was added to the cases.
