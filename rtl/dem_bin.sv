@@ -2,6 +2,7 @@
 module dem_bin (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic [3:0]         in_tag,
   input  logic signed [20:0] in_x,
   input  logic signed [20:0] in_y,
@@ -39,6 +40,28 @@ module dem_bin (
     return result;
   endfunction
 
+  // STAGE CLOCK GATES
+  // The CORDIC stages load only with a point and hold otherwise. The last
+  // two stages stay on the free-running clock, as the ungated registers
+  // beside the first lane.
+  logic [3:0] tag_1;
+  logic [3:0] tag_2;
+  logic [3:0] tag_3;
+  logic [3:0] tag_4;
+  logic [2:0] stage_point;
+  logic [2:0] stage_clk;
+
+  assign stage_point = {tag_2[0], tag_1[0], in_tag[0]};
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage_gate
+    dem_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_point[stage]),
+      .test_enable (test_mode),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
   // STAGE 1: DROP CHECKS, ITERATIONS 0 TO 2
   logic signed [18:0] height_full;
   logic               height_drop;
@@ -62,7 +85,6 @@ module dem_bin (
     end
   end
 
-  logic [3:0]         tag_1;
   logic               drop_1;
   logic signed [11:0] height_1;
   vector_t            vector_1;
@@ -75,7 +97,7 @@ module dem_bin (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     drop_1   <= height_drop || window_drop;
     height_1 <= height_full[11:0];
     vector_1 <= chain_1[3];
@@ -91,7 +113,6 @@ module dem_bin (
     end
   end
 
-  logic [3:0]         tag_2;
   logic               drop_2;
   logic signed [11:0] height_2;
   vector_t            vector_2;
@@ -104,7 +125,7 @@ module dem_bin (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     drop_2   <= drop_1;
     height_2 <= height_1;
     vector_2 <= chain_2[3];
@@ -120,7 +141,6 @@ module dem_bin (
     end
   end
 
-  logic [3:0]         tag_3;
   logic               drop_3;
   logic signed [11:0] height_3;
   vector_t            vector_3;
@@ -133,7 +153,7 @@ module dem_bin (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     drop_3   <= drop_2;
     height_3 <= height_2;
     vector_3 <= chain_3[3];
@@ -148,7 +168,6 @@ module dem_bin (
   // Adding a quarter turn before the shift is the same as adding 32 after it.
   assign sector_full = vector_final.angle[19:9] + 11'sd32;
 
-  logic [3:0]         tag_4;
   logic               drop_4;
   logic signed [11:0] height_4;
   logic [18:0]        magnitude_4;

@@ -2,6 +2,7 @@
 module dem_config (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
   input  logic                     cfg_write,
   input  logic [7:0]               cfg_index,
   input  logic [31:0]              cfg_value,
@@ -52,8 +53,28 @@ module dem_config (
   assign cfg_error  = cfg_write && (!value_legal || cfg_framing);
   assign cfg_accept = cfg_write && value_legal && !cfg_framing;
 
+  // CLOCK GATES
+  // Both groups load their reset values in every cycle of the local reset,
+  // so each enable includes it.
+  logic shadow_clk;
+  logic active_clk;
+
+  dem_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (cfg_write | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (shadow_clk)
+  );
+
+  dem_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (frame_start | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (active_clk)
+  );
+
   // SHADOW SET
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (!rst_n) begin
       for (int i = 0; i < 9; i++) begin
         shadow_rot[i] <= (i % 4 == 0) ? ONE : 16'd0;
@@ -86,13 +107,13 @@ module dem_config (
   end
 
   // ACTIVE POSE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (!rst_n) begin
       for (int i = 0; i < 9; i++) begin
         active_rot[i] <= (i % 4 == 0) ? ONE : 16'd0;
       end
       active_trans <= '0;
-    end else if (frame_start) begin
+    end else begin
       active_rot   <= shadow_rot;
       active_trans <= shadow_trans;
     end

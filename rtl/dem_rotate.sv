@@ -2,6 +2,7 @@
 module dem_rotate (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
   input  logic [3:0]               in_tag,
   input  logic signed [15:0]       in_x,
   input  logic signed [15:0]       in_y,
@@ -18,6 +19,8 @@ module dem_rotate (
 
   logic signed [15:0] point [3];
   logic signed [15:0] rotation [9];
+  logic [3:0]         tag_1;
+  logic [3:0]         tag_2;
 
   assign point[0] = in_x;
   assign point[1] = in_y;
@@ -27,8 +30,26 @@ module dem_rotate (
     assign rotation[i] = pose_rot[i];
   end
 
+  // STAGE CLOCK GATES
+  // Each stage's data loads only with a point, and holds on idle cycles,
+  // configuration words and tags without a point.
+  logic [2:0] stage_point;
+  logic [2:0] stage_clk;
+
+  assign stage_point[0] = in_tag[0];
+  assign stage_point[1] = tag_1[0];
+  assign stage_point[2] = tag_2[0];
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage_gate
+    dem_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_point[stage]),
+      .test_enable (test_mode),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
   // STAGE 1: PRODUCTS
-  logic [3:0]         tag_1;
   logic signed [31:0] product_1 [9];
   logic [2:0][15:0]   translation_1;
 
@@ -40,7 +61,7 @@ module dem_rotate (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     for (int row = 0; row < 3; row++) begin
       for (int col = 0; col < 3; col++) begin
         product_1[3 * row + col] <= rotation[3 * row + col] * point[col];
@@ -50,7 +71,6 @@ module dem_rotate (
   end
 
   // STAGE 2: ROW SUMS AND ROUNDING
-  logic [3:0]         tag_2;
   logic signed [18:0] rounded_2 [3];
   logic [2:0][15:0]   translation_2;
   logic signed [33:0] term [9];
@@ -73,7 +93,7 @@ module dem_rotate (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     for (int row = 0; row < 3; row++) begin
       rounded_2[row] <= row_sum[row][32:14];
     end
@@ -95,7 +115,7 @@ module dem_rotate (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     out_x <= rover[0];
     out_y <= rover[1];
     out_z <= rover[2];

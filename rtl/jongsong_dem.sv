@@ -37,17 +37,20 @@ module jongsong_dem #(
   assign scan_out = 8'd0;
 
   // LOCAL RESETS
-  // The lanes and the accumulator take their reset from registers of their
-  // own, one cycle behind rst_n, which spares rst_n's budget the fanout to
-  // some 4,000 flops. Neither reaches a port in reset. The banks stay on
+  // The lanes, the accumulator and the configuration unit take their reset
+  // from registers of their own, one cycle behind rst_n, which spares
+  // rst_n's budget the fanout to some 4,000 flops and keeps it out of the
+  // clock gate enables. None reaches a port in reset. The banks stay on
   // rst_n, because the post-reset clear writes address 0 on the first edge
   // after rst_n rises and the macros must not be blocked then.
   logic [3:0] lane_rst_n;
   logic       accum_rst_n;
+  logic       config_rst_n;
 
   always_ff @(posedge core_clk) begin
-    lane_rst_n  <= {4{rst_n}};
-    accum_rst_n <= rst_n;
+    lane_rst_n   <= {4{rst_n}};
+    accum_rst_n  <= rst_n;
+    config_rst_n <= rst_n;
   end
 
   // INGRESS
@@ -96,7 +99,8 @@ module jongsong_dem #(
 
   dem_config u_config (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (config_rst_n),
+    .test_mode       (test_mode),
     .cfg_write       (cfg_write),
     .cfg_index       (in_index),
     .cfg_value       (in_value),
@@ -162,6 +166,7 @@ module jongsong_dem #(
   dem_rotate u_rotate (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .in_tag     (beat_tag),
     .in_x       (in_x),
     .in_y       (in_y),
@@ -183,6 +188,7 @@ module jongsong_dem #(
   dem_bin u_bin (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .in_tag     (rot_tag),
     .in_x       (rot_x),
     .in_y       (rot_y),
