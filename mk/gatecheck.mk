@@ -1,13 +1,22 @@
-# LANE CLOCK GATE CHECK
+# CLOCK GATE CHECK
 # The sweep lanes' clocks reach no port or macro pin, so the testbench can't
 # judge their gates. This simulation counts the edges at each lane gate cell
 # and replays every functional case, on the RTL and on the final netlist, and
-# both must pass. GATE_CHECK_ARGS takes its fault plusargs.
+# both must pass. GATE_CHECK_ARGS takes its fault plusargs. It also counts
+# the edges of each power gate, whose enable must not be constant in the
+# netlist.
 GATE_CHECK_CASES := workload terrain repeats config overrun reset random1 random2 random3 status step
 GATE_CHECK_DIR ?= $(SIM_DIR)/gate_check
 GATE_CHECK_NETLIST ?= $(FINAL_NETLIST)
 GATE_CHECK_PROBES := $(GATE_CHECK_DIR)/netlist/gate_check_probes.svh
 GATE_CHECK_ARGS ?=
+
+# The power gates of release 3.1. Those of the configuration unit hold its
+# local reset in their enable, so they must pass every local reset edge.
+POWER_GATES := u_config.u_shadow_gate u_config.u_active_gate \
+    $(foreach stage,0 1 2,u_rotate.g_stage_gate[$(stage)].u_gate) \
+    $(foreach stage,0 1 2,u_bin.g_stage_gate[$(stage)].u_gate)
+POWER_GATES_RESET := u_config.u_shadow_gate u_config.u_active_gate
 
 # The netlist's gate cells and the registers that the check reads, found by
 # their instance names: one gate cell per lane, the lane start register, and
@@ -32,15 +41,19 @@ gate-check-probes:
 	               printf "GATE CHECK FAIL the netlist lacks or repeats the gate cell or registers of lanes%s, or has %d lane start registers\n", bad, starts; \
 	               exit 1 } }' \
 	    $(GATE_CHECK_NETLIST) > $(GATE_CHECK_PROBES).tmp
+	python3 scripts/gate_probes.py --netlist $(GATE_CHECK_NETLIST) --reset $(POWER_GATES_RESET) \
+	    --out $(dir $(GATE_CHECK_PROBES))power_gate_probes.svh $(POWER_GATES)
 	mv $(GATE_CHECK_PROBES).tmp $(GATE_CHECK_PROBES)
 
 .PHONY: gate-check
 gate-check:
 	mkdir -p $(GATE_CHECK_DIR)/rtl $(GATE_CHECK_DIR)/netlist
+	rm -f $(GATE_CHECK_PROBES) $(dir $(GATE_CHECK_PROBES))power_gate_probes.svh
+	python3 scripts/gate_probes.py --reset $(POWER_GATES_RESET) --out $(GATE_CHECK_DIR)/rtl/power_gate_probes.svh $(POWER_GATES)
 	failed=""; \
 	$(MAKE) --no-print-directory gate-check-probes || failed=" netlist"; \
 	for design in rtl netlist; do \
-	    if [ $$design = rtl ]; then sources="$(RTL_FILES)"; defines=""; \
+	    if [ $$design = rtl ]; then sources="$(RTL_FILES)"; defines="-I$(GATE_CHECK_DIR)/rtl"; \
 	    else sources="$(GATE_CHECK_NETLIST)"; defines="-DGATE_CHECK_NETLIST -I$(dir $(GATE_CHECK_PROBES))"; \
 	         test -f $(GATE_CHECK_PROBES) || continue; fi; \
 	    for name in $(GATE_CHECK_CASES); do \
@@ -50,6 +63,7 @@ gate-check:
 	            +test=$$name $(GATE_CHECK_ARGS) > $$log 2>&1 || status=1; \
 	        echo "$$design $$name:"; \
 	        grep -E '^(fault|case|lane|GATE CHECK)' $$log | awk '!/^GATE CHECK FAIL lane/ || shown++ < 3'; \
+	        grep -E '^gate ' $$log | awk '{ gates++; if ($$3 + 0 < $$6 + 0) held++ } END { printf "power gates: %d of %d held the clock in some cycles\n", held, gates }'; \
 	        grep -q '^GATE CHECK PASS' $$log || status=1; \
 	        ! grep -q 'FAIL' $$log || status=1; \
 	        if [ $$status -ne 0 ] && [ "$${failed% $$design}" = "$$failed" ]; then failed="$$failed $$design"; fi; \

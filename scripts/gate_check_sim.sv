@@ -82,6 +82,16 @@ module gate_check_tb;
   `define LANE_START    dut.u_grid_ctrl.lane_start
 `endif
 
+  // The power gates' clocks, written by make from the RTL names or from the
+  // netlist, with the mask of gates whose enable holds a local reset term.
+  `include "power_gate_probes.svh"
+
+  localparam int POWER_GATES = `POWER_GATE_COUNT;
+  localparam logic [POWER_GATES-1:0] POWER_GATE_RESET = `POWER_GATE_RESET;
+  localparam string POWER_GATE_NAME [POWER_GATES] = `POWER_GATE_NAMES;
+
+  wire [POWER_GATES-1:0] power_clock = `POWER_GATE_CLOCKS;
+
   wire [LANES-1:0] lane_clock = {`LANE_CLOCK_3, `LANE_CLOCK_2, `LANE_CLOCK_1, `LANE_CLOCK_0};
   wire [LANES-1:0] lane_busy = {`LANE_BUSY_3, `LANE_BUSY_2, `LANE_BUSY_1, `LANE_BUSY_0};
   wire             lane_start = `LANE_START;
@@ -93,6 +103,15 @@ module gate_check_tb;
     initial lane_edges[lane] = 0;
     always @(posedge lane_clock[lane])
       lane_edges[lane]++;
+  end
+
+  // POWER GATE CLOCK EDGES
+  int power_edges [POWER_GATES];
+
+  for (genvar gate = 0; gate < POWER_GATES; gate++) begin : g_power_gate
+    initial power_edges[gate] = 0;
+    always @(posedge power_clock[gate])
+      power_edges[gate]++;
   end
 
   // FAULTS
@@ -168,6 +187,8 @@ module gate_check_tb;
     bit    lane_reset;                   // the lanes' local reset, a cycle behind rst_n
     bit    expected;
     int    passed;
+    int    power_before [POWER_GATES];
+    int    power_missed [POWER_GATES];
 
     errors = 0;
     reset_cycles = 0;
@@ -184,6 +205,8 @@ module gate_check_tb;
       window_edges[lane] = 0;
       idle_cycles[lane] = 0;
     end
+    for (int gate = 0; gate < POWER_GATES; gate++)
+      power_missed[gate] = 0;
 
     // LOAD CASE
     if (!$value$plusargs("test=%s", test))
@@ -216,8 +239,20 @@ module gate_check_tb;
       reset_cycles += in_reset;
       for (int lane = 0; lane < LANES; lane++)
         edges_before[lane] = lane_edges[lane];
+      for (int gate = 0; gate < POWER_GATES; gate++)
+        power_before[gate] = power_edges[gate];
       @(posedge clk);
       @(negedge clk);
+
+      // A gate with a reset term passes every edge of its unit's local reset,
+      // which is a cycle behind rst_n as the lanes' is.
+      for (int gate = 0; gate < POWER_GATES; gate++) begin
+        if (POWER_GATE_RESET[gate] && lane_reset && power_edges[gate] == power_before[gate]) begin
+          power_missed[gate]++;
+          if (power_missed[gate] == 1)
+            fail($sformatf("gate %s cycle %0d: no edge in a cycle of its local reset", POWER_GATE_NAME[gate], cycle));
+        end
+      end
 
       for (int lane = 0; lane < LANES; lane++) begin
         expected = lane_reset || start || remaining[lane] > 0;
@@ -247,6 +282,17 @@ module gate_check_tb;
                sweeps[lane], window_edges[lane], idle_cycles[lane], reset_cycles);
       if (sweeps[lane] == 0)
         fail($sformatf("lane %0d was never started, so its gate was not judged", lane));
+    end
+    // Each power gate must hold its clock in some cycles of every case, and
+    // pass it in some cycles of the workload.
+    for (int gate = 0; gate < POWER_GATES; gate++) begin
+      $display("gate %s: %0d edges in %0d cycles%s", POWER_GATE_NAME[gate], power_edges[gate],
+               cycles + TAIL_CYCLES, POWER_GATE_RESET[gate] ? $sformatf(", %0d reset cycles without an edge", power_missed[gate]) : "");
+      if (power_edges[gate] >= cycles + TAIL_CYCLES)
+        fail($sformatf("gate %s passed %0d edges in %0d cycles, never holding the clock",
+                       POWER_GATE_NAME[gate], power_edges[gate], cycles + TAIL_CYCLES));
+      if (test == "workload" && power_edges[gate] == 0)
+        fail($sformatf("gate %s passed no edge on the workload", POWER_GATE_NAME[gate]));
     end
     if (errors == 0) begin
       $display("GATE CHECK PASS");

@@ -200,6 +200,30 @@ command = "make gate-check"
 says = "GATE CHECK FAIL on: netlist"
 needs = ["build/jongsong_dem/final.v"]
 
+# POWER CLOCK GATES
+# The gate check fails on a gate that never holds its clock, on an enable
+# tied in the netlist, and on the configuration gate without its reset term.
+[[fault]]
+name = "power_gate_enable_tied_in_netlist"
+build = "python3 tests/faults/gate_enable_tied.py build/jongsong_dem/final.v u_rotate.g_stage_gate[1].u_gate"
+command = "make gate-check"
+says = "GATE CHECK FAIL u_rotate.g_stage_gate[1].u_gate.u_cell has a constant enable"
+needs = ["build/jongsong_dem/final.v"]
+
+[[fault]]
+name = "power_gate_enable_high"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_bin.sv '.enable      (stage_point[stage]),' \".enable      (1'b1),\""
+command = "make gate-check"
+says = "never holding the clock"
+needs = ["build/jongsong_dem/final.v"]
+
+[[fault]]
+name = "config_gate_without_reset"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_config.sv '.enable      (cfg_write | ~rst_n),' '.enable      (cfg_write),'"
+command = "make gate-check"
+says = "GATE CHECK FAIL gate u_config.u_shadow_gate"
+needs = ["build/jongsong_dem/final.v"]
+
 # SPARE CELLS AND SPARE FLOPS
 [[fault]]
 name = "spare_input_open"
