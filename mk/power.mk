@@ -1,0 +1,17 @@
+# POWER WORKLIST
+# Power of a sign-off run by class and unit, with the share of workload
+# cycles in which each register group changes, and the candidate groups of
+# scripts/power_groups.tsv. POWER_OLD may name an older run folder, with its
+# layout netlist in POWER_OLD_NETLIST, to compare against.
+POWER_RUN ?= $(SIGNOFF_DIR)
+POWER_NETLIST ?= $(FINAL_DIR)/final.v
+POWER_OLD ?=
+POWER_OLD_NETLIST ?=
+POWER_REPORT_DIR ?= build/reports/$(DESIGN)$(if $(filter B,$(REVISION)),-b)$(if $(ECO),-eco)/power
+
+.PHONY: power-worklist
+power-worklist:
+	mkdir -p $(POWER_REPORT_DIR)
+	$(PYTHON_EXE) scripts/power_worklist.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) \
+	    $(if $(POWER_OLD),--old $(POWER_OLD) --old-netlist "$(POWER_OLD_NETLIST)") \
+	    --groups scripts/power_groups.tsv --out $(POWER_REPORT_DIR)
