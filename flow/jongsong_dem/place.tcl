@@ -26,13 +26,13 @@ report_utilization repair
 # the channel mouths and of the north strip. The sweep group is spread over the lanes' window, decision and
 # output registers, the egress and the status unit by a cover of the fewest
 # microns for its count, on bins with ungated flops nearby, whose leaves can
-# then clock the spare flops. Spare flops join the root clock net for now.
-set clock_sinks [dict create]
-foreach inst [scan_flops] {
-    dict incr clock_sinks [[[$inst findITerm CLK] getNet] getName]
+# then clock the spare flops. Spare flops join the root clock net, the mux
+# output ahead of every clock gate, for now.
+set clock_mux [[block] findInst u_clock_mux.u_cell]
+if {$clock_mux eq "NULL"} {
+    flow_fail "the root clock mux u_clock_mux.u_cell is missing"
 }
-set clock_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $clock_sinks] 0]
-set clock_net [[block] findNet $clock_net]
+set clock_net [[$clock_mux findITerm X] getNet]
 
 set core [[block] getCoreArea]
 set strip_bottom [microns [$core yMax]]
@@ -42,10 +42,16 @@ if {$revision eq "A"} {
 set keepouts [spare_keepouts $spare_mouth_um $macro_halo_um $strip_bottom]
 set grid [cell_density $spare_bin_um]
 set clusters {}
+# A fixed group's clusters follow its units' ungated registers, because its
+# spare flops need a leaf of those within a stub's reach. Most of the
+# projection's registers sit behind stage gates.
 foreach {group prefixes count} $spare_groups {
-    set registers [unit_registers $prefixes]
+    set registers [lmap inst [unit_registers $prefixes] {
+        if {[[$inst findITerm CLK] getNet] ne $clock_net} continue
+        set inst
+    }]
     if {[llength $registers] < $count} {
-        flow_fail "spare group $group finds [llength $registers] registers of $prefixes"
+        flow_fail "spare group $group finds [llength $registers] ungated registers of $prefixes"
     }
     set index 0
     foreach centre [spare_centres $registers $count] {

@@ -21,6 +21,13 @@ report_slack_summary global_route
 with_test_mode_released repair_design
 repair_timing -setup -setup_margin $setup_margin_ns -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_ns
+
+# POWER RECOVERY
+# Cells on paths with slack to spare are sized down, as long as each path
+# keeps the recovery margin. The margin covers the difference between this
+# extraction and sign-off's.
+repair_timing -recover_power 100 -setup_margin $power_recovery_margin_ns
+report_slack_summary power_recovered
 detailed_placement
 global_route -congestion_report_file [report_file congestion_repaired.rpt]
 repair_antennas -ratio_margin $antenna_margin

@@ -2,7 +2,7 @@
 set site_name unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 
 # FLOORPLAN
 set utilization_target 42.0        ;# cells, taps and macros over the core, percent
@@ -95,20 +95,21 @@ set place_density 0.55
 set conb_padding_sites 1
 
 # CLOCK TREE
-set cts_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_min_flops 0         ;# smaller leaves are merged into a neighbour
 set cts_repair_skew_ns 0.08
 set setup_margin_ns 0.05
 set hold_margin_ns 0.1
+set power_recovery_margin_ns 0.3  ;# setup slack that power recovery leaves on every path
 set routed_clock_skew_ns 0.10      ;# routed repair's aim, under the 0.15 ns register skew target
 set clock_skew_limit_ns 0.15       ;# register skew of the final layout
 set trim_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set trim_skew_ns 0.09              ;# ECO trim's aim, for sign-off's wider reading
 set trim_leaves 30                 ;# leaves at each end outside the band whose buffers a round tries
 set trim_levels 8                  ;# tree levels above each such register that are tried
-set trim_gain 0.005                ;# least share of the excess that a round takes off
-set trim_rounds 40
+set trim_gain 0.001                ;# least share of the excess that a round takes off
+set trim_rounds 100
 set trim_passes 1                  ;# extractions, each followed by sizing and routing
 set trim_register_slew_ns 0.18     ;# at ss, about 0.13 ns at typical
 
@@ -148,7 +149,7 @@ set spare_distance_registers {
     u_egress.* u_status.*
 }
 set spare_cover_group sweep
-set spare_cover_clusters 36
+set spare_cover_clusters 37
 set spare_cover_radius_um 85.0     ;# cluster centre to register, before legalization
 set spare_groups {
     projection {u_ingress u_rotate u_bin} 6
