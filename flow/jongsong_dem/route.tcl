@@ -25,8 +25,19 @@ repair_timing -hold -hold_margin $hold_margin_ns
 # POWER RECOVERY
 # Cells on paths with slack to spare are sized down, as long as each path
 # keeps the recovery margin. The margin covers the difference between this
-# extraction and sign-off's.
+# extraction and sign-off's. The cells between the ports and the first
+# registers are left as they are: recovery took rst_n's path to the bank
+# gates from or3_4 to or3_1 here, and sign-off then read +0.004 ns on it.
+set port_cells {}
+foreach inst [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
+        [get_fanin -to [all_outputs] -only_cells]] {
+    if {[get_full_name $inst] ne ""} {
+        lappend port_cells $inst
+    }
+}
+set_dont_touch $port_cells
 repair_timing -recover_power 100 -setup_margin $power_recovery_margin_ns
+unset_dont_touch $port_cells
 report_slack_summary power_recovered
 detailed_placement
 global_route -congestion_report_file [report_file congestion_repaired.rpt]
