@@ -21,24 +21,6 @@ report_slack_summary global_route
 with_test_mode_released repair_design
 repair_timing -setup -setup_margin $setup_margin_ns -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_ns
-
-# POWER RECOVERY
-# Cells on paths with slack to spare are sized down, as long as each path
-# keeps the recovery margin. The margin covers the difference between this
-# extraction and sign-off's. The cells between the ports and the first
-# registers are left as they are: recovery took rst_n's path to the bank
-# gates from or3_4 to or3_1 here, and sign-off then read +0.004 ns on it.
-set port_cells {}
-foreach inst [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
-        [get_fanin -to [all_outputs] -only_cells]] {
-    if {[get_full_name $inst] ne ""} {
-        lappend port_cells $inst
-    }
-}
-set_dont_touch $port_cells
-repair_timing -recover_power 100 -setup_margin $power_recovery_margin_ns
-unset_dont_touch $port_cells
-report_slack_summary power_recovered
 detailed_placement
 global_route -congestion_report_file [report_file congestion_repaired.rpt]
 repair_antennas -ratio_margin $antenna_margin
@@ -70,6 +52,16 @@ global_route -start_incremental
 with_test_mode_released {
     repair_design -slew_margin 25
 }
+
+# POWER RECOVERY
+# On the extracted wires. On the global routes it went by estimates that
+# read the worst path about 0.9 ns better than this extraction, and the
+# repair below then sized over 5,000 cells up again in revision B. Where the
+# recovery costs slack under its margin, it takes itself back, as it does
+# in revision B.
+recover_power $power_recovery_margin_ns
+report_slack_summary power_recovered
+
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin $routed_hold_margin_ns
 detailed_placement

@@ -167,3 +167,21 @@ proc clock_leaves {} {
     }
     return $leaves
 }
+
+# POWER RECOVERY
+# Cells on paths with slack to spare are sized down, as long as each path
+# keeps the margin. The cells between the ports and the first
+# registers are left as they are: recovery took rst_n's path to the bank
+# gates from or3_4 to or3_1, and sign-off then read +0.004 ns on it.
+proc recover_power {margin} {
+    set port_cells {}
+    foreach inst [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
+            [get_fanin -to [all_outputs] -only_cells]] {
+        if {[get_full_name $inst] ne ""} {
+            lappend port_cells $inst
+        }
+    }
+    set_dont_touch $port_cells
+    repair_timing -recover_power 100 -setup_margin $margin
+    unset_dont_touch $port_cells
+}
