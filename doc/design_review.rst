@@ -414,3 +414,70 @@ case tried.
      - The clock report in ``make signoff`` (s28, s29); the insertion table
        of the integration notes from the release 3.0 packages.
 
+
+Release 3.1 power recovery plan
+-------------------------------
+
+The plan for release 3.1 was read against the requirements, the whole plan,
+and the release 3.0 RTL, constraints, workload and records. Rows 30 to 32
+are its findings. The west input budget (the word check is register to
+register behind the ingress), scan with gated registers (``test_mode``
+opens every gate in shift) and the capture gate's enable from a local
+register held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 30
+     - On the workload (9,242 cycles, 7,727 points, 180 configuration
+       words), gating every quasi-static register and the capture registers
+       in their idle cycles saves about 3.5 to 4.4 mW, while a goal of
+       44.0 mW needed 4.8 mW, and sizing recovery is held off the CORDIC and
+       slope paths by the 0.2 ns stop. The plan counted 96 lane copies
+       (there are 128) and left out the 64 stored sweep values.
+     - major
+     - The goal is 45.0 mW. The projection stages, loaded every cycle, join
+       the worklist as a group gated per stage on its point valid, and the
+       counts are corrected.
+     - ``make power-worklist`` on the release 3.0 runs s32 and s33 and on
+       each candidate layout (record r12); ``logic_power_mw`` in sign-off of
+       both final layouts (s34, s35).
+   * - 31
+     - The configuration registers load their reset values in every reset
+       cycle. Gated on a configuration word or a frame start, both 0 in
+       reset, they would keep the old pose: write 0x1000 to rotation element
+       1, start a frame, hold ``rst_n`` low for 4 cycles in mid-frame, then
+       send a frame without configuration words, and release 3.1 would map
+       it with 0x1000 where 3.0 uses the identity. A direct ``rst_n`` in the
+       enable meets a gate clock 1.5 to 1.8 ns early.
+     - major
+     - The configuration unit takes a local reset register one cycle behind
+       ``rst_n``, and both of its gates' enables include it. Gates of
+       registers without a reset take no reset term.
+     - The testbench's reset run; the four-state simulation with a reset of
+       exactly 4 cycles and the gate check, on the RTL and both final
+       netlists in ``make signoff``; the fault ``config_gate_without_reset``,
+       whose gate check fails in the first reset cycle.
+   * - 32
+     - In each column's lane area the ungated registers of 3.0 are the bank
+       capture registers, the lane copies, two ``capture_en`` flops and a
+       lane reset bit. Gating the capture registers and copies leaves no
+       ungated leaf of four ordinary flops within 250 um of the middle of a
+       lane region, so the spare flops find no leaf.
+     - major
+     - Every sweep spare cluster keeps an ungated leaf of four ordinary
+       flops within 250 um. The capture registers, the lane copies and the
+       stored sweep values stay ungated, and so do the last two binning
+       stages beside the first lane. The saving given up is counted in the
+       worklist.
+     - The spare report's clock-root and distance rules and the clock
+       report's stubs on both final layouts (s34, s35); the flow runs in
+       which the gated capture registers moved the sweep cover to 85.4 um
+       and the gated stored values left a spare flop 289 um from a leaf
+       (record r12).

@@ -202,9 +202,15 @@ sampled low, the SRAMs are neither read nor written, and the west port takes
 nothing. Reset is ORed into every clock gate's enable, so registers behind a
 closed gate are cleared too. The 4 cycles cover the gate latch's cycle and
 two pipeline cycles of margin. From release 3.0 on, the lanes and the
-accumulator leave reset one cycle after the rest of the block, from
-registers of their own. No port shows this: every output has the same
-value in every cycle as in release 2.0, reset included.
+accumulator enter and leave reset one cycle after the rest of the block,
+from registers of their own, and from release 3.1 on the configuration
+registers do too. No port shows this: every output has the same value in
+every cycle as in release 2.0, reset included.
+
+Release 3.1 stops the clock of the configuration registers between
+configuration words and frame starts, and that of the rotation and CORDIC
+stages on cycles without a point. The registers load in the same cycles as
+before, so the ports show release 3.0's values in every cycle.
 
 After ``rst_n`` rises, all eight banks are written with zero through port 0,
 one address a cycle, which takes 512 cycles. The configuration registers

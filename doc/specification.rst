@@ -306,15 +306,29 @@ Reset
 
 ``rst_n`` has 5.0 ns inside the block at 10 ns. The ingress, egress and
 status unit, whose outputs reach a port in reset, take it directly, and so
-do the configuration, rotation, binning and grid control units and the
-banks. The four lanes and the accumulator take their reset from registers
-of their own (``lane_rst_n[3:0]``, ``accum_rst_n``), loaded from ``rst_n``
-every cycle and placed by their loads. Their registers therefore leave reset
-one cycle after the others. Neither unit drives a port, and both hold their
-reset values while idle: no point reaches the accumulator earlier than the
-ninth cycle after reset, and no lane starts before the post-reset clear has
-ended. The ports see the same values in every cycle as with one reset,
-which the testbench's reset run checks against the model.
+do the rotation, binning and grid control units and the banks. The four
+lanes, the accumulator and, since release 3.1, the configuration unit take
+their reset from registers of their own (``lane_rst_n[3:0]``,
+``accum_rst_n``, ``config_rst_n``), loaded from ``rst_n`` every cycle and
+placed by their loads. Their registers therefore enter and leave reset one
+cycle after the others. None of these units drives a port, and each holds
+its reset values while idle: no point reaches the accumulator earlier than
+the ninth cycle after reset, no lane starts before the post-reset clear has
+ended, and no configuration word or frame start reaches the configuration
+unit before the second cycle after reset, since the ingress register is in
+reset until then. A word accepted in the first cycle of a reset is
+overwritten by the reset values on the next edge. The ports see the same
+values in every cycle as with one reset, which the testbench's reset run
+checks against the model.
+
+The configuration unit's two clock gates hold its local reset in their
+enables, so its registers load their reset values on every edge of its
+reset. Without that term a reset in mid-frame would keep the old pose: after
+a write of 0x1000 to rotation element 1 and a frame start, a 4-cycle reset
+and a frame without configuration words would be mapped with 0x1000 instead
+of the identity. ``rst_n`` itself reaches no gate enable, because a gate's
+clock arrives 1.5 to 1.8 ns before its registers' and the configuration
+unit lies far from the reset pin.
 
 Each lane gate's enable takes the lane's own reset, so the gate is open for
 as long as the lane's registers are in reset. A reset of the minimum 4
@@ -453,8 +467,35 @@ Clocking
 ``test_mode``, so exactly one clock is live in each mode and no functional
 path crosses between clocks. One tree is built from the mux output. Clock
 gates (``sdlclkp_4``, test enable on ``test_mode``) sit on each SRAM's
-clock pins and on each lane's registers. The gate's enable is the access or
-the lane's busy flag, ORed with the reset that the gate's registers see.
+clock pins, on each lane's registers and, since release 3.1, on the
+configuration unit's two register sets and on six projection stages:
+
+=======================================  =====  ==============================================
+gate                                     flops  enable
+=======================================  =====  ==============================================
+``u_bank_B_K.u_gate``                    -      the bank's access, or ``rst_n``
+``u_lane_gate_K``                        ~740   lane start or busy, or the lane's reset
+``u_config.u_shadow_gate``               224    a configuration word at the ingress register
+                                                (``in_valid & in_cfg``), or the unit's reset
+``u_config.u_active_gate``               192    a frame start at the ingress register, or the
+                                                unit's reset
+``u_rotate.g_stage_gate[S].u_gate``      336,   the point bit of the stage's input tag
+                                         105,
+                                         61
+``u_bin.g_stage_gate[S].u_gate``         73,    the point bit of the stage's input tag
+                                         73,
+                                         61
+=======================================  =====  ==============================================
+
+Each enable comes from registers through a shallow decode, and meets setup
+at the gate, whose clock arrives 1.5 to 1.9 ns before its registers', with
+the same variation and uncertainty as the data paths. A gated register loads
+in exactly the cycles where it loaded through release 3.0: the shadow set's
+word decode and the tags' point bits stay in front of the registers, and a
+projection stage's data only holds, where it was loaded with don't-care
+values before, on cycles whose tag carries no point. No unit reads those
+values. Gates of registers without a reset take no reset term. The SRAMs
+are gated as in release 3.0 only.
 The tree is built for skew alone on estimated wires, evened out again once
 routed and extracted, and trimmed in the ECO stage on the extraction that
 sign-off uses (section Clock tree).
@@ -518,8 +559,14 @@ At 10 ns three things changed in how the tree is built:
   tree builder took them down to ``sdlclkp_1`` and balanced the tree around
   them, and the registers' spread came out at 0.193 ns on sign-off's
   extraction (run a15) instead of 0.118 ns (run a16).
-- ``clkbuf_2`` is among the tree's cells, so that a leaf of a few flops
-  needn't be an early ``clkbuf_4``.
+- Through release 3.0 ``clkbuf_2`` was among the tree's cells, so that a
+  leaf of a few flops needn't be an early ``clkbuf_4``. With the eight
+  gates of release 3.1 the routed repair left branches of ``clkbuf_2`` that
+  sign-off's extraction read up to 0.06 ns later than the router's, and the
+  trim stopped at 0.157 ns. The tree, its repairs and the layout's other
+  repairs now use ``clkbuf_4`` and up. Only the trim, which times on
+  sign-off's extraction, may still size a buffer down to ``clkbuf_2`` or
+  ``clkbuf_1``. It then took the spread from 0.165 to 0.095 ns (run a16).
 - The router's extraction and OpenROAD's, which sign-off uses, differ by
   0.05 to 0.16 ns in a register's clock arrival, branch by branch. The
   routed repair balances on the first. The ECO stage therefore extracts the
@@ -621,16 +668,16 @@ group                                  clusters  placed by
 projection, west band                  6         the ingress, rotation and binning
                                                  registers, cut into equal runs
 accumulator and grid control           5         their registers, likewise
-sweep: lanes, egress and status        36        a cover of the registers of the distance
+sweep: lanes, egress and status        37        a cover of the registers of the distance
                                                  rule, each within 85 um of a cluster
                                                  centre before legalization
 =====================================  ========  ==========================================
 
-The 47 clusters hold 611 cells, 1.5% of the 40,031 cells of release 3.0's
-synthesized netlist (2.0: 1.8% of 33,399; release 1.x: 494 in 38
-clusters, 1.5%). The cover reaches every listed register within 79.1 um
-of a cluster centre in revision A and 78.7 um in revision B (s28, s29;
-2.0: 81.2 and 83.3 um).
+The 48 clusters hold 624 cells (release 3.0: 611 in 47, 1.5%; 2.0: 1.8% of
+33,399; release 1.x: 494 in 38 clusters, 1.5%). With the projection stages
+gated in release 3.1, 36 clusters reached the registers of the rule only
+within 85.4 um, so the sweep group has 37. The cover figures of each
+release's layouts are in its record.
 Release 1.x's clusters inside the east pins and below the north pins are
 gone, since no ungated leaf lies within reach of their flops and the cover
 serves the egress and status registers. The sweep
@@ -641,7 +688,10 @@ largely behind the lane gates, takes only bins with an ungated flop within
 110 um, so that a leaf that ordinary flops share can clock its spare flops.
 No cluster comes within 40 um of the ends of a column channel, where the
 nets to the SRAMs enter, or reaches the north strip that revision B cedes,
-so both revisions hold the same spares under the same names.
+so both revisions hold the same spares under the same names. The other two
+groups are placed by their units' ungated registers alone, since most of
+the projection's registers are behind stage gates since release 3.1 and a
+cluster among them found no ungated leaf within 250 um.
 
 Every input of a spare but the flops' scan and clock pins is tied low by
 the cluster's ``conb_1``, and every output but the flops' ``Q`` is left
@@ -669,3 +719,34 @@ horizontal straps (3.2 um at a 54.4 um pitch) run over the whole core and
 tie to the vertical sides of each SRAM's supply ring. The chip grid feeds the
 block at both ends of the met5 straps. Static drop must stay within 3% per
 rail with each SRAM taken at 10 mW.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is judged by sign-off's power check on the testbench's workload run
+(9,242 cycles at 10 ns, 12 frames, 7,727 points and 180 configuration
+words) at tt_025C_1v80. The SRAMs are counted at 10 mW each with their
+typical view, so they are left out of the target: the standard cells and
+the clock tree (``power_mw - macro_power_mw``) take at most 45.0 mW in each
+revision, about 8% under release 3.0's 48.8 mW.
+
+Register power is almost all clock-pin power, about 3.6 uW a flop at
+100 MHz, so the saving comes from registers whose clock stops:
+
+- The configuration unit's 416 registers change in about 0.1% of the
+  workload's cycles and are now clocked only on a configuration word, a
+  frame start or the unit's reset.
+- The rotation stages and the CORDIC stages load only with a point. About
+  16% of the workload's cycles carry none, and the held data stops the
+  products, row sums and iterations behind them from toggling as well.
+- Layout sizes down the cells of paths with more than 0.3 ns of setup
+  slack on the global routes, down to that margin. The two extractions
+  differ by up to 0.3 ns.
+
+The lane copies and stored values of the sweep parameters, the SRAM capture
+registers and the last two binning stages stay on the free-running clock.
+They are the ungated leaves that the spare flops among the lanes and beside
+the first lane hang on, and with them gated the spare rules failed (section
+Spare cells). ``make power-worklist`` groups a sign-off run's power by
+clock branch, register group and unit, with each group's change share, and
+compares it with an earlier run.
