@@ -106,10 +106,19 @@ if {$upsized > 0} {
 
 # SPARE FLOP LEAVES
 # The routed clock repair may move a leaf's ordinary flops to another leaf
-# and leave spare flops alone on it. Each such spare flop moves to the
-# nearest ungated leaf that clocks ordinary flops, and an emptied leaf
-# buffer goes. This comes after the last clock repair, which would move
-# sinks again, and only these nets are routed anew.
+# and leave spare flops alone on it, or move the leaf's driver away from
+# them (revision A, s34: stubs of 260 to 347 um). Each such spare flop moves
+# to the nearest ungated leaf that clocks ordinary flops, and an emptied
+# leaf buffer goes. This comes after the last clock repair, which would
+# move sinks again, and only these nets are routed anew.
+# Leaf driver to clock pin, Manhattan between cell centres. The spare report
+# measures between the pins, so the flow keeps a few microns in hand.
+proc spare_flop_stub {inst} {
+    lassign [centre_um $inst] x y
+    lassign [centre_um [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]] dx dy
+    return [expr {abs($dx - $x) + abs($dy - $y)}]
+}
+
 proc spare_flop_alone {inst} {
     set net [[$inst findITerm CLK] getNet]
     foreach iterm [$net getITerms] {
@@ -132,7 +141,10 @@ foreach leaf [clock_leaves] {
     }
 }
 foreach inst [scan_flops] {
-    if {![is_spare $inst] || ![spare_flop_alone $inst]} {
+    if {![is_spare $inst]} {
+        continue
+    }
+    if {![spare_flop_alone $inst] && [spare_flop_stub $inst] <= $spare_clock_stub_um - $spare_stub_allowance_um} {
         continue
     }
     lassign [centre_um $inst] x y
@@ -146,8 +158,8 @@ foreach inst [scan_flops] {
             set best_distance $distance
         }
     }
-    if {$best eq {} || $best_distance > $spare_clock_stub_um} {
-        flow_fail "spare flop [$inst getName] is alone on its leaf and [format %.1f $best_distance] um from another"
+    if {$best eq {} || $best_distance > $spare_clock_stub_um - $spare_stub_allowance_um} {
+        flow_fail "spare flop [$inst getName] needs a new leaf and is [format %.1f $best_distance] um from the nearest"
     }
     set clock_pin [$inst findITerm CLK]
     set old [$clock_pin getNet]

@@ -164,5 +164,6 @@ set spare_search_um 200.0
 set spare_leaf_flops 1 
 set spare_leaf_reach_um 110.0
 set spare_clock_stub_um 250.0      ;# leaf driver to spare flop clock pin, Manhattan
+set spare_stub_allowance_um 10.0   ;# between the flow's centre-to-centre stub and the pin-to-pin one
 set spare_leaf_min_flops 4         ;# ordinary flops on a leaf that takes spare flops
 set spare_flops_per_leaf 4
