@@ -566,7 +566,7 @@ At 10 ns three things changed in how the tree is built:
   trim stopped at 0.157 ns. The tree, its repairs and the layout's other
   repairs now use ``clkbuf_4`` and up. Only the trim, which times on
   sign-off's extraction, may still size a buffer down to ``clkbuf_2`` or
-  ``clkbuf_1``. It then took the spread from 0.165 to 0.095 ns (run a16).
+  ``clkbuf_1``. It then took the spread from 0.165 to 0.095 ns (run a21).
 - The router's extraction and OpenROAD's, which sign-off uses, differ by
   0.05 to 0.16 ns in a register's clock arrival, branch by branch. The
   routed repair balances on the first. The ECO stage therefore extracts the

@@ -474,6 +474,63 @@ fault                             bad input                                     
 ``lane_gate_open_in_netlist``     lane 2's gate held open in the final netlist    ``make gate-check``          ``GATE CHECK FAIL on: netlist``
 ================================  ==============================================  ===========================  ==========================================
 
+Power gates
+-----------
+
+Release 3.1 stops the clocks of the configuration registers and of six
+projection stages. The testbench is unchanged, so it holds the ports to
+release 3.0's behaviour in every cycle, reset included. No port sees a
+gated clock, so the gate check judges the eight new gates on the RTL and on
+the netlist, in every functional case:
+
+- In the netlist, each gate cell is present once and its enable is a net
+  that no tie cell drives.
+- Each gate holds its clock in some cycles of every case (its edges are
+  fewer than ``clk``'s), and passes some edges on the workload.
+- The two configuration gates, whose registers have a reset, pass an edge
+  in every cycle of the unit's local reset, a cycle behind ``rst_n``.
+
+The gates of the projection stages take no reset term, so the check asks
+nothing of them in reset. Each rule is seen to fail on a bad input (faults
+of both configurations):
+
+=====================================  ================================================  ===================  =========================================================
+fault                                  bad input                                         check                message
+=====================================  ================================================  ===================  =========================================================
+``power_gate_enable_tied_in_netlist``  the enable of the second rotation stage's gate    ``make gate-check``  ``GATE CHECK FAIL u_rotate.g_stage_gate[1].u_gate.u_cell``
+                                       tied high in the final netlist                                         ``has a constant enable``
+``power_gate_enable_high``             the three CORDIC stage gates' enables held high   ``make gate-check``  ``... never holding the clock``
+                                       in the RTL
+``config_gate_without_reset``          the shadow set's gate without the local reset     ``make gate-check``  ``GATE CHECK FAIL gate u_config.u_shadow_gate cycle 1: no``
+                                       term                                                                   ``edge in a cycle of its local reset``
+=====================================  ================================================  ===================  =========================================================
+
+The function checks of both configurations on the release 3.1 RTL, in the
+record runs s34 and s35 (repeated in s36 and s37), gave:
+
+=========================  ===========================  ===========================  ===========================
+figure                     revision A configuration     revision B configuration     release 3.0 (s28, s29)
+=========================  ===========================  ===========================  ===========================
+testbench                  12 of 12 runs at 10 ns       12 of 12 runs at 10 ns       12 of 12
+all modules                28 of 30 (3 proved           28 of 30 (3 proved           28 of 30
+                           equivalent)                  equivalent)
+control logic              19 of 20 (2 proved           19 of 20 (2 proved           19 of 20
+                           equivalent, 1 set aside)     equivalent, 1 set aside)
+line coverage              99.45% (546 of 549)          99.45% (546 of 549)          99.45% (545 of 548)
+branch coverage            99.02% (203 of 205)          99.02% (203 of 205)          99.03% (204 of 206)
+=========================  ===========================  ===========================  ===========================
+
+The survivors over all modules are 7 (the CORDIC sign test) and 25 (lane
+2's last-cell marker), both release 3.0's. On control logic mutant 95,
+lane 3's last-cell marker without its reset, survives in both
+configurations; it is the mutant that was numbered 94 in release 3.0, and
+its lane 0 twin was proved equivalent there. No survivor is new, so no
+stimulus was added. The uncovered lines and branches are the same three
+lines and two branches of the sweep lane as in release 3.0.
+
+The third fault was run against the gate check only. Whether the
+testbench or the four-state simulation would also catch it was not run.
+
 What is not checked
 -------------------
 

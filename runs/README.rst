@@ -93,6 +93,39 @@ s31   9e85212     same, rev. B       +0.247        0       +0.110      -        
 s32   9e85212     release, repeated  +0.399        0       +0.114      -         0      456,354      42.77%
 s33   9e85212     same, rev. B       +0.247        0       +0.110      -         0      465,076      48.07%
 q15   4dffdc0     lock, working tree -             -       -           -         -      -            -
+a19   -           16 gates, stopped  -0.017        -       +0.118      -         0      -            42.72%
+q16   -           power, a19         -             -       -           -         -      -            -
+a20   -           8 gates, stopped   +0.025        -       +0.114      -         0      -            42.79%
+a21   -           tree from clkbuf_4 +0.043        -       +0.118      -         0      -            42.87%
+b8    -           same, rev. B       -0.028        -       +0.111      -         0      -            48.00%
+q17   -           power, slack, a21  -             -       -           -         -      -            -
+q18   -           same, b8           -             -       -           -         -      -            -
+a22   -           recovery, GR 0.2   -0.050        -       +0.112      -         0      -            42.40%
+b9    -           same, rev. B       -0.095        -       +0.115      -         0      -            47.51%
+q19   -           power, slack, a22  +0.009        0       +0.114      -         -      -            -
+q20   -           same, b9           +0.014        0       +0.115      -         -      -            -
+a23   31ec4fd     recovery, GR 0.3   -0.075        -       +0.113      -         0      -            42.54%
+b10   31ec4fd     same, rev. B       -0.038        -       +0.118      -         0      -            47.53%
+q21   31ec4fd     power, slack, a23  +0.004        0       +0.112      -         -      -            -
+q22   31ec4fd     same, b10          +0.002        0       +0.113      -         -      -            -
+a24   257ff61     ports kept         -0.017        -       +0.112      -         0      -            42.59%
+b11   257ff61     same, rev. B       +0.021        -       +0.108      -         0      -            47.88%
+q23   257ff61     power, slack, a24  +0.054        0       +0.114      -         -      -            -
+q24   257ff61     same, b11          +0.040        0       +0.103      -         -      -            -
+a25   -           routed recovery    +0.017        -       +0.117      -         0      -            42.69%
+b12   -           same, rev. B       -0.027        -       +0.111      -         0      -            48.00%
+q25   -           power, slack, a25  +0.077        0       +0.113      -         -      -            -
+q26   -           same, b12          +0.250        0       +0.107      -         -      -            -
+a26   -           ECO recovery       +0.044        -       +0.118      -         0      -            42.87%
+b13   -           same, rev. B       -0.028        -       +0.111      -         0      -            48.00%
+a27   d72e4b1     routed recovery    +0.017        -       +0.117      -         0      -            42.69%
+b14   d72e4b1     same, rev. B       -0.027        -       +0.111      -         0      -            48.00%
+q27   d72e4b1     power, slack, a27  +0.077        0       +0.113      -         -      -            -
+q28   d72e4b1     same, b14          +0.250        0       +0.107      -         -      -            -
+s34   86473dc     record, failed     +0.077        0       +0.113      -         0      451,277      42.69%
+s35   86473dc     rev. B, failed     +0.250        0       +0.107      -         0      461,149      48.00%
+s36   0cf5d58     record sign-off    +0.077        0       +0.113      -         0      451,277      42.69%
+s37   0cf5d58     same, rev. B       +0.250        0       +0.107      -         0      461,149      48.00%
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow

@@ -1,0 +1,110 @@
+Release 3.1: power recovery at 100 MHz
+======================================
+
+Release 3.1 takes release 3.0's function, cycle for cycle at every port, at
+10 ns in the same outlines, pins, pin order, macro places, power grid and
+port budgets, and lowers the power of the standard cells and the clock
+tree on the workload. The specification's limits add the goal
+``logic_power_mw`` (``power_mw - macro_power_mw``) of at most 45.0 mW for
+both revisions; release 3.0 took 48.81 mW (A) and 48.88 mW (B). The
+testbench is release 3.0's, unchanged.
+
+Power worklist
+--------------
+
+``make power-worklist`` groups a sign-off run's ``power/instances.tsv`` by
+clock branch, register group and unit, and reads each register's change
+share from the run's activity. On the release 3.0 runs (s32, s33) the
+candidate groups of the plan were:
+
+===============================  =====  ===========  ======  =====================================================
+group                            flops  registers    change  remedy in 3.1
+                                        (mW, A / B)
+===============================  =====  ===========  ======  =====================================================
+configuration, shadow and        416    1.654 /      0.1%    two gates (shadow on a configuration word, active on
+active                                  1.654                a frame start), with the unit's local reset
+stored sweep values              64     0.254 /      0.0%    none: gated, a sweep spare flop was 289 um from a
+                                        0.254                leaf of four ordinary flops
+lane copies of the sweep values  128    0.509 /      0.0%    none: gated with the capture registers ungated, the
+                                        0.509                sweep cover reached 113.9 um (limit 85); they stay
+                                                             the leaves of the sweep spare flops
+SRAM read capture                256    1.045 /      2.5%    none: gated, the cover reached 85.4 um and spare
+                                        1.045                flops found no leaf within 250 um (332 um)
+projection pipeline data         770    3.897 /      24%     a gate per stage on the stage's point valid: the
+                                        3.906                three rotation stages and the first three binning
+                                                             stages; the last two binning stages stay ungated
+                                                             beside lane 0
+ingress data                     53     0.286 /      27%     none: the enable would be the west port's
+                                        0.280                ``pt_valid``, not a register
+accumulator                      206    0.936 /      15%     none: a point in about 84% of cycles
+                                        0.934
+===============================  =====  ===========  ======  =====================================================
+
+The change share is the share of workload cycles in which a register's Q
+changed. The plan counted about 2,000 projection registers; there are 770.
+The ungated trunk took 6.37 mW of the 11.20 mW of clock power (A).
+
+RTL
+---
+
+Commit 0a1ef51: ``dem_config`` takes ``config_rst_n``, a register one cycle
+behind ``rst_n`` like the lanes' and the accumulator's, and clocks its
+shadow set through ``u_shadow_gate`` (enable ``cfg_write | ~rst_n``) and
+its active pose through ``u_active_gate`` (enable ``frame_start |
+~rst_n``). ``dem_rotate`` gates its three stages and ``dem_bin`` its first
+three on the point bit of each stage's input tag. No register moved
+between cycles and no stage was added. The testbench passed 12 of 12 runs
+on the RTL after each change.
+
+Layout
+------
+
+The gated registers changed three things that the flow had taken for
+granted, each read from its failure:
+
+- The spare clusters' ungated flops were those on the clock net with the
+  most sinks, which became lane 0's gated net (749 flops against 525 on the
+  mux output). They are now those on the mux output.
+- The fixed spare groups sat among their units' registers, now mostly
+  behind stage gates, and a projection spare flop was 478 um from an
+  ungated leaf. The groups now follow their units' ungated registers.
+- 36 sweep clusters reached the listed registers within 85.4 um (limit
+  85.0), so the sweep group has 37 (624 spares in 48 clusters).
+
+The register skew then stopped the flow: 0.152 ns with 16 gates (a19) and
+0.175 ns with 8 (a20), after the trim had stalled at 0.158 to 0.175 ns on
+sign-off's extraction. A leaf merge, a spread-targeted trim round and
+more routed repair rounds each gained nothing or less than 0.01 ns. The
+tree's extremes were branches of ``clkbuf_2`` that the routed repair had
+chosen on the router's extraction. With ``clkbuf_1`` and ``clkbuf_2`` out
+of the tree and the repairs (a21), the trim went from 0.165 to 0.095 ns.
+
+Power recovery was tried in four places:
+
+=====  ==================================  ========================  ========================
+run    recovery                            A: logic mW, setup ns     B: logic mW, setup ns
+=====  ==================================  ========================  ========================
+a21    none                                44.98, -                  44.98, -
+a22    global routes, 0.2 ns               43.51, +0.009             43.68, +0.014
+a23    global routes, 0.3 ns               43.96, +0.004             43.91, +0.002
+a24    same, port cells kept               43.93, +0.054             45.41, +0.040
+a25    extracted wires, 0.2 ns             44.47, +0.077             44.98, +0.250
+=====  ==================================  ========================  ========================
+
+On the global routes the estimate read the worst path about 0.9 ns better
+than the extraction. a23's worst path was ``rst_n`` to
+``u_bank_1_0.u_gate`` at +0.004 ns, whose ``or3_4`` recovery had made an
+``or3_1``, so the cells between the ports and the first registers are now
+kept. In a24 revision B's routed repair then sized 5,102 cells up again.
+On the extracted wires (a25) recovery keeps 0.2 ns on every path; in
+revision B it costs slack under that margin and takes itself back, so B
+has no recovery. In the ECO stage, on sign-off's extraction (a26), it took
+itself back in both revisions. The flow's own skew stop now reads
+OpenROAD's extraction, which sign-off and the trim use: revision B read
+0.158 ns on the router's and 0.121 ns there (b11).
+
+The first record runs s34 and s35 at 86473dc failed: revision A's spare
+report found three spare flop stubs of 260 to 347 um, because the routed
+clock repair had moved a leaf driver, and two fault patches no longer
+applied to the new top level. The ECO stage now moves a spare flop whose
+stub is over 240 um (0cf5d58, three flops in A, none in B).
