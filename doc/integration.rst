@@ -9,12 +9,11 @@ set of scan chains: revision A uses the full outline, and revision B gives a
 full-width strip along the north edge to the visual-odometry block.
 
 These notes hold what the hand-off package does not show by itself. Figures
-name the run that made them. Release 3.0's layouts are judged in s28
-(revision A) and s29 (revision B), the record runs of one ``make signoff``
-from a clean checkout of 762dba3, and again in the release runs s30 and
-s31 and their repeat s32 and s33 at the release commit 9e85212, whose
-final DEFs equal those of s28 and s29 byte for byte. The packages behind
-the tables are ``make views`` on s32 and s33.
+name the run that made them. Release 3.1's layouts are judged in s36
+(revision A) and s37 (revision B), the record runs of one ``make signoff``
+from a clean checkout of 0cf5d58, and again in the release runs at the
+release commit (README, section Releases). The packages behind the tables
+are ``make views`` on s36 and s37.
 
 Outline
 -------
@@ -30,7 +29,7 @@ item                         revision A              revision B
 die (um)                     3640.90 x 1830.56       3640.90 x 1629.28
 core (um)                    3620.66 x 1808.80       3620.66 x 1607.52
 north strip (um)             held free, 201.28       ceded
-utilization, routed          42.77% (s28)            48.07% (s29)
+utilization, routed          42.69% (s36)            48.00% (s37)
 ===========================  ======================  ======================
 
 The strip height is the height at which revision B's own cells, taps and
@@ -115,43 +114,59 @@ Clock
 
 ``clk`` and ``scan_clk`` meet in one mux at the root, so both see the same
 tree. The insertion delay below counts from the ``clk`` pin to the register
-clock pins, with the 5% on-chip variation, from the release 3.0 packages
-(``make views`` on the layouts and sign-off runs s32 and s33 of the release
-commit, whose layouts equal those of s28 and s29). The Liberty's
-``max_clock_tree_path`` and ``min_clock_tree_path`` carry the latest and the
-earliest arrival. Sign-off's own insertion figure is counted differently,
-and includes the driving cell that the constraints put on ``clk``
-(``clkbuf_8``). Insertion is reported, not bounded.
+clock pins, with the 5% on-chip variation, from the release 3.1 packages
+(``make views`` on the layouts and sign-off runs s36 and s37 of the record
+commit, whose layouts the release runs repeat). The earliest and latest
+rising arrivals are the Liberty's ``min_clock_tree_path`` and
+``max_clock_tree_path``, which the package check holds to sign-off's; the
+mean is sign-off's own figure, which includes the driving cell that the
+constraints put on ``clk`` (``clkbuf_8``). Insertion is reported, not
+bounded.
 
 ========  ================================  ================================
 corner    revision A, ns                    revision B, ns
-          earliest / mean late / latest     earliest / mean late / latest
+          earliest / mean / latest          earliest / mean / latest
 ========  ================================  ================================
-ss        3.923 / 4.386 / 4.562             4.174 / 4.682 / 4.777
-tt        2.142 / 2.407 / 2.489             2.296 / 2.590 / 2.637
-ff        1.408 / 1.590 / 1.648             1.521 / 1.721 / 1.760
+ss        4.162 / 4.456 / 4.811             4.155 / 4.473 / 4.741
+tt        2.264 / 2.449 / 2.630             2.275 / 2.460 / 2.622
+ff        1.493 / 1.628 / 1.734             1.501 / 1.624 / 1.736
 ========  ================================  ================================
 
-Against release 2.0 (s26, s27) the mean late arrival at ss fell by
-0.246 ns (A) and 0.478 ns (B). The clock gates are now held at
-``sdlclkp_4`` through the tree step, where the tree builder had left 17 of
-the 24 gates at ``sdlclkp_1``, and the stronger gates drive their branches
-faster (record r11, section Clock tree). Revision B's tree is still about
-0.3 ns longer than revision A's at ss (release 2.0: 0.5 ns), with 12 to 14
-levels against 10 to 11; A's tree ends in 406 leaf nets and B's in 350
-(counted in the final DEFs of s32 and s33). The top must take each
-revision's own views, and a top that must serve both revisions balances
-its tree to the later one. A top built for release 2.0 must be balanced
-again.
+Against release 3.0 (s28, s29) sign-off's mean at ss rose by 0.25 ns in
+revision A (4.208 to 4.459 ns) and stayed in revision B (4.491 to
+4.480 ns). The eight new gates each add a gate and a branch below it, and
+the tree is built from ``clkbuf_4`` and up since release 3.1, where 3.0's
+leaves of a few flops were ``clkbuf_2`` (specification, section Clock
+tree). The top must take each revision's own views, and a top built for
+release 3.0 must be balanced again.
 
-Skew at the registers is 0.123 ns in revision A (s28) and 0.100 ns in
-revision B (s29), against 0.141 and 0.116 ns in release 2.0. It is the
-spread of the rising ``clk`` arrival over the 5,090 register clock pins at
+Skew at the registers is 0.096 ns in revision A (s36) and 0.115 ns in
+revision B (s37), against 0.123 and 0.100 ns in release 3.0. It is the
+spread of the rising ``clk`` arrival over the 5,093 register clock pins at
 ss on sign-off's extraction, the SRAM pins aside, as ``make clock-stages``
-reports it; s32 and s33 gave the same figures. Each spare flop hangs on an
-ungated leaf that it shares with ordinary flops. Sign-off's insertion
-figure is 4.208 ns (s28) and 4.491 ns (s29) at ss, against 4.445 and
-4.945 ns in release 2.0.
+reports it. Each spare flop hangs on an ungated leaf that it shares with
+ordinary flops.
+
+Clock gates
+~~~~~~~~~~~
+
+Twenty gates (``sdlclkp_4``, test enable on ``test_mode``) stand in the
+tree, every one opened by ``test_mode``:
+
+==================================================  ==========================================
+gates                                               registers or pins behind them
+==================================================  ==========================================
+``u_bank_B_K.u_gate``                               the SRAM clock pins of bank B_K
+``u_lane_gate_K``                                   lane K, about 740 flops
+``u_config.u_shadow_gate``, ``u_active_gate``       224 and 192 configuration registers
+                                                    (release 3.1)
+``u_rotate.g_stage_gate[0..2].u_gate``              336, 105 and 61 rotation registers (3.1)
+``u_bin.g_stage_gate[0..2].u_gate``                 73, 73 and 61 binning registers (3.1)
+==================================================  ==========================================
+
+No port sees a gated clock. A top that traces the clock through the block's
+netlist must treat each gate output as a generated clock of ``clk``, as the
+block's own constraints do.
 
 Timing views
 ------------
@@ -204,10 +219,10 @@ port          budget            left inside at 10 ns    left inside at 12.5 ns
 - ``rst_n`` keeps the 5.0 ns that it had through release 2.0, where it was
   written as 40% of the 12.5 ns period. It is now written in ns in every
   mode. The 5.0 ns left inside cover a buffer tree to the ingress, egress,
-  status, configuration, rotation, binning and grid control units and the
-  banks. The lanes and the accumulator take their reset from registers one
-  cycle behind ``rst_n`` (specification, section Reset), so their 4,000 or
-  so flops are not on the tree from the pin.
+  status, rotation, binning and grid control units and the banks. The
+  lanes, the accumulator and the configuration unit take their reset from
+  registers one cycle behind ``rst_n`` (specification, section Reset), so
+  their 4,400 or so flops are not on the tree from the pin.
 - ``scan_in``, ``scan_en`` and ``scan_out`` get half of the 40 ns scan period
   each way. Inside the block a scan input reaches the first flop of its chain
   and a scan output leaves the last flop, with no logic between.
@@ -216,32 +231,28 @@ The clock ports are taken as driven by a ``clkbuf_8`` and the other inputs by
 a ``buf_2``.
 
 Against the ``clk`` pin the ports need the figures below. Each is the worst
-port of its group in ns, from the release 3.0 package of each revision
-(``make views`` on s32 and s33) and its comparison with sign-off's own
+port of its group in ns, from the release 3.1 package of each revision
+(``make views`` on s36 and s37) and its comparison with sign-off's own
 timing of the same layout, database and parasitics. In every row the
 Liberty equals sign-off within 1 ps, and no arc is kinder than sign-off
 (``jongsong_dem_liberty_check.rpt``, 0 defects on each). The early
 clock-to-output comes from the early view. A negative setup means that data
-may arrive after the clock edge at the pin. Against release 2.0 (s26, s27)
-the data ports' figures move by 0.26 to 0.84 ns (A) and 0.47 to 1.01 ns
-(B) at ss: setup up, hold and clock-to-output down. The shorter trees
-account for 0.25 ns (A) and 0.48 ns (B) of it (see Clock); the status
-outputs, which move most, have paths built again for 10 ns. ``rst_n`` may
-now arrive up to 0.28 ns (A) and 0.43 ns (B) after the clock edge at the
-pin at ss, where release 2.0 needed it 0.88 and 0.95 ns before, since the
-lanes' and the accumulator's flops have left its tree (see Reset).
+may arrive after the clock edge at the pin. Against release 3.0 the figures
+move with the trees: in revision A, whose mean insertion rose by 0.25 ns,
+setup falls and hold and clock-to-output rise; revision B moves by under
+0.2 ns but for its status outputs.
 
 ======================================  ======  ======  ======  ======  ======  ======
 check                                   A ss    A tt    A ff    B ss    B tt    B ff
 ======================================  ======  ======  ======  ======  ======  ======
-``pt_*`` setup                          -1.634  -1.054  -0.719  -2.078  -1.290  -0.872
-``pt_*`` hold                           3.342   1.872   1.262   3.621   2.054   1.373
-``rst_n`` setup                         -0.275  -0.107  -0.026  -0.430  -0.272  -0.183
-``rst_n`` hold                          2.805   1.547   1.056   3.617   2.014   1.347
-``map_*`` clock-to-output, late         6.821   3.710   2.428   6.941   3.806   2.509
-``map_*`` clock-to-output, early        4.880   2.667   1.756   5.170   2.861   1.900
-``stat_*`` clock-to-output, late        6.399   3.477   2.282   6.720   3.665   2.421
-``stat_*`` clock-to-output, early       5.266   2.880   1.897   5.576   3.053   2.027
+``pt_*`` setup                          -1.809  -1.171  -0.811  -1.888  -1.224  -0.832
+``pt_*`` hold                           3.486   1.991   1.334   3.581   2.030   1.336
+``rst_n`` setup                         -0.145  -0.173  -0.084  -0.423  -0.249  -0.159
+``rst_n`` hold                          3.480   1.959   1.313   3.646   2.013   1.333
+``map_*`` clock-to-output, late         7.081   3.847   2.530   6.734   3.679   2.424
+``map_*`` clock-to-output, early        5.179   2.843   1.884   5.162   2.840   1.871
+``stat_*`` clock-to-output, late        6.784   3.668   2.411   6.243   3.388   2.224
+``stat_*`` clock-to-output, early       5.585   3.051   2.014   5.509   3.015   1.981
 ======================================  ======  ======  ======  ======  ======  ======
 
 Before the present view scripts, the same comparison failed on every port
@@ -273,17 +284,18 @@ each strap as a pin along its whole length, but the block has been analysed
 only as fed at the ends.
 
 ==========  ==============================  ==============================  ==========================
-net         revision A (s32)                revision B (s33)                release 2.0 (s24, s25)
+net         revision A (s36)                revision B (s37)                release 3.0 (s32, s33)
 ==========  ==============================  ==============================  ==========================
-``VPWR``    12.16 mV, 0.68%                 12.20 mV, 0.68%                 11.3 mV, 11.4 mV
-``VGND``    10.46 mV, 0.58%                 10.55 mV, 0.59%                 9.77 mV, 9.82 mV
+``VPWR``    12.07 mV, 0.67%                 12.12 mV, 0.67%                 12.16 mV, 12.20 mV
+``VGND``    10.38 mV, 0.58%                 10.48 mV, 0.58%                 10.46 mV, 10.55 mV
 ==========  ==============================  ==============================  ==========================
 
 The analysis is static at 1.8 V with ideal supplies at the feed points, each
 SRAM at 10 mW as the specification states and the cells at the activity of
 the testbench's workload run. The worst point is the centre of an SRAM in
-the second column from the west. At 100 MHz the cells draw more current
-than at 80 MHz, and the drop rose by about 0.9 mV on each rail. The drop
+the second column from the west. The cells of release 3.1 draw about 9%
+less current on the workload than release 3.0's, and the drop fell by up to
+0.1 mV. The drop
 adds to the chip grid's own drop up to the strap ends, which leaves the
 chip at least 2.32% of the specification's 3% per rail. Sign-off runs before s6 fed each strap along
 its whole pin and read 1.54 mV (0.085%). ``make views IR_RUN=DIR`` takes the
@@ -303,28 +315,29 @@ in the IR analysis is the specification's figure, not a measurement.
 Scan
 ----
 
-Every flop, the 94 spare flops included, is on one of 8 chains. Chain i
+Every flop, the 96 spare flops included, is on one of 8 chains. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``:
 
 =====  =====  ===========
 chain  flops  spare flops
 =====  =====  ===========
-0      631    6
+0      629    4
 1      631    6
-2      636    11
-3      640    15
-4      636    12
-5      640    16
-6      638    14
+2      638    13
+3      638    13
+4      640    15
+5      639    15
+6      640    16
 7      638    14
 =====  =====  ===========
 
 The chains are numbered west to east, and each chain's pins sit under its
 band. No link inverts the data. The package's ``jongsong_dem.scan`` lists
 each chain's flops in shift order from ``scan_in``, traced in the netlist.
-Revision B has the same chains, flop for flop (both packages of s32 and
-s33). Release 2.0's chains held 617 to 627 flops; release 3.0's lane copies
-and local resets add 101 flops. In release 1.x the chains
+Revision B has the same chains, flop for flop (both packages of s36 and
+s37). Release 3.0's chains held 631 to 640 flops with 94 spare flops;
+release 3.1 adds the configuration unit's local reset and two spare flops.
+Release 2.0's chains held 617 to 627 flops. In release 1.x the chains
 held 612 flops (chains 0 to 6) and 611 (chain 7), without the spare flops.
 
 =============  =============  ===========  ====================================
@@ -347,28 +360,29 @@ mode, since its ``D`` is tied low.
 Spare cells
 -----------
 
-The base layers carry 611 spare cells for a change in metal only, in 47
+The base layers carry 624 spare cells for a change in metal only, in 48
 clusters of 13. Every cluster holds the same mix:
 
 ==============================  =====
 cell                            count
 ==============================  =====
-``sky130_fd_sc_hd__sdfxtp_1``   94
-``nand2_2``                     94
-``nor2_2``                      47
-``a21oi_2``, ``o21ai_2``        47 each
-``inv_2``, ``inv_4``            47 each
-``buf_2``, ``buf_8``            47 each
-``mux2_2``                      47
-``conb_1``                      47
+``sky130_fd_sc_hd__sdfxtp_1``   96
+``nand2_2``                     96
+``nor2_2``                      48
+``a21oi_2``, ``o21ai_2``        48 each
+``inv_2``, ``inv_4``            48 each
+``buf_2``, ``buf_8``            48 each
+``mux2_2``                      48
+``conb_1``                      48
 ==============================  =====
 
 =============================  ========  =======  =============================================
 group                          clusters  spares   where
 =============================  ========  =======  =============================================
-projection                     6         78       west band, among ingress, rotation and binning
+projection                     6         78       west band, among the ungated ingress and tag
+                                                  registers
 accumulator and grid control   5         65       central channel between columns 0 and 2
-sweep                          36        468      central channel, over the lanes' window,
+sweep                          37        481      central channel, over the lanes' window,
                                                   decision and output registers, the egress and
                                                   the status unit
 =============================  ========  =======  =============================================
@@ -377,18 +391,18 @@ Every register of the lanes' window, decision and output stages, of the
 egress and of the status unit lies within 100 um of a free spare of each
 core kind (``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, an inverter,
 ``buf_8`` and ``sdfxtp_1``), on both layouts. The worst distances, by the
-spare reports of the release 3.0 packages (s32, s33), are:
+spare reports of the release 3.1 packages (s36, s37), are:
 
 ==========  ==========  ==========  ==================
-core kind   A (um)      B (um)      2.0, A / B (um)
+core kind   A (um)      B (um)      3.0, A / B (um)
 ==========  ==========  ==========  ==================
-nand2       79.0        80.8        79.2 / 82.8
-nor2        82.4        86.7        92.6 / 87.1
-a21oi       83.7        82.5        85.4 / 83.9
-o21ai       80.9        81.3        83.9 / 85.6
-inverter    82.6        79.2        73.9 / 81.4
-buf_8       86.7        90.3        96.3 / 93.0
-sdfxtp      82.2        84.1        84.9 / 84.3
+nand2       81.8        77.2        79.0 / 80.8
+nor2        89.3        84.2        82.4 / 86.7
+a21oi       91.7        81.8        83.7 / 82.5
+o21ai       83.6        77.1        80.9 / 81.3
+inverter    79.6        74.3        82.6 / 79.2
+buf_8       92.1        85.7        86.7 / 90.3
+sdfxtp      84.8        77.3        82.2 / 84.1
 ==========  ==========  ==========  ==================
 
 Both revisions hold the same spares under the same names
@@ -431,8 +445,9 @@ Reset
 least 4 cycles (Interface, section Reset). It comes from the chip's
 reset synchronizer with the budget above, 5.0 ns at 100 MHz as at 80 MHz.
 After it rises the block clears both grid buffers in 512 cycles, and the
-west port takes nothing until the clear ends. Inside, the lanes and the
-accumulator leave reset one cycle after the rest, which no port shows.
+west port takes nothing until the clear ends. Inside, the lanes, the
+accumulator and the configuration unit leave reset one cycle after the
+rest, which no port shows.
 
 Revision B
 ----------
@@ -451,7 +466,8 @@ pin                  x (um)         y, A (um)     y, B (um)
 ===================  =============  ============  ============
 
 Placement, sizing, buffering, the clock tree and routing are redone, so
-revision B has its own timing views. Its tree is about 0.3 ns longer at ss
-(see Clock), its worst setup slack is +0.247 ns at ss against +0.399 ns in
-revision A (s29, s28), and its port figures differ from revision A's by up
-to 0.81 ns (``rst_n`` hold at ss; see Port timing). Its met5 grid has four straps fewer per net.
+revision B has its own timing views. Its mean insertion at ss is about
+0.02 ns longer than revision A's (see Clock), its worst setup slack is
++0.250 ns at ss against +0.077 ns in revision A (s37, s36), and its port
+figures differ from revision A's by up to 0.54 ns (``stat_*``
+clock-to-output at ss; see Port timing). Its met5 grid has four straps fewer per net.

@@ -488,8 +488,9 @@ gate                                     flops  enable
 =======================================  =====  ==============================================
 
 Each enable comes from registers through a shallow decode, and meets setup
-at the gate, whose clock arrives 1.5 to 1.9 ns before its registers', with
-the same variation and uncertainty as the data paths. A gated register loads
+at the gate with the same variation and uncertainty as the data paths,
+although the gate's clock arrives well before its registers' (1.74 ns for
+the gate of bank 1_0 in revision A, run q21). A gated register loads
 in exactly the cycles where it loaded through release 3.0: the shadow set's
 word decode and the tags' point bits stay in front of the registers, and a
 projection stage's data only holds, where it was loaded with don't-care
@@ -739,9 +740,12 @@ Register power is almost all clock-pin power, about 3.6 uW a flop at
 - The rotation stages and the CORDIC stages load only with a point. About
   16% of the workload's cycles carry none, and the held data stops the
   products, row sums and iterations behind them from toggling as well.
-- Layout sizes down the cells of paths with more than 0.3 ns of setup
-  slack on the global routes, down to that margin. The two extractions
-  differ by up to 0.3 ns.
+- Layout sizes down the cells of paths with more than 0.2 ns of setup
+  slack on the router's extraction after detailed routing, down to that
+  margin, and leaves the cells between the ports and the first registers as
+  they are. The two extractions differ by up to 0.3 ns. Where the result
+  would leave paths under the margin, the step takes itself back, as it
+  does in revision B.
 
 The lane copies and stored values of the sweep parameters, the SRAM capture
 registers and the last two binning stages stay on the free-running clock.

@@ -1,4 +1,4 @@
-cb15203a3c5238a3730c92368e24fa394f7830d8e6bebb45d47e6a5bd493aaee  def      build/jongsong_dem/final.def
-ca80d455dbd6a8f9db3e273331cf56d41ff2abd2f5184531d0011985c7e1e92e  content  build/jongsong_dem/final.gds
-f90564f19adf35f975a7cc2a6678511dfc5da0d453b3893334b499936acbc1b1  def      build/jongsong_dem_b/final.def
-dc318ca90fecf469b01e8e4799d885f7a272cac61b6c528baca044da5530fe96  content  build/jongsong_dem_b/final.gds
+87787e0f15dc93e0ea9eeaa7c827b93a044ddfba0422f3a10b03bb4cda5c9e6e  def      build/jongsong_dem/final.def
+79f3536063d6eb565b4dd6030e2b331237786bedc43805d408d07a7b39af3fbc  content  build/jongsong_dem/final.gds
+089ef1fca82adee9afa86ef2986491d67b1af9f0cc88c28829ddec22b9b4542f  def      build/jongsong_dem_b/final.def
+4deb9ffb2f10f7ee1dfe3e5b35f1b444a64e0b6c8d491b367981ca6415e7aacf  content  build/jongsong_dem_b/final.gds

@@ -92,11 +92,11 @@ s30   9e85212     release, v3.0      +0.399        0       +0.114      -        
 s31   9e85212     same, rev. B       +0.247        0       +0.110      -         0      465,076      48.07%
 s32   9e85212     release, repeated  +0.399        0       +0.114      -         0      456,354      42.77%
 s33   9e85212     same, rev. B       +0.247        0       +0.110      -         0      465,076      48.07%
-q15   4dffdc0     lock, working tree -             -       -           -         -      -            -
+q15   4dffdc0     lock, work tree    -             -       -           -         -      -            -
 a19   -           16 gates, stopped  -0.017        -       +0.118      -         0      -            42.72%
 q16   -           power, a19         -             -       -           -         -      -            -
 a20   -           8 gates, stopped   +0.025        -       +0.114      -         0      -            42.79%
-a21   -           tree from clkbuf_4 +0.043        -       +0.118      -         0      -            42.87%
+a21   -           tree, clkbuf_4 up  +0.043        -       +0.118      -         0      -            42.87%
 b8    -           same, rev. B       -0.028        -       +0.111      -         0      -            48.00%
 q17   -           power, slack, a21  -             -       -           -         -      -            -
 q18   -           same, b8           -             -       -           -         -      -            -
@@ -126,6 +126,9 @@ s34   86473dc     record, failed     +0.077        0       +0.113      -        
 s35   86473dc     rev. B, failed     +0.250        0       +0.107      -         0      461,149      48.00%
 s36   0cf5d58     record sign-off    +0.077        0       +0.113      -         0      451,277      42.69%
 s37   0cf5d58     same, rev. B       +0.250        0       +0.107      -         0      461,149      48.00%
+s38   bbfcb39     release, v3.1      +0.077        0       +0.113      -         0      451,277      42.69%
+s39   bbfcb39     same, rev. B       +0.250        0       +0.107      -         0      461,149      48.00%
+q29   bbfcb39     lock, work tree    -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -248,3 +251,12 @@ Records
 - ``r07_closure.rst``: both revisions judged at one commit (s6 to s9), SRAM
   input slew, revision B's clock tree, worst paths per class, clock gates
   and the own checks' faults.
+
+Runs a19 to a27 and b8 to b14 are the release 3.1 layouts of record r12,
+built at 8 threads from a23 on (7 before), and q16 to q28 sign-off's power and slack
+checks of them (``--only power,slack``). s34 and s35 were the first record
+runs and failed on revision A's spare report and two fault patches; s36
+and s37 at 0cf5d58 are the record runs, and s38 and s39 the release runs
+at bbfcb39, from clean checkouts with ``build/`` empty. Their final DEFs are
+the same. q29 ran ``signoff run --only lock`` in the working tree, with
+the locked limits beside it: 3 of 3 on each configuration.

@@ -108,3 +108,78 @@ report found three spare flop stubs of 260 to 347 um, because the routed
 clock repair had moved a leaf driver, and two fault patches no longer
 applied to the new top level. The ECO stage now moves a spare flop whose
 stub is over 240 um (0cf5d58, three flops in A, none in B).
+
+Sign-off
+--------
+
+The record runs s36 and s37 at 0cf5d58 gave ``SIGNOFF PASS`` on both
+revisions (30 and 31 checks), with every own check passed. Against release
+3.0 (s28, s29):
+
+==================================  ==========  ==========  ==========  ==========
+figure                              A, 3.0      A, 3.1      B, 3.0      B, 3.1
+==================================  ==========  ==========  ==========  ==========
+``logic_power_mw`` (goal <= 45.0)   48.81       44.47       48.88       44.98
+clock tree (mW)                     11.20       10.82       11.07       10.99
+registers (mW)                      18.38       16.14       18.39       16.16
+logic (mW)                          19.22       17.52       19.41       17.82
+leakage (mW)                        0.14        0.14        0.14        0.14
+setup at ss (ns)                    +0.399      +0.077      +0.247      +0.250
+hold at ff (ns)                     +0.114      +0.113      +0.110      +0.107
+shift / capture setup (ns)          16.91 /     17.06 /     17.29 /     17.11 /
+                                    15.68       16.09       15.02       15.39
+register skew, sign-off (ns)        0.123       0.096       0.100       0.115
+mean insertion at ss (ns)           4.208       4.459       4.491       4.480
+utilization                         42.77%      42.69%      48.07%      48.00%
+cells, synthesized                  40,031      39,638      40,031      39,638
+IR drop VPWR / VGND (mV)            12.16 /     12.07 /     12.20 /     12.12 /
+                                    10.46       10.38       10.55       10.48
+==================================  ==========  ==========  ==========  ==========
+
+What moved, and why:
+
+- Registers lost 2.24 mW (A): the configuration registers' clock pins rest
+  but for about 2% of cycles, and the gated projection stages skip the
+  16% of cycles without a point. The lane and capture registers are as in
+  3.0.
+- Logic lost 1.70 mW (A) and 1.59 mW (B): the held projection stages stop
+  the row sums and CORDIC iterations from toggling on idle cycles, and
+  revision A's recovery sized 4,158 cells down.
+- The clock tree lost 0.38 mW (A) and 0.08 mW (B): the branches below the
+  new gates rest, while the class now also holds the eight new gates, and
+  the tree is built without ``clkbuf_2``. How much each part moved was not
+  separated.
+- Setup in A fell to +0.077 ns, since recovery sizes paths down to 0.2 ns on
+  the router's extraction, whose worst path read +0.017 ns at the end of
+  the flow. B keeps 3.0's margin, having no recovery.
+- Insertion rose by 0.25 ns in A, with a gate and a branch added on the
+  projection and configuration paths; skew fell in A and rose in B, both
+  within 0.15 ns after the trim.
+- IR drop fell with the cells' current.
+
+The worst path reports are ``s36_worst_paths.rpt`` and
+``s37_worst_paths.rpt``. The clock report by stage gave 0.139 (route),
+0.125 (ECO) and 0.096 ns (sign-off) in A, and 0.088, 0.093 and 0.115 ns in
+B.
+
+Function checks: testbench 12 of 12 runs, mutants 28 of 30 over all modules
+and 19 of 20 on control logic in both configurations (survivors 7, 25 and
+control 95, all release 3.0's), coverage 99.45% of lines and 99.02% of
+branches, faults 43 of 43 in each configuration, among them the three power
+gate faults.
+
+Release
+-------
+
+The release commit bbfcb39 adds to 0cf5d58 only records and documents.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it with
+``build/`` empty gave ``SIGNOFF PASS jongsong_dem: 31 passed; not
+applicable: lock, frozen, levels`` (s38) and ``SIGNOFF PASS jongsong_dem-b:
+32 passed; not applicable: lock, levels`` (s39), record 18 of 18 and faults
+43 of 43 on each, every own check passed, and both final DEFs equal those of
+s36 and s37. The packages (``make views`` on s36 and s37) passed the package
+check, 51 of 51 items on each, and ``make check-views`` 109 of 109.
+``make base-checksums`` wrote ``eco/base.sha256`` from the same layouts.
+
+What is still open is listed in the README, section Open items and
+weaknesses.

@@ -13,66 +13,75 @@ strip along the north edge.
 
 ![Layout of revision A](runs/layout_a.png)
 
-**Status:** release 3.0 is the block's 100 MHz speed grade: release 2.0's
-function, cycle for cycle at every port, closed at 10 ns in both revisions
-with the same outline, pins, pin order, power grid and port budgets in ns.
-The lanes and the accumulator take their reset from local registers one
-cycle behind `rst_n`, each lane reads its own copy of the sweep values, and
-synthesis builds the arithmetic for 10 ns. The ECO stage trims the clock
-tree on the extraction that sign-off uses. Release 3.0 is signed off:
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of its release
-commit 9e85212 (tag `v3.0`) gave `SIGNOFF PASS` on both revisions at 10 ns
-(s30, s31, repeated on a replacement machine as s32, s33), with every own
-check passed (see Releases). Release 2.0 (3389be5, tag `v2.0`) stays the
-80 MHz grade. Runs are listed in [runs/README.rst](runs/README.rst) with the record
-[runs/r11_speed_grade_3_0.rst](runs/r11_speed_grade_3_0.rst). The picture
-is made by `make image` from revision A's final layout (revision B:
-`runs/layout_b.png`).
+**Status:** release 3.1 is release 3.0's 100 MHz grade at lower power:
+the same function, cycle for cycle at every port, at 10 ns in both
+revisions with the same outline, pins, pin order, power grid and port
+budgets. Eight new clock gates stop the configuration registers between
+configuration words and frame starts and six projection stages on cycles
+without a point, and the layout sizes down cells on paths with more than
+0.2 ns of slack. The standard cells and clock tree take 44.47 mW (A) and
+44.98 mW (B) on the workload, against the specification's 45.0 mW and
+release 3.0's 48.81 and 48.88 mW. Release 3.1 is signed off: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of its release commit
+bbfcb39 (tag `v3.1`) gave `SIGNOFF PASS` on both revisions (s38, s39),
+with every own check passed (see Releases). Release 3.0 (9e85212, tag
+`v3.0`) and 2.0 (3389be5, tag `v2.0`) stay at their commits. Runs are
+listed in [runs/README.rst](runs/README.rst) with the record
+[runs/r12_power_recovery_3_1.rst](runs/r12_power_recovery_3_1.rst). The
+picture is made by `make image` from revision A's final layout (revision
+B: `runs/layout_b.png`).
 
 ## Targets and results
 
-Figures of the record runs s28 (revision A) and s29 (revision B) at
-762dba3, on sign-off's extraction, which the release runs s30 to s33 at
-9e85212 repeated on the same layouts, with release 2.0's (s24, s25, at
-12.5 ns) beside them.
+Figures of the record runs s36 (revision A) and s37 (revision B) at
+0cf5d58, on sign-off's extraction, with release 3.0's (s28, s29) beside
+them.
 
-| target | specification | A, 3.0 (s28) | B, 3.0 (s29) | A, 2.0 (s24) | B, 2.0 (s25) |
+| target | specification | A, 3.1 (s36) | B, 3.1 (s37) | A, 3.0 (s28) | B, 3.0 (s29) |
 |---|---|---|---|---|---|
-| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 10.0 ns (12.5 ns through 2.0), setup slack >= 0 | +0.399 ns | +0.247 ns | +0.440 ns | +0.640 ns |
-| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.114 ns | +0.110 ns | +0.088 ns | +0.114 ns |
-| scan shift on `scan_clk` | 25 MHz | setup +16.91 ns | +17.29 ns | +16.88 ns | +16.22 ns |
-| scan capture on `scan_clk`, `scan_en` timed | 25 MHz | setup +15.68 ns | +15.02 ns | +15.60 ns | +14.53 ns |
-| scan chains | 8, lengths within 5% | 8 chains of 631 to 640 flops, the 94 spare flops among them (`make scan-sim`) | the same chains | 617 to 627 | the same |
-| register skew at ss on sign-off's extraction | at most 0.15 ns | 0.123 ns | 0.100 ns | 0.141 ns | 0.116 ns |
-| clock insertion, mean at ss | reported, not bounded | 4.208 ns | 4.491 ns | 4.445 ns | 4.945 ns |
-| spare cells | each listed register within 100 um of a free spare of each core kind | 611 in 47 clusters, 1.5% of the cells; worst 86.7 um (`buf_8`) | worst 90.3 um (`buf_8`) | 96.3 um | 93.0 um |
-| clock gates on the grid banks and sweep lanes | present, closed while idle | 8 bank gates (every bench run), 4 lane gates on the RTL and the final netlist (`make gate-check`) | the same | the same | the same |
-| west input, `rst_n` | 5.0 ns each | in every mode's constraints | the same | `rst_n` as 40% of 12.5 ns | the same |
+| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 10.0 ns, setup slack >= 0 | +0.077 ns | +0.250 ns | +0.399 ns | +0.247 ns |
+| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.113 ns | +0.107 ns | +0.114 ns | +0.110 ns |
+| scan shift on `scan_clk` | 25 MHz | setup +17.06 ns | +17.11 ns | +16.91 ns | +17.29 ns |
+| scan capture on `scan_clk`, `scan_en` timed | 25 MHz | setup +16.09 ns | +15.39 ns | +15.68 ns | +15.02 ns |
+| scan chains | 8, lengths within 5% | 8 chains of 629 to 640 flops, the 96 spare flops among them (`make scan-sim`) | the same chains | 631 to 640, 94 spare flops | the same |
+| register skew at ss on sign-off's extraction | at most 0.15 ns | 0.096 ns | 0.115 ns | 0.123 ns | 0.100 ns |
+| clock insertion, mean at ss | reported, not bounded | 4.459 ns | 4.480 ns | 4.208 ns | 4.491 ns |
+| spare cells | each listed register within 100 um of a free spare of each core kind | 624 in 48 clusters, 1.6% of the cells; worst 92.1 um (`buf_8`) | worst 85.7 um (`buf_8`) | 611 in 47; 86.7 um | 90.3 um |
+| clock gates | on the grid banks and sweep lanes, closed while idle | 8 bank gates (every bench run), 4 lane gates and 8 power gates on the RTL and the final netlist (`make gate-check`) | the same | 8 bank and 4 lane gates | the same |
+| west input, `rst_n` | 5.0 ns each | in every mode's constraints | the same | the same | the same |
 | east and north output delay | 6.25 ns, 5.6 ns | in every mode's constraints | the same | the same | the same |
 | latency, frame end to first map beat | at most 28 cycles | 27 cycles (testbench, workload run) | same netlist | 27 cycles | same netlist |
 | throughput | 1 point per cycle | 1000 points per 1,000 cycles | same netlist | the same | same netlist |
-| outline | die at most 6,665,000 um2 (A), 5,933,000 um2 (B) | 3640.90 x 1830.56 um, 42.77% | 3640.90 x 1629.28 um, 48.07% | 42.57% | 47.72% |
+| outline | die at most 6,665,000 um2 (A), 5,933,000 um2 (B) | 3640.90 x 1830.56 um, 42.69% | 3640.90 x 1629.28 um, 48.00% | 42.77% | 48.07% |
 | layers | signals met1 to met4, met5 power only | routed so; `check_floorplan` and sign-off | the same | the same | the same |
-| static IR drop, SRAMs at 10 mW | within 3% per rail | 12.16 mV, 0.68% | 12.20 mV, 0.68% | 11.3 mV | 11.4 mV |
-| power on the workload | reported | 150.25 mW at 100 MHz | 150.32 mW | 134.03 mW at 80 MHz | 134.47 mW |
+| static IR drop, SRAMs at 10 mW | within 3% per rail | 12.07 mV, 0.67% | 12.12 mV, 0.67% | 12.16 mV | 12.20 mV |
+| standard cells and clock tree on the workload (`logic_power_mw`) | at most 45.0 mW | 44.47 mW | 44.98 mW | 48.81 mW | 48.88 mW |
+| power on the workload | reported | 145.92 mW at 100 MHz | 146.42 mW | 150.25 mW | 150.32 mW |
 | DRC, LVS | clean | 0 violations, LVS pass | the same | the same | the same |
-| size | about 35,000 cells, at most 70,000 | 40,031 cells in the synthesized netlist, which the layouts hold | the same netlist | 33,399 | the same |
+| size | about 35,000 cells, at most 70,000 | 39,638 cells in the synthesized netlist, which the layouts hold | the same netlist | 40,031 | the same |
 
 Every figure through the SRAMs rests on a typical-only view with derates and
 on tables extrapolated beyond 0.04 ns at their inputs, so it is an estimate.
-Power on the workload at 100 MHz is 150.25 mW (A) and 150.32 mW (B), of
-which 101.4 mW are the SRAMs; at 80 MHz release 2.0 took 134.03 and
-134.47 mW, of which 97.2 mW were the SRAMs.
+Power on the workload at 100 MHz is 145.92 mW (A) and 146.42 mW (B), of
+which 101.44 mW are the SRAMs at their fixed 10 mW and typical view. The
+rest falls from 48.81 to 44.47 mW (A) and from 48.88 to 44.98 mW (B):
 
-Synthesis for 10 ns gives 40,031 cells (FLOW-040 counts 40,039 with the
-buffers it leaves to layout) where release 2.0's netlist at 12.5 ns had
-33,399. The 96 new registers are the lane copies of the sweep values and
-the local resets add five. The rest is arithmetic built for the shorter
-period: wider carry networks and product trees in the CORDIC, rotation,
-slope-key and gap-fill logic, and 0.4 ns of margin on the CORDIC
-registers. Synthesis draws the mapping anew when the text changes, so
-counts of netlists from different RTL compare only to within about 4%
-(record r10, section Synthesis count). The ceiling is 70,000.
+| class, mW | A, 3.1 | A, 3.0 | B, 3.1 | B, 3.0 | cause |
+|---|---|---|---|---|---|
+| clock tree | 10.82 | 11.20 | 10.99 | 11.07 | branches below the eight new gates rest while they are closed |
+| registers | 16.14 | 18.38 | 16.16 | 18.39 | the 416 configuration registers and 709 projection registers skip their idle edges |
+| logic | 17.52 | 19.22 | 17.82 | 19.41 | the projection stages hold on cycles without a point; revision A's cells on paths with slack sized down |
+| leakage | 0.14 | 0.14 | 0.14 | 0.14 | |
+
+Revision A's recovery left every path 0.2 ns on the router's extraction.
+Revision B's took itself back, since it cost slack under that margin, so
+B's saving is the gates' alone and leaves 0.02 mW under the goal (record
+r12).
+
+Synthesis gives 39,638 cells at 10 ns (release 3.0: 40,031). The eight
+gates and one local reset register are new; the rest is the mapping drawn
+anew, which counts of netlists from different RTL follow only to within
+about 4% (record r10, section Synthesis count). The ceiling is 70,000.
 
 ## Building
 
@@ -87,13 +96,14 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 |---|---|
 | `make ci` | the test command: model self-test, testbench with coverage and mutants, flow through global placement with the floorplan and scan checks, lane clock gate check on the RTL and that netlist, equivalence of that netlist with the RTL, early sign-off of the constraints and taps |
 | `make synth` | synthesis into `build/synth/` |
-| `make finish` | every layout stage into `build/jongsong_dem/` (revision B: `REVISION=B`); the ECO stage trims the clock tree on OpenROAD's extraction; fails on a register skew over 0.15 ns on the flow's extraction |
+| `make finish` | every layout stage into `build/jongsong_dem/` (revision B: `REVISION=B`); the ECO stage trims the clock tree on OpenROAD's extraction; fails on a register skew over 0.15 ns on OpenROAD's extraction of the final layout |
 | `make trial-bin` | the binning unit synthesized alone at 10 ns and at `TRIAL_PERIOD` (8.5 ns) |
 | `make worklist WORKLIST_OLD="A=... B=..."` | the 10 ns worklist: endpoints under +2.5 ns at the old period in the named sign-off runs, by group, with their slack in this checkout's sign-off runs |
 | `make signoff` | both revisions from a clean checkout to GDS, the sign-off command on both, the own checks, the path and SRAM slew reports and the clock report by stage on sign-off's extraction; `SIGNOFF_FLAGS=--release` or `--record` pass on. When `eco/` holds a plan for a change in metal, it also holds the base layouts to `eco/base.sha256`, applies the change and judges the ECO layouts as a second pair |
 | `make eco-source`, `make metal-eco` | the patched copy of a change in metal (`build/eco/src`) and the change on a revision's final layout (`build/jongsong_dem_eco`, `REVISION=B`: `_b_eco`); used when `eco/` holds patches and a plan |
 | `make mask-diff`, `make clock-wiring`, `make base-checksum` | GDS layers changed by a change in metal, clock nets' wiring compared, base layouts held to `eco/base.sha256` (`make base-checksums` writes it) |
 | `ECO=1` | points `spare-report`, `check-layout`, `clock-report`, `scan-sim`, `xprop-sim`, `gate-check` and `views` at the ECO layout and the patched design |
+| `make power-worklist` | a sign-off run's power by clock branch, register group and unit, with each group's change share on the workload and the candidate groups of `scripts/power_groups.tsv`; `POWER_OLD` compares with an older run |
 | `make views` | a revision's hand-off package from its layout and sign-off run (`REVISION=B` for B) |
 | `make check-views` | both packages complete, and their pins in agreement |
 | `make worst-paths`, `make sram-slew` | the worst path per class and the SRAM input slews of a sign-off run |
@@ -103,7 +113,7 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 `build/` may be a link to a cache folder. Every stage is redone when the
 content of its inputs changes. The layouts of both revisions take about 3
 minutes at 8 threads, and `make signoff` from a clean checkout took 38 to
-41 minutes on 15 cores (s28 to s33), in up to 37 GB. Magic, which the sign-off command runs
+42 minutes on 15 cores (s28 to s39), in up to 37 GB. Magic, which the sign-off command runs
 for LVS, crashes when `HOME` is not set at all, so `make signoff` sets it
 empty in that case.
 
@@ -133,25 +143,40 @@ What an integrator needs beyond the views is in
 
 ## Spare cells
 
-Both revisions carry 611 spare cells under the same names, for a change in
-metal only: in each of 47 clusters two `sdfxtp_1` scan flops, two `nand2_2`
+Both revisions carry 624 spare cells under the same names, for a change in
+metal only: in each of 48 clusters two `sdfxtp_1` scan flops, two `nand2_2`
 and one each of `nor2_2`, `a21oi_2`, `o21ai_2`, `inv_2`, `inv_4`, `buf_2`,
 `buf_8`, `mux2_2` and `conb_1`. Release 1.2 used every kind of the old mix
 but `nor2_2` and `xor2_2`, and its step-flag forms needed a second NAND2, so
 `xor2_2` gave way to a second `nand2_2`. Six clusters sit with the
-projection, five with the accumulator and grid control, and 36 cover the
+projection, five with the accumulator and grid control, and 37 cover the
 lanes' window, decision and output registers, the egress and the status
 unit, so that each of those registers lies within 100 um of a free spare of
-each core kind (worst in 3.0: 86.7 um in A, 90.3 um in B, both `buf_8`).
+each core kind (worst in 3.1: 92.1 um in A, 85.7 um in B, both `buf_8`).
 None is near the ends of a column channel or in the north strip. Inputs are
 tied low and outputs are open. The spare flops are on the scan chains (`D`
 tied, `Q` to the next scan input only) and hang on ungated `clk` leaves of
-at least four ordinary flops, with a stub of at most 250 um (178.7 um in A,
-235.5 um in B, by the clock report). The specification (section Spare cells) gives the reasons
+at least four ordinary flops, with a stub of at most 250 um (224.5 um in A,
+209.5 um in B, by the clock report of s36 and s37). The specification (section Spare cells) gives the reasons
 for the mix and the rule for using a spare flop, and the integration notes
 give the groups.
 
 ## Releases
+
+Release 3.1 is release 3.0's 100 MHz grade at lower power: the same
+function, cycle for cycle at every port, in the same outlines with the same
+pins, pin order, macro places, power grid and port budgets, with eight
+more clock gates and power recovery in the layout. Its record runs are s36
+and s37 at 0cf5d58. Its release commit is bbfcb39, tagged `v3.1`: one `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of it with `build/`
+empty gave `SIGNOFF PASS` on both revisions (s38: 31 checks passed, s39: 32, record 18 of 18 and faults 43 of 43 on each), every own check passed, and both final DEFs equal those of s36 and s37 byte for byte. Its packages (`make views` on s36 and s37)
+passed the package check, 51 of 51 items on each, and `make check-views`
+109 of 109. `eco/base.sha256` holds the checksums of its layouts, as the
+base of the next change in metal. The record is
+[runs/r12_power_recovery_3_1.rst](runs/r12_power_recovery_3_1.rst). A top
+built for release 3.0 must take 3.1's views, since the trees, and with them
+the insertion delay and port timing, changed (integration notes, sections
+Clock and Port timing).
 
 Release 3.0 is the 100 MHz speed grade of release 2.0: the same function,
 cycle for cycle at every port, in the same outlines with the same pins, pin
@@ -219,22 +244,37 @@ the tags finds both releases by these commits.
 - The register skew is judged on sign-off's extraction, which differs from
   the layout program's by 0.05 to 0.16 ns in a register's clock arrival,
   branch by branch. The ECO stage therefore extracts the routed layout with
-  OpenROAD for its clock trim, and only `make clock-stages` in `make
-  signoff` judges sign-off's figure; the flow's own check reads its own
-  extraction.
+  OpenROAD for its clock trim, and the flow's own stop reads OpenROAD's
+  extraction of the final layout since release 3.1; `make clock-stages` in
+  `make signoff` judges sign-off's figure.
 - The trim sizes clock buffers one step at a time; a step of an upper
   buffer moves hundreds of registers by 0.05 to 0.2 ns, so the trim stops
   near 0.10 to 0.12 ns. Moving registers between leaves, tried as a finer
   step, made the spread worse (record r11).
-- Revision B's worst setup on the flow's extraction is -0.060 ns at the end
-  of the flow while sign-off reads +0.247 ns. The flow does not stop on
+- Revision B's worst setup on the flow's extraction is -0.027 ns at the end
+  of the flow while sign-off reads +0.250 ns. The flow does not stop on
   setup, so only sign-off judges it.
 - The reset into the banks' macro block and clock gate enable stays on
-  `rst_n` for the post-reset clear, and sets revision A's worst setup path
-  (+0.399 ns).
-- Spare flop clock stubs reach 178.7 um (A) and 235.5 um (B) against their
-  bound of 250 um, and spare flops may hang on leaves of four ordinary flops
-  (six through release 2.0).
+  `rst_n` for the post-reset clear. Its gate clocks arrive about 1.7 ns
+  before the registers', and power recovery had taken this path to
+  +0.004 ns before the port cells were kept out of it (q21).
+- Revision A's setup margin is +0.077 ns (release 3.0: +0.399 ns), since
+  recovery sizes paths down to 0.2 ns on the router's extraction.
+- Revision B's power recovery takes itself back, so its standard cells and
+  clock tree take 44.98 mW against the goal of 45.0 mW, a margin of
+  0.02 mW. Recovery on the global routes reached 43.91 mW in B but went by
+  estimates 0.9 ns better than the extraction (q22).
+- The SRAM capture registers (1.0 mW), the lane copies (0.5 mW) and the
+  stored sweep values (0.25 mW) stay ungated, as the clock leaves of the
+  sweep spare flops; with them gated the spare cover and stub rules failed
+  (record r12).
+- The routed clock repair can move a leaf driver away from its spare flops;
+  the ECO stage moves such a flop to another leaf (three in revision A).
+- The power recovery step of the router checks its result against its own
+  margin and may discard it whole; nothing in the flow forces a partial
+  result.
+- Spare flop clock stubs may reach the bound of 250 um, and spare flops may
+  hang on leaves of four ordinary flops (six through release 2.0).
 - The two-lane build is not built (LANES = 4 only), so design review row 7
   has no test.
 - Lane 2's last-cell marker stuck at 0 keeps that lane's clock gate open;
@@ -245,7 +285,7 @@ the tags finds both releases by these commits.
   0.65, inputs beyond the tables' 0.04 ns).
 - The LEF abstract shows each met5 strap as a pin along its whole length,
   while the block was analysed only as fed at the strap ends.
-- Hold margin is +0.114 ns (A) and +0.110 ns (B) at ff, set by scan data
+- Hold margin is +0.113 ns (A) and +0.107 ns (B) at ff, set by scan data
   hops.
 - The CI flow stops at global placement, before the spares are placed and
   chained, so its equivalence check runs on a netlist without them. The
@@ -255,9 +295,9 @@ the tags finds both releases by these commits.
 - The two status events can't come in one cycle at the ports, so the
   testbench holds both flags high together instead.
 - From a clean checkout the sign-off command finds no locked limits beside
-  the repository and reports its lock check not applicable (s30 to s33);
+  the repository and reports its lock check not applicable (s36 to s39);
   `signoff run --only lock` in a working tree with the limits beside it
-  passed 3 of 3 on each configuration (q15).
+  passed 3 of 3 on each configuration (q29, release 3.1).
 
 ## Layout of the repository
 
