@@ -22,7 +22,7 @@ KIT_REF ?= $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB_SLOW ?= $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF ?= $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF ?= $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-SRAM ?= sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM ?= $(if $(filter 1K,$(REVISION)),sky130_sram_1kbyte_1rw1r_32x256_8,sky130_sram_2kbyte_1rw1r_32x512_8)
 SRAM_KIT_LIB ?= $(KIT_REF)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF ?= $(KIT_REF)/sky130_sram_macros/lef/$(SRAM).lef
 
@@ -40,14 +40,17 @@ $(SRAM_LIB): $(SRAM_KIT_LIB)
 
 # SYNTHESIS
 TOP ?= jongsong_dem
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_DIR := build/synth
+# The derivative on the 1 KB SRAM (REVISION=1K) has its own file list and
+# netlist; revisions A and B share theirs.
+DESIGN_JSON := design$(if $(filter 1K,$(REVISION)),_1k).json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SYNTH_DIR := build/synth$(if $(filter 1K,$(REVISION)),_1k)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 SYNTH_REFERENCE := $(SYNTH_DIR)/reference/$(TOP).ref.v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB) design.json
+$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB) $(DESIGN_JSON)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reference
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_TOOL) tools/synth.tcl top $(TOP) out $(SYNTH_DIR) sdc constraints/flow.sdc \
