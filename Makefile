@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CELL_DIR := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd
 SRAM_DIR := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros
-SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM := $(if $(filter 1K,$(REVISION)),sky130_sram_1kbyte_1rw1r_32x256_8,sky130_sram_2kbyte_1rw1r_32x512_8)
 
 PNR_TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 PNR_CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
@@ -24,17 +24,22 @@ FAST_CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 # ECO=1 points the checks and the sign-off run at the revision's metal-only
 # ECO layout and at its patched design, built by mk/eco.mk from the plan and
 # patches in eco/. Release 2.0 holds none, and release 1.2's stay at its tag.
+# REVISION=1K is the derivative on the 1 KB SRAM: revision A's outline, pins
+# and limits, with its own bank wrapper, netlist, macros and floorplan.
 REVISION ?= A
 ECO ?=
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_b)$(if $(ECO),_eco).toml
-SIGNOFF_DIR := build/signoff/$(DESIGN)$(if $(filter B,$(REVISION)),-b)$(if $(ECO),-eco)
+REV_SUFFIX := $(if $(filter B,$(REVISION)),_b,$(if $(filter 1K,$(REVISION)),_1k))
+REV_TAG := $(if $(filter B,$(REVISION)),-b,$(if $(filter 1K,$(REVISION)),-1k))
+REV_LETTER := $(if $(filter B,$(REVISION)),b,$(if $(filter 1K,$(REVISION)),1k,a))
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(REV_SUFFIX)$(if $(ECO),_eco).toml
+SIGNOFF_DIR := build/signoff/$(DESIGN)$(REV_TAG)$(if $(ECO),-eco)
 NUM_THREADS ?= 8
-RUN_DIR ?= build/$(DESIGN)$(if $(filter B,$(REVISION)),_b)
+RUN_DIR ?= build/$(DESIGN)$(REV_SUFFIX)
 ECO_RUN_DIR := $(RUN_DIR)_eco
 FINAL_DIR := $(if $(ECO),$(ECO_RUN_DIR),$(RUN_DIR))
 ECO_DIR := build/eco
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_PLAN := eco/layout_$(if $(filter B,$(REVISION)),b,a).eco
+ECO_PLAN := eco/layout_$(REV_LETTER).eco
 ifneq ($(ECO),)
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')
 endif
@@ -67,8 +72,8 @@ export CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRA
 export PYTHON_EXE ?= python3
 
 STAGES := 1_floorplan 2_pdn 3_scan 4_place 5_cts 6_route 7_eco 8_finish
-SCRIPT_1_floorplan := floorplan
-SCRIPT_2_pdn := pdn
+SCRIPT_1_floorplan := floorplan$(if $(filter 1K,$(REVISION)),_1k)
+SCRIPT_2_pdn := pdn$(if $(filter 1K,$(REVISION)),_1k)
 SCRIPT_3_scan := scan
 SCRIPT_4_place := place
 SCRIPT_5_cts := cts
@@ -169,7 +174,7 @@ ci-checks check-floorplan: $(RUN_DIR)/3_scan.odb
 	CHECK_DEF=$(CHECK_DEF) FLOW_DIR=flow $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 IMAGE_DEF ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(RUN_DIR)/$(stage).def)))
-IMAGE_NAME ?= $(if $(filter B,$(REVISION)),b,a)
+IMAGE_NAME ?= $(REV_LETTER)
 image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(dir $(IMAGE_DEF))layout.png \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
@@ -225,7 +230,7 @@ ci-early: $(RUN_DIR)/3_scan.odb
 FINAL_NETLIST ?= $(FINAL_DIR)/final.v
 CELL_MODELS := -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL := tb/sram/$(SRAM).v
-SIM_DIR := build/sim$(if $(filter B,$(REVISION)),_b)$(if $(ECO),_eco)
+SIM_DIR := build/sim$(REV_SUFFIX)$(if $(ECO),_eco)
 
 .PHONY: scan-sim xprop-sim
 scan-sim:
@@ -279,7 +284,7 @@ signoff-build: $(RUN_DIR)/8_finish.odb
 	$(MAKE) image IMAGE_DEF=$(RUN_DIR)/final.def
 else
 signoff-build: $(ECO_RUN_DIR)/final.gds $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
-	$(MAKE) image IMAGE_DEF=$(ECO_RUN_DIR)/final.def IMAGE_NAME=eco_$(if $(filter B,$(REVISION)),b,a)
+	$(MAKE) image IMAGE_DEF=$(ECO_RUN_DIR)/final.def IMAGE_NAME=eco_$(REV_LETTER)
 endif
 
 # Magic, which the command runs for LVS, crashes when HOME is not set at all.
@@ -331,7 +336,7 @@ signoff:
 # points as its sources, since the straps' pins run along their whole length.
 .PHONY: power-sources
 power-sources: $(RUN_DIR)/final.def scripts/power_sources.py
-	python3 scripts/power_sources.py $(RUN_DIR)/final.def signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_b).sources.toml
+	python3 scripts/power_sources.py $(RUN_DIR)/final.def signoff/$(DESIGN)$(REV_SUFFIX).sources.toml
 
 # REPORT AND FAULT RULES
 include $(sort $(wildcard mk/*.mk))

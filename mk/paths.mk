@@ -5,7 +5,7 @@
 # runs s4 and s5, the project's copy from then on). The scripts stop when the
 # run's own session names another.
 PATHS_RUN_DIR ?= $(SIGNOFF_DIR)
-PATHS_REPORT_DIR ?= build/reports/$(DESIGN)$(if $(filter B,$(REVISION)),-b)$(if $(ECO),-eco)
+PATHS_REPORT_DIR ?= build/reports/$(DESIGN)$(REV_TAG)$(if $(ECO),-eco)
 PATHS_WORK := $(PATHS_REPORT_DIR)/work
 PATHS_MODES := func shift capture
 PATHS_CORNER_setup := ss_100C_1v60

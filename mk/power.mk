@@ -7,7 +7,7 @@ POWER_RUN ?= $(SIGNOFF_DIR)
 POWER_NETLIST ?= $(FINAL_DIR)/final.v
 POWER_OLD ?=
 POWER_OLD_NETLIST ?=
-POWER_REPORT_DIR ?= build/reports/$(DESIGN)$(if $(filter B,$(REVISION)),-b)$(if $(ECO),-eco)/power
+POWER_REPORT_DIR ?= build/reports/$(DESIGN)$(REV_TAG)$(if $(ECO),-eco)/power
 
 .PHONY: power-worklist
 power-worklist:

@@ -145,7 +145,7 @@ $(VIEWS_DIR)/$(DESIGN)_spares.rpt: spare-report $(VIEW_SIGNED)
 # IR_RUN may name another run of the sign-off command on this layout, such as
 # one of power and ir alone with the feed points of the sources file.
 IR_RUN ?= $(SIGNOFF_DIR)
-IR_SOURCES := signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_b).sources.toml
+IR_SOURCES := signoff/$(DESIGN)$(REV_SUFFIX).sources.toml
 
 $(VIEWS_DIR)/$(DESIGN)_ir.rpt $(VIEWS_DIR)/$(DESIGN)_ir.png &: $(IR_RUN)/report.json $(IR_SOURCES) $(VIEW_SIGNED) \
         scripts/ir_report.py
@@ -185,7 +185,7 @@ $(VIEWS_DIR)/$(DESIGN)_liberty_check.rpt: $(VIEW_LIB) $(COMPARE_TIMING) scripts/
 # PIN ORDER
 # The committed pin-order file of each revision is a copy of the built one,
 # which the sign-off configuration compares with it.
-PIN_ORDER := views/$(DESIGN)_$(if $(filter B,$(REVISION)),b,a).pins
+PIN_ORDER := views/$(DESIGN)_$(REV_LETTER).pins
 pin-order: $(PIN_ORDER)
 
 $(PIN_ORDER): $(VIEWS_DIR)/$(DESIGN).pins

@@ -1,4 +1,4 @@
-include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem.common.toml", "signoff/jongsong_dem.sources.toml", "signoff/jongsong_dem.faults.toml"]
+include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem.common.toml", "signoff/jongsong_dem.macros.toml", "signoff/jongsong_dem.sources.toml", "signoff/jongsong_dem.faults.toml"]
 design = "design.json"
 
 [power]

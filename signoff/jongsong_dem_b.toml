@@ -1,4 +1,4 @@
-include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem_b.limits.toml", "signoff/jongsong_dem.common.toml", "signoff/jongsong_dem_b.sources.toml", "signoff/jongsong_dem_b.faults.toml"]
+include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem_b.limits.toml", "signoff/jongsong_dem.common.toml", "signoff/jongsong_dem.macros.toml", "signoff/jongsong_dem_b.sources.toml", "signoff/jongsong_dem_b.faults.toml"]
 name = "jongsong_dem-b"
 design = "design.json"
 

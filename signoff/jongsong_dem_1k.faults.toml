@@ -1,0 +1,1 @@
+# OWN CHECKS ON BAD INPUTS (derivative): to be written
