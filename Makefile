@@ -229,7 +229,9 @@ ci-early: $(RUN_DIR)/3_scan.odb
 # runs the RTL, which must stay known from the same start.
 FINAL_NETLIST ?= $(FINAL_DIR)/final.v
 CELL_MODELS := -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
-SRAM_MODEL := tb/sram/$(SRAM).v
+# The 1 KB model takes its gate check package from the 512x32 model's file,
+# which must come first.
+SRAM_MODEL := $(strip $(if $(filter 1K,$(REVISION)),tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v) tb/sram/$(SRAM).v)
 SIM_DIR := build/sim$(REV_SUFFIX)$(if $(ECO),_eco)
 
 .PHONY: scan-sim xprop-sim

@@ -18,6 +18,21 @@ POWER_GATES := u_config.u_shadow_gate u_config.u_active_gate \
     $(foreach stage,0 1 2,u_bin.g_stage_gate[$(stage)].u_gate)
 POWER_GATES_RESET := u_config.u_shadow_gate u_config.u_active_gate
 
+# The 1 KB derivative's sixteen macro gates, one per macro where revision A
+# has one per bank. They are counted with the power gates, must pass every
+# edge of rst_n, and the SRAM model's own gate check judges every macro
+# clock pin as in the block's testbench.
+ifeq ($(REVISION),1K)
+MACRO_GATES := $(foreach buffer,0 1,$(foreach bank,0 1 2 3,$(foreach half,lo hi,u_bank_$(buffer)_$(bank).u_gate_$(half))))
+GATE_CHECK_DEFINES := -DGATE_CHECK_MACROS
+GATE_CHECK_LABEL := power and macro gates
+else
+MACRO_GATES :=
+GATE_CHECK_DEFINES :=
+GATE_CHECK_LABEL := power gates
+endif
+GATE_PROBE_ARGS := --reset $(POWER_GATES_RESET) $(if $(MACRO_GATES),--reset-now $(MACRO_GATES))
+
 # The netlist's gate cells and the registers that the check reads, found by
 # their instance names: one gate cell per lane, the lane start register, and
 # each lane's busy and last-cell registers.
@@ -41,15 +56,15 @@ gate-check-probes:
 	               printf "GATE CHECK FAIL the netlist lacks or repeats the gate cell or registers of lanes%s, or has %d lane start registers\n", bad, starts; \
 	               exit 1 } }' \
 	    $(GATE_CHECK_NETLIST) > $(GATE_CHECK_PROBES).tmp
-	python3 scripts/gate_probes.py --netlist $(GATE_CHECK_NETLIST) --reset $(POWER_GATES_RESET) \
-	    --out $(dir $(GATE_CHECK_PROBES))power_gate_probes.svh $(POWER_GATES)
+	python3 scripts/gate_probes.py --netlist $(GATE_CHECK_NETLIST) $(GATE_PROBE_ARGS) \
+	    --out $(dir $(GATE_CHECK_PROBES))power_gate_probes.svh $(POWER_GATES) $(MACRO_GATES)
 	mv $(GATE_CHECK_PROBES).tmp $(GATE_CHECK_PROBES)
 
 .PHONY: gate-check
 gate-check:
 	mkdir -p $(GATE_CHECK_DIR)/rtl $(GATE_CHECK_DIR)/netlist
 	rm -f $(GATE_CHECK_PROBES) $(dir $(GATE_CHECK_PROBES))power_gate_probes.svh
-	python3 scripts/gate_probes.py --reset $(POWER_GATES_RESET) --out $(GATE_CHECK_DIR)/rtl/power_gate_probes.svh $(POWER_GATES)
+	python3 scripts/gate_probes.py $(GATE_PROBE_ARGS) --out $(GATE_CHECK_DIR)/rtl/power_gate_probes.svh $(POWER_GATES) $(MACRO_GATES)
 	failed=""; \
 	$(MAKE) --no-print-directory gate-check-probes || failed=" netlist"; \
 	for design in rtl netlist; do \
@@ -59,11 +74,11 @@ gate-check:
 	    for name in $(GATE_CHECK_CASES); do \
 	        log=$(GATE_CHECK_DIR)/$$design/$$name.log; \
 	        status=0; \
-	        $(SIM_TOOL) $(CELL_MODELS) $(SRAM_MODEL) $$defines $$sources scripts/gate_check_sim.sv --top gate_check_tb \
+	        $(SIM_TOOL) $(CELL_MODELS) $(SRAM_MODEL) $$defines $(GATE_CHECK_DEFINES) $$sources scripts/gate_check_sim.sv --top gate_check_tb \
 	            +test=$$name $(GATE_CHECK_ARGS) > $$log 2>&1 || status=1; \
 	        echo "$$design $$name:"; \
-	        grep -E '^(fault|case|lane|GATE CHECK)' $$log | awk '!/^GATE CHECK FAIL lane/ || shown++ < 3'; \
-	        grep -E '^gate ' $$log | awk '{ gates++; if ($$3 + 0 < $$6 + 0) held++ } END { printf "power gates: %d of %d held the clock in some cycles\n", held, gates }'; \
+	        grep -E '^(fault|case|lane|SRAM clock gates|MISMATCH|GATE CHECK)' $$log | awk '!/^(GATE CHECK FAIL lane|MISMATCH)/ || shown++ < 3'; \
+	        grep -E '^gate ' $$log | awk '{ gates++; if ($$3 + 0 < $$6 + 0) held++ } END { printf "$(GATE_CHECK_LABEL): %d of %d held the clock in some cycles\n", held, gates }'; \
 	        grep -q '^GATE CHECK PASS' $$log || status=1; \
 	        ! grep -q 'FAIL' $$log || status=1; \
 	        if [ $$status -ne 0 ] && [ "$${failed% $$design}" = "$$failed" ]; then failed="$$failed $$design"; fi; \

@@ -84,10 +84,16 @@ module gate_check_tb;
 
   // The power gates' clocks, written by make from the RTL names or from the
   // netlist, with the mask of gates whose enable holds a local reset term.
+  // The 1 KB derivative's macro gates join them, with a mask of their own,
+  // since their enable holds rst_n itself.
   `include "power_gate_probes.svh"
+`ifndef POWER_GATE_RESET_NOW
+  `define POWER_GATE_RESET_NOW '0
+`endif
 
   localparam int POWER_GATES = `POWER_GATE_COUNT;
   localparam logic [POWER_GATES-1:0] POWER_GATE_RESET = `POWER_GATE_RESET;
+  localparam logic [POWER_GATES-1:0] POWER_GATE_RESET_NOW = `POWER_GATE_RESET_NOW;
   localparam string POWER_GATE_NAME [POWER_GATES] = `POWER_GATE_NAMES;
 
   wire [POWER_GATES-1:0] power_clock = `POWER_GATE_CLOCKS;
@@ -208,6 +214,16 @@ module gate_check_tb;
     for (int gate = 0; gate < POWER_GATES; gate++)
       power_missed[gate] = 0;
 
+`ifdef GATE_CHECK_MACROS
+    // MACRO CLOCK CHECK
+    // The SRAM model judges each macro's clock pins as in the block's
+    // testbench: every access clocked in time, and no edge without one
+    // outside reset.
+    sram_gate_check::period_ns = period_ns;
+    sram_gate_check::free_running = 1'b1;
+    sram_gate_check::active = 1'b1;
+`endif
+
     // LOAD CASE
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -235,6 +251,9 @@ module gate_check_tb;
         pt_valid = 1'b0;
       end
       in_reset = !rst_n;
+`ifdef GATE_CHECK_MACROS
+      sram_gate_check::free_running = in_reset;
+`endif
       start = lane_start;
       reset_cycles += in_reset;
       for (int lane = 0; lane < LANES; lane++)
@@ -245,12 +264,15 @@ module gate_check_tb;
       @(negedge clk);
 
       // A gate with a reset term passes every edge of its unit's local reset,
-      // which is a cycle behind rst_n as the lanes' is.
+      // which is a cycle behind rst_n as the lanes' is. A macro gate passes
+      // every edge of rst_n itself.
       for (int gate = 0; gate < POWER_GATES; gate++) begin
-        if (POWER_GATE_RESET[gate] && lane_reset && power_edges[gate] == power_before[gate]) begin
+        if ((POWER_GATE_RESET[gate] && lane_reset || POWER_GATE_RESET_NOW[gate] && in_reset)
+            && power_edges[gate] == power_before[gate]) begin
           power_missed[gate]++;
           if (power_missed[gate] == 1)
-            fail($sformatf("gate %s cycle %0d: no edge in a cycle of its local reset", POWER_GATE_NAME[gate], cycle));
+            fail($sformatf("gate %s cycle %0d: no edge in a cycle of %s", POWER_GATE_NAME[gate], cycle,
+                           POWER_GATE_RESET_NOW[gate] ? "reset" : "its local reset"));
         end
       end
 
@@ -287,13 +309,21 @@ module gate_check_tb;
     // pass it in some cycles of the workload.
     for (int gate = 0; gate < POWER_GATES; gate++) begin
       $display("gate %s: %0d edges in %0d cycles%s", POWER_GATE_NAME[gate], power_edges[gate],
-               cycles + TAIL_CYCLES, POWER_GATE_RESET[gate] ? $sformatf(", %0d reset cycles without an edge", power_missed[gate]) : "");
+               cycles + TAIL_CYCLES, POWER_GATE_RESET[gate] || POWER_GATE_RESET_NOW[gate] ? $sformatf(", %0d reset cycles without an edge", power_missed[gate]) : "");
       if (power_edges[gate] >= cycles + TAIL_CYCLES)
         fail($sformatf("gate %s passed %0d edges in %0d cycles, never holding the clock",
                        POWER_GATE_NAME[gate], power_edges[gate], cycles + TAIL_CYCLES));
       if (test == "workload" && power_edges[gate] == 0)
         fail($sformatf("gate %s passed no edge on the workload", POWER_GATE_NAME[gate]));
     end
+`ifdef GATE_CHECK_MACROS
+    $display("SRAM clock gates: %0d accesses clocked in time, %0d clock pin edges without an access in reset",
+             sram_gate_check::accesses, sram_gate_check::free_edges);
+    if (sram_gate_check::errors != 0)
+      fail($sformatf("%0d SRAM clock edges missing or not allowed", sram_gate_check::errors));
+    if (sram_gate_check::accesses == 0)
+      fail("no SRAM access was judged");
+`endif
     if (errors == 0) begin
       $display("GATE CHECK PASS");
     end else begin

@@ -35,6 +35,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist")
     parser.add_argument("--reset", nargs="*", default=[])
+    parser.add_argument("--reset-now", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("gates", nargs="+")
     args = parser.parse_args()
@@ -71,9 +72,15 @@ def main():
         handle.write(f"`define POWER_GATE_COUNT {len(args.gates)}\n")
         handle.write("`define POWER_GATE_CLOCKS {" + ", ".join(reversed(clocks)) + "}\n")
         handle.write(f"`define POWER_GATE_RESET {len(args.gates)}'b{mask}\n")
+        if args.reset_now:
+            mask = "".join("1" if name in args.reset_now else "0" for name in reversed(args.gates))
+            handle.write(f"`define POWER_GATE_RESET_NOW {len(args.gates)}'b{mask}\n")
         names = ", ".join(f'"{name}"' for name in args.gates)
         handle.write("`define POWER_GATE_NAMES '{" + names + "}\n")
-    print(f"power gate probes: {len(args.gates)} gates, {len(args.reset)} with a reset term")
+    text = f"power gate probes: {len(args.gates)} gates, {len(args.reset)} with a reset term"
+    if args.reset_now:
+        text += f", {len(args.reset_now)} with rst_n in the enable"
+    print(text)
 
 
 if __name__ == "__main__":
