@@ -82,7 +82,8 @@ SCRIPT_7_eco := eco
 SCRIPT_8_finish := finish
 
 FLOW_COMMON := flow/jongsong_dem/setup.tcl flow/jongsong_dem/settings.tcl $(wildcard flow/lib/*.tcl)
-STAGE_INPUTS_1_floorplan := $(NETLIST) $(PNR_TECH_LEF) $(PNR_CELL_LEF) $(PNR_SRAM_LEF) $(PNR_SRAM_LIB)
+STAGE_INPUTS_1_floorplan := $(NETLIST) $(PNR_TECH_LEF) $(PNR_CELL_LEF) $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) \
+    $(if $(filter 1K,$(REVISION)),views/$(DESIGN)_a.pins)
 ENVIRONMENT_5_cts := $(CTS_TOOL_OPTIONS)
 
 # REVISION A AS REFERENCE
@@ -105,6 +106,18 @@ $(REVISION_A_DEF):
 	test -f $@
 
 ci-checks check-floorplan check-layout signoff-command: $(REVISION_A_DEF)
+endif
+
+# The derivative's floorplan takes revision A's die and pins from the
+# committed pin file, and sign-off holds them to revision A's final layout.
+ifeq ($(REVISION),1K)
+FLOW_COMMON += flow/jongsong_dem/settings_1k.tcl
+
+$(REVISION_A_DEF):
+	$(MAKE) REVISION=A finish
+	test -f $@
+
+signoff-command: $(REVISION_A_DEF)
 endif
 
 .PHONY: all floorplan pdn scan place cts route eco finish gpl ci-checks check-floorplan image early run-script clean-run FORCE

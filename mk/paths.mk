@@ -46,7 +46,7 @@ $(PATHS_WORK)/sram_slew_$(1).txt: scripts/sram_slew.tcl FORCE
 	mkdir -p $$(@D)
 	rm -f $$@
 	SLEW_RUN=$(PATHS_RUN_DIR) SLEW_MODE=func SLEW_CORNER=$(1) SLEW_LIBS="$(call paths_libs,$(1))" \
-	    SLEW_SDC=constraints/func.sdc SLEW_MACRO=$(SRAM) SLEW_OUT=$$@ \
+	    SLEW_SDC=constraints/func.sdc SLEW_MACRO=$(SRAM) SLEW_MACRO_COUNT=$(if $(filter 1K,$(REVISION)),16,8) SLEW_OUT=$$@ \
 	    $(PATHS_SESSION) scripts/sram_slew.tcl 2>&1 | tee $$(basename $$@).log
 	grep -q '^SRAM SLEW DONE' $$(basename $$@).log
 endef

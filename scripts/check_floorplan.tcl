@@ -56,6 +56,14 @@ if {[catch {
 if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
     set revision $::env(REVISION)
 }
+if {$revision eq "1K"} {
+    set settings_1k [file join $flow_dir jongsong_dem settings_1k.tcl]
+    if {![file readable $settings_1k]} {
+        give_up "$settings_1k is missing"
+    }
+    source $settings_1k
+    set cell_area_um2 netlist
+}
 foreach name {utilization_target utilization_tolerance aspect_ratio north_strip_um cell_area_um2
         revision_b_target column_channel_um central_channel_um west_band_um gcell_um
         macro_top_over_gcell_um macro_halo_um sram_master scan_chain_count
@@ -129,7 +137,7 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-set target [expr {$revision eq "A" ? $utilization_target : $revision_b_target}]
+set target [expr {$revision eq "B" ? $revision_b_target : $utilization_target}]
 set areas [format "cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2" \
     $cell_area $tap_area $macro_area $core_area]
 if {$mode eq "sizing" && [string is double -strict $cell_area_um2]} {
@@ -151,98 +159,13 @@ if {$mode eq "sizing" && [string is double -strict $cell_area_um2]} {
 }
 
 # MACROS
-set banks [dict create]
-set problems {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    if {[[$inst getMaster] getName] ne $sram_master} {
-        lappend problems "unexpected macro [$inst getName]"
-        continue
-    }
-    if {![regexp {u_bank_([01])_([0-3])[./]} [$inst getName] -> buffer bank]} {
-        lappend problems "macro [$inst getName] is outside a bank wrapper"
-        continue
-    }
-    dict set banks $buffer,$bank $inst
+# Revisions A and B share one macro field, and the derivative on the 1 KB
+# SRAM has its own. Each file sets banks, south_box and north_box.
+if {$revision eq "1K"} {
+    source [file join [file dirname [info script]] check_macros_1k.tcl]
+} else {
+    source [file join [file dirname [info script]] check_macros_ab.tcl]
 }
-result macro_count [expr {[dict size $banks] == 8 && [llength $problems] == 0}] \
-    "[dict size $banks] banks [join $problems {, }]"
-if {[dict size $banks] != 8} {
-    puts "check_floorplan: $passed passed, $failed failed"
-    exit 1
-}
-
-set orient_faults {}
-set status_faults {}
-set grid_faults {}
-foreach key [dict keys $banks] {
-    set inst [dict get $banks $key]
-    set expected [expr {[string index $key 0] == 0 ? "R0" : "MX"}]
-    if {[$inst getOrient] ne $expected} {
-        lappend orient_faults "[$inst getName] [$inst getOrient]"
-    }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        lappend status_faults "[$inst getName] [$inst getPlacementStatus]"
-    }
-    set box [$inst getBBox]
-    set site_step 0.46
-    if {([$box xMin] % 5) || ([$box yMin] % 5)
-        || abs(fmod([um [$box xMin]] - $core_x0, $site_step)) > 1e-6
-           && abs(fmod([um [$box xMin]] - $core_x0, $site_step) - $site_step) > 1e-6} {
-        lappend grid_faults [$inst getName]
-    }
-    set top_offset [expr {fmod([um [$box yMax]], $gcell_um)}]
-    if {abs($top_offset - $macro_top_over_gcell_um) > 0.01} {
-        lappend grid_faults "[$inst getName] top edge [format %.3f $top_offset] over the gcell grid"
-    }
-}
-result macro_orientation [expr {[llength $orient_faults] == 0}] "south row R0, north row MX [join $orient_faults {, }]"
-result macro_fixed [expr {[llength $status_faults] == 0}] [join $status_faults {, }]
-result macro_grid [expr {[llength $grid_faults] == 0}] "site grid and top edges [join $grid_faults {, }]"
-
-# Rows and columns follow the banks: buffer 0 south, bank k in column k.
-set layout_faults {}
-for {set bank 0} {$bank < 4} {incr bank} {
-    set south [[dict get $banks 0,$bank] getBBox]
-    set north [[dict get $banks 1,$bank] getBBox]
-    if {[$south xMin] != [$north xMin]} {
-        lappend layout_faults "column $bank is not aligned"
-    }
-    if {[$north yMin] <= [$south yMax]} {
-        lappend layout_faults "column $bank has buffer 1 below buffer 0"
-    }
-    if {$bank > 0} {
-        set west [[dict get $banks 0,[expr {$bank - 1}]] getBBox]
-        set channel [um [expr {[$south xMin] - [$west xMax]}]]
-        if {abs($channel - $column_channel_um) > 0.5} {
-            lappend layout_faults [format "channel west of column %d is %.2f um" $bank $channel]
-        }
-    }
-}
-set south_box [[dict get $banks 0,0] getBBox]
-set north_box [[dict get $banks 1,0] getBBox]
-foreach key [dict keys $banks] {
-    set box [[dict get $banks $key] getBBox]
-    set row_box [expr {[string index $key 0] == 0 ? $south_box : $north_box}]
-    if {[$box yMin] != [$row_box yMin]} {
-        lappend layout_faults "[[dict get $banks $key] getName] is off its row"
-    }
-    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
-        lappend layout_faults "[[dict get $banks $key] getName] leaves the core"
-    }
-}
-set central [um [expr {[$north_box yMin] - [$south_box yMax]}]]
-if {abs($central - $central_channel_um) > $gcell_um} {
-    lappend layout_faults [format "central channel is %.2f um" $central]
-}
-set west_band [expr {[um [$south_box xMin]] - $core_x0}]
-if {$west_band < $west_band_um - 0.5} {
-    lappend layout_faults [format "west band is %.2f um" $west_band]
-}
-result macro_field [expr {[llength $layout_faults] == 0}] \
-    [format "central channel %.2f um, west band %.2f um %s" $central $west_band [join $layout_faults {, }]]
 
 # A gap between a macro and the core edge is either closed or wide enough for
 # tapped rows.
@@ -417,26 +340,72 @@ foreach name {stat_frame_done stat_overrun stat_cfg_error} {
 }
 result north_pin_order [expr {[llength $order_faults] == 0}] "west to east: stat_frame_done stat_overrun stat_cfg_error [join $order_faults {, }]"
 
-set field_centre [um [expr {([$south_box yMin] + [$north_box yMax]) / 2}]]
-set centre_faults {}
-foreach {pattern label} {pt_* west map_* east} {
-    set ys {}
-    dict for {name position} $positions {
-        if {[string match $pattern $name]} {
-            lappend ys [lindex $position 1]
+# The derivative keeps revision A's pins, which the committed pin file
+# lists, and its west and east pins must open into the central channel.
+if {$revision eq "1K"} {
+    set pin_file [file join $flow_dir .. views jongsong_dem_a.pins]
+    if {![file readable $pin_file]} {
+        give_up "$pin_file is missing"
+    }
+    set handle [open $pin_file]
+    set pin_faults {}
+    set listed 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*#} $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line edge name layer x y
+        incr listed
+        set bterm [$block findBTerm $name]
+        set box [expr {$bterm eq "NULL" ? "" : [pin_box $bterm]}]
+        if {$box eq ""} {
+            lappend pin_faults "$name missing"
+            continue
+        }
+        set centre_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set centre_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {abs($centre_x - $x) > 0.001 || abs($centre_y - $y) > 0.001 || [[$box getTechLayer] getName] ne $layer
+            || [edge_of $box] ne $edge} {
+            lappend pin_faults [format "%s at %s %.3f %.3f, revision A %s %s %s" $name \
+                [[$box getTechLayer] getName] $centre_x $centre_y $layer $x $y]
         }
     }
-    if {[llength $ys] == 0} {
-        lappend centre_faults "no $label pins"
-        continue
+    close $handle
+    result revision_a_pin_file [expr {$listed > 0 && $listed == [dict size $positions] && [llength $pin_faults] == 0}] \
+        "$listed pins listed, [dict size $positions] here [join [lrange $pin_faults 0 4] {, }]"
+    set channel_faults {}
+    dict for {name position} $positions {
+        if {([string match pt_* $name] || [string match map_* $name])
+            && ([lindex $position 1] < [um [$south_box yMax]] + $macro_halo_um
+                || [lindex $position 1] > [um [$north_box yMin]] - $macro_halo_um)} {
+            lappend channel_faults "$name at y [format %.2f [lindex $position 1]]"
+        }
     }
-    set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-    if {abs($middle - $field_centre) > 5.0} {
-        lappend centre_faults [format "%s pins centred at %.2f" $label $middle]
+    result port_channel [expr {[llength $channel_faults] == 0}] \
+        [format "west and east pins between %.2f and %.2f um %s" [um [$south_box yMax]] [um [$north_box yMin]] \
+            [join [lrange $channel_faults 0 4] {, }]]
+} else {
+    set field_centre [um [expr {([$south_box yMin] + [$north_box yMax]) / 2}]]
+    set centre_faults {}
+    foreach {pattern label} {pt_* west map_* east} {
+        set ys {}
+        dict for {name position} $positions {
+            if {[string match $pattern $name]} {
+                lappend ys [lindex $position 1]
+            }
+        }
+        if {[llength $ys] == 0} {
+            lappend centre_faults "no $label pins"
+            continue
+        }
+        set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+        if {abs($middle - $field_centre) > 5.0} {
+            lappend centre_faults [format "%s pins centred at %.2f" $label $middle]
+        }
     }
+    result port_centring [expr {[llength $centre_faults] == 0}] \
+        [format "macro field centre %.2f um %s" $field_centre [join $centre_faults {, }]]
 }
-result port_centring [expr {[llength $centre_faults] == 0}] \
-    [format "macro field centre %.2f um %s" $field_centre [join $centre_faults {, }]]
 
 set clock_faults {}
 set core_centre [expr {($core_x0 + $core_x1) / 2.0}]

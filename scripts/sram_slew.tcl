@@ -5,7 +5,7 @@ proc give_up {message} {
 }
 
 # INPUTS
-foreach name {SLEW_RUN SLEW_MODE SLEW_CORNER SLEW_LIBS SLEW_SDC SLEW_MACRO SLEW_OUT} {
+foreach name {SLEW_RUN SLEW_MODE SLEW_CORNER SLEW_LIBS SLEW_SDC SLEW_MACRO SLEW_MACRO_COUNT SLEW_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "$name is not set"
     }
@@ -130,8 +130,8 @@ set clock_classes {clk0 clk1}
 set thresholds {0.04 0.1 0.15 0.2 0.3 0.5}
 
 set banks [lsort [lmap cell [get_cells -quiet -filter "ref_name == $macro" *] {get_full_name $cell}]]
-if {[llength $banks] != 8} {
-    give_up "found [llength $banks] instances of $macro, not 8"
+if {[llength $banks] != $::env(SLEW_MACRO_COUNT)} {
+    give_up "found [llength $banks] instances of $macro, not $::env(SLEW_MACRO_COUNT)"
 }
 set slews [dict create]
 set tied [dict create]

@@ -80,7 +80,7 @@ set classes {
     }
     sram_read {
         "SRAM read data after the falling edge into the bank capture registers"
-        {{u_bank_*.u_sram/dout1*} {u_bank_*.cap_data*/D}}
+        {{u_bank_*.u_sram*/dout1*} {u_bank_*.cap_data*/D}}
     }
     lane_loop {
         "sweep lane line-of-sight loop and label decision"
@@ -89,7 +89,7 @@ set classes {
     accum {
         "accumulator read-modify-write with same-cell forwarding"
         {{*} {u_accum.*/D}}
-        {{u_accum.*/Q} {u_bank_*.u_sram/*}}
+        {{u_accum.*/Q} {u_bank_*.u_sram*/*}}
     }
     other {
         "every other register path"

@@ -8,6 +8,9 @@ source [file join $flow_dir jongsong_dem settings.tcl]
 if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
     set revision $::env(REVISION)
 }
+if {$revision eq "1K"} {
+    source [file join $flow_dir jongsong_dem settings_1k.tcl]
+}
 set_thread_count [env_value NUM_THREADS]
 
 # LIBERTY
