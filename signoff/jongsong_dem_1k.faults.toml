@@ -1,4 +1,46 @@
 # OWN CHECKS ON BAD INPUTS
+# Revision A's faults on the derivative's own build, and the faults of its
+# bank wrapper and macro gates. Faults on the clock gates of the wrapper take
+# patches of rtl/sram_1k/dem_sram_bank.sv. A fault that damages a layout file
+# runs once build/jongsong_dem_1k holds the layout, and the spare cells it
+# names are revision A's, which the derivative's spare plan must still hold.
+# The gate check's faults in the RTL run against the synthesized netlist,
+# which exists before the layout; those that damage a netlist take the final
+# one, as in revision A.
+
+[[fault]]
+name = "west_pin_on_east_edge"
+build = "python3 tests/faults/move_pin.py build/jongsong_dem_1k/4_place.def pt_valid --to-edge east"
+command = "make REVISION=1K check-placed"
+says = "pt_valid on the east edge"
+needs = ["build/jongsong_dem_1k/4_place.def", "build/jongsong_dem/4_place.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/jongsong_dem_1k/final.v u_status.stat_frame_done"
+command = "make REVISION=1K scan-sim"
+says = "the first bit did not arrive"
+needs = ["build/jongsong_dem_1k/final.v"]
+
+[[fault]]
+name = "status_register_never_reset"
+build = "python3 tests/faults/hold_register.py build/jongsong_dem_1k/final.v u_status.stat_overrun"
+command = "make REVISION=1K xprop-sim"
+says = "outputs 00x0, expected 0000"
+needs = ["build/jongsong_dem_1k/final.v"]
+
+[[fault]]
+name = "delay_cell_in_clock_tree"
+build = "python3 tests/faults/clock_delay_cell.py build/jongsong_dem_1k/final.def u_status.stat_overrun"
+command = "make REVISION=1K clock-report"
+says = "neither sinks nor tree cells"
+needs = ["build/jongsong_dem_1k/final.def", "build/jongsong_dem_1k/final.spef"]
+
+[[fault]]
+name = "slope_key_shift"
+patch = "tests/faults/slope_key_shift.patch"
+command = "python3 tests/model_selftest.py"
+says = "FAIL slope_key_is_exact_floor"
 
 # BANK WRAPPER
 [[fault]]
@@ -7,10 +49,31 @@ patch = "tests/faults/bank_half_select_inverted.patch"
 command = "make bank-test"
 says = "BANK TEST FAIL traces differ at cycle"
 
+[[fault]]
+name = "bank_capture_while_blocked"
+build = "python3 tests/faults/rtl_mutant.py rtl/sram_1k/dem_sram_bank.sv 'capture_en <= read_en & ~blocked;' 'capture_en <= read_en;'"
+command = "make bank-test"
+says = "without a read, held"
+
+# CLOCK GATES
+[[fault]]
+patch = "tests/faults/bank_gate_open_1k.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_gate_late_1k.patch"
+fails = "bench"
+
+[[fault]]
+name = "lane_gate_open"
+patch = "tests/faults/lane_gate_open.patch"
+command = "make REVISION=1K gate-check GATE_CHECK_NETLIST=build/synth_1k/jongsong_dem.v"
+says = "GATE CHECK FAIL lane 2"
+needs = ["build/synth_1k/jongsong_dem.v"]
+
 # MACRO CLOCK GATES
 # A low macro gate that ignores the half clocks its macro on accesses of the
-# high one. The gate check runs on the synthesized netlist, which exists
-# before the layout, since the fault lies in the RTL.
+# high one, and a high gate without its reset term holds the clock in reset.
 [[fault]]
 name = "macro_gate_without_half"
 patch = "tests/faults/macro_gate_without_half.patch"
@@ -22,3 +85,223 @@ patch = "tests/faults/macro_gate_without_half.patch"
 command = "make REVISION=1K gate-check GATE_CHECK_NETLIST=build/synth_1k/jongsong_dem.v"
 says = "SRAM clock edges missing or not allowed"
 needs = ["build/synth_1k/jongsong_dem.v"]
+
+[[fault]]
+name = "macro_gate_without_reset"
+build = "python3 tests/faults/rtl_mutant.py rtl/sram_1k/dem_sram_bank.sv '.enable      (half_read[1] | half_write[1] | ~rst_n),' '.enable      (half_read[1] | half_write[1]),'"
+command = "make REVISION=1K gate-check GATE_CHECK_NETLIST=build/synth_1k/jongsong_dem.v"
+says = "GATE CHECK FAIL gate u_bank_0_0.u_gate_hi cycle"
+needs = ["build/synth_1k/jongsong_dem.v"]
+
+[[fault]]
+name = "macro_gate_enable_tied_in_netlist"
+build = "python3 tests/faults/gate_enable_tied.py build/synth_1k/jongsong_dem.v u_bank_1_2.u_gate_lo"
+command = "make REVISION=1K gate-check GATE_CHECK_NETLIST=build/synth_1k/jongsong_dem.v"
+says = "GATE CHECK FAIL u_bank_1_2.u_gate_lo.u_cell has a constant enable"
+needs = ["build/synth_1k/jongsong_dem.v"]
+# STATUS FLAGS
+# Each build changes one text of the RTL in the fault's own copy.
+[[fault]]
+name = "status_overrun_pulse"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv 'stat_overrun    <= overrun || (stat_overrun && !stat_frame_done);' 'stat_overrun    <= overrun;'"
+fails = "bench"
+
+[[fault]]
+name = "status_error_pulse"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv 'stat_cfg_error  <= cfg_error || (stat_cfg_error && !stat_frame_done);' 'stat_cfg_error  <= cfg_error;'"
+fails = "bench"
+
+[[fault]]
+name = "status_overrun_sticky"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv '(stat_overrun && !stat_frame_done)' 'stat_overrun'"
+fails = "bench"
+
+[[fault]]
+name = "status_error_sticky"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv '(stat_cfg_error && !stat_frame_done)' 'stat_cfg_error'"
+fails = "bench"
+
+[[fault]]
+name = "status_overrun_clear_early"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv '(stat_overrun && !stat_frame_done)' '(stat_overrun && !frame_done)'"
+fails = "bench"
+
+[[fault]]
+name = "status_overrun_clear_wins"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv 'stat_overrun    <= overrun || (stat_overrun && !stat_frame_done);' 'stat_overrun    <= (overrun || stat_overrun) && !stat_frame_done;'"
+fails = "bench"
+
+[[fault]]
+name = "status_error_clear_wins"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv 'stat_cfg_error  <= cfg_error || (stat_cfg_error && !stat_frame_done);' 'stat_cfg_error  <= (cfg_error || stat_cfg_error) && !stat_frame_done;'"
+fails = "bench"
+
+[[fault]]
+name = "status_overrun_no_reset"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv \"stat_overrun    <= 1'b0;\" 'stat_overrun    <= stat_overrun;'"
+fails = "bench"
+
+[[fault]]
+name = "status_error_no_reset"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_status.sv \"stat_cfg_error  <= 1'b0;\" 'stat_cfg_error  <= stat_cfg_error;'"
+fails = "bench"
+
+
+# STEP FLAG
+[[fault]]
+name = "step_gap_term_removed"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' ';'"
+fails = "bench"
+
+[[fault]]
+name = "step_tilt_test_inverted"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' '|| gap_close && gap_tilt_ok;'"
+fails = "bench"
+
+[[fault]]
+name = "step_rules_anded"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' '&& gap_close && !gap_tilt_ok;'"
+fails = "bench"
+
+[[fault]]
+name = "step_span_one"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' \"|| entry_observed && previous_valid && gap_span >= 4'd1 && gap_span <= 4'd9 && !gap_tilt_ok;\""
+fails = "bench"
+
+[[fault]]
+name = "step_span_ten"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' \"|| entry_observed && previous_valid && gap_span >= 4'd2 && gap_span <= 4'd10 && !gap_tilt_ok;\""
+fails = "bench"
+
+[[fault]]
+name = "step_at_bound"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv '|| gap_close && !gap_tilt_ok;' \"|| gap_close && !({3'd0, gap_magnitude} < gap_bound);\""
+fails = "bench"
+
+[[fault]]
+name = "gap_close_span_one"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv \"gap_span >= 4'd2 && gap_span <= 4'd9;\" \"gap_span >= 4'd1 && gap_span <= 4'd9;\""
+fails = "bench"
+
+[[fault]]
+name = "gap_close_span_ten"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv \"gap_span >= 4'd2 && gap_span <= 4'd9;\" \"gap_span >= 4'd2 && gap_span <= 4'd10;\""
+fails = "bench"
+
+[[fault]]
+name = "tilt_test_strict"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv \"{3'd0, gap_magnitude} <= gap_bound;\" \"{3'd0, gap_magnitude} < gap_bound;\""
+fails = "bench"
+
+[[fault]]
+name = "gap_span_wraps"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv \"gap_span != 4'd10\" \"1'b1\""
+fails = "bench"
+
+[[fault]]
+name = "gap_height_from_min"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv 'previous_height <= word_max;' 'previous_height <= word_min;'"
+fails = "bench"
+
+[[fault]]
+name = "gap_crosses_sectors"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv 'if (entry_bin == LAST_BIN) begin' \"if (1'b0) begin\""
+fails = "bench"
+
+# LOCAL RESETS AND LANE COPIES
+# The lane reset faults change no port, so only the lane gate check sees them.
+[[fault]]
+patch = "tests/faults/bank_local_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "lane_reset_late"
+patch = "tests/faults/lane_reset_late.patch"
+command = "make REVISION=1K gate-check GATE_CHECK_NETLIST=build/synth_1k/jongsong_dem.v"
+says = "GATE CHECK FAIL lane 3"
+needs = ["build/synth_1k/jongsong_dem.v"]
+
+[[fault]]
+name = "lane_gate_without_reset"
+build = "python3 tests/faults/rtl_mutant.py rtl/jongsong_dem.sv '(lane_start | lane_busy[1] | ~lane_rst_n[1])' '(lane_start | lane_busy[1])'"
+command = "make REVISION=1K gate-check GATE_CHECK_NETLIST=build/synth_1k/jongsong_dem.v"
+says = "GATE CHECK FAIL lane 1"
+needs = ["build/synth_1k/jongsong_dem.v"]
+
+[[fault]]
+name = "sweep_height_other_buffer"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_grid_ctrl.sv 'sweep_height[lane]    <= stored_height[launch_buf];' 'sweep_height[lane]    <= stored_height[lane == 2 ? ~launch_buf : launch_buf];'"
+fails = "bench"
+
+[[fault]]
+name = "threshold_copy_never_loaded"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_grid_ctrl.sv 'sweep_threshold[lane] <= stored_threshold[launch_buf];' 'sweep_threshold[lane] <= lane == 1 ? sweep_threshold[lane] : stored_threshold[launch_buf];'"
+fails = "bench"
+
+# LANE GATE IN THE NETLIST
+[[fault]]
+name = "lane_gate_open_in_netlist"
+build = "python3 tests/faults/lane_gate_open_netlist.py build/jongsong_dem_1k/final.v 2"
+command = "make REVISION=1K gate-check"
+says = "GATE CHECK FAIL on: netlist"
+needs = ["build/jongsong_dem_1k/final.v"]
+
+# POWER CLOCK GATES
+# The gate check fails on a gate that never holds its clock, on an enable
+# tied in the netlist, and on the configuration gate without its reset term.
+[[fault]]
+name = "power_gate_enable_tied_in_netlist"
+build = "python3 tests/faults/gate_enable_tied.py build/jongsong_dem_1k/final.v u_rotate.g_stage_gate[1].u_gate"
+command = "make REVISION=1K gate-check"
+says = "GATE CHECK FAIL u_rotate.g_stage_gate[1].u_gate.u_cell has a constant enable"
+needs = ["build/jongsong_dem_1k/final.v"]
+
+[[fault]]
+name = "power_gate_enable_high"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_bin.sv '.enable      (stage_point[stage]),' \".enable      (1'b1),\""
+command = "make REVISION=1K gate-check GATE_CHECK_NETLIST=build/synth_1k/jongsong_dem.v"
+says = "never holding the clock"
+needs = ["build/synth_1k/jongsong_dem.v"]
+
+[[fault]]
+name = "config_gate_without_reset"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_config.sv '.enable      (cfg_write | ~rst_n),' '.enable      (cfg_write),'"
+command = "make REVISION=1K gate-check GATE_CHECK_NETLIST=build/synth_1k/jongsong_dem.v"
+says = "GATE CHECK FAIL gate u_config.u_shadow_gate"
+needs = ["build/synth_1k/jongsong_dem.v"]
+
+# SPARE CELLS AND SPARE FLOPS
+[[fault]]
+name = "spare_input_open"
+build = "python3 tests/faults/spare_input_open.py build/jongsong_dem_1k/final.def spare_sweep_5_nand2_2_0 B"
+command = "make REVISION=1K spare-report"
+says = "spare_sweep_5_nand2_2_0: input B is open"
+needs = ["build/jongsong_dem_1k/final.def", "build/jongsong_dem_1k/4_place.def", "build/synth_1k/jongsong_dem.v"]
+
+[[fault]]
+name = "spare_output_used"
+build = "python3 tests/faults/spare_output_used.py build/jongsong_dem_1k/final.def spare_sweep_5_inv_2_0 Y u_status.stat_overrun"
+command = "make REVISION=1K spare-report"
+says = "spare_sweep_5_inv_2_0: output Y drives u_status.stat_overrun"
+needs = ["build/jongsong_dem_1k/final.def", "build/jongsong_dem_1k/4_place.def", "build/synth_1k/jongsong_dem.v"]
+
+[[fault]]
+name = "spare_a21oi_gone_near_lane_3"
+build = "python3 tests/faults/remove_spares_near.py build/jongsong_dem_1k/final.def u_lane_3.decide_longest a21oi_2 110"
+command = "make REVISION=1K spare-report"
+says = "from a free a21oi_ spare"
+needs = ["build/jongsong_dem_1k/final.def", "build/jongsong_dem_1k/4_place.def", "build/synth_1k/jongsong_dem.v"]
+
+[[fault]]
+name = "spare_flop_behind_lane_gate"
+build = "python3 tests/faults/spare_clock_moved.py build/jongsong_dem_1k/final.def spare_sweep_20_sdfxtp_1_0 u_lane_2.busy"
+command = "make REVISION=1K spare-report"
+says = "is behind the clock gate u_lane_gate_2"
+needs = ["build/jongsong_dem_1k/final.def", "build/jongsong_dem_1k/4_place.def", "build/synth_1k/jongsong_dem.v"]
+
+[[fault]]
+name = "spare_flop_output_to_logic"
+build = "python3 tests/faults/spare_flop_output_shared.py build/jongsong_dem_1k/final.def spare_sweep_20_sdfxtp_1_0 u_status.stat_overrun"
+command = "make REVISION=1K spare-report"
+says = "spare_sweep_20_sdfxtp_1_0: output Q drives u_status.stat_overrun"
+needs = ["build/jongsong_dem_1k/final.def", "build/jongsong_dem_1k/4_place.def", "build/synth_1k/jongsong_dem.v"]

@@ -96,6 +96,7 @@ module bank_tb;
   string       trace_name;
   logic [31:0] model [WORDS];            // expected contents, unknown until written
   logic [31:0] expected;                 // word of the read accepted at the last edge
+  logic [31:0] held;
   bit          expect_capture;
   int          reads;
   int          known_reads;
@@ -158,6 +159,7 @@ module bank_tb;
       model[word] = 'x;
     expect_capture = 1'b0;
     expected = 'x;
+    held = 'x;
 
     rst_n = 1'b0;
     test_mode = 1'b0;
@@ -299,14 +301,18 @@ module bank_tb;
       @(negedge clk);
 
       // CAPTURE
-      // The word read at one edge is in cap_data after the next.
+      // The word read at one edge is in cap_data after the next, and
+      // cap_data holds in every other cycle.
       if (expect_capture) begin
         if (!$isunknown(expected)) begin
           known_reads++;
           if (cap_data !== expected)
             fail($sformatf("cap_data %h, expected %h", cap_data, expected));
         end
+      end else if (cap_data !== held) begin
+        fail($sformatf("cap_data %h without a read, held %h", cap_data, held));
       end
+      held = cap_data;
       expect_capture = accepted && read_en;
       expected = read_word;
       $fdisplay(trace, "%0d %h", cycle, cap_data);
