@@ -198,7 +198,7 @@ module bank_tb;
       // PHASE
       if (reset_left == 0 && cycle == next_reset) begin
         reset_left = 1 + below(4);
-        next_reset = cycle + 2000 + below(4000);
+        next_reset = cycle + 100 + below(5000);
       end
       if (reset_left == 0 && test_left == 0 && clear_left == 0 && chance(1) && chance(20))
         test_left = 1 + below(8);
