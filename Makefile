@@ -62,7 +62,7 @@ SRAM_PIN_SLEW_NS := 0.2
 PNR_SRAM_LIB := $(MACRO_DIR)/$(SRAM)_TT_1p8V_25C.lib
 
 export RESULTS_DIR := $(RUN_DIR)
-export NUM_THREADS REVISION SDC_FILE FUNC_SDC NETLIST CTS_TOOL_OPTIONS ROUTED_CLOCK_HOOK OPENROAD
+export NUM_THREADS REVISION FLOORPLAN_1K SDC_FILE FUNC_SDC NETLIST CTS_TOOL_OPTIONS ROUTED_CLOCK_HOOK OPENROAD
 export LEF_FILES := $(PNR_TECH_LEF) $(PNR_CELL_LEF) $(PNR_SRAM_LEF)
 export SLOW_LIBS := $(SLOW_CELL_LIB) $(PNR_SRAM_LIB)
 export FAST_LIBS := $(FAST_CELL_LIB) $(PNR_SRAM_LIB)
@@ -72,7 +72,7 @@ export CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRA
 export PYTHON_EXE ?= python3
 
 STAGES := 1_floorplan 2_pdn 3_scan 4_place 5_cts 6_route 7_eco 8_finish
-SCRIPT_1_floorplan := floorplan$(if $(filter 1K,$(REVISION)),_1k)
+SCRIPT_1_floorplan := floorplan$(if $(filter 1K,$(REVISION)),_1k$(if $(filter F2,$(FLOORPLAN_1K)),_f2))
 SCRIPT_2_pdn := pdn$(if $(filter 1K,$(REVISION)),_1k)
 SCRIPT_3_scan := scan
 SCRIPT_4_place := place
@@ -84,6 +84,7 @@ SCRIPT_8_finish := finish
 FLOW_COMMON := flow/jongsong_dem/setup.tcl flow/jongsong_dem/settings.tcl $(wildcard flow/lib/*.tcl)
 STAGE_INPUTS_1_floorplan := $(NETLIST) $(PNR_TECH_LEF) $(PNR_CELL_LEF) $(PNR_SRAM_LEF) $(PNR_SRAM_LIB) \
     $(if $(filter 1K,$(REVISION)),views/$(DESIGN)_a.pins)
+ENVIRONMENT_1_floorplan := $(FLOORPLAN_1K)
 ENVIRONMENT_5_cts := $(CTS_TOOL_OPTIONS)
 
 # REVISION A AS REFERENCE
@@ -214,7 +215,7 @@ CI_DIR := build/ci
 
 .PHONY: ci ci-model ci-function ci-function-eco ci-gate-check ci-equivalence ci-early
 ECO_PLANNED := $(wildcard eco/layout_a.eco)
-ci: ci-model ci-function $(if $(ECO_PLANNED),ci-function-eco) gpl ci-gate-check ci-equivalence ci-early
+ci: ci-model ci-function $(if $(ECO_PLANNED),ci-function-eco) gpl ci-gate-check ci-equivalence ci-early ci-1k
 
 ci-model:
 	python3 tests/model_selftest.py
@@ -236,6 +237,19 @@ ci-equivalence: $(RUN_DIR)/3_scan.odb
 
 ci-early: $(RUN_DIR)/3_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/3_scan.def --out $(CI_DIR)/early
+
+# The derivative on the 1 KB SRAM: its lock, design and bench checks, the
+# bank testbench against revision A's wrapper, and its flow through global
+# placement with the floorplan check and the early sign-off. Its coverage,
+# mutants, equivalence and layout are left to make signoff.
+.PHONY: ci-1k ci-function-1k
+ci-1k: ci-function-1k
+	$(MAKE) REVISION=1K gpl
+	$(MAKE) bank-test
+	signoff run signoff/$(DESIGN)_1k.toml --early build/$(DESIGN)_1k/3_scan.def --out $(CI_DIR)/early_1k
+
+ci-function-1k:
+	signoff run signoff/$(DESIGN)_1k.toml --only lock,design,bench --out $(CI_DIR)/function_1k
 
 # SCAN AND X SIMULATIONS
 # Both run on the final netlist with the kit's cell models. xprop-sim also

@@ -55,7 +55,7 @@ proc facing {inst pattern} {
 
 # ORIENTATION
 # Every macro is turned a quarter, with its pair pins facing its partner
-# and its port 0 address facing the central channel.
+# and the central_faces pins facing the central channel.
 set orient_faults {}
 set status_faults {}
 set grid_faults {}
@@ -64,7 +64,7 @@ dict for {key inst} $banks {
     set pair_side [expr {$half eq "lo" ? "east" : "west"}]
     set central_side [expr {$buffer == 0 ? "north" : "south"}]
     if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}
-        || [facing $inst "${pair_faces}*"] ne $pair_side || [facing $inst {addr0*}] ne $central_side} {
+        || [facing $inst "${pair_faces}*"] ne $pair_side || [facing $inst "${central_faces}*"] ne $central_side} {
         lappend orient_faults "[$inst getName] [$inst getOrient]"
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
@@ -77,7 +77,7 @@ dict for {key inst} $banks {
     }
 }
 result macro_orientation [expr {[llength $orient_faults] == 0}] \
-    "turned, $pair_faces toward the pair, addr0 toward the central channel [join [lrange $orient_faults 0 4] {, }]"
+    "turned, $pair_faces toward the pair, $central_faces toward the central channel [join [lrange $orient_faults 0 4] {, }]"
 result macro_fixed [expr {[llength $status_faults] == 0}] [join $status_faults {, }]
 result macro_grid [expr {[llength $grid_faults] == 0}] "site grid [join $grid_faults {, }]"
 
@@ -112,8 +112,8 @@ result macro_field [expr {[llength $layout_faults] == 0}] \
         [join [lrange $layout_faults 0 4] {, }]]
 
 # SUPPLY TIES
-# A VPWR via must land on a vccd1 met4 side of every macro, and a VGND met4
-# stub must overlap a vssd1 met4 side.
+# A VPWR via must land on a vccd1 met4 side of every macro, and a VGND via
+# on a vssd1 met4 side.
 proc supply_shapes {net_name} {
     global block
     set shapes {}
@@ -186,7 +186,7 @@ dict for {key inst} $banks {
     set vgnd_tied 0
     foreach side [ring_sides $inst vssd1] {
         foreach shape $vgnd_shapes {
-            if {[overlaps $shape $side met4]} {
+            if {[overlaps $shape $side via]} {
                 incr vgnd_tied
             }
         }
@@ -195,10 +195,10 @@ dict for {key inst} $banks {
         lappend tie_faults "[$inst getName] has no VPWR via on vccd1"
     }
     if {$vgnd_tied == 0} {
-        lappend tie_faults "[$inst getName] has no VGND met4 on vssd1"
+        lappend tie_faults "[$inst getName] has no VGND via on vssd1"
     }
     incr vias $vpwr_tied
     incr stubs $vgnd_tied
 }
 result macro_supply_ties [expr {[llength $tie_faults] == 0}] \
-    "$vias VPWR vias on vccd1 sides, $stubs VGND met4 shapes on vssd1 sides [join [lrange $tie_faults 0 4] {, }]"
+    "$vias VPWR vias on vccd1 sides, $stubs VGND vias on vssd1 sides [join [lrange $tie_faults 0 4] {, }]"

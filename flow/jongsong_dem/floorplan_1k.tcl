@@ -73,8 +73,8 @@ if {[dict size $banks] != 16} {
 # MACRO ORIENTATION
 # Turned a quarter, the macro is macro_height wide and macro_width high. Of
 # the eight orientations, each macro takes the turned one that puts its pair
-# pins (pair_faces) on the side facing its partner, and its port 0 address
-# (R0 west edge) on the side facing the central channel.
+# pins (pair_faces) on the side facing its partner, and central_faces on
+# the side facing the central channel.
 set turned_width $macro_height
 set turned_height $macro_width
 
@@ -114,15 +114,15 @@ proc side_of {inst pattern} {
 }
 
 proc orient_macro {inst pair_side central_side} {
-    global pair_faces
+    global pair_faces central_faces
     foreach orient {R90 R270 MXR90 MYR90} {
         $inst setOrient $orient
         $inst setLocation 0 0
-        if {[side_of $inst "${pair_faces}*"] eq $pair_side && [side_of $inst {addr0*}] eq $central_side} {
+        if {[side_of $inst "${pair_faces}*"] eq $pair_side && [side_of $inst "${central_faces}*"] eq $central_side} {
             return $orient
         }
     }
-    flow_fail "no turned orientation of [$inst getName] puts $pair_faces $pair_side and addr0 $central_side"
+    flow_fail "no turned orientation of [$inst getName] puts $pair_faces $pair_side and $central_faces $central_side"
 }
 
 # MACRO ROWS

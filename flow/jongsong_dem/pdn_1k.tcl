@@ -28,69 +28,72 @@ add_pdn_connect -grid core -layers {met4 met5}
 # SRAM RINGS
 # The turned macros' met4 ring sides run east-west. The floorplan put one
 # vccd1 side of each macro under a VPWR met5 strap, which drops vias along
-# it. No strap lines up with a vssd1 side, and a met4 stub can't reach
-# vccd1 without crossing vssd1, so VGND reaches the outer ring below.
+# it. No strap lines up with a vssd1 side, and the macro's met4 obstruction
+# has a thin line along both R0 side edges, so no met4 stub can reach vssd1
+# from outside. VGND gets a met5 plate over each macro's south edge instead,
+# from just below the south vssd1 side up into the first VGND strap, with a
+# row of vias onto that side.
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
     -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um] -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
-# VGND STUBS
-# Each VGND met4 strap that ends in the halo under a macro is extended to
-# the macro's south vssd1 side. The strap below already has its vias to the
-# met5 VGND straps.
-set vgnd [[block] findNet VGND]
-set met4 [[[ord::get_db] getTech] findLayer met4]
-set halo [dbu $macro_halo_um]
-set stubs [dict create]
-foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} {
-        continue
-    }
+# VGND PLATES
+proc south_vssd1_side {inst} {
     set box [$inst getBBox]
-    set side_top ""
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ne "vssd1"} {
             continue
         }
         foreach geometry [$iterm getGeometries] {
             lassign $geometry layer rect
-            if {[$layer getName] eq "met4" && [$rect dx] > [$rect dy] \
-                && [$rect yMin] < [$box yMin] + [dbu 10.0]} {
-                set side_top [$rect yMax]
+            if {[$layer getName] eq "met4" && [$rect dx] > [$rect dy] && [$rect yMin] < [$box yMin] + [dbu 10.0]} {
+                return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
             }
         }
     }
-    if {$side_top eq ""} {
-        flow_fail "[$inst getName] shows no south vssd1 side on met4"
+    flow_fail "[$inst getName] shows no south vssd1 side on met4"
+}
+
+set tech [[ord::get_db] getTech]
+set met5 [$tech findLayer met5]
+set plate_via [$tech findVia M4M5_PR]
+if {$plate_via eq "NULL"} {
+    flow_fail "the technology has no via M4M5_PR"
+}
+set vgnd [[block] findNet VGND]
+set swire [odb::dbSWire_create $vgnd ROUTED]
+set core_y0 [[[block] getCoreArea] yMin]
+set strap_offset [dbu $met5_strap_offset_um]
+set strap_pitch [dbu $met5_strap_pitch_um]
+set strap_half [dbu [expr {$met5_strap_width_um / 2.0}]]
+set margin [dbu 0.2]
+set via_pitch [dbu 4.0]
+set plate_vias 0
+set plates 0
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
+        continue
     }
-    dict set stubs [$inst getName] 0
-    foreach swire [$vgnd getSWires] {
-        foreach sbox [$swire getWires] {
-            if {[$sbox isVia] || [$sbox getTechLayer] ne $met4 || [$sbox getDX] > [$sbox getDY]} {
-                continue
-            }
-            if {[$sbox xMin] < [$box xMin] + [dbu 5.0] || [$sbox xMax] > [$box xMax] - [dbu 5.0]} {
-                continue
-            }
-            if {[$sbox yMax] < [$box yMin] - $halo - [dbu 5.0] || [$sbox yMax] > [$box yMin]} {
-                continue
-            }
-            odb::dbSBox_create $swire $met4 [$sbox xMin] [$sbox yMax] [$sbox xMax] $side_top STRIPE
-            dict incr stubs [$inst getName]
-        }
+    set box [$inst getBBox]
+    lassign [south_vssd1_side $inst] side_x0 side_y0 side_x1 side_y1
+    set strap [expr {int(ceil(double($side_y1 - $core_y0 - $strap_offset) / $strap_pitch))}]
+    set strap_centre [expr {$core_y0 + $strap_offset + $strap * $strap_pitch}]
+    if {$strap % 2 != 0} {
+        flow_fail "the met5 strap above the south vssd1 side of [$inst getName] is not a VGND strap"
+    }
+    odb::dbSBox_create $swire $met5 [$box xMin] [expr {$side_y0 - $margin}] [$box xMax] \
+        [expr {$strap_centre + $strap_half}] STRIPE
+    incr plates
+    set y [expr {($side_y0 + $side_y1) / 2}]
+    for {set x [expr {$side_x0 + $via_pitch / 2}]} {$x < $side_x1 - $via_pitch / 4} {incr x $via_pitch} {
+        odb::dbSBox_create $swire $plate_via $x $y STRIPE
+        incr plate_vias
     }
 }
-set tied 0
-dict for {name count} $stubs {
-    if {$count == 0} {
-        flow_fail "no VGND met4 strap ends under $name, so its vssd1 ring stays open"
-    }
-    incr tied
-}
-record_figure vgnd_stubs [join [lsort -unique [dict values $stubs]] " "]
-record_figure macros_with_vgnd_stubs $tied
+record_figure vgnd_plates $plates
+record_figure vgnd_plate_vias $plate_vias
 
 # CHECKS
 foreach net {VPWR VGND} {

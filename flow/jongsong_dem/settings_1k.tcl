@@ -10,8 +10,21 @@ set outline_from_revision_a 1
 
 # Two rows of eight macros turned a quarter. Bank k takes columns 2k (low
 # half) and 2k + 1 (high half), facing each other across a pair channel.
-# "dout1" puts the read ports in the pair channel, "din0" the write ports.
+# "dout1" puts the read ports in the pair channel, "din0" the write ports,
+# and central_faces names the pins turned toward the central channel: addr0
+# (R0 west edge, port 0 address) or csb1 (R0 east edge, most of port 1's).
+# FLOORPLAN_1K picks a trial: F1 as above, F1S with the write ports in the
+# pair channel, F2 the 4 x 4 array of unturned macros.
+set floorplan_variant F1
+if {[info exists ::env(FLOORPLAN_1K)] && $::env(FLOORPLAN_1K) ne ""} {
+    set floorplan_variant $::env(FLOORPLAN_1K)
+}
 set pair_faces dout1
+set central_faces addr0
+if {$floorplan_variant eq "F1S"} {
+    set pair_faces din0
+    set central_faces csb1
+}
 set pair_channel_um 40.0
 set bank_channel_um 60.0
 set outer_channel_um 120.0         ;# nominal, before the rows snap to the strap grid
@@ -24,3 +37,16 @@ set capture_band_um 20.0
 # and VGND reaches the outer vssd1 ring by met4 stubs through the halo.
 set macro_strap_min_overlap_um 1.0
 set vgnd_stub_width_um 1.6
+
+# SPARE CELLS
+# The sweep group's cover is drawn again on the derivative's lanes. With the
+# write ports in the pair channels (F1S) the lanes pack the middle of the
+# central channel, where no bin stays under the usual density. In F2 the
+# accumulator's ungated registers sit between the array's rows, far from any
+# sparse bin.
+if {$floorplan_variant eq "F1S"} {
+    set spare_bin_density 0.6
+}
+if {$floorplan_variant eq "F2"} {
+    set spare_search_um 1500.0
+}
