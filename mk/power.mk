@@ -7,6 +7,9 @@ POWER_RUN ?= $(SIGNOFF_DIR)
 POWER_NETLIST ?= $(FINAL_DIR)/final.v
 POWER_OLD ?=
 POWER_OLD_NETLIST ?=
+# POWER_TABLE_ONLY gives the reason to read a run whose power check stopped
+# after its instance table, without the report's figures.
+POWER_TABLE_ONLY ?=
 POWER_REPORT_DIR ?= build/reports/$(DESIGN)$(REV_TAG)$(if $(ECO),-eco)/power
 
 .PHONY: power-worklist
@@ -14,4 +17,5 @@ power-worklist:
 	mkdir -p $(POWER_REPORT_DIR)
 	$(PYTHON_EXE) scripts/power_worklist.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) \
 	    $(if $(POWER_OLD),--old $(POWER_OLD) --old-netlist "$(POWER_OLD_NETLIST)") \
+	    $(if $(POWER_TABLE_ONLY),--table-only "$(POWER_TABLE_ONLY)") \
 	    --groups scripts/power_groups.tsv --out $(POWER_REPORT_DIR)

@@ -13,4 +13,4 @@ spare-report: $(PNR_SRAM_LEF)
 	mkdir -p $(dir $(SPARE_REPORT))
 	python3 scripts/spare_report.py --placed $(RUN_DIR)/4_place.def --final $(FINAL_DIR)/final.def $(if $(ECO),--patch $(ECO_PLAN)) \
 	    --lef $(PNR_TECH_LEF) $(PNR_CELL_LEF) $(PNR_SRAM_LEF) --synth $(SYNTH_NETLIST) \
-	    --settings flow/jongsong_dem/settings.tcl --revision $(REVISION) --out $(SPARE_REPORT)
+	    --settings flow/jongsong_dem/settings.tcl $(if $(filter 1K,$(REVISION)),flow/jongsong_dem/settings_1k.tcl) --revision $(REVISION) --out $(SPARE_REPORT)

@@ -434,10 +434,10 @@ def add_power(row, figures, weight=1.0):
         row["power"][position] += figure * 1e3 * weight
 
 
-def analyse(run, netlist_path):
+def analyse(run, netlist_path, table_only=None):
     power = read_power(os.path.join(run, "power", "instances.tsv"))
     rates = read_activity(os.path.join(run, "activity", "activity.tcl"))
-    figures = read_figures(os.path.join(run, "report.json"))
+    figures = None if table_only else read_figures(os.path.join(run, "report.json"))
     netlist = read_netlist(netlist_path)
     match_names(power, netlist)
     clock = trace_clock(netlist)
@@ -508,6 +508,11 @@ def analyse(run, netlist_path):
     sums = {kind: sum(row["power"][3] for row in table.values()) for kind, table in tables.items()}
     macro = tables["other"]["SRAM macros"]["power"][3]
     logic_sum = sums["clock"] + sums["register"] + sums["logic"] + sums["other"] - macro
+    if figures is None:
+        return {"run": run, "netlist": netlist_path, "figures": None, "table_only": table_only,
+                "tables": tables, "sums": sums, "logic_sum": logic_sum, "flops": flop_shares,
+                "cycle_rate": cycle_rate, "roots": clock["roots"],
+                "flops_branch": {name: clock["sinks"].get(name, "no clock") for name in flop_shares}}
     logic_figure = figures["power_mw"] - figures["macro_power_mw"]
     if abs(logic_sum - logic_figure) > LOGIC_TOLERANCE * logic_figure:
         fail(f"{run}: the table's non-macro rows add to {logic_sum:.3f} mW, but report.json gives "
@@ -748,6 +753,14 @@ def write_report(new, old, candidates, groups_path, folder):
     def totals(result):
         figures = result["figures"]
         macro = result["tables"]["other"]["SRAM macros"]["power"][3]
+        if figures is None:
+            return [("power_mw", None, result["logic_sum"] + macro),
+                    ("macro_power_mw", None, macro),
+                    ("logic_power_mw", None, result["logic_sum"]),
+                    ("clock_power_mw", None, result["sums"]["clock"]),
+                    ("sequential_power_mw", None, result["sums"]["register"]),
+                    ("combinational_power_mw", None, result["sums"]["logic"]),
+                    ("physical cells", None, result["tables"]["other"]["physical cells"]["power"][3])]
         return [("power_mw", figures["power_mw"], result["logic_sum"] + macro),
                 ("macro_power_mw", figures["macro_power_mw"], macro),
                 ("logic_power_mw", figures["power_mw"] - figures["macro_power_mw"], result["logic_sum"]),
@@ -762,17 +775,26 @@ def write_report(new, old, candidates, groups_path, folder):
         line = [name, number(figure), number(table)]
         if old:
             _, old_figure, old_table = totals(old)[position]
-            difference = figure - old_figure if figure is not None else table - old_table
+            difference = figure - old_figure if figure is not None and old_figure is not None \
+                else table - old_table
             line += [number(old_figure), number(old_table), number(difference)]
         body.append(line)
     lines += format_table(headings, body)
     lines.append("")
-    lines.append(f"logic_power_mw is power_mw less macro_power_mw. The table's non-macro rows agree with it within "
-                 f"{LOGIC_TOLERANCE:.1%}.")
-    fixed = figures["macro_power_mw"] - new["tables"]["other"]["SRAM macros"]["power"][3]
-    lines.append(f"macro_power_mw holds {fixed:.3f} mW more than the macros' rows in instances.tsv. That is the fixed "
-                 f"power per macro")
-    lines.append("of sign-off's power.macro_mw setting, so power_mw differs from the table's sum by the same.")
+    if figures is None:
+        lines.append("TABLE ONLY: report.json was not read, so no figure of sign-off's stands beside the table and "
+                     "the table's sums")
+        lines.append(f"are not held to one. Reason given: {new['table_only']}")
+        lines.append("The table's power_mw and macro_power_mw hold the macros' rows of instances.tsv, without the fixed "
+                     "power per macro")
+        lines.append("of sign-off's power.macro_mw setting.")
+    else:
+        lines.append(f"logic_power_mw is power_mw less macro_power_mw. The table's non-macro rows agree with it within "
+                     f"{LOGIC_TOLERANCE:.1%}.")
+        fixed = figures["macro_power_mw"] - new["tables"]["other"]["SRAM macros"]["power"][3]
+        lines.append(f"macro_power_mw holds {fixed:.3f} mW more than the macros' rows in instances.tsv. That is the "
+                     f"fixed power per macro")
+        lines.append("of sign-off's power.macro_mw setting, so power_mw differs from the table's sum by the same.")
     lines.append(f"The clock tree holds every cell whose output is a clock, clock gates included. Its roots are the "
                  f"ports {', '.join(sorted(new['roots']))}.")
     lines.append(f"Workload clock cycles per second from the activity of {CLOCK_PORT}: {new['cycle_rate']:.4g}.")
@@ -822,6 +844,9 @@ def main():
     parser.add_argument("--old-netlist", help="the older run's layout netlist")
     parser.add_argument("--groups", required=True, help="candidate groups")
     parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--table-only", metavar="REASON",
+                        help="read the new run's instances.tsv without its report.json figures, for a run whose power "
+                             "check stopped after writing the table; the reason is printed in the report")
     arguments = parser.parse_args()
     if arguments.old is not None and not arguments.old_netlist:
         fail("--old needs --old-netlist")
@@ -829,9 +854,11 @@ def main():
         fail(f"{arguments.run} is not a folder")
 
     candidates = read_candidates(arguments.groups)
-    new = analyse(arguments.run, arguments.netlist)
+    new = analyse(arguments.run, arguments.netlist, arguments.table_only)
     old = analyse(arguments.old, arguments.old_netlist) if arguments.old else None
     write_report(new, old, candidates, arguments.groups, arguments.out)
+    if arguments.table_only:
+        print(f"power_worklist: TABLE ONLY, without sign-off's figures: {arguments.table_only}")
     print(f"power_worklist: {os.path.join(arguments.out, 'power_worklist.rpt')}")
 
 

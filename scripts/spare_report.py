@@ -61,7 +61,9 @@ def tcl_words(text):
 
 
 def tcl_setting(text, name):
-    found = re.search(r'^set %s (\{\n.*?\n\}|\{[^}\n]*\}|\S+)' % name, text, re.M | re.S)
+    found = None
+    for found in re.finditer(r'^set %s (\{\n.*?\n\}|\{[^}\n]*\}|\S+)' % name, text, re.M | re.S):
+        pass
     if found is None:
         fail(f'setting {name} is missing')
     value = found.group(1)
@@ -78,9 +80,12 @@ def number_setting(text, name):
         fail(f'setting {name} is {value}, not a number')
 
 
-def read_settings(path):
-    with open(path) as handle:
-        text = handle.read()
+def read_settings(paths):
+    text = ''
+    for path in paths:
+        with open(path) as handle:
+            text += handle.read() + '\n'
+
     mix = tcl_setting(text, 'spare_mix')
     groups = tcl_setting(text, 'spare_groups')
     pin_groups = tcl_setting(text, 'spare_pin_groups') if re.search(r'^set spare_pin_groups ', text, re.M) else []
@@ -374,8 +379,9 @@ def main():
     parser.add_argument('--final', required=True)
     parser.add_argument('--lef', required=True, nargs='+')
     parser.add_argument('--synth', required=True)
-    parser.add_argument('--settings', required=True)
-    parser.add_argument('--revision', required=True, choices=['A', 'B'])
+    parser.add_argument('--settings', required=True, nargs='+',
+                        help='settings files; a later file overrides an earlier one')
+    parser.add_argument('--revision', required=True, choices=['A', 'B', '1K'])
     parser.add_argument('--out', required=True)
     parser.add_argument('--patch', help='plan of a metal-only change that uses spares')
     arguments = parser.parse_args()
@@ -610,12 +616,19 @@ def main():
     y1 = max(y for _, y in final['rows']) / units + sizes['unithd'][1]
     strip_bottom = y1 - settings['strip'] if arguments.revision == 'A' else y1
     macros = []
+    turned = set()
     for name, (master, place) in components.items():
         if master.startswith('sky130_sram') and place:
             macros.append((place[1] / units, place[2] / units))
             width, height = sizes[master]
-    if len(macros) != 8:
-        fail(f'{len(macros)} macros in {arguments.final}, expected 8')
+            turned.add(place[3] in ('E', 'W', 'FE', 'FW'))
+    expected = 16 if arguments.revision == '1K' else 8
+    if len(macros) != expected:
+        fail(f'{len(macros)} macros in {arguments.final}, expected {expected}')
+    if len(turned) != 1:
+        fail(f'the macros of {arguments.final} are partly turned')
+    if turned.pop():
+        width, height = height, width
     keepouts = [(x - settings['halo'], y - settings['halo'], x + width + settings['halo'], y + height + settings['halo'], 'macro')
                 for x, y in macros]
     columns = sorted({x for x, _ in macros})

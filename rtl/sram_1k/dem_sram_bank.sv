@@ -35,6 +35,7 @@ module dem_sram_bank (
   logic [1:0]  half_write;
   logic [1:0]  sram_clk;
   logic        capture_en;
+  logic        capture_clk;
   logic        read_sel;
   logic [31:0] sram_dout1_lo;
   logic [31:0] sram_dout1_hi;
@@ -131,10 +132,17 @@ module dem_sram_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_en) begin
-      cap_data <= read_sel ? sram_dout1_hi : sram_dout1_lo;
-    end
+  // The capture register is clocked only in the cycle after a read, which
+  // the 512x32 bank's spare leaves ruled out and this floorplan allows.
+  dem_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_en),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    cap_data <= read_sel ? sram_dout1_hi : sram_dout1_lo;
   end
 
   // A port 1 read and a port 0 write of one address in one cycle would read an unknown word.
