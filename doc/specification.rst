@@ -11,6 +11,15 @@ flat level in sky130hd with eight 512x32 SRAM macros (two buffers of four
 banks) and closes at 100 MHz from release 3.0 on (80 MHz through release
 2.0).
 
+The derivative jongsong_dem-1k (``make REVISION=1K``, configuration
+``signoff/jongsong_dem_1k.toml``) holds the same grid in sixteen 256x32
+macros (``sky130_sram_1kbyte_1rw1r_32x256_8``), for a chip whose memory list
+has only that macro. It is a drop-in for revision A: the same top module,
+the same values at every port in every cycle, 10 ns, and revision A's
+outline, pins, pin order, port budgets, limits and goals. There is no
+revision B of it. Its banks, macro gates, floorplan and power have sections
+of their own below, and every other rule holds for it as written.
+
 Ports, beat formats, configuration registers, reset and the outcome of
 requests that meet are given in the interface document (Interface). This
 document gives the arithmetic, the pipeline and the physical plan. Every
@@ -384,6 +393,60 @@ shorter period:
 - The lanes read their own copies of H, T and N (section Sweep lane).
 - The lanes and the accumulator take a local reset (section Reset).
 
+Banks of the 1 KB derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank of the derivative keeps its 512 words in two macros. Bank address
+bit 8, which is bit 3 of the sector within the bank, selects the macro, and
+bits 7 to 0 are the macro address:
+
+=====  ==========================  =====================  ============
+half   instance                    sectors (s mod 16)     bank address
+=====  ==========================  =====================  ============
+low    ``u_bank_B_K.u_sram_lo``    0 to 7                 0 to 255
+high   ``u_bank_B_K.u_sram_hi``    8 to 15                256 to 511
+=====  ==========================  =====================  ============
+
+A lane's sweep reads the low macro for 256 cycles and then the high one.
+
+The wrapper (``rtl/sram_1k/dem_sram_bank.sv``) keeps the module name and
+ports of revision A's ``dem_sram_bank``, so no other unit changes. Only the
+derivative's file list (``design_1k.json``) names it, and revision A's RTL,
+netlist and instance names stay those of release 3.1. Port 1 reads and port
+0 writes, as in revision A. Each half's chip selects decode bit 8 of their
+port's address, and ``test_mode`` or reset deselects every macro. A read and
+a write of one bank in one cycle may fall in different halves, so both
+macros of a bank can be clocked in the same cycle.
+
+Read data leaves a macro after the falling edge and passes a 2:1 mux into
+the bank's existing capture register. The mux is selected by a flop that is
+loaded with the read's address bit 8 at the read's rising edge, so it still
+holds the read's half at the capture edge:
+
+==============  =====  =====================================  ==========================================
+register        width  loaded                                 use
+==============  =====  =====================================  ==========================================
+``read_sel``    1      with every read, from address bit 8    selects the half's ``dout1`` at capture
+``capture_en``  1      every cycle, from a read not blocked    loads ``cap_data`` one cycle after a read
+``cap_data``    32     when ``capture_en`` is set             the read word, as in revision A
+==============  =====  =====================================  ==========================================
+
+The inputs of an idle half are held low. AND gates with the half's own
+select hold ``addr0`` and ``din0`` at 0 in every cycle without a write to
+that half, and ``addr1`` in every cycle without a read of it. The two macros
+of a pair stand on either side of the pair channel (section Floorplan of
+the 1 KB derivative), and without the hold every access would switch the
+wires to both. A selected macro sees the same address and data as it would
+without the hold, and the chip selects are unchanged.
+
+The post-reset clear still writes address a of every bank in cycle R+a, so
+the low macros are cleared in cycles R to R+255 and the high ones in R+256
+to R+511. The lane clears follow the lane reads, and the accumulator's
+forwarding is unchanged. No stage and no multicycle path is added, and the
+latency budget above holds as it stands (27 cycles). Synthesis gives about
+39,800 cells and 16 macros (release 3.1: 39,638 and 8). The record run's
+count is in record r13.
+
 RTL freeze
 ----------
 
@@ -460,6 +523,155 @@ neighbouring block. Its height is set so that revision B's own cells, taps
 and macros reach 47%, rounded up to whole rows. In revision A the strip
 holds no macro and no west, east or south pin, and its rows hold cells.
 
+Floorplan of the 1 KB derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps revision A's die (3640.90 x 1830.56 um), core
+(3620.66 x 1808.80 um) and pins, which the floorplan reads from revision
+A's pin file (``views/jongsong_dem_a.pins``). Its utilization is therefore a
+result rather than a target:
+
+- Macro area: 16 x 479.78 x 397.5 um = 3,051,401 um2, 46.6% of the
+  6,549,050 um2 core. With cells and taps, utilization is about 54.5%.
+- Width: two rows of eight unturned macros need 8 x 479.78 = 3,838 um of the
+  3,620.66 um core width, so they don't fit. Turned a quarter, a macro is
+  397.5 um wide and 479.78 um high. Eight of them with four pair channels of
+  40 um and three bank channels of 60 um take 8 x 397.5 + 4 x 40 + 3 x 60 =
+  3,520 um, which leaves 50.33 um at each end.
+- Height: two rows of 479.78 um leave 849.24 um of the core height. Each row
+  sits where a VPWR strap covers a vccd1 side of its macros (section Supply
+  ties of turned macros), which puts the south row at y 121.53 um and the
+  north row at y 1209.53 um. The south outer channel is then 110.65 um, the
+  central channel 608.22 um and the north outer channel 130.37 um.
+
+Coordinates are the die's. The columns are snapped to the site grid, so a
+channel can differ from its nominal width by up to 0.5 um:
+
+======  ====  =====  ==========
+column  bank  half   x (um)
+======  ====  =====  ==========
+0       0     low    60.26
+1       0     high   498.18
+2       1     low    955.42
+3       1     high   1392.88
+4       2     low    1850.58
+5       2     high   2288.04
+6       3     low    2745.28
+7       3     high   3182.74
+======  ====  =====  ==========
+
+Buffer 0 is the south row and buffer 1 the north row, as in revision A. The
+two macros of a bank face each other with their read ports (``dout1``)
+across the pair channel, and each macro's port 0 address (``addr0``) faces
+the central channel. The floorplan gives each macro the turned orientation
+that does both. There is no west band:
+
+- The projection is placed at the west end of the central channel, in a
+  region 540 um wide.
+- Lane k is placed in the central channel under bank k's pair.
+- Each bank's capture registers, read select and macro gates are placed in
+  its pair channel in front of the ``dout1`` pins, within 20 um of the
+  pins' span.
+- The accumulator, grid control and egress are placed without a region.
+
+The west and east pins (y 683 to 944 um) lie within the central channel's
+height, so points enter it directly. A 10 um halo is kept around every
+macro. The strap rule comes before revision A's rule for the macros' top
+edges: among the positions on a strap, each row takes the one whose top
+edge lies nearest 0.8 um above the 6.9 um routing grid, which leaves it
+0.21 um (south) and 1.99 um (north) off that mark.
+
+Floorplan trials of the 1 KB derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We took three floorplans to global route on ideal clocks
+(``flow/jongsong_dem/trial_1k.tcl``, with ``FLOORPLAN_1K`` naming the
+floorplan) and chose F1:
+
+- F1, as above.
+- F1S, F1 with the write ports in the pair channel and port 1 toward the
+  central channel, the power budget's best orientation.
+- F2, a 4 x 4 array of unturned macros with one lane's four macros in each
+  row and the lanes at the east ends of their rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 30 12 12 10
+
+   * - floorplan
+     - run
+     - global routing
+     - accumulator setup
+     - lane setup
+     - wire
+   * - F1
+     - trial_gr_F1
+     - 4 gcell edges over adjusted capacity, all with free tracks
+     - +1.51 ns
+     - +0.62 ns
+     - 2.61 m
+   * - F1S
+     - trial_gr_F1S
+     - 36 gcell edges over, all with free tracks
+     - +1.93 ns
+     - +0.52 ns
+     - 2.70 m
+   * - F2
+     - trial_gr_F2
+     - finished with congestion in over 8,000 gcells
+     - +0.72 ns
+     - +0.72 ns
+     - 2.75 m
+
+Slack is the worst setup slack of the class on the global routes. F2 was
+rejected for its congestion. Its wires of up to about 2 mm can't be broken
+by a register, because the locked testbench expects every map at latency 27
+and the accumulator's capture, merge and A3 loop can take none. F1S routed,
+but its spare cover failed: lane registers lay 112 um from the nearest
+sparse bin, where the cover allows 85 um. F1 follows revision A's data
+flow, and with the input hold the power budget puts every option at 44.6 to
+44.8 mW (section Power of the 1 KB derivative).
+
+Supply ties of turned macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1 KB macro obstructs met1 to met4 over its whole area, and its supply
+rings lie inside it: vssd1 outside and vccd1 within it. Unturned, the
+rings' met4 sides run north-south and the met5 straps cross them. Turned a
+quarter, they run east-west, parallel to the met5 straps (3.2 um at a
+54.4 um pitch, VGND centres at 24.48 + 54.4k um, VPWR centres at 51.68 +
+54.4k um), so no strap crosses them. With y0 the macro's lower edge:
+
+=============  ==========================  ===================================
+met4 side      y from y0 (um)              tie
+=============  ==========================  ===================================
+vssd1, south   1.36 to 3.10                met5 VGND plate with 98 vias
+vccd1, south   4.76 to 6.50                none
+vccd1, north   473.28 to 475.02            VPWR met5 strap
+vssd1, north   476.68 to 478.42            none
+=============  ==========================  ===================================
+
+The north vccd1 side is centred at y0 + 474.15 um, so a VPWR strap covers it
+when y0 = 12.73 mod 54.4 um. The south row takes y0 = 121.53 um (strap at
+595.68 um) and the north row 1209.53 um (strap at 1683.68 um). At any such
+y0 the nearest VGND strap lies 9.5 um from a vssd1 side, so no row position
+ties both rings to straps.
+
+The first plan took VGND to the south vssd1 side by met4 stubs through the
+halo, and the first routed layout of F1 had 112 met4 shorts there. The
+macro's LEF obstructs met4 with a thin line (0.14 um) along both R0 side
+edges (x 0.62 to 0.76 and 479.02 to 479.16 um). Turned, these lines run
+just outside the south and north ring sides, and every stub crossed one.
+Each macro now has a met5 VGND plate over its full width, from 0.2 um below
+its south vssd1 side up to the top edge of the first VGND strap above it
+(y0 + 1.16 to y0 + 13.35 um), with 98 ``M4M5_PR`` vias at a 4 um pitch onto
+that side. met5 carries power only, so the plate takes no signal track.
+
+The floorplan check (``scripts/check_macros_1k.tcl``, run by
+``scripts/check_floorplan.tcl``) asserts a VPWR via on a vccd1 side and a
+VGND via on a vssd1 side of every macro. It fails with the north row moved
+up 5.44 um off its strap (fault ``macro_row_off_strap``).
+
 Clocking
 --------
 
@@ -533,6 +745,39 @@ The SRAM's read data leaves after the falling edge, so the path from the
 macro to its capture register has half a cycle (5 ns less the
 uncertainty). The capture register is placed in front of the macro's
 ``dout1`` pins.
+
+Macro gates of the 1 KB derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the derivative each macro has its own gate (``sdlclkp_4``, test enable on
+``test_mode``), and sixteen macro gates take the place of the eight bank
+gates. Each enable is the bank gate's enable qualified by the half:
+
+==========================  ==============================================================
+gate                        enable
+==========================  ==============================================================
+``u_bank_B_K.u_gate_lo``    ``read_en & ~read_addr[8]``, or ``write_en & ~write_addr[8]``,
+                            or ``~rst_n``
+``u_bank_B_K.u_gate_hi``    ``read_en & read_addr[8]``, or ``write_en & write_addr[8]``,
+                            or ``~rst_n``
+==========================  ==============================================================
+
+A macro is clocked only in the cycles that access it, and in reset. The
+SRAM simulation model reports a clock edge on a macro with both ports
+deselected, so the bank gate's enable, which would clock both macros on
+every access, fails the testbench. In test mode every gate is open and
+every macro deselected, as in revision A. The gate check counts the sixteen
+macro gates with the eight power gates: each must hold its clock in some
+cycles and pass every edge of ``rst_n``, and no enable may be constant in
+the synthesized netlist.
+
+The read selects and the capture registers stay on the free-running clock
+(section Power of the 1 KB derivative). The eight ``read_sel`` flops are
+scan flops on the chains, which stay within 5% of each other. The 1 KB
+macro also has only a typical view and takes the same late and early
+derates as the 512x32 macro, so every figure through it is an estimate. The
+half-cycle read from the falling edge now includes the mux, and the capture
+register sits in the pair channel, in front of both macros' ``dout1`` pins.
 
 Clock tree
 ~~~~~~~~~~
@@ -754,3 +999,78 @@ the first lane hang on, and with them gated the spare rules failed (section
 Spare cells). ``make power-worklist`` groups a sign-off run's power by
 clock branch, register group and unit, with each group's change share, and
 compares it with an earlier run.
+
+Power of the 1 KB derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is held to the same 45.0 mW of standard cells and clock tree
+on the workload. Its static drop is judged with each of the sixteen SRAMs
+at 10 mW, twice revision A's macro current. Revision A of release 3.1 left
+0.53 mW of margin. The macros' own clocking is outside the figure and was
+already gated per access, so the macro gates save nothing that counts.
+What the derivative adds is 8 more gates, 8 select flops, 256 mux cells
+and, on 48 nets of each bank (32 write data bits and 8 bits of each
+address), a second macro pin with its wire, 384 nets in all.
+
+We budgeted this before choosing the floorplan. ``scripts/power_budget_1k.py``
+starts from revision A's sign-off run s38 (instances, activity on the
+workload, typical extraction and final netlist) and the 1 KB macro's LEF
+and Liberty. It adds the new cells and the second pin and wire of every
+shared net, at 0.19 fF/um and 6.89 fF a pin. Switching on ``dout1`` counts
+as macro power, as in sign-off, so it is outside the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - case
+     - source
+     - ``logic_power_mw``
+   * - revision A, release 3.1
+     - s38
+     - 44.47 mW
+   * - F1 as planned
+     - budget, from s38
+     - 45.72 mW
+   * - F1S
+     - budget, from s38
+     - 44.93 mW
+   * - F2
+     - budget, from s38
+     - 45.32 mW
+   * - F1, F1S or F2 with the input hold
+     - budget, from s38
+     - 44.6 to 44.8 mW
+   * - F1 layout without the input hold
+     - q_1k_f1
+     - 45.34 mW (revision A in the same worklist: 44.48 mW)
+   * - F1 layout with the input hold
+     - the record run
+     - in record r13
+
+The first routed F1 layout (q_1k_f1) reached sign-off slacks of +0.066 ns
+(setup) and +0.106 ns (hold) and missed the power goal. Its power worklist
+against revision A put 1.17 mW more in the logic of the eight banks and
+0.19 mW more in the ungated clock trunk. Of the remedies that the budget
+laid out:
+
+- The input hold (section Banks of the 1 KB derivative) is in the RTL.
+- The pair orientation with port 0 in the pair channel (F1S) failed its
+  spare cover (section Floorplan trials of the 1 KB derivative).
+- Gating each bank's capture register on ``capture_en``, about 0.8 mW by
+  the budget, was built (commit 6e26a19) and taken out again. With the
+  capture registers gated, the sweep spare clusters found no ungated leaf
+  within 250 um (317 to 345 um), which is the spare rule that ruled this
+  gate out in release 3.1.
+- The lane copies and stored sweep values stay on the free-running clock as
+  in release 3.1 (0.65 and 0.33 mW by the budget).
+
+Sign-off's power check stops on the derivative. The locked limits of
+revision A, which the derivative's configuration must include, name
+``sky130_sram_2kbyte_1rw1r_32x512_8`` at 10 mW, and sign-off requires every
+named macro to be in the layout. The check writes its instance table before
+it stops, and ``make power-table-1k`` (``make power-worklist`` with
+``POWER_TABLE_ONLY``) reads that table as the stand-in and holds its
+standard cells and clock tree to 45.0 mW. The stop is a fault of the
+command, not of the layout, so it stays open in ``signoff/pending`` with a
+``tool:`` reason.
