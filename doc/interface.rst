@@ -246,3 +246,28 @@ chains shift from ``scan_in[i]`` to ``scan_out[i]`` on ``scan_clk``. In
 functional use both ``test_mode`` and ``scan_en`` are tied low. ``scan_out``
 then shows the last flop of each chain, has no functional meaning, and is
 not defined after power-up until the chains are loaded or reset.
+
+1 KB derivative
+---------------
+
+The derivative jongsong_dem-1k has revision A's ports, pin positions and
+pin order (``views/jongsong_dem_a.pins``), and every port shows the same
+value in every cycle as in revision A, reset and test mode included. Every
+table above holds for it. Inside, each bank is two 256x32 macros
+(specification, section Banks of the 1 KB derivative), which no port shows:
+
+- The post-reset clear takes the same 512 cycles. It writes the low macros
+  in cycles R to R+255 and the high ones in R+256 to R+511, and a frame
+  start in cycle R+512 is still the first that can be accepted.
+- A read and a write of one bank in one cycle may fall in different halves,
+  and both are served in that cycle. A read and a write of one address are
+  still never issued together (section Requests that meet).
+- With ``test_mode`` high all sixteen macros are deselected.
+
+What differs is seen by integration only. The derivative has its own
+layout, clock tree and extraction, so its clock insertion, Liberty port
+arcs and SPEF are its own, and its macro list and power grid load are
+those of sixteen 1 KB macros. A top must take the derivative's own
+hand-off package (``make REVISION=1K views``, in
+``build/jongsong_dem_1k/views``) and not revision A's. The integration
+notes (section 1 KB derivative) give its figures beside revision A's.
