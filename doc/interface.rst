@@ -251,9 +251,11 @@ not defined after power-up until the chains are loaded or reset.
 ---------------
 
 The derivative jongsong_dem-1k has revision A's ports, pin positions and
-pin order (``views/jongsong_dem_a.pins``), and every port shows the same
-value in every cycle as in revision A, reset and test mode included. Every
-table above holds for it. Inside, each bank is two 256x32 macros
+pin order (``views/jongsong_dem_a.pins``), and every functional port shows
+the same value in every cycle as in revision A, reset included. Every table
+above holds for it. Its scan chains are its own, since its netlist is, so
+patterns made for revision A's chains don't apply to it. Inside, each bank
+is two 256x32 macros
 (specification, section Banks of the 1 KB derivative), which no port shows:
 
 - The post-reset clear takes the same 512 cycles. It writes the low macros
