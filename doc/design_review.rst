@@ -481,3 +481,103 @@ register held.
        which the gated capture registers moved the sweep cover to 85.4 um
        and the gated stored values left a spare flop 289 um from a leaf
        (record r12).
+
+Release 4.0 derivative plan
+---------------------------
+
+Rows 33 to 37 are the findings on the plan for the derivative on the 1 KB
+SRAM (jongsong_dem-1k, specification, sections Banks, Floorplan and Power
+of the 1 KB derivative). Each figure below names the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 33
+     - Floorplan F1. The 1 KB macro obstructs met1 to met4 over its whole
+       area. Turned a quarter, its vccd1 met4 ring sides run east-west at
+       y0 + 4.76 and y0 + 473.28 um, parallel to the met5 straps (54.4 um
+       pitch). With the south row at y 135.50 no VPWR strap lies over
+       either side, and the sides are 8.61 pitches apart, so no position
+       lines up both. A met4 stub to vccd1 must cross the outer vssd1
+       ring, and the met3 sides lie under the obstruction, so every vccd1
+       stays open.
+     - major
+     - Each row's y is derived from the strap pitch and offset so that a
+       VPWR strap covers the north vccd1 side of every macro (y0 = 12.73
+       mod 54.4 um: 121.53 and 1209.53 um). No position also covers a
+       vssd1 side (9.5 um off). The met4 stubs planned for VGND gave 112
+       met4 shorts in the first routed F1 layout, across the thin met4
+       obstruction along the macro's R0 side edges, so since commit
+       df45f09 each macro has a met5 VGND plate over its south vssd1 side
+       with 98 vias. The
+       floorplan check asserts both ties for every macro.
+     - The floorplan check's supply ties on the derivative
+       (``scripts/check_macros_1k.tcl``), seen to fail with the north row
+       moved up 5.44 um (fault ``macro_row_off_strap``); the power grid
+       stage's ``check_power_grid``; sign-off's macro, grid and IR checks
+       on the derivative's final layout in the record run.
+   * - 34
+     - The derivative's ``logic_power_mw`` against 45.0 mW. Macro clocking
+       is outside the figure and was already gated per access, so the
+       macro gates offset nothing. About 384 nets (32 write data bits and
+       8 bits of each address in each of 8 banks) gain a second macro pin
+       across the pair, about 0.7 mW at the accumulator's activity, against
+       0.53 mW of margin in revision A of release 3.1.
+     - major
+     - The added power is budgeted from revision A's sign-off run before the
+       floorplan is chosen, with the remedies beside it: a pair orientation
+       with port 0 in the pair channel, holding the inputs of an idle
+       macro, and the capture, lane copy and sweep value gates. The input
+       hold is in the RTL. The capture gates were built and taken out
+       again, since the sweep spare clusters then found no ungated leaf
+       within 250 um (317 to 345 um).
+     - ``scripts/power_budget_1k.py`` from s38 (F1 45.72, F1S 44.93, F2
+       45.32 mW; 44.6 to 44.8 mW with the input hold); the power worklist
+       of the derivative's layouts (q_1k_f1 without the hold: 45.34 mW);
+       ``make power-table-1k`` on the record run, since sign-off's own
+       power check stops on the derivative (specification, section Power of
+       the 1 KB derivative).
+   * - 35
+     - Floorplan F2 counted on the latency budget's spare register for
+       wires of about 2 mm. The locked testbench expects every map at
+       latency 27, so a register on the lane or capture path fails every
+       map, and the accumulator's capture, merge and A3 loop can take no
+       register at all (+0.438 ns in release 3.1, revision A, over about
+       1.5 mm).
+     - major
+     - No register is added. Each floorplan is judged at global route on
+       the slack of the accumulator and lane classes as well as on
+       congestion and wire length.
+     - ``flow/jongsong_dem/trial_1k.tcl`` in runs trial_gr_F1,
+       trial_gr_F1S and trial_gr_F2 (F2 rejected, finished with congestion
+       in over 8,000 gcells); the locked testbench on the derivative's RTL
+       at latency 27 (q_1k_bench).
+   * - 36
+     - The bank testbench was to simulate both wrappers side by side, but
+       both are ``module dem_sram_bank``, so one compile stops on a
+       duplicate module.
+     - minor
+     - Each wrapper runs the same seeded stimulus in its own compile, with
+       the SRAM model's gate check on, and the two ``cap_data`` traces are
+       compared cycle for cycle.
+     - ``make bank-test``, seen to fail with the half select inverted
+       (fault ``bank_half_select_inverted``).
+   * - 37
+     - The integration notes were to list no difference at the pins. The
+       derivative has its own tree and floorplan, and ports are timed
+       against the mean insertion, so its insertion delay, Liberty port
+       arcs and SPEF differ from revision A's.
+     - minor
+     - The integration notes give the derivative's insertion delay and
+       port timing beside revision A's, and tell a top to use the
+       derivative's own views.
+     - ``make REVISION=1K views`` with its package check
+       (``scripts/check_views.py``) on the derivative's record run, and
+       sign-off's comparison of its pin file with revision A's; the port
+       timing table of the integration notes (section 1 KB derivative).
