@@ -7,6 +7,8 @@ channel. Housekeeping takes the status pins on the north edge, and clock,
 reset and scan come from the south. Two revisions share one netlist and one
 set of scan chains: revision A uses the full outline, and revision B gives a
 full-width strip along the north edge to the visual-odometry block.
+A derivative on the 1 KB SRAM (jongsong_dem-1k) keeps revision A's outline
+and pins with a layout of its own (section 1 KB derivative).
 
 These notes hold what the hand-off package does not show by itself. Figures
 name the run that made them. Release 3.1's layouts are judged in s36
@@ -471,3 +473,142 @@ revision B has its own timing views. Its mean insertion at ss is about
 +0.250 ns at ss against +0.077 ns in revision A (s37, s36), and its port
 figures differ from revision A's by up to 0.54 ns (``stat_*``
 clock-to-output at ss; see Port timing). Its met5 grid has four straps fewer per net.
+
+1 KB derivative
+---------------
+
+The derivative jongsong_dem-1k stands in for revision A in a chip whose
+memory list holds only ``sky130_sram_1kbyte_1rw1r_32x256_8``. Its top module,
+ports, pins, pin order, outline and port budgets are revision A's, and its
+functional ports show the same values in every cycle (Interface, section
+1 KB derivative). Its netlist, macros, floorplan, clock tree, scan chains
+and extraction are its own, so its insertion delay, Liberty port arcs and
+SPEF differ from revision A's even though the pins don't. A top must take
+the derivative's own package, which ``make REVISION=1K views`` writes into
+``build/jongsong_dem_1k/views`` under the same file names as revision A's.
+Neither revision A's Liberty nor its SPEF may stand in for it.
+
+The derivative's layout is judged in its record run of ``make signoff``.
+Where the tables below have no figure for it, the record run's figures are
+in record r13.
+
+Memory organisation
+~~~~~~~~~~~~~~~~~~~
+
+Each bank holds its 512 words in two macros, selected by bank address
+bit 8, sixteen macros in all:
+
+========================  ==============  ===================  =================
+instance                  macro address   bank address         sectors of bank
+========================  ==============  ===================  =================
+``u_bank_B_K.u_sram_lo``  0 to 255        0 to 255             0 to 7
+``u_bank_B_K.u_sram_hi``  0 to 255        256 to 511           8 to 15
+========================  ==============  ===================  =================
+
+The macros are turned a quarter (397.5 um wide, 479.78 um high) and stand in
+two rows of eight, buffer 0 in the south row and buffer 1 in the north row.
+Bank k takes columns 2k (low half) and 2k+1 (high half), and the two macros
+of a bank face each other with their read ports across a pair channel. The
+columns' x positions are those of the specification (section Floorplan of
+the 1 KB derivative). Utilization is about 54.5%, of which the macros take
+46.6%.
+
+==========================  ===================  ============================
+channel                     revision A (um)      derivative (um)
+==========================  ===================  ============================
+between macros of a bank    -                    40 (pair channel)
+between banks               80.04                60
+west end                    419.98 (west band)   50.33
+east end                    228.16 (east band)   50.33
+central (between rows)      397.66               608.22
+outer south                 187.48               110.65
+outer north                 189.30               130.37
+==========================  ===================  ============================
+
+The rows sit at y 121.53 um (south) and 1209.53 um (north). The west and east
+pins (y 683 to 944 um) open into the central channel, which holds the
+projection at its west end and the lanes under their pairs.
+
+Supply and grid load
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative has revision A's met1 rails, met4 straps in the cell areas
+and met5 straps (33 ``VPWR`` and 34 ``VGND``), fed at both ends at the same
+points (``signoff/jongsong_dem_1k.sources.toml``). The turned macros' met4
+ring sides run east-west, so the straps don't cross them. Each macro's
+north vccd1 side lies under a ``VPWR`` strap, and its south vssd1 side is
+tied by a met5 ``VGND`` plate over the macro's full width, 12.19 um high,
+that reaches into the next ``VGND`` strap. The chip can't route met5 over
+these plates any more than over the straps.
+
+The static drop is judged with each of the sixteen SRAMs at 10 mW, 160 mW
+of macro load against revision A's 80 mW:
+
+==========  ==============================  ==============================
+net         revision A (s36)                derivative (record run)
+==========  ==============================  ==============================
+``VPWR``    12.07 mV, 0.67%                 in record r13
+``VGND``    10.38 mV, 0.58%                 in record r13
+==========  ==============================  ==============================
+
+The 10 mW a macro is the specification's figure, not a measurement, and the
+1 KB macro has only a typical view, so every figure through it is an
+estimate, as for revision A.
+
+Clock insertion and gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own tree, built and trimmed as revision A's. Since
+the ports are timed against the mean insertion, its port figures move with
+it. Revision A's figures are those of the release 3.1 package (s36), taken
+as in section Clock. The derivative's come from its own package of the
+record run.
+
+========  ================================  ================================
+corner    revision A (s36), ns              derivative (record run), ns
+          earliest / mean / latest          earliest / mean / latest
+========  ================================  ================================
+ss        4.162 / 4.456 / 4.811             in record r13
+tt        2.264 / 2.449 / 2.630             in record r13
+ff        1.493 / 1.628 / 1.734             in record r13
+========  ================================  ================================
+
+The derivative has 28 gates (``sdlclkp_4``, test enable on ``test_mode``):
+the sixteen macro gates ``u_bank_B_K.u_gate_lo`` and ``u_gate_hi``, each on
+one macro's clock pins, in place of the eight bank gates, and revision A's
+four lane gates and eight power gates. The capture registers and read
+selects are on ungated leaves.
+
+Port timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are revision A's (section Port timing). The figures are the
+worst port of each group against the ``clk`` pin, at ss, tt and ff, as in
+section Port timing. Revision A's are those of s36. The derivative's come
+from its package of the record run and the package's comparison with
+sign-off's timing (``jongsong_dem_liberty_check.rpt``).
+
+======================================  ======  ======  ======  ===============
+check                                   A ss    A tt    A ff    derivative
+======================================  ======  ======  ======  ===============
+``pt_*`` setup                          -1.809  -1.171  -0.811  in record r13
+``pt_*`` hold                           3.486   1.991   1.334   in record r13
+``rst_n`` setup                         -0.145  -0.173  -0.084  in record r13
+``rst_n`` hold                          3.480   1.959   1.313   in record r13
+``map_*`` clock-to-output, late         7.081   3.847   2.530   in record r13
+``map_*`` clock-to-output, early        5.179   2.843   1.884   in record r13
+``stat_*`` clock-to-output, late        6.784   3.668   2.411   in record r13
+``stat_*`` clock-to-output, early       5.585   3.051   2.014   in record r13
+======================================  ======  ======  ======  ===============
+
+A top built around revision A must be timed and balanced again with the
+derivative's views.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The derivative's chains are its own: the same 8 chains and pins, with the
+eight read select flops among the flops, held to lengths within 5% of
+each other. Its spare clusters follow the same rules on its own floorplan. The
+package's ``jongsong_dem.scan`` and ``jongsong_dem_spares.rpt`` list them,
+and the record run's chain lengths and spare distances are in record r13.
