@@ -15,10 +15,11 @@ The derivative jongsong_dem-1k (``make REVISION=1K``, configuration
 ``signoff/jongsong_dem_1k.toml``) holds the same grid in sixteen 256x32
 macros (``sky130_sram_1kbyte_1rw1r_32x256_8``), for a chip whose memory list
 has only that macro. It is a drop-in for revision A: the same top module,
-the same values at every port in every cycle, 10 ns, and revision A's
-outline, pins, pin order, port budgets, limits and goals. There is no
-revision B of it. Its banks, macro gates, floorplan and power have sections
-of their own below, and every other rule holds for it as written.
+the same values at every functional port in every cycle, 10 ns, and
+revision A's outline, pins, pin order, port budgets, limits and goals.
+There is no revision B of it. Its banks, macro gates, floorplan and power
+have sections of their own below, and every other rule holds for it as
+written.
 
 Ports, beat formats, configuration registers, reset and the outcome of
 requests that meet are given in the interface document (Interface). This
