@@ -304,10 +304,10 @@ check-layout:
 # --release; SIGNOFF_PAIRS=eco judges the ECO layouts alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 6
-SIGNOFF_PAIRS ?= base $(if $(ECO_PLANNED),eco)
+SIGNOFF_PAIRS ?= base $(if $(ECO_PLANNED),eco) 1k
 SIGNOFF_LOG_DIR := build/signoff/logs
 
-.PHONY: signoff signoff-build signoff-command signoff-checks signoff-pair
+.PHONY: signoff signoff-build signoff-command signoff-checks signoff-pair signoff-1k
 ifeq ($(ECO),)
 signoff-build: $(RUN_DIR)/8_finish.odb
 	$(MAKE) image IMAGE_DEF=$(RUN_DIR)/final.def
@@ -343,10 +343,26 @@ signoff-pair:
 	tail -n 4 $(SIGNOFF_LOG_DIR)/command_a$$tag.log $(SIGNOFF_LOG_DIR)/command_b$$tag.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
+# The derivative on the 1 KB SRAM runs after the pair, since a third run of
+# the command beside two would not fit in memory. Its own checks add the
+# bank testbench and the power table that stands in for sign-off's figures.
+signoff-1k:
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@failed=""; \
+	$(MAKE) REVISION=1K signoff-command > $(SIGNOFF_LOG_DIR)/command_1k.log 2>&1 & command=$$!; \
+	$(MAKE) REVISION=1K signoff-checks || failed="$$failed checks-1K"; \
+	$(MAKE) bank-test || failed="$$failed bank-test"; \
+	wait $$command || failed="$$failed command-1K"; \
+	$(MAKE) -j 4 REVISION=1K worst-paths sram-slew || failed="$$failed reports-1K"; \
+	$(MAKE) REVISION=1K clock-stages || failed="$$failed clock-1K"; \
+	$(MAKE) power-table-1k || failed="$$failed power-table-1K"; \
+	tail -n 4 $(SIGNOFF_LOG_DIR)/command_1k.log; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@failed=""; \
-	for revision in A B; do \
+	for revision in A B 1K; do \
 	    $(MAKE) REVISION=$$revision signoff-build || failed="$$failed build-$$revision"; \
 	done; \
 	if [ -n "$(ECO_PLANNED)" ]; then \
@@ -357,6 +373,7 @@ signoff:
 	fi; \
 	if [ -n "$(filter base,$(SIGNOFF_PAIRS))" ]; then $(MAKE) signoff-pair || failed="$$failed base"; fi; \
 	if [ -n "$(filter eco,$(SIGNOFF_PAIRS))" ]; then $(MAKE) ECO=1 signoff-pair || failed="$$failed eco"; fi; \
+	if [ -n "$(filter 1k,$(SIGNOFF_PAIRS))" ]; then $(MAKE) signoff-1k || failed="$$failed 1k"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed, pairs $(SIGNOFF_PAIRS)"
 

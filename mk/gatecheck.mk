@@ -22,16 +22,12 @@ POWER_GATES_RESET := u_config.u_shadow_gate u_config.u_active_gate
 # has one per bank. They are counted with the power gates, must pass every
 # edge of rst_n, and the SRAM model's own gate check judges every macro
 # clock pin as in the block's testbench.
-# Its eight capture gates, open in the cycle after each read, count with the
-# power gates.
 ifeq ($(REVISION),1K)
 MACRO_GATES := $(foreach buffer,0 1,$(foreach bank,0 1 2 3,$(foreach half,lo hi,u_bank_$(buffer)_$(bank).u_gate_$(half))))
-CAPTURE_GATES := $(foreach buffer,0 1,$(foreach bank,0 1 2 3,u_bank_$(buffer)_$(bank).u_capture_gate))
 GATE_CHECK_DEFINES := -DGATE_CHECK_MACROS
 GATE_CHECK_LABEL := power and macro gates
 else
 MACRO_GATES :=
-CAPTURE_GATES :=
 GATE_CHECK_DEFINES :=
 GATE_CHECK_LABEL := power gates
 endif
@@ -61,14 +57,14 @@ gate-check-probes:
 	               exit 1 } }' \
 	    $(GATE_CHECK_NETLIST) > $(GATE_CHECK_PROBES).tmp
 	python3 scripts/gate_probes.py --netlist $(GATE_CHECK_NETLIST) $(GATE_PROBE_ARGS) \
-	    --out $(dir $(GATE_CHECK_PROBES))power_gate_probes.svh $(POWER_GATES) $(CAPTURE_GATES) $(MACRO_GATES)
+	    --out $(dir $(GATE_CHECK_PROBES))power_gate_probes.svh $(POWER_GATES) $(MACRO_GATES)
 	mv $(GATE_CHECK_PROBES).tmp $(GATE_CHECK_PROBES)
 
 .PHONY: gate-check
 gate-check:
 	mkdir -p $(GATE_CHECK_DIR)/rtl $(GATE_CHECK_DIR)/netlist
 	rm -f $(GATE_CHECK_PROBES) $(dir $(GATE_CHECK_PROBES))power_gate_probes.svh
-	python3 scripts/gate_probes.py $(GATE_PROBE_ARGS) --out $(GATE_CHECK_DIR)/rtl/power_gate_probes.svh $(POWER_GATES) $(CAPTURE_GATES) $(MACRO_GATES)
+	python3 scripts/gate_probes.py $(GATE_PROBE_ARGS) --out $(GATE_CHECK_DIR)/rtl/power_gate_probes.svh $(POWER_GATES) $(MACRO_GATES)
 	failed=""; \
 	$(MAKE) --no-print-directory gate-check-probes || failed=" netlist"; \
 	for design in rtl netlist; do \

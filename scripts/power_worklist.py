@@ -844,6 +844,8 @@ def main():
     parser.add_argument("--old-netlist", help="the older run's layout netlist")
     parser.add_argument("--groups", required=True, help="candidate groups")
     parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--logic-limit-mw", type=float,
+                        help="fail when the table's logic_power_mw (standard cells and clock tree) exceeds this")
     parser.add_argument("--table-only", metavar="REASON",
                         help="read the new run's instances.tsv without its report.json figures, for a run whose power "
                              "check stopped after writing the table; the reason is printed in the report")
@@ -860,6 +862,12 @@ def main():
     if arguments.table_only:
         print(f"power_worklist: TABLE ONLY, without sign-off's figures: {arguments.table_only}")
     print(f"power_worklist: {os.path.join(arguments.out, 'power_worklist.rpt')}")
+    if arguments.logic_limit_mw is not None:
+        verdict = "PASS" if new["logic_sum"] <= arguments.logic_limit_mw else "FAIL"
+        print(f"POWER TABLE {verdict} logic_power_mw {new['logic_sum']:.3f} mW from {arguments.run}/power/instances.tsv, "
+              f"limit {arguments.logic_limit_mw:.1f} mW")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":

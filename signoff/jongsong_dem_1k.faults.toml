@@ -306,14 +306,6 @@ command = "make REVISION=1K spare-report"
 says = "spare_sweep_20_sdfxtp_1_0: output Q drives u_status.stat_overrun"
 needs = ["build/jongsong_dem_1k/final.def", "build/jongsong_dem_1k/4_place.def", "build/synth_1k/jongsong_dem.v"]
 
-# CAPTURE GATES
-[[fault]]
-name = "capture_gate_open"
-build = "python3 tests/faults/rtl_mutant.py rtl/sram_1k/dem_sram_bank.sv '.enable      (capture_en),' \".enable      (1'b1),\""
-command = "make REVISION=1K gate-check GATE_CHECK_NETLIST=build/synth_1k/jongsong_dem.v"
-says = "never holding the clock"
-needs = ["build/synth_1k/jongsong_dem.v"]
-
 # MACRO SUPPLY TIES
 [[fault]]
 name = "macro_row_off_strap"

@@ -320,6 +320,42 @@ for {set pass 0} {$pass < $trim_passes} {incr pass} {
     }
     record_figure eco_trim_slew_cells_${pass} [llength $changed_cells]
 
+    # EARLY GATED BRANCHES
+    # Sizing buffers that a gated branch shares with the rest can't slow
+    # that branch alone. Where the settings name a branch buffer, a gate
+    # whose registers come well ahead of the median gets one clock buffer
+    # ahead of its clock pin, which the rounds below size with the rest.
+    if {$pass == 0 && [info exists trim_branch_buffer]} {
+        set arrivals [register_arrivals]
+        set ordered [lsort -real [dict values $arrivals]]
+        set median [lindex $ordered [expr {[llength $ordered] / 2}]]
+        set branches [dict create]
+        dict for {name arrival} $arrivals {
+            dict lappend branches [clock_domain [[[[block] findInst $name] findITerm CLK] getNet]] $arrival
+        }
+        set delayed 0
+        dict for {domain values} $branches {
+            set gate [[block] findInst $domain]
+            if {$gate eq "NULL" || ![is_clock_gate $gate] || [llength $values] < $trim_branch_min_flops} {
+                continue
+            }
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            if {$mean > $median - $trim_branch_early_ns} {
+                continue
+            }
+            set tag [string map {. _ [ _ ] _} $domain]
+            $gate setDoNotTouch 0
+            set buffer [insert_buffer -buffer_cell $trim_branch_buffer -load_pins [list $domain/CLK] \
+                -location [centre_um $gate] -buffer_name eco_branch_delay_$tag -net_name eco_branch_clock_$tag]
+            $gate setDoNotTouch 1
+            lappend changed_cells [[block] findInst [get_full_name $buffer]]
+            puts [format "ECO clock branch %s: %d registers %.3f ns ahead of the median, buffer %s" \
+                $domain [llength $values] [expr {$median - $mean}] [get_full_name $buffer]]
+            incr delayed
+        }
+        record_figure eco_trim_branch_buffers $delayed
+    }
+
     set arrivals [register_arrivals]
     set spread [spread_of $arrivals]
     record_figure eco_trim_skew_before_${pass}_ns [format %.3f $spread]

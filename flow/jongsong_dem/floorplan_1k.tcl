@@ -232,9 +232,11 @@ dict for {key inst} $banks {
 
 # REGIONS
 # The projection fills the west end of the central channel beside the west
-# pins. Lane k fills the central channel under bank k's pair, and each
-# bank's capture registers, read select and macro gates sit in its pair
-# channel beside the read data pins.
+# pins. Lane k fills the central channel under bank k's pair. Each bank's
+# capture registers, read select and macro gates sit in the central channel
+# at the mouth of its pair channel, where the read data pins' wires come
+# out. There they also give the lanes' spare clusters the ungated clock
+# leaves that a place deep in the pair channel, 150 to 330 um off, did not.
 proc is_register {inst} {
     return [expr {[scan_twin_name [[$inst getMaster] getName]] ne ""}]
 }
@@ -284,35 +286,21 @@ set channel_y0 [expr {$south_top + $macro_halo_um}]
 set channel_y1 [expr {$north_y - $macro_halo_um}]
 set projection_x1 [expr {$core_x0 + $projection_width_um}]
 set guides [list projection [list $core_x0 $channel_y0 $projection_x1 $channel_y1] $west_band_units]
-proc pin_span_y {inst pattern} {
-    set y0 1e12
-    set y1 -1e12
-    foreach iterm [$inst getITerms] {
-        if {[string match $pattern [[$iterm getMTerm] getName]]} {
-            set box [$iterm getBBox]
-            set y0 [expr {min($y0, [microns [$box yMin]])}]
-            set y1 [expr {max($y1, [microns [$box yMax]])}]
-        }
-    }
-    return [list $y0 $y1]
-}
-
 for {set bank 0} {$bank < 4} {incr bank} {
     set left_x [lindex $column_x [expr {2 * $bank}]]
     set right_x [lindex $column_x [expr {2 * $bank + 1}]]
     if {$pair_faces eq "dout1"} {
-        set pair_x0 [expr {$left_x + $turned_width + $macro_halo_um}]
-        set pair_x1 [expr {$right_x - $macro_halo_um}]
-        foreach buffer {0 1} {
-            lassign [pin_span_y [dict get $banks $buffer,$bank,lo] dout1*] read_y0 read_y1
-            lappend guides bank_${buffer}_$bank [list $pair_x0 [expr {$read_y0 - $capture_band_um}] \
-                $pair_x1 [expr {$read_y1 + $capture_band_um}]] [list u_bank_${buffer}_$bank]
-        }
+        set pair_x0 [expr {$left_x + $turned_width}]
+        set pair_x1 $right_x
+        lappend guides bank_0_$bank [list [expr {$pair_x0 - $capture_band_um}] $channel_y0 \
+            [expr {$pair_x1 + $capture_band_um}] [expr {$channel_y0 + $capture_band_um}]] [list u_bank_0_$bank]
+        lappend guides bank_1_$bank [list [expr {$pair_x0 - $capture_band_um}] [expr {$channel_y1 - $capture_band_um}] \
+            [expr {$pair_x1 + $capture_band_um}] $channel_y1] [list u_bank_1_$bank]
     }
     set lane_x0 [expr {max($left_x, $projection_x1)}]
     set lane_x1 [expr {$right_x + $turned_width}]
-    lappend guides lane_$bank [list $lane_x0 $channel_y0 $lane_x1 $channel_y1] \
-        [list u_lane_$bank u_lane_gate_$bank]
+    lappend guides lane_$bank [list $lane_x0 [expr {$channel_y0 + $capture_band_um}] \
+        $lane_x1 [expr {$channel_y1 - $capture_band_um}]] [list u_lane_$bank u_lane_gate_$bank]
 }
 set owners [dict create]
 set members [dict create]

@@ -34,8 +34,10 @@ module dem_sram_bank (
   logic [1:0]  half_read;
   logic [1:0]  half_write;
   logic [1:0]  sram_clk;
+  logic [1:0][7:0]  hold_write_addr;
+  logic [1:0][31:0] hold_write_data;
+  logic [1:0][7:0]  hold_read_addr;
   logic        capture_en;
-  logic        capture_clk;
   logic        read_sel;
   logic [31:0] sram_dout1_lo;
   logic [31:0] sram_dout1_hi;
@@ -68,6 +70,16 @@ module dem_sram_bank (
   assign half_read  = {read_en & read_addr[8], read_en & ~read_addr[8]};
   assign half_write = {write_en & write_addr[8], write_en & ~write_addr[8]};
 
+  // INPUT HOLD
+  // An idle half's address and data inputs are held low, so the wires to
+  // the two macros of a pair, which lie far apart, switch only in their own
+  // half's accesses.
+  for (genvar half = 0; half < 2; half++) begin : g_hold
+    assign hold_write_addr[half] = write_addr[7:0] & {8{half_write[half]}};
+    assign hold_write_data[half] = write_data & {32{half_write[half]}};
+    assign hold_read_addr[half]  = read_addr[7:0] & {8{half_read[half]}};
+  end
+
   // CLOCK GATES
   // The bank gate's enable qualified by the half: a macro is clocked only in
   // the cycles that access it, and in reset.
@@ -91,12 +103,12 @@ module dem_sram_bank (
     .csb0   (~half_write[0] | blocked),
     .web0   (1'b0),
     .wmask0 (4'hF),
-    .addr0  (write_addr[7:0]),
-    .din0   (write_data),
+    .addr0  (hold_write_addr[0]),
+    .din0   (hold_write_data[0]),
     .dout0  (),  // port 0 only writes
     .clk1   (sram_clk[0]),
     .csb1   (~half_read[0] | blocked),
-    .addr1  (read_addr[7:0]),
+    .addr1  (hold_read_addr[0]),
     .dout1  (sram_dout1_lo)
   );
 
@@ -105,12 +117,12 @@ module dem_sram_bank (
     .csb0   (~half_write[1] | blocked),
     .web0   (1'b0),
     .wmask0 (4'hF),
-    .addr0  (write_addr[7:0]),
-    .din0   (write_data),
+    .addr0  (hold_write_addr[1]),
+    .din0   (hold_write_data[1]),
     .dout0  (),  // port 0 only writes
     .clk1   (sram_clk[1]),
     .csb1   (~half_read[1] | blocked),
-    .addr1  (read_addr[7:0]),
+    .addr1  (hold_read_addr[1]),
     .dout1  (sram_dout1_hi)
   );
 
@@ -132,17 +144,10 @@ module dem_sram_bank (
     end
   end
 
-  // The capture register is clocked only in the cycle after a read, which
-  // the 512x32 bank's spare leaves ruled out and this floorplan allows.
-  dem_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture_en),
-    .test_enable (test_mode),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    cap_data <= read_sel ? sram_dout1_hi : sram_dout1_lo;
+  always_ff @(posedge clk) begin
+    if (capture_en) begin
+      cap_data <= read_sel ? sram_dout1_hi : sram_dout1_lo;
+    end
   end
 
   // A port 1 read and a port 0 write of one address in one cycle would read an unknown word.
