@@ -44,8 +44,10 @@ ifneq ($(ECO),)
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')
 endif
 LOG_DIR := $(RUN_DIR)/logs
-NETLIST ?= $(SYNTH_NETLIST)
-SDC_FILE ?= $(SYNTH_SDC)
+# The netlist and the router's constraints follow the revision even when a
+# parent make of another revision exported its own, as make signoff does.
+NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(SYNTH_NETLIST))
+SDC_FILE := $(if $(filter command line,$(origin SDC_FILE)),$(SDC_FILE),$(SYNTH_SDC))
 FUNC_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 
@@ -111,14 +113,20 @@ endif
 
 # The derivative's floorplan takes revision A's die and pins from the
 # committed pin file, and sign-off holds them to revision A's final layout.
+# Its frozen check reads revision A's final layout without its 2 KB macros,
+# whose views the derivative's configuration does not load.
 ifeq ($(REVISION),1K)
 FLOW_COMMON += flow/jongsong_dem/settings_1k.tcl
+REVISION_A_PINS_DEF := $(REVISION_A_DIR)/final_without_sram.def
 
 $(REVISION_A_DEF):
 	$(MAKE) REVISION=A finish
 	test -f $@
 
-signoff-command: $(REVISION_A_DEF)
+$(REVISION_A_PINS_DEF): $(REVISION_A_DEF) scripts/drop_macros_def.py
+	python3 scripts/drop_macros_def.py $< sky130_sram_2kbyte_1rw1r_32x512_8 $@
+
+signoff-command: $(REVISION_A_DEF) $(REVISION_A_PINS_DEF)
 endif
 
 .PHONY: all floorplan pdn scan place cts route eco finish gpl ci-checks check-floorplan image early run-script clean-run FORCE

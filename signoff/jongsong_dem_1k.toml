@@ -13,9 +13,11 @@ revision_a = "build/jongsong_dem"
 # REVISION A'S PORTS AND PINS
 # The derivative is a drop-in for revision A: its own netlist, macros and
 # floorplan in revision A's outline, with every port, pin shape and the pin
-# order of revision A's final layout.
+# order of revision A's final layout. The start is that layout without its
+# eight 2 KB macros and their net pins, written by scripts/drop_macros_def.py,
+# since this configuration loads no views of that macro.
 [frozen]
-start = "$revision_a/final.def"
+start = "$revision_a/final_without_sram.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # PIN ORDER

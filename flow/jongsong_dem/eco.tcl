@@ -343,7 +343,7 @@ for {set pass 0} {$pass < $trim_passes} {incr pass} {
             if {$mean > $median - $trim_branch_early_ns} {
                 continue
             }
-            set tag [string map {. _ [ _ ] _} $domain]
+            set tag [string map {. _ [ _ ] _ \\ {}} $domain]
             $gate setDoNotTouch 0
             set buffer [insert_buffer -buffer_cell $trim_branch_buffer -load_pins [list $domain/CLK] \
                 -location [centre_um $gate] -buffer_name eco_branch_delay_$tag -net_name eco_branch_clock_$tag]
