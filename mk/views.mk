@@ -194,11 +194,12 @@ $(PIN_ORDER): $(VIEWS_DIR)/$(DESIGN).pins
 
 # BOTH REVISIONS
 # The two packages must agree on the west, east and south pins, on the order
-# of the north pins, and on the pin set, directions and layers.
+# of the north pins, and on the pin set, directions and layers. With
+# REVISION=1K the derivative's package takes revision B's place.
 RUN_DIR_A ?= build/$(DESIGN)$(if $(ECO),_eco)
-RUN_DIR_B ?= build/$(DESIGN)_b$(if $(ECO),_eco)
+RUN_DIR_B ?= build/$(DESIGN)$(if $(filter 1K,$(REVISION)),_1k,_b)$(if $(ECO),_eco)
 check-views:
 	mkdir -p $(RUN_DIR_A)/views/work
 	python3 scripts/check_views.py --design $(DESIGN) --corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" \
 	    --def $(RUN_DIR_A)/final.def --views $(RUN_DIR_A)/views \
-	    --def $(RUN_DIR_B)/final.def --views $(RUN_DIR_B)/views 2>&1 | tee $(RUN_DIR_A)/views/work/check_views_both.log
+	    --def $(RUN_DIR_B)/final.def --views $(RUN_DIR_B)/views 2>&1 | tee $(RUN_DIR_A)/views/work/check_views_both$(REV_SUFFIX).log

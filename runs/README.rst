@@ -129,6 +129,20 @@ s37   0cf5d58     same, rev. B       +0.250        0       +0.107      -        
 s38   bbfcb39     release, v3.1      +0.077        0       +0.113      -         0      451,277      42.69%
 s39   bbfcb39     same, rev. B       +0.250        0       +0.107      -         0      461,149      48.00%
 q29   bbfcb39     lock, work tree    -             -       -           -         -      -            -
+k1    701e1ad     routed, 1K, DRC    -             -       -           0         112    -            54.46%
+k2    df45f09     routed, 1K, GDS    -0.044        -0.087  +0.117      0         0      462,201      54.46%
+q30   df45f09     power, slack, k2   +0.066        0       +0.106      -         -      -            -
+k3    6e26a19     placed, 1K, spare  -             -       -           -         -      -            -
+k4    -           placed, 1K F1S     -             -       -           -         -      -            -
+k5    -           routed, 1K, ECO    -             -       -           -         -      -            -
+k6    -           routed, 1K, skew   -0.022        -       +0.112      0         0      -            -
+k7    28fb572     routed, 1K, GDS    -0.006        -0.008  +0.103      0         0      481,220      54.75%
+q32   28fb572     sign-off, 1K, k7   -             -       -           -         0      -            54.75%
+k8    790e209     routed, 1K, GDS    -0.006        -0.008  +0.103      0         0      481,220      54.75%
+q31   790e209     power, slack, k8   +0.052        0       +0.108      -         -      -            -
+s40   ac09813     record sign-off    +0.077        0       +0.113      -         0      451,277      42.69%
+s41   ac09813     same, rev. B       +0.250        0       +0.107      -         0      461,149      48.00%
+s42   ac09813     same, 1K, OPEN     +0.052        0       +0.108      -         0      481,263      54.75%
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -260,3 +274,19 @@ and s37 at 0cf5d58 are the record runs, and s38 and s39 the release runs
 at bbfcb39, from clean checkouts with ``build/`` empty. Their final DEFs are
 the same. q29 ran ``signoff run --only lock`` in the working tree, with
 the locked limits beside it: 3 of 3 on each configuration.
+
+Runs k1 to k8 are the layouts of the 1 KB derivative (``make REVISION=1K``)
+of record r13, at 8 threads. k1 stopped at the finish stage on 112 met4
+shorts of its VGND stubs; k3 to k6 stopped in the flow (spare cover,
+spare leaves, register skew) and have no routed figures; k7 and k8 are the
+same layout but for the escaped name of one ECO buffer, which stopped
+sign-off's SPEF reader in q32 (a whole sign-off of k7 whose timing, power
+and fault checks could not read the SPEF). q30 and q31 ran sign-off's
+power, slack, clocks and electrical checks on k2 and k8; their power check
+stops on the 2 KB macro's fixed power after writing its instance table,
+which ``make power-worklist`` reads. s40 to s42 are one ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of ac09813 with ``build/``
+empty: s40 and s41 have the DEFs of s36 and s37, and s42 that of k8.
+``s42_worst_paths.rpt`` and ``s40_s42_record_verdicts.txt`` are copies of
+that run's reports. The derivative's trials trial_gr_F1, trial_gr_F1S and
+trial_gr_F2 are in record r13.

@@ -31,34 +31,52 @@ listed in [runs/README.rst](runs/README.rst) with the record
 picture is made by `make image` from revision A's final layout (revision
 B: `runs/layout_b.png`).
 
+**Release 4.0, the derivative on the 1 KB SRAM, is not signed off.** The
+derivative (`make REVISION=1K`, configuration `jongsong_dem-1k`) builds the
+same function, cycle for cycle at every port, at 10 ns in revision A's
+outline with revision A's pins and pin order, on sixteen
+`sky130_sram_1kbyte_1rw1r_32x256_8` macros, two per bank, in two rows of
+eight turned a quarter (picture: `runs/layout_1k.png`). Its record run s42
+passed every check that the sign-off command could run, timing, DRC and
+LVS among them, but its standard cells and clock tree take 45.84 mW on the
+workload, over the specification's 45.0 mW, after three remedies (record
+[runs/r13_derivative_1k.rst](runs/r13_derivative_1k.rst)). The sign-off
+command's power and IR checks stop on the derivative, because the
+specification's limits for revision A, which it must include, give the
+2 KB macro a fixed power and the command wants every such macro in the
+layout. Both stand in `signoff/pending` with the logic power goal, and no
+`v4.0` tag is set. Release 3.1 stays the signed-off release of revisions A
+and B, and its layouts rebuild unchanged at the 4.0 commits (s40, s41).
+
 ## Targets and results
 
 Figures of the record runs s36 (revision A) and s37 (revision B) at
-0cf5d58, on sign-off's extraction, with release 3.0's (s28, s29) beside
-them.
+0cf5d58, on sign-off's extraction, with release 3.0's (s28, s29) and the
+1 KB derivative's record run s42 at ac09813 beside them. Revisions A and B
+of s40 and s41 at ac09813 have the DEFs of s36 and s37.
 
-| target | specification | A, 3.1 (s36) | B, 3.1 (s37) | A, 3.0 (s28) | B, 3.0 (s29) |
-|---|---|---|---|---|---|
-| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 10.0 ns, setup slack >= 0 | +0.077 ns | +0.250 ns | +0.399 ns | +0.247 ns |
-| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.113 ns | +0.107 ns | +0.114 ns | +0.110 ns |
-| scan shift on `scan_clk` | 25 MHz | setup +17.06 ns | +17.11 ns | +16.91 ns | +17.29 ns |
-| scan capture on `scan_clk`, `scan_en` timed | 25 MHz | setup +16.09 ns | +15.39 ns | +15.68 ns | +15.02 ns |
-| scan chains | 8, lengths within 5% | 8 chains of 629 to 640 flops, the 96 spare flops among them (`make scan-sim`) | the same chains | 631 to 640, 94 spare flops | the same |
-| register skew at ss on sign-off's extraction | at most 0.15 ns | 0.096 ns | 0.115 ns | 0.123 ns | 0.100 ns |
-| clock insertion, mean at ss | reported, not bounded | 4.459 ns | 4.480 ns | 4.208 ns | 4.491 ns |
-| spare cells | each listed register within 100 um of a free spare of each core kind | 624 in 48 clusters, 1.6% of the cells; worst 92.1 um (`buf_8`) | worst 85.7 um (`buf_8`) | 611 in 47; 86.7 um | 90.3 um |
-| clock gates | on the grid banks and sweep lanes, closed while idle | 8 bank gates (every bench run), 4 lane gates and 8 power gates on the RTL and the final netlist (`make gate-check`) | the same | 8 bank and 4 lane gates | the same |
-| west input, `rst_n` | 5.0 ns each | in every mode's constraints | the same | the same | the same |
-| east and north output delay | 6.25 ns, 5.6 ns | in every mode's constraints | the same | the same | the same |
-| latency, frame end to first map beat | at most 28 cycles | 27 cycles (testbench, workload run) | same netlist | 27 cycles | same netlist |
-| throughput | 1 point per cycle | 1000 points per 1,000 cycles | same netlist | the same | same netlist |
-| outline | die at most 6,665,000 um2 (A), 5,933,000 um2 (B) | 3640.90 x 1830.56 um, 42.69% | 3640.90 x 1629.28 um, 48.00% | 42.77% | 48.07% |
-| layers | signals met1 to met4, met5 power only | routed so; `check_floorplan` and sign-off | the same | the same | the same |
-| static IR drop, SRAMs at 10 mW | within 3% per rail | 12.07 mV, 0.67% | 12.12 mV, 0.67% | 12.16 mV | 12.20 mV |
-| standard cells and clock tree on the workload (`logic_power_mw`) | at most 45.0 mW | 44.47 mW | 44.98 mW | 48.81 mW | 48.88 mW |
-| power on the workload | reported | 145.92 mW at 100 MHz | 146.42 mW | 150.25 mW | 150.32 mW |
-| DRC, LVS | clean | 0 violations, LVS pass | the same | the same | the same |
-| size | about 35,000 cells, at most 70,000 | 39,638 cells in the synthesized netlist, which the layouts hold | the same netlist | 40,031 | the same |
+| target | specification | A, 3.1 (s36) | B, 3.1 (s37) | A, 3.0 (s28) | B, 3.0 (s29) | derivative, 4.0 (s42) |
+|---|---|---|---|---|---|---|
+| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 10.0 ns, setup slack >= 0 | +0.077 ns | +0.250 ns | +0.399 ns | +0.247 ns | +0.052 ns |
+| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.113 ns | +0.107 ns | +0.114 ns | +0.110 ns | +0.108 ns |
+| scan shift on `scan_clk` | 25 MHz | setup +17.06 ns | +17.11 ns | +16.91 ns | +17.29 ns | +16.61 ns |
+| scan capture on `scan_clk`, `scan_en` timed | 25 MHz | setup +16.09 ns | +15.39 ns | +15.68 ns | +15.02 ns | +15.89 ns |
+| scan chains | 8, lengths within 5% | 8 chains of 629 to 640 flops, the 96 spare flops among them (`make scan-sim`) | the same chains | 631 to 640, 94 spare flops | the same | 630 to 641 flops, 96 spare flops |
+| register skew at ss on sign-off's extraction | at most 0.15 ns | 0.096 ns | 0.115 ns | 0.123 ns | 0.100 ns | 0.129 ns |
+| clock insertion, mean at ss | reported, not bounded | 4.459 ns | 4.480 ns | 4.208 ns | 4.491 ns | 4.510 ns |
+| spare cells | each listed register within 100 um of a free spare of each core kind | 624 in 48 clusters, 1.6% of the cells; worst 92.1 um (`buf_8`) | worst 85.7 um (`buf_8`) | 611 in 47; 86.7 um | 90.3 um | 624 in 48 clusters; worst 98.7 um (`buf_8`) |
+| clock gates | on the grid banks and sweep lanes, closed while idle | 8 bank gates (every bench run), 4 lane gates and 8 power gates on the RTL and the final netlist (`make gate-check`) | the same | 8 bank and 4 lane gates | the same | 16 macro gates (every bench run), 4 lane and 8 power gates (`make gate-check`) |
+| west input, `rst_n` | 5.0 ns each | in every mode's constraints | the same | the same | the same | the same |
+| east and north output delay | 6.25 ns, 5.6 ns | in every mode's constraints | the same | the same | the same | the same |
+| latency, frame end to first map beat | at most 28 cycles | 27 cycles (testbench, workload run) | same netlist | 27 cycles | same netlist | 27 cycles |
+| throughput | 1 point per cycle | 1000 points per 1,000 cycles | same netlist | the same | same netlist | 1000 points per 1,000 cycles |
+| outline | die at most 6,665,000 um2 (A), 5,933,000 um2 (B) | 3640.90 x 1830.56 um, 42.69% | 3640.90 x 1629.28 um, 48.00% | 42.77% | 48.07% | revision A's, 54.75% |
+| layers | signals met1 to met4, met5 power only | routed so; `check_floorplan` and sign-off | the same | the same | the same | the same |
+| static IR drop, SRAMs at 10 mW | within 3% per rail | 12.07 mV, 0.67% | 12.12 mV, 0.67% | 12.16 mV | 12.20 mV | not measured: sign-off's check stops (pending) |
+| standard cells and clock tree on the workload (`logic_power_mw`) | at most 45.0 mW | 44.47 mW | 44.98 mW | 48.81 mW | 48.88 mW | **45.84 mW, missed** (instance table, pending) |
+| power on the workload | reported | 145.92 mW at 100 MHz | 146.42 mW | 150.25 mW | 150.32 mW | not reported (pending) |
+| DRC, LVS | clean | 0 violations, LVS pass | the same | the same | the same | 0 violations, LVS pass |
+| size | about 35,000 cells, at most 70,000 | 39,638 cells in the synthesized netlist, which the layouts hold | the same netlist | 40,031 | the same | 40,232 cells and 16 macros |
 
 Every figure through the SRAMs rests on a typical-only view with derates and
 on tables extrapolated beyond 0.04 ns at their inputs, so it is an estimate.
@@ -103,6 +121,10 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make eco-source`, `make metal-eco` | the patched copy of a change in metal (`build/eco/src`) and the change on a revision's final layout (`build/jongsong_dem_eco`, `REVISION=B`: `_b_eco`); used when `eco/` holds patches and a plan |
 | `make mask-diff`, `make clock-wiring`, `make base-checksum` | GDS layers changed by a change in metal, clock nets' wiring compared, base layouts held to `eco/base.sha256` (`make base-checksums` writes it) |
 | `ECO=1` | points `spare-report`, `check-layout`, `clock-report`, `scan-sim`, `xprop-sim`, `gate-check` and `views` at the ECO layout and the patched design |
+| `REVISION=1K` | the derivative on the 1 KB SRAM: its own file list (`design_1k.json`, bank wrapper `rtl/sram_1k/`), netlist (`build/synth_1k/`), floorplan and layout (`build/jongsong_dem_1k/`), and sign-off configuration `signoff/jongsong_dem_1k.toml`; `make signoff` runs it after revisions A and B |
+| `make bank-test` | both bank wrappers in compiles of their own on the same seeded reads, writes, clears and resets, with the SRAM gate check on, and their `cap_data` traces compared cycle for cycle |
+| `make power-table-1k` | the derivative's standard cells and clock tree from its sign-off run's instance table, held to 45.0 mW, in place of sign-off's power figures |
+| `make run-script REVISION=1K FLOORPLAN_1K=F2 SCRIPT=flow/jongsong_dem/trial_1k.tcl` | a floorplan trial (F1, F1S or F2) through placement and global routing on ideal clocks |
 | `make power-worklist` | a sign-off run's power by clock branch, register group and unit, with each group's change share on the workload and the candidate groups of `scripts/power_groups.tsv`; `POWER_OLD` compares with an older run |
 | `make views` | a revision's hand-off package from its layout and sign-off run (`REVISION=B` for B) |
 | `make check-views` | both packages complete, and their pins in agreement |
@@ -162,6 +184,16 @@ for the mix and the rule for using a spare flop, and the integration notes
 give the groups.
 
 ## Releases
+
+Release 4.0 adds the derivative on the 1 KB SRAM beside revisions A and B
+of 3.1 and is not signed off. Its record run is one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of ac09813 with `build/`
+empty: revisions A and B gave `SIGNOFF PASS` again (s40: 30 checks passed,
+s41: 31) with the DEFs of s36 and s37 byte for byte, and the derivative
+(s42) `SIGNOFF OPEN`: 28 checks passed, faults 50 of 50, open power, IR and
+goals, with every own check passed but the power table. Its `logic_power_mw` of 45.84 mW misses the goal after
+three attempts, and the power, IR and goal rows stay in `signoff/pending`,
+so no `--release` run was made and no `v4.0` tag is set (record r13).
 
 Release 3.1 is release 3.0's 100 MHz grade at lower power: the same
 function, cycle for cycle at every port, in the same outlines with the same
@@ -241,6 +273,21 @@ the tags finds both releases by these commits.
 
 ## Open items and weaknesses
 
+- The derivative's standard cells and clock tree take 45.84 mW on the
+  workload (s42, instance table), 0.84 mW over the specification's goal:
+  the bank logic of the second macro pin (about +0.6 mW over revision A
+  with idle inputs held) and a clock trunk grown by the skew trim (4.72
+  against 4.00 mW). Capture-register gating would cover it but fails the
+  spare leaf rule near the lanes (record r13).
+- Sign-off's power and IR checks stop on the derivative, because the
+  specification's limits for revision A give the 2 KB macro a fixed power
+  and the command wants every such macro in the layout. The power table
+  stands in for power; the derivative's static drop with sixteen SRAMs at
+  10 mW is not measured by any check, and its views lack the IR report.
+- The derivative's worst spare distance is 98.7 um (`buf_8`) against
+  100 um, and its sweep cover took 84.1 um of the flow's 85 um.
+- The derivative's floorplan trials F1S and F2 never reached a routed
+  layout, so their power stands only as the budget's estimate.
 - The register skew is judged on sign-off's extraction, which differs from
   the layout program's by 0.05 to 0.16 ns in a register's clock arrival,
   branch by branch. The ECO stage therefore extracts the routed layout with
