@@ -539,7 +539,7 @@ of the 1 KB derivative). Each figure below names the run that gave it.
        within 250 um (317 to 345 um).
      - ``scripts/power_budget_1k.py`` from s38 (F1 45.72, F1S 44.93, F2
        45.32 mW; 44.6 to 44.8 mW with the input hold); the power worklist
-       of the derivative's layouts (q_1k_f1 without the hold: 45.34 mW);
+       of the derivative's layouts (q30 without the hold: 45.34 mW);
        ``make power-table-1k`` on the record run, since sign-off's own
        power check stops on the derivative (specification, section Power of
        the 1 KB derivative).
@@ -557,7 +557,7 @@ of the 1 KB derivative). Each figure below names the run that gave it.
      - ``flow/jongsong_dem/trial_1k.tcl`` in runs trial_gr_F1,
        trial_gr_F1S and trial_gr_F2 (F2 rejected, finished with congestion
        in over 8,000 gcells); the locked testbench on the derivative's RTL
-       at latency 27 (q_1k_bench).
+       at latency 27 (bench of s42).
    * - 36
      - The bank testbench was to simulate both wrappers side by side, but
        both are ``module dem_sram_bank``, so one compile stops on a

@@ -488,9 +488,8 @@ the derivative's own package, which ``make REVISION=1K views`` writes into
 ``build/jongsong_dem_1k/views`` under the same file names as revision A's.
 Neither revision A's Liberty nor its SPEF may stand in for it.
 
-The derivative's layout is judged in its record run of ``make signoff``.
-Where the tables below have no figure for it, the record run's figures are
-in record r13.
+The derivative's layout is judged in its record run of ``make signoff``
+(s42 at ac09813), whose figures the tables below give.
 
 Memory organisation
 ~~~~~~~~~~~~~~~~~~~
@@ -545,11 +544,17 @@ The static drop is judged with each of the sixteen SRAMs at 10 mW, 160 mW
 of macro load against revision A's 80 mW:
 
 ==========  ==============================  ==============================
-net         revision A (s36)                derivative (record run)
+net         revision A (s36)                derivative (s42)
 ==========  ==============================  ==============================
-``VPWR``    12.07 mV, 0.67%                 in record r13
-``VGND``    10.38 mV, 0.58%                 in record r13
+``VPWR``    12.07 mV, 0.67%                 not measured
+``VGND``    10.38 mV, 0.58%                 not measured
 ==========  ==============================  ==============================
+
+Sign-off's IR check stops on the derivative, as its power check does: the
+specification's limits for revision A give the 2 KB macro a fixed power,
+and the command wants every such macro in the layout. No other check
+measures the derivative's drop, so its package has no IR report. Its grid
+check passed in s42.
 
 The 10 mW a macro is the specification's figure, not a measurement, and the
 1 KB macro has only a typical view, so every figure through it is an
@@ -565,12 +570,12 @@ as in section Clock. The derivative's come from its own package of the
 record run.
 
 ========  ================================  ================================
-corner    revision A (s36), ns              derivative (record run), ns
+corner    revision A (s36), ns              derivative (s42), ns
           earliest / mean / latest          earliest / mean / latest
 ========  ================================  ================================
-ss        4.162 / 4.456 / 4.811             in record r13
-tt        2.264 / 2.449 / 2.630             in record r13
-ff        1.493 / 1.628 / 1.734             in record r13
+ss        4.162 / 4.456 / 4.811             4.176 / 4.507 / 5.080
+tt        2.264 / 2.449 / 2.630             2.306 / 2.486 / 2.789
+ff        1.493 / 1.628 / 1.734             1.528 / 1.648 / 1.825
 ========  ================================  ================================
 
 The derivative has 28 gates (``sdlclkp_4``, test enable on ``test_mode``):
@@ -589,16 +594,16 @@ from its package of the record run and the package's comparison with
 sign-off's timing (``jongsong_dem_liberty_check.rpt``).
 
 ======================================  ======  ======  ======  ===============
-check                                   A ss    A tt    A ff    derivative
+check                                   A ss    A tt    A ff    derivative (s42)
 ======================================  ======  ======  ======  ===============
-``pt_*`` setup                          -1.809  -1.171  -0.811  in record r13
-``pt_*`` hold                           3.486   1.991   1.334   in record r13
-``rst_n`` setup                         -0.145  -0.173  -0.084  in record r13
-``rst_n`` hold                          3.480   1.959   1.313   in record r13
-``map_*`` clock-to-output, late         7.081   3.847   2.530   in record r13
-``map_*`` clock-to-output, early        5.179   2.843   1.884   in record r13
-``stat_*`` clock-to-output, late        6.784   3.668   2.411   in record r13
-``stat_*`` clock-to-output, early       5.585   3.051   2.014   in record r13
+``pt_*`` setup                          -1.809  -1.171  -0.811  -2.031 / -1.273 / -0.865
+``pt_*`` hold                           3.486   1.991   1.334   3.593 / 2.030 / 1.351
+``rst_n`` setup                         -0.145  -0.173  -0.084  -0.272 / -0.258 / -0.188
+``rst_n`` hold                          3.480   1.959   1.313   3.894 / 2.094 / 1.379
+``map_*`` clock-to-output, late         7.081   3.847   2.530   6.838 / 3.759 / 2.478
+``map_*`` clock-to-output, early        5.179   2.843   1.884   5.216 / 2.878 / 1.905
+``stat_*`` clock-to-output, late        6.784   3.668   2.411   6.484 / 3.538 / 2.324
+``stat_*`` clock-to-output, early       5.585   3.051   2.014   5.582 / 3.060 / 2.011
 ======================================  ======  ======  ======  ===============
 
 A top built around revision A must be timed and balanced again with the
@@ -610,5 +615,7 @@ Scan and spares
 The derivative's chains are its own: the same 8 chains and pins, with the
 eight read select flops among the flops, held to lengths within 5% of
 each other. Its spare clusters follow the same rules on its own floorplan. The
-package's ``jongsong_dem.scan`` and ``jongsong_dem_spares.rpt`` list them,
-and the record run's chain lengths and spare distances are in record r13.
+package's ``jongsong_dem.scan`` and ``jongsong_dem_spares.rpt`` list them.
+In s42 the 8 chains hold 630 to 641 flops, the 96 spare flops among them,
+and the worst distance from a listed register to a free spare of a core
+kind is 98.7 um (``buf_8``) against 100 um.

@@ -445,8 +445,8 @@ the low macros are cleared in cycles R to R+255 and the high ones in R+256
 to R+511. The lane clears follow the lane reads, and the accumulator's
 forwarding is unchanged. No stage and no multicycle path is added, and the
 latency budget above holds as it stands (27 cycles). Synthesis gives about
-39,800 cells and 16 macros (release 3.1: 39,638 and 8). The record run's
-count is in record r13.
+40,232 cells and 16 macros in the record run s42 (release 3.1: 39,638 and
+8).
 
 RTL freeze
 ----------
@@ -1043,13 +1043,13 @@ as macro power, as in sign-off, so it is outside the figure.
      - budget, from s38
      - 44.6 to 44.8 mW
    * - F1 layout without the input hold
-     - q_1k_f1
+     - q30
      - 45.34 mW (revision A in the same worklist: 44.48 mW)
    * - F1 layout with the input hold
-     - the record run
-     - in record r13
+     - s42 (record run), instance table
+     - 45.84 mW, over the goal
 
-The first routed F1 layout (q_1k_f1) reached sign-off slacks of +0.066 ns
+The first routed F1 layout (q30) reached sign-off slacks of +0.066 ns
 (setup) and +0.106 ns (hold) and missed the power goal. Its power worklist
 against revision A put 1.17 mW more in the logic of the eight banks and
 0.19 mW more in the ungated clock trunk. Of the remedies that the budget

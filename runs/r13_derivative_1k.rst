@@ -103,14 +103,14 @@ The power figures are the standard cells and clock tree of each run's
 runs q30 and q31), against 44.475 mW for revision A of 3.1 on the
 same table (s38).
 
-=======================  ===========  ===========  ===========
-class, mW                A, 3.1 (s38)  k2 (F1)     k8 = s42
-=======================  ===========  ===========  ===========
-clock tree               10.821       10.907       11.575
-registers                16.135       16.154       16.188
-logic                    17.519       18.278       18.075
-``logic_power_mw``       44.475       45.340       45.837
-=======================  ===========  ===========  ===========
+=======================  ============  ===========  ===========
+class, mW                A, 3.1 (s38)  k2 (F1)      k8 = s42
+=======================  ============  ===========  ===========
+clock tree               10.821        10.907       11.575
+registers                16.135        16.154       16.188
+logic                    17.519        18.278       18.075
+``logic_power_mw``       44.475        45.340       45.837
+=======================  ============  ===========  ===========
 
 Input hold took the banks' logic from +1.17 mW (k2) to about +0.6 mW over
 revision A, but the clock tree grew by 0.67 mW: the trunk from 4.19 to
