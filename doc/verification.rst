@@ -531,8 +531,49 @@ lines and two branches of the sweep lane as in release 3.0.
 The third fault was run against the gate check only. Whether the
 testbench or the four-state simulation would also catch it was not run.
 
-What is not checked
+The 1 KB derivative
 -------------------
+
+The derivative runs the locked testbench unchanged, with the 1 KB macro's
+model (``tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v``), which keeps the
+512x32 model's timing, read after the falling edge, and its clock gate check
+through that model's package. Its record run s42 at ac09813 gave:
+
+=============================  ==========================================================
+check                          result (s42)
+=============================  ==========================================================
+bench, RTL                     16 of 16 items, latency 27, 1000 points per 1,000 cycles
+gate-level simulation          24 of 24 items
+coverage                       lines 99.46% (549 of 552), branches 99.04% (207 of 209)
+mutants                        all 93.3%, control 95.0%; survivors 7, 27 and control 97
+equivalence                    6 of 6 items, 16 macros compared at their pins
+faults                         50 of 50
+bank testbench                 ``BANK TEST PASS``, 20,000 cycles, 12,409 reads
+gate check                     11 cases on the RTL and the final netlist, 16 macro gates
+                               and 8 power gates
+scan shift, four-state         8 chains of 630 to 641 flops; ``XPROP PASS`` on the RTL
+                               and the final netlist
+=============================  ==========================================================
+
+The survivors are revision A's: 27 is A's 25 (lane 2's last-cell marker)
+and 97 is A's 95, renumbered by the wrapper's new mutants. None lies in the
+new logic. Two mutants of the macro gates' reset term and one of capture
+while blocked were set aside by the command without proof; the faults
+``macro_gate_without_reset`` and ``bank_capture_while_blocked`` show that
+the gate check and the bank testbench catch them.
+
+``make bank-test`` compiles each bank wrapper on its own, since both are
+``dem_sram_bank``, drives both with the same seeded reads, writes, clears,
+lane clears, owner changes and resets in both halves, with the SRAM gate
+check on, and compares the two ``cap_data`` traces cycle for cycle. It fails
+with the half select inverted (fault ``bank_half_select_inverted``), with
+capture while blocked, and with a macro gate that ignores its half. The
+gate check fails on such a macro gate as well (35,066 SRAM clock edges not
+allowed). The four-state simulation (``make xprop-sim``) starts from X with a
+reset of the minimum length, and the bench's reset run repeats resets in
+mid-frame, both on the RTL and, in s42, on the final netlist (the bench
+through gate-level simulation).
+
 
 - The testbench checks no map content in test mode, because the SRAMs are
   deselected there.
