@@ -570,9 +570,9 @@ with the half select inverted (fault ``bank_half_select_inverted``), with
 capture while blocked, and with a macro gate that ignores its half. The
 gate check fails on such a macro gate as well (35,066 SRAM clock edges not
 allowed). The four-state simulation (``make xprop-sim``) starts from X with a
-reset of the minimum length, and the bench's reset run repeats resets in
-mid-frame, both on the RTL and, in s42, on the final netlist (the bench
-through gate-level simulation).
+reset of the minimum length, on the RTL and the final netlist of s42, and
+the bench's reset run passes on the RTL and, through sign-off's gate-level
+simulation, on the final netlist.
 
 
 - The testbench checks no map content in test mode, because the SRAMs are
