@@ -39,14 +39,14 @@ BASE_CHECKSUMS := eco/base.sha256
 .PHONY: base-checksum base-checksums
 build/eco/base_checksums.txt: FORCE
 	mkdir -p build/eco
-	{ for revision in build/$(DESIGN) build/$(DESIGN)_b; do \
+	{ for revision in build/$(DESIGN) build/$(DESIGN)_b build/$(DESIGN)_1k; do \
 	      echo "$$(sha256sum < $$revision/final.def | cut -d' ' -f1)  def      $$revision/final.def"; \
 	      python3 scripts/gds_checksum.py $$revision/final.gds | grep '  content  '; \
 	  done; } > $@
 
 base-checksum: build/eco/base_checksums.txt
 	test -f $(BASE_CHECKSUMS)
-	diff $(BASE_CHECKSUMS) build/eco/base_checksums.txt && echo "base-checksum: both base layouts equal the release"
+	diff $(BASE_CHECKSUMS) build/eco/base_checksums.txt && echo "base-checksum: every base layout equals the release"
 
 base-checksums: build/eco/base_checksums.txt
 	mkdir -p $(dir $(BASE_CHECKSUMS))
