@@ -173,6 +173,21 @@ channels' mouths and one ECO branch buffer. Utilization rises with the
 macro area (3,051,401 against 2,276,000 um2) and with the buffers of the
 long bank wires (481,263 against 451,277 um2 of cells).
 
+Package
+-------
+
+``make REVISION=1K views`` in the record checkout wrote every view of the
+derivative but the IR report and its picture, which need sign-off's IR
+check. The package check passed 22 of 25 items; the three failures are
+those two files and the package as a whole. The Liberty against sign-off's
+timing found 0 defects. Revision A's package of s40 passed 51 of 51.
+``make check-views REVISION=1K`` passed 73 of 77 items: the same three
+and the comparison of the two packages' pins, which it does not make while
+one package is incomplete. The pins, their order and the outline are held
+to revision A's by sign-off's frozen check (4 of 4) and the pin file by its
+rebuilt check in s42. ``eco/base.sha256`` holds the derivative's DEF and GDS
+content beside revisions A and B.
+
 Open items
 ----------
 
@@ -184,5 +199,7 @@ Open items
   macro's fixed power in the specification's limits for revision A, which
   the derivative must include. ``make power-table-1k`` stands in for the
   power figure. No check measures the derivative's static drop.
-- The derivative's package lacks its IR report, which needs the IR check.
+- The derivative's package lacks its IR report, which needs the IR check,
+  so ``make check-views REVISION=1K`` fails (73 of 77) and compares no
+  pins.
 - No ``--release`` run was made and no ``v4.0`` tag is set.

@@ -194,6 +194,13 @@ s41: 31) with the DEFs of s36 and s37 byte for byte, and the derivative
 goals, with every own check passed but the power table. Its `logic_power_mw` of 45.84 mW misses the goal after
 three attempts, and the power, IR and goal rows stay in `signoff/pending`,
 so no `--release` run was made and no `v4.0` tag is set (record r13).
+The derivative's package (`make REVISION=1K views`) lacks only the IR
+report and picture: its package check passed 22 of 25 items and `make
+check-views REVISION=1K` 73 of 77, failing on those files, and its pins are
+held to revision A's by sign-off's frozen and pin-file checks. A top takes
+the derivative's own views, since its tree, insertion delay and port
+timing are its own (integration notes, section on the derivative).
+`eco/base.sha256` holds the derivative's layout beside A's and B's.
 
 Release 3.1 is release 3.0's 100 MHz grade at lower power: the same
 function, cycle for cycle at every port, in the same outlines with the same
