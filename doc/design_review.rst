@@ -520,8 +520,9 @@ of the 1 KB derivative). Each figure below names the run that gave it.
      - The floorplan check's supply ties on the derivative
        (``scripts/check_macros_1k.tcl``), seen to fail with the north row
        moved up 5.44 um (fault ``macro_row_off_strap``); the power grid
-       stage's ``check_power_grid``; sign-off's macro, grid and IR checks
-       on the derivative's final layout in the record run.
+       stage's ``check_power_grid``; sign-off's macro, grid, DRC and LVS
+       checks, passed on the derivative's layout in s42. Its IR check stops
+       on the derivative (pending), so the drop is not measured.
    * - 34
      - The derivative's ``logic_power_mw`` against 45.0 mW. Macro clocking
        is outside the figure and was already gated per access, so the
@@ -540,9 +541,10 @@ of the 1 KB derivative). Each figure below names the run that gave it.
      - ``scripts/power_budget_1k.py`` from s38 (F1 45.72, F1S 44.93, F2
        45.32 mW; 44.6 to 44.8 mW with the input hold); the power worklist
        of the derivative's layouts (q30 without the hold: 45.34 mW);
-       ``make power-table-1k`` on the record run, since sign-off's own
-       power check stops on the derivative (specification, section Power of
-       the 1 KB derivative).
+       ``make power-table-1k`` on the record run s42, since sign-off's own
+       power check stops on the derivative: 45.84 mW, over the goal, which
+       stays pending (specification, section Power of the 1 KB
+       derivative).
    * - 35
      - Floorplan F2 counted on the latency budget's spare register for
        wires of about 2 mm. The locked testbench expects every map at
@@ -578,6 +580,7 @@ of the 1 KB derivative). Each figure below names the run that gave it.
        port timing beside revision A's, and tell a top to use the
        derivative's own views.
      - ``make REVISION=1K views`` with its package check
-       (``scripts/check_views.py``) on the derivative's record run, and
-       sign-off's comparison of its pin file with revision A's; the port
-       timing table of the integration notes (section 1 KB derivative).
+       (``scripts/check_views.py``) on the derivative's record run s42 (22
+       of 25 items: the IR report and picture are missing), and sign-off's
+       frozen and pin-file checks against revision A's; the port timing
+       table of the integration notes (section 1 KB derivative).
