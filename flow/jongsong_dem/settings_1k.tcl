@@ -2,11 +2,10 @@
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 
 # FLOORPLAN
-# Revision A's outline and pins, read from its final layout. Utilization is
-# then a result: cells, taps and the sixteen macros over the frozen core.
+# Revision A's die and pins, read from its committed pin file. Utilization
+# is then a result: cells, taps and the sixteen macros over the frozen core.
 set utilization_target 54.6
 set utilization_tolerance 2.0
-set outline_from_revision_a 1
 
 # Two rows of eight macros turned a quarter. Bank k takes columns 2k (low
 # half) and 2k + 1 (high half), facing each other across a pair channel.
