@@ -188,6 +188,10 @@ to revision A's by sign-off's frozen check (4 of 4) and the pin file by its
 rebuilt check in s42. ``eco/base.sha256`` holds the derivative's DEF and GDS
 content beside revisions A and B.
 
+At 6d2336f, after a comment and an unused setting left
+``flow/jongsong_dem/settings_1k.tcl``, the derivative's flow rebuilt the
+final DEF of s42 byte for byte (533e56a2) at 8 threads.
+
 Open items
 ----------
 
