@@ -143,6 +143,7 @@ q31   790e209     power, slack, k8   +0.052        0       +0.108      -        
 s40   ac09813     record sign-off    +0.077        0       +0.113      -         0      451,277      42.69%
 s41   ac09813     same, rev. B       +0.250        0       +0.107      -         0      461,149      48.00%
 s42   ac09813     same, 1K, OPEN     +0.052        0       +0.108      -         0      481,263      54.75%
+q33   f0eab2b     lock, work tree    -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow

@@ -349,9 +349,10 @@ the tags finds both releases by these commits.
 - The two status events can't come in one cycle at the ports, so the
   testbench holds both flags high together instead.
 - From a clean checkout the sign-off command finds no locked limits beside
-  the repository and reports its lock check not applicable (s36 to s39);
+  the repository and reports its lock check not applicable (s36 to s42);
   `signoff run --only lock` in a working tree with the limits beside it
-  passed 3 of 3 on each configuration (q29, release 3.1).
+  passed 3 of 3 on each configuration (q29, release 3.1; q33 on all three
+  configurations of release 4.0).
 
 ## Layout of the repository
 
