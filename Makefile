@@ -353,7 +353,7 @@ signoff-pair:
 
 # The derivative on the 1 KB SRAM runs after the pair, since a third run of
 # the command beside two would not fit in memory. Its own checks add the
-# bank testbench and the power table that stands in for sign-off's figures.
+# bank testbench. Sign-off's goals check judges its logic power.
 signoff-1k:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@failed=""; \
@@ -363,7 +363,6 @@ signoff-1k:
 	wait $$command || failed="$$failed command-1K"; \
 	$(MAKE) -j 4 REVISION=1K worst-paths sram-slew || failed="$$failed reports-1K"; \
 	$(MAKE) REVISION=1K clock-stages || failed="$$failed clock-1K"; \
-	$(MAKE) power-table-1k || failed="$$failed power-table-1K"; \
 	tail -n 4 $(SIGNOFF_LOG_DIR)/command_1k.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 

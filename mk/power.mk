@@ -22,11 +22,8 @@ power-worklist:
 	    $(if $(POWER_LOGIC_LIMIT_MW),--logic-limit-mw $(POWER_LOGIC_LIMIT_MW)) \
 	    --groups scripts/power_groups.tsv --out $(POWER_REPORT_DIR)
 
-# The derivative's stand-in for sign-off's power figures: its power check
-# stops on the 2 KB macro's fixed power in the specification's limits for
-# revision A, after writing the instance table. The table's standard cells
-# and clock tree are held to the specification's 45.0 mW.
+# The derivative's power worklist: an analysis, as make power-worklist is.
+# Sign-off's goals check judges logic_power_mw; this target judges nothing.
 .PHONY: power-table-1k
 power-table-1k:
-	$(MAKE) REVISION=1K power-worklist POWER_LOGIC_LIMIT_MW=45.0 \
-	    POWER_TABLE_ONLY="sign-off's power check stops on sky130_sram_2kbyte_1rw1r_32x512_8 in the limits for revision A, which is not in this layout"
+	$(MAKE) REVISION=1K power-worklist

@@ -1,4 +1,4 @@
-include = ["signoff/jongsong_dem.limits.toml", "signoff/jongsong_dem_1k.limits.toml", "signoff/jongsong_dem.common.toml", "signoff/jongsong_dem_1k.macros.toml", "signoff/jongsong_dem_1k.sources.toml", "signoff/jongsong_dem_1k.faults.toml"]
+include = ["signoff/jongsong_dem_1k.limits.toml", "signoff/jongsong_dem.common.toml", "signoff/jongsong_dem_1k.macros.toml", "signoff/jongsong_dem_1k.sources.toml", "signoff/jongsong_dem_1k.faults.toml"]
 name = "jongsong_dem-1k"
 design = "design_1k.json"
 
