@@ -144,6 +144,13 @@ s40   ac09813     record sign-off    +0.077        0       +0.113      -        
 s41   ac09813     same, rev. B       +0.250        0       +0.107      -         0      461,149      48.00%
 s42   ac09813     same, 1K, OPEN     +0.052        0       +0.108      -         0      481,263      54.75%
 q33   f0eab2b     lock, work tree    -             -       -           -         -      -            -
+q34   -           power, IR, 1K, k8  -             -       -           -         -      -            -
+k2r   df45f09     routed, 1K, k2     -0.044        -0.087  +0.117      0         0      462,201      54.46%
+q35   df45f09     sign-off, 1K, k2r  +0.066        0       +0.106      -         0      462,270      54.46%
+s43   4e4139d     record sign-off    +0.077        0       +0.113      -         0      451,277      42.69%
+s44   4e4139d     same, rev. B       +0.250        0       +0.107      -         0      461,149      48.00%
+s45   4e4139d     same, 1K, OPEN     +0.052        0       +0.108      -         0      481,263      54.75%
+q36   4e4139d     lock, work tree    -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -291,3 +298,22 @@ empty: s40 and s41 have the DEFs of s36 and s37, and s42 that of k8.
 ``s42_worst_paths.rpt`` and ``s40_s42_record_verdicts.txt`` are copies of
 that run's reports. The derivative's trials trial_gr_F1, trial_gr_F1S and
 trial_gr_F2 are in record r13.
+
+q34 ran sign-off's lock, power, IR and goals checks on the derivative's
+layout k8 in the working tree at d28d874 with the configuration of 4e4139d,
+which includes the derivative's own limits file alone
+(``q34_k8_power_ir.txt``). k2r is layout k2 built again in a separate
+worktree at df45f09, from revision A's layout of s36; its flow figures
+equal k2's. q35 is a whole sign-off of k2r with the derivative's
+configuration of 4e4139d and a pending list holding only the logic power
+goal, and the project's own checks on it (``q35_k2_verdict.txt``): every
+check passed but that goal and the record check, which finds no row for
+the derivative in that commit's ``runs/signoff.csv``. Its cell area is
+sign-off's count. s43 to s45 are one ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of 4e4139d with ``build/`` empty: s43 and s44 have
+the DEFs of s36 and s37 and s45 that of s42, byte for byte
+(``s43_s45_record_verdicts.txt``). That run wrote the derivative's rows of
+``runs/signoff.csv``; the rows with a leading ``+`` that commit 26fa1b7 had
+copied in by mistake were taken out. q36 ran ``signoff run --only lock`` on
+each configuration in the working tree: 3 of 3 on each. Record r14 gives
+the outcome.

@@ -207,3 +207,7 @@ Open items
   so ``make check-views REVISION=1K`` fails (73 of 77) and compares no
   pins.
 - No ``--release`` run was made and no ``v4.0`` tag is set.
+
+Record r14 (release 4.0 completed) follows up these items: with its own
+limits file the derivative's power, IR and goals checks run, its package
+holds the IR report, and the logic power goal stays open.
