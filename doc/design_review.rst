@@ -521,8 +521,8 @@ of the 1 KB derivative). Each figure below names the run that gave it.
        (``scripts/check_macros_1k.tcl``), seen to fail with the north row
        moved up 5.44 um (fault ``macro_row_off_strap``); the power grid
        stage's ``check_power_grid``; sign-off's macro, grid, DRC and LVS
-       checks, passed on the derivative's layout in s42. Its IR check stops
-       on the derivative (pending), so the drop is not measured.
+       checks, passed on the derivative's layout in s42 and s45; sign-off's
+       IR check in s45, with each of the sixteen SRAMs at 10 mW (row 38).
    * - 34
      - The derivative's ``logic_power_mw`` against 45.0 mW. Macro clocking
        is outside the figure and was already gated per access, so the
@@ -540,11 +540,11 @@ of the 1 KB derivative). Each figure below names the run that gave it.
        within 250 um (317 to 345 um).
      - ``scripts/power_budget_1k.py`` from s38 (F1 45.72, F1S 44.93, F2
        45.32 mW; 44.6 to 44.8 mW with the input hold); the power worklist
-       of the derivative's layouts (q30 without the hold: 45.34 mW);
-       ``make power-table-1k`` on the record run s42, since sign-off's own
-       power check stops on the derivative: 45.84 mW, over the goal, which
-       stays pending (specification, section Power of the 1 KB
-       derivative).
+       of the derivative's layouts (q30 without the hold: 45.34 mW); since
+       release 4.0's record run s45, sign-off's power check and its goal
+       ``logic_power_mw`` on the record layout: 45.84 mW, over the goal,
+       which stays pending (specification, section Power of the 1 KB
+       derivative; row 39).
    * - 35
      - Floorplan F2 counted on the latency budget's spare register for
        wires of about 2 mm. The locked testbench expects every map at
@@ -580,7 +580,70 @@ of the 1 KB derivative). Each figure below names the run that gave it.
        port timing beside revision A's, and tell a top to use the
        derivative's own views.
      - ``make REVISION=1K views`` with its package check
-       (``scripts/check_views.py``) on the derivative's record run s42 (22
-       of 25 items: the IR report and picture are missing), and sign-off's
-       frozen and pin-file checks against revision A's; the port timing
-       table of the integration notes (section 1 KB derivative).
+       (``scripts/check_views.py``) on the derivative's record run (s42: 22
+       of 25 items, without the IR report and picture; s45: see row 38),
+       ``make check-views REVISION=1K`` with the comparison of its pins
+       against revision A's package, and sign-off's frozen and pin-file
+       checks against revision A's; the port timing table of the
+       integration notes (section 1 KB derivative).
+
+Release 4.0 after its record run
+--------------------------------
+
+Rows 38 to 40 are the findings on release 4.0's first record run (s40 to
+s42). Each figure below names the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38
+     - The derivative's configuration included revision A's limits, whose
+       ``[power]`` names ``sky130_sram_2kbyte_1rw1r_32x512_8`` at 10 mW. In
+       s42 sign-off's power, IR and goals checks stopped with
+       "power.macro_mw: sky130_sram_2kbyte_1rw1r_32x512_8 must be a macro
+       of the layout, with a power above zero", so the derivative's static
+       drop was never measured and its package lacked the IR report. The
+       pending rows called this a fault of the command, but the command did
+       as it documents, and the limits included were wrong.
+     - major
+     - The derivative's limits file of the specification holds revision A's
+       limits and goals with the 1 KB macro's power (10 mW) and macro area,
+       and the derivative's configuration includes it alone. The three
+       ``tool:`` rows left ``signoff/pending`` (commit 4e4139d).
+     - Sign-off's power, IR and goals checks on the derivative: q34 in the
+       working tree (power 4 of 4, IR 2 of 2: VPWR 34.4 mV, 1.91%; VGND
+       24.3 mV, 1.35%) and the record run s45; ``make REVISION=1K views``
+       with its package check and ``make check-views REVISION=1K`` with the
+       pin comparison on s45 (record r14).
+   * - 39
+     - The pending row gave 45.84 mW (k8) as the derivative's logic power,
+       but k2 measured 45.34 mW on a routed layout, and the record did not
+       say which check k2 failed or why k8 was kept.
+     - minor
+     - k2 was rebuilt at its commit df45f09 (its flow figures repeated
+       exactly) and judged whole with the derivative's configuration of
+       4e4139d (q35): every sign-off check passed but the ``logic_power_mw``
+       goal (45.34 mW) and the record check, which has no row in that
+       commit's ``runs/signoff.csv``; the own checks passed too. So no check
+       failed k2: it was left because it missed the goal, and the remedies
+       that followed ended at k8, 0.50 mW worse. The pending row and the
+       README give k2's 45.34 mW as the best figure, what limits it, and why
+       k8 stays the layout of release 4.0.
+     - Record r14's attempts table, with the run of each figure (q34, q35,
+       s45), and the pending row.
+   * - 40
+     - ``make power-table-1k`` held the instance table to 45.0 mW as an own
+       check in ``make signoff``. Once sign-off measures ``logic_power_mw``,
+       that duplicates a check that the command makes.
+     - minor
+     - ``make power-table-1k`` left ``make signoff`` and runs the
+       derivative's power worklist as an analysis, as ``make
+       power-worklist`` does, with no limit (commit 4e4139d).
+     - ``make signoff`` of the record run s43 to s45: sign-off's goals
+       check judges the figure.
