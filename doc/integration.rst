@@ -489,7 +489,9 @@ the derivative's own package, which ``make REVISION=1K views`` writes into
 Neither revision A's Liberty nor its SPEF may stand in for it.
 
 The derivative's layout is judged in its record run of ``make signoff``
-(s42 at ac09813), whose figures the tables below give.
+(s45 at 4e4139d), whose figures the tables below give. Its layout is that
+of the first record run s42 byte for byte, and its package's timing
+report, Liberty views, pin file and spare report equal s42's.
 
 Memory organisation
 ~~~~~~~~~~~~~~~~~~~
@@ -541,20 +543,49 @@ that reaches into the next ``VGND`` strap. The chip can't route met5 over
 these plates any more than over the straps.
 
 The static drop is judged with each of the sixteen SRAMs at 10 mW, 160 mW
-of macro load against revision A's 80 mW:
+of macro load against revision A's 80 mW. The grid carries the sixteen
+macros' 160 mW beside the cells' 45.8 mW and the Liberty figures of the
+macros' own pins (15.1 mW), which sign-off counts as macro power on the
+workload:
 
 ==========  ==============================  ==============================
-net         revision A (s36)                derivative (s42)
+net         revision A (s36)                derivative (s45)
 ==========  ==============================  ==============================
-``VPWR``    12.07 mV, 0.67%                 not measured
-``VGND``    10.38 mV, 0.58%                 not measured
+``VPWR``    12.07 mV, 0.67%                 34.42 mV, 1.91%
+``VGND``    10.38 mV, 0.58%                 24.32 mV, 1.35%
 ==========  ==============================  ==============================
 
-Sign-off's IR check stops on the derivative, as its power check does: the
-specification's limits for revision A give the 2 KB macro a fixed power,
-and the command wants every such macro in the layout. No other check
-measures the derivative's drop, so its package has no IR report. Its grid
-check passed in s42.
+The analysis is sign-off's, static at 1.8 V with ideal supplies at the same
+feed points as revision A's, the cells at the activity of the testbench's
+workload run. The worst ``VPWR`` point is the centre of
+``u_bank_1_1.u_sram_hi`` (north row, fourth macro from the west), the worst
+``VGND`` point that of ``u_bank_0_2.u_sram_lo`` (south row): the middle
+macros lie farthest from the feed points at both die edges, and each takes
+its supply from one strap over its vccd1 side and one met5 plate over its
+vssd1 side, where revision A's macros are crossed by every strap over them
+(a reading of the layout, not a measurement). The
+drop adds to the chip grid's own drop up to the strap ends, which leaves
+the chip at least 1.09% of the specification's 3% per rail. The package
+holds the IR report and its picture (``jongsong_dem_ir.rpt``,
+``jongsong_dem_ir.png``).
+
+Power on the workload at 100 MHz (sign-off, tt_025C_1v80, s45):
+
+==========================================  ==============  ==============
+class, mW                                   revision A      derivative
+                                            (s36)           (s45)
+==========================================  ==============  ==============
+SRAMs, 10 mW each and their Liberty pins    101.44          175.10
+clock tree                                  10.82           11.57
+registers                                   16.14           16.19
+logic                                       17.52           18.07
+total                                       145.92          220.93
+``logic_power_mw`` (all but the SRAMs)      44.47           45.84
+==========================================  ==============  ==============
+
+Leakage (0.14 and 0.15 mW) is inside the classes. The derivative's
+standard cells and clock tree miss the specification's 45.0 mW (README,
+Open items).
 
 The 10 mW a macro is the specification's figure, not a measurement, and the
 1 KB macro has only a typical view, so every figure through it is an
@@ -570,7 +601,7 @@ as in section Clock. The derivative's come from its own package of the
 record run.
 
 ========  ================================  ================================
-corner    revision A (s36), ns              derivative (s42), ns
+corner    revision A (s36), ns              derivative (s45), ns
           earliest / mean / latest          earliest / mean / latest
 ========  ================================  ================================
 ss        4.162 / 4.456 / 4.811             4.176 / 4.507 / 5.080
@@ -594,7 +625,7 @@ from its package of the record run and the package's comparison with
 sign-off's timing (``jongsong_dem_liberty_check.rpt``).
 
 ======================================  ======  ======  ======  ===============
-check                                   A ss    A tt    A ff    derivative (s42)
+check                                   A ss    A tt    A ff    derivative (s45)
 ======================================  ======  ======  ======  ===============
 ``pt_*`` setup                          -1.809  -1.171  -0.811  -2.031 / -1.273 / -0.865
 ``pt_*`` hold                           3.486   1.991   1.334   3.593 / 2.030 / 1.351
@@ -616,6 +647,6 @@ The derivative's chains are its own: the same 8 chains and pins, with the
 eight read select flops among the flops, held to lengths within 5% of
 each other. Its spare clusters follow the same rules on its own floorplan. The
 package's ``jongsong_dem.scan`` and ``jongsong_dem_spares.rpt`` list them.
-In s42 the 8 chains hold 630 to 641 flops, the 96 spare flops among them,
+In s45 the 8 chains hold 630 to 641 flops, the 96 spare flops among them,
 and the worst distance from a listed register to a free spare of a core
 kind is 98.7 um (``buf_8``) against 100 um.

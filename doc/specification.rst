@@ -1013,8 +1013,8 @@ What the derivative adds is 8 more gates, 8 select flops, 256 mux cells
 and, on 48 nets of each bank (32 write data bits and 8 bits of each
 address), a second macro pin with its wire, 384 nets in all.
 
-We budgeted this before choosing the floorplan. ``scripts/power_budget_1k.py``
-starts from revision A's sign-off run s38 (instances, activity on the
+The added power was budgeted before the floorplan was chosen.
+``scripts/power_budget_1k.py`` starts from revision A's sign-off run s38 (instances, activity on the
 workload, typical extraction and final netlist) and the 1 KB macro's LEF
 and Liberty. It adds the new cells and the second pin and wire of every
 shared net, at 0.19 fF/um and 6.89 fF a pin. Switching on ``dout1`` counts
@@ -1045,8 +1045,11 @@ as macro power, as in sign-off, so it is outside the figure.
    * - F1 layout without the input hold
      - q30
      - 45.34 mW (revision A in the same worklist: 44.48 mW)
-   * - F1 layout with the input hold
-     - s42 (record run), instance table
+   * - F1 layout without the input hold (k2), judged whole
+     - q35 (sign-off)
+     - 45.34 mW, over the goal; every other check passed
+   * - F1 layout with the input hold (k8, the layout of release 4.0)
+     - s45 (record run, sign-off)
      - 45.84 mW, over the goal
 
 The first routed F1 layout (q30) reached sign-off slacks of +0.066 ns
@@ -1066,12 +1069,25 @@ laid out:
 - The lane copies and stored sweep values stay on the free-running clock as
   in release 3.1 (0.65 and 0.33 mW by the budget).
 
-Sign-off's power check stops on the derivative. The locked limits of
-revision A, which the derivative's configuration must include, name
-``sky130_sram_2kbyte_1rw1r_32x512_8`` at 10 mW, and sign-off requires every
-named macro to be in the layout. The check writes its instance table before
-it stops, and ``make power-table-1k`` (``make power-worklist`` with
-``POWER_TABLE_ONLY``) reads that table as the stand-in and holds its
-standard cells and clock tree to 45.0 mW. The stop is a fault of the
-command, not of the layout, so it stays open in ``signoff/pending`` with a
-``tool:`` reason.
+Sign-off judges the goal on the derivative with its own limits: revision
+A's limits and goals with the 1 KB macro at 10 mW and its macro area. Its
+power check on the record layout gives 220.93 mW on the workload, of which
+175.10 mW are the sixteen macros (160 mW fixed and 15.10 mW of their
+Liberty pins) and 45.84 mW the standard cells and clock tree (clock tree
+11.57, registers 16.19, logic 18.07 mW; s45). The static drop with each
+macro at 10 mW is 34.42 mV (1.91%) on ``VPWR`` and 24.32 mV (1.35%) on
+``VGND``, within the 3% per rail (s45).
+
+The goal is missed by 0.84 mW on the record layout. The best layout of the
+derivative that passed every other check is k2 (commit df45f09), without
+the input hold: 45.34 mW in a whole sign-off run of it (q35), in which
+every check but this goal and the record row passed, as did the project's
+own checks. What limits it is the second macro pin and its wire on the 384
+shared write data and address nets: the banks' logic takes 1.17 mW more
+than revision A's (q30), the logic class as a whole 0.76 mW more and the
+figure 0.87 mW more, where revision A left 0.53 mW of margin. The input hold of k8 took about 0.6 mW off the
+banks' logic, but its capture registers at the pair channels' mouths and
+the second skew trim, which sized 40 tree cells to hold the register skew
+under 0.15 ns, grew the clock trunk from 4.19 to 4.72 mW. k8 stays the
+layout of release 4.0, since k2 misses the goal as well. The goal stays in
+``signoff/pending`` under its sign-off key.

@@ -537,15 +537,16 @@ The 1 KB derivative
 The derivative runs the locked testbench unchanged, with the 1 KB macro's
 model (``tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v``), which keeps the
 512x32 model's timing, read after the falling edge, and its clock gate check
-through that model's package. Its record run s42 at ac09813 gave:
+through that model's package. Its record run s45 at 4e4139d, on the layout
+of s42, gave:
 
 =============================  ==========================================================
-check                          result (s42)
+check                          result (s45)
 =============================  ==========================================================
 bench, RTL                     16 of 16 items, latency 27, 1000 points per 1,000 cycles
 gate-level simulation          24 of 24 items
 coverage                       lines 99.46% (549 of 552), branches 99.04% (207 of 209)
-mutants                        all 93.3%, control 95.0%; survivors 7, 27 and control 97
+mutants                        all 93.3% (28 of 30), control 100% (20 of 20); survivors 7, 27
 equivalence                    6 of 6 items, 16 macros compared at their pins
 faults                         50 of 50
 bank testbench                 ``BANK TEST PASS``, 20,000 cycles, 12,409 reads
@@ -555,9 +556,13 @@ scan shift, four-state         8 chains of 630 to 641 flops; ``XPROP PASS`` on t
                                and the final netlist
 =============================  ==========================================================
 
-The survivors are revision A's: 27 is A's 25 (lane 2's last-cell marker)
-and 97 is A's 95, renumbered by the wrapper's new mutants. None lies in the
-new logic. Two mutants of the macro gates' reset term and one of capture
+The survivors are revision A's: 27 is A's 25 (lane 2's last-cell marker),
+renumbered by the wrapper's new mutants. None lies in the new logic. In
+s42 control mutant 97 (A's 95, lane 3's marker without reset) also
+survived; in s45 the command proved it equivalent (3 control mutants
+proved equivalent against 2 in s42), as revision A's lane-0 twin had been.
+The design and the bench are the same in both runs, so the difference is
+the proof's, whose outcome was undecided before. Two mutants of the macro gates' reset term and one of capture
 while blocked were set aside by the command without proof; the faults
 ``macro_gate_without_reset`` and ``bank_capture_while_blocked`` show that
 the gate check and the bank testbench catch them.
@@ -570,7 +575,7 @@ with the half select inverted (fault ``bank_half_select_inverted``), with
 capture while blocked, and with a macro gate that ignores its half. The
 gate check fails on such a macro gate as well (35,066 SRAM clock edges not
 allowed). The four-state simulation (``make xprop-sim``) starts from X with a
-reset of the minimum length, on the RTL and the final netlist of s42, and
+reset of the minimum length, on the RTL and the final netlist of s45, and
 the bench's reset run passes on the RTL and, through sign-off's gate-level
 simulation, on the final netlist.
 

@@ -36,26 +36,28 @@ derivative (`make REVISION=1K`, configuration `jongsong_dem-1k`) builds the
 same function, cycle for cycle at every port, at 10 ns in revision A's
 outline with revision A's pins and pin order, on sixteen
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, two per bank, in two rows of
-eight turned a quarter (picture: `runs/layout_1k.png`). Its record run s42
-passed every check that the sign-off command could run, timing, DRC and
-LVS among them, but its standard cells and clock tree take 45.84 mW on the
-workload, over the specification's 45.0 mW, after three remedies (record
-[runs/r13_derivative_1k.rst](runs/r13_derivative_1k.rst)). The sign-off
-command's power and IR checks stop on the derivative, because the
-specification's limits for revision A, which it must include, give the
-2 KB macro a fixed power and the command wants every such macro in the
-layout. Both stand in `signoff/pending` with the logic power goal, and no
+eight turned a quarter (picture: `runs/layout_1k.png`). It is judged on
+its own limits of the specification, revision A's with the 1 KB macro's
+power and area. Its record run s45 at 4e4139d gave `SIGNOFF OPEN` with
+only the `logic_power_mw` goal open: every other check passed, power and
+IR among them (220.93 mW on the workload; static drop 34.42 mV, 1.91%, on
+`VPWR` and 24.32 mV, 1.35%, on `VGND`). Its standard cells and clock tree
+take 45.84 mW, over the specification's 45.0 mW, after three attempts; the
+best layout that passed every other check, k2, took 45.34 mW (record
+[runs/r14_derivative_own_limits.rst](runs/r14_derivative_own_limits.rst)).
+The goal stays in `signoff/pending`, so no `--release` run was made and no
 `v4.0` tag is set. Release 3.1 stays the signed-off release of revisions A
-and B, and its layouts rebuild unchanged at the 4.0 commits (s40, s41).
+and B, and its layouts rebuild unchanged at the 4.0 commits (s43, s44).
 
 ## Targets and results
 
 Figures of the record runs s36 (revision A) and s37 (revision B) at
 0cf5d58, on sign-off's extraction, with release 3.0's (s28, s29) and the
-1 KB derivative's record run s42 at ac09813 beside them. Revisions A and B
-of s40 and s41 at ac09813 have the DEFs of s36 and s37.
+1 KB derivative's record run s45 at 4e4139d beside them. Revisions A and B
+of s43 and s44 at 4e4139d have the DEFs of s36 and s37, and the
+derivative's layout of s45 is that of s42.
 
-| target | specification | A, 3.1 (s36) | B, 3.1 (s37) | A, 3.0 (s28) | B, 3.0 (s29) | derivative, 4.0 (s42) |
+| target | specification | A, 3.1 (s36) | B, 3.1 (s37) | A, 3.0 (s28) | B, 3.0 (s29) | derivative, 4.0 (s45) |
 |---|---|---|---|---|---|---|
 | functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 10.0 ns, setup slack >= 0 | +0.077 ns | +0.250 ns | +0.399 ns | +0.247 ns | +0.052 ns |
 | hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.113 ns | +0.107 ns | +0.114 ns | +0.110 ns | +0.108 ns |
@@ -72,9 +74,9 @@ of s40 and s41 at ac09813 have the DEFs of s36 and s37.
 | throughput | 1 point per cycle | 1000 points per 1,000 cycles | same netlist | the same | same netlist | 1000 points per 1,000 cycles |
 | outline | die at most 6,665,000 um2 (A), 5,933,000 um2 (B) | 3640.90 x 1830.56 um, 42.69% | 3640.90 x 1629.28 um, 48.00% | 42.77% | 48.07% | revision A's, 54.75% |
 | layers | signals met1 to met4, met5 power only | routed so; `check_floorplan` and sign-off | the same | the same | the same | the same |
-| static IR drop, SRAMs at 10 mW | within 3% per rail | 12.07 mV, 0.67% | 12.12 mV, 0.67% | 12.16 mV | 12.20 mV | not measured: sign-off's check stops (pending) |
-| standard cells and clock tree on the workload (`logic_power_mw`) | at most 45.0 mW | 44.47 mW | 44.98 mW | 48.81 mW | 48.88 mW | **45.84 mW, missed** (instance table, pending) |
-| power on the workload | reported | 145.92 mW at 100 MHz | 146.42 mW | 150.25 mW | 150.32 mW | not reported (pending) |
+| static IR drop, SRAMs at 10 mW | within 3% per rail | 12.07 mV, 0.67% | 12.12 mV, 0.67% | 12.16 mV | 12.20 mV | 34.42 mV, 1.91% (`VGND` 24.32 mV, 1.35%), sixteen SRAMs at 10 mW |
+| standard cells and clock tree on the workload (`logic_power_mw`) | at most 45.0 mW | 44.47 mW | 44.98 mW | 48.81 mW | 48.88 mW | **45.84 mW, missed** (pending; best layout k2: 45.34 mW, q35) |
+| power on the workload | reported | 145.92 mW at 100 MHz | 146.42 mW | 150.25 mW | 150.32 mW | 220.93 mW, of which 175.10 mW the sixteen SRAMs |
 | DRC, LVS | clean | 0 violations, LVS pass | the same | the same | the same | 0 violations, LVS pass |
 | size | about 35,000 cells, at most 70,000 | 39,638 cells in the synthesized netlist, which the layouts hold | the same netlist | 40,031 | the same | 40,232 cells and 16 macros |
 
@@ -123,7 +125,7 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `ECO=1` | points `spare-report`, `check-layout`, `clock-report`, `scan-sim`, `xprop-sim`, `gate-check` and `views` at the ECO layout and the patched design |
 | `REVISION=1K` | the derivative on the 1 KB SRAM: its own file list (`design_1k.json`, bank wrapper `rtl/sram_1k/`), netlist (`build/synth_1k/`), floorplan and layout (`build/jongsong_dem_1k/`), and sign-off configuration `signoff/jongsong_dem_1k.toml`; `make signoff` runs it after revisions A and B |
 | `make bank-test` | both bank wrappers in compiles of their own on the same seeded reads, writes, clears and resets, with the SRAM gate check on, and their `cap_data` traces compared cycle for cycle |
-| `make power-table-1k` | the derivative's standard cells and clock tree from its sign-off run's instance table, held to 45.0 mW, in place of sign-off's power figures |
+| `make power-table-1k` | the derivative's power worklist (`make REVISION=1K power-worklist`), an analysis that judges nothing; sign-off's goals check judges `logic_power_mw` |
 | `make run-script REVISION=1K FLOORPLAN_1K=F2 SCRIPT=flow/jongsong_dem/trial_1k.tcl` | a floorplan trial (F1, F1S or F2) through placement and global routing on ideal clocks |
 | `make power-worklist` | a sign-off run's power by clock branch, register group and unit, with each group's change share on the workload and the candidate groups of `scripts/power_groups.tsv`; `POWER_OLD` compares with an older run |
 | `make views` | a revision's hand-off package from its layout and sign-off run (`REVISION=B` for B) |
@@ -135,7 +137,8 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 `build/` may be a link to a cache folder. Every stage is redone when the
 content of its inputs changes. The layouts of both revisions take about 3
 minutes at 8 threads, and `make signoff` from a clean checkout took 38 to
-42 minutes on 15 cores (s28 to s39), in up to 37 GB. Magic, which the sign-off command runs
+42 minutes on 15 cores (s28 to s39), in up to 37 GB; with the derivative
+after the pair it took 88 minutes (s43 to s45). Magic, which the sign-off command runs
 for LVS, crashes when `HOME` is not set at all, so `make signoff` sets it
 empty in that case.
 
@@ -186,21 +189,24 @@ give the groups.
 ## Releases
 
 Release 4.0 adds the derivative on the 1 KB SRAM beside revisions A and B
-of 3.1 and is not signed off. Its record run is one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of ac09813 with `build/`
-empty: revisions A and B gave `SIGNOFF PASS` again (s40: 30 checks passed,
-s41: 31) with the DEFs of s36 and s37 byte for byte, and the derivative
-(s42) `SIGNOFF OPEN`: 28 checks passed, faults 50 of 50, open power, IR and
-goals, with every own check passed but the power table. Its `logic_power_mw` of 45.84 mW misses the goal after
-three attempts, and the power, IR and goal rows stay in `signoff/pending`,
-so no `--release` run was made and no `v4.0` tag is set (record r13).
-The derivative's package (`make REVISION=1K views`) lacks only the IR
-report and picture: its package check passed 22 of 25 items and `make
-check-views REVISION=1K` 73 of 77, failing on those files, and its pins are
-held to revision A's by sign-off's frozen and pin-file checks. A top takes
-the derivative's own views, since its tree, insertion delay and port
-timing are its own (integration notes, section on the derivative).
-`eco/base.sha256` holds the derivative's layout beside A's and B's.
+of 3.1 and is not signed off. Its record commit is 4e4139d: one `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of it with `build/`
+empty gave `SIGNOFF PASS` on revisions A and B (s43, s44) with the DEFs of
+s36 and s37 byte for byte, and `SIGNOFF OPEN` on the derivative (s45),
+with only the `logic_power_mw` goal open (45.84 mW against 45.0 mW) and
+every own check passed; its DEF is that of s42 byte for byte. The first
+record run (s40 to s42 at ac09813) had included revision A's limits in the
+derivative's configuration, whose fixed power of the 2 KB macro stopped
+its power, IR and goals checks; the derivative now includes its own limits
+file alone. The goal stays in `signoff/pending` after three attempts, so
+no `--release` run was made and no `v4.0` tag is set (records r13 and
+r14). The derivative's package (`make REVISION=1K views`) holds its IR
+report and picture and passed its package check, 51 of 51 items, and `make
+check-views REVISION=1K` passed 109 of 109 with the comparison of its pins
+against revision A's package. A top takes the derivative's own views, since its
+tree, insertion delay and port timing are its own (integration notes,
+section on the derivative). `eco/base.sha256` holds the derivative's
+layout beside A's and B's.
 
 Release 3.1 is release 3.0's 100 MHz grade at lower power: the same
 function, cycle for cycle at every port, in the same outlines with the same
@@ -281,16 +287,22 @@ the tags finds both releases by these commits.
 ## Open items and weaknesses
 
 - The derivative's standard cells and clock tree take 45.84 mW on the
-  workload (s42, instance table), 0.84 mW over the specification's goal:
-  the bank logic of the second macro pin (about +0.6 mW over revision A
-  with idle inputs held) and a clock trunk grown by the skew trim (4.72
-  against 4.00 mW). Capture-register gating would cover it but fails the
-  spare leaf rule near the lanes (record r13).
-- Sign-off's power and IR checks stop on the derivative, because the
-  specification's limits for revision A give the 2 KB macro a fixed power
-  and the command wants every such macro in the layout. The power table
-  stands in for power; the derivative's static drop with sixteen SRAMs at
-  10 mW is not measured by any check, and its views lack the IR report.
+  workload (s45), 0.84 mW over the specification's goal, which stays
+  pending. The best layout that passed every other check is k2 (df45f09,
+  45.34 mW in q35): the second macro pin and its wire on the 384 shared
+  write data and address nets give the banks 1.17 mW more logic than
+  revision A's, where A left 0.53 mW. The input hold of the record layout
+  k8 took about 0.6 mW off the banks, but its capture registers at the
+  pair channels' mouths and the second skew trim grew the clock trunk from
+  4.19 to 4.72 mW. k8 stays the layout of release 4.0, since k2 misses the
+  goal too. Capture-register gating would cover the gap but fails the
+  spare leaf rule near the lanes (records r13, r14).
+- The derivative's static drop (1.91% on `VPWR`, s45) is about three times
+  revision A's (0.67%). It carries twice A's macro load (160 against
+  80 mW), and each turned macro is tied by one strap over a vccd1 side and
+  one met5 plate over a vssd1 side, where A's macros are crossed by every
+  strap over them. That split is reasoned from the layout, not measured
+  apart; the drop is within the 3% per rail.
 - The derivative's worst spare distance is 98.7 um (`buf_8`) against
   100 um, and its sweep cover took 84.1 um of the flow's 85 um.
 - The derivative's floorplan trials F1S and F2 never reached a routed
@@ -349,10 +361,11 @@ the tags finds both releases by these commits.
 - The two status events can't come in one cycle at the ports, so the
   testbench holds both flags high together instead.
 - From a clean checkout the sign-off command finds no locked limits beside
-  the repository and reports its lock check not applicable (s36 to s42);
+  the repository and reports its lock check not applicable (s36 to s45);
   `signoff run --only lock` in a working tree with the limits beside it
-  passed 3 of 3 on each configuration (q29, release 3.1; q33 on all three
-  configurations of release 4.0).
+  passed 3 of 3 on each configuration (q29, release 3.1; q33 and, with the
+  derivative's own limits, q36 on all three configurations of release
+  4.0).
 
 ## Layout of the repository
 
