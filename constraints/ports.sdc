@@ -36,9 +36,10 @@ set_output_delay {*}$outside -min 0.0 $north
 # rst_n comes from the chip's reset synchronizer and is given 5.0 ns in
 # every mode, the figure that it had at 80 MHz (40% of 12.5 ns), now held in
 # ns as the west, east and north budgets are. At 10 ns this leaves 5.0 ns
-# inside the block: the ingress, egress and status unit take rst_n
-# directly; the lanes, banks and accumulator take a local reset register
-# one cycle behind it (specification, section Reset).
+# inside the block: the ingress, egress, status unit and banks take rst_n
+# directly, the banks' gate enables included; the lanes, accumulator and
+# configuration unit take a local reset register one cycle behind it
+# (specification, section Reset).
 set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 

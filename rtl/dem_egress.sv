@@ -25,9 +25,10 @@ module dem_egress (
     end
   end
 
-  // The beat is held at zero between maps to avoid a stale or unknown word at the port.
+  // The beat is 0 between maps and in reset. It takes rst_n itself, since the
+  // lanes it loads from enter reset a cycle later, from a local reset.
   always_ff @(posedge clk) begin
-    if (lane_valid[0]) begin
+    if (rst_n && lane_valid[0]) begin
       map_data <= {map_count, lane_last, lane_first, lane_cell[3], lane_cell[2], lane_cell[1], lane_cell[0]};
     end else begin
       map_data <= 64'd0;

@@ -39,7 +39,7 @@ module jongsong_dem #(
   // LOCAL RESETS
   // The lanes, the accumulator and the configuration unit take their reset
   // from registers of their own, one cycle behind rst_n, which spares
-  // rst_n's budget the fanout to some 4,000 flops and keeps it out of the
+  // rst_n's budget the fanout to some 4,000 flops and keeps it out of their
   // clock gate enables. None reaches a port in reset. The banks stay on
   // rst_n, because the post-reset clear writes address 0 on the first edge
   // after rst_n rises and the macros must not be blocked then.

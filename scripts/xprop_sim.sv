@@ -1,4 +1,4 @@
-// Four-state check that the control outputs are known after a minimum reset from X.
+// Four-state check that the functional outputs are known after a minimum reset from X.
 `timescale 1ns / 1ps
 
 module xprop_tb;
@@ -127,10 +127,10 @@ module xprop_tb;
     functional = 1'b1;
     for (int cycle = 0; cycle < RESET_CYCLES; cycle++) begin
       @(posedge clk);
-      if (cycle > 0 && !(map_valid === 1'b0 && stat_frame_done === 1'b0 && stat_overrun === 1'b0
-                         && stat_cfg_error === 1'b0))
-        fail($sformatf("reset cycle %0d: outputs %b%b%b%b, expected 0000", cycle, map_valid,
-                       stat_frame_done, stat_overrun, stat_cfg_error));
+      if (cycle > 0 && !(map_valid === 1'b0 && map_data === 64'h0 && stat_frame_done === 1'b0
+                         && stat_overrun === 1'b0 && stat_cfg_error === 1'b0))
+        fail($sformatf("reset cycle %0d: outputs %b%b%b%b, expected 0000; map_data %h, expected 0",
+                       cycle, map_valid, stat_frame_done, stat_overrun, stat_cfg_error, map_data));
       @(negedge clk);
     end
 
@@ -143,14 +143,15 @@ module xprop_tb;
                        cycle, map_valid, stat_frame_done, stat_overrun, stat_cfg_error));
       if (!known(scan_out) || scan_out !== 8'h00)
         scan_out_busy++;
-      if (map_valid === 1'b1) begin
-        maps += stat_frame_done === 1'b1;
-        if (!known(map_data))
-          unknown_map_data++;
+      if (!known(map_data)) begin
+        unknown_map_data++;
+        fail($sformatf("cycle %0d: map_data %h", cycle, map_data));
       end
+      if (map_valid === 1'b1)
+        maps += stat_frame_done === 1'b1;
       @(negedge clk);
     end
-    $display("functional: %0d cycles after a %0d-cycle reset, %0d maps, %0d map beats with unknown bits",
+    $display("functional: %0d cycles after a %0d-cycle reset, %0d maps, %0d cycles with unknown map_data",
              traffic, RESET_CYCLES, maps, unknown_map_data);
     $display("functional: scan_out not 0 in %0d cycles (not judged)", scan_out_busy);
 

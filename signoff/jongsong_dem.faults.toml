@@ -25,6 +25,13 @@ says = "outputs 00x0, expected 0000"
 needs = ["build/jongsong_dem/final.v"]
 
 [[fault]]
+name = "map_data_register_never_reset"
+build = "python3 tests/faults/hold_register.py build/jongsong_dem/final.v u_egress.map_data[5]"
+command = "make xprop-sim"
+says = "map_data 00000000000000X0, expected 0"
+needs = ["build/jongsong_dem/final.v"]
+
+[[fault]]
 name = "delay_cell_in_clock_tree"
 build = "python3 tests/faults/clock_delay_cell.py build/jongsong_dem/final.def u_status.stat_overrun"
 command = "make clock-report"
