@@ -11,6 +11,12 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
 if {$revision eq "1K"} {
     source [file join $flow_dir jongsong_dem settings_1k.tcl]
 }
+# In revision B the repair and routing after one trim took the register
+# skew from 0.141 to 0.156 ns on OpenROAD's extraction (run b15), so a
+# second extraction and trim follow, as in the derivative.
+if {$revision eq "B"} {
+    set trim_passes 2
+}
 set_thread_count [env_value NUM_THREADS]
 
 # LIBERTY
