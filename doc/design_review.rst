@@ -91,8 +91,11 @@ First review
      - A synchronous reset drops the lane enables in its first cycle, so
        registers behind closed clock gates keep their power-up values.
      - minor
-     - Reset is ORed into every clock gate's enable, and the minimum reset of
-       4 cycles includes the gate latch's cycle.
+     - Reset is ORed into the enable of every clock gate whose registers have
+       a reset (bank, lane and configuration gates), so they are cleared
+       behind a closed gate too. The projection stage gates take none, as
+       their registers have no reset. The minimum reset of 4 cycles includes
+       the gate latch's cycle.
      - ``test=reset`` (random start state, mid-sweep, exactly 4 cycles) and
        the four-state simulation from X.
    * - 9

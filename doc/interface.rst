@@ -167,15 +167,15 @@ is free again once its map has left. The rules, seen at the ports:
 Timing at the ports
 -------------------
 
-===================================================  =========================
-event                                                cycle of the response
-===================================================  =========================
-end of frame in cycle c, lanes idle                  first map beat in c+L, L = 27
-rejected configuration word in cycle c               ``stat_cfg_error`` high from c+2
-dropped frame start in cycle c                       ``stat_overrun`` high from c+2
-last beat of a map in cycle e                        ``stat_frame_done`` in e
-``stat_frame_done`` high in cycle e                  both flags low in e+1
-===================================================  =========================
+=====================================================================================  =========================
+event                                                                                  cycle of the response
+=====================================================================================  =========================
+frame closed in cycle c (by its end of frame or by the next frame start), lanes idle   first map beat in c+L, L = 27
+rejected configuration word in cycle c                                                 ``stat_cfg_error`` high from c+2
+dropped frame start in cycle c                                                         ``stat_overrun`` high from c+2
+last beat of a map in cycle e                                                          ``stat_frame_done`` in e
+``stat_frame_done`` high in cycle e                                                    both flags low in e+1
+=====================================================================================  =========================
 
 The status pins are read once per map, so the two flags are held. Each
 stays high from its first cycle up to and including the next cycle e in
@@ -196,16 +196,17 @@ Reset
 -----
 
 ``rst_n`` is synchronous and must be low for at least 4 cycles. While it is
-low every valid bit, state register and counter is cleared, ``map_valid``
-and the status outputs are low in the cycle after ``rst_n`` is first
-sampled low, the SRAMs are neither read nor written, and the west port takes
-nothing. Reset is ORed into every clock gate's enable, so registers behind a
-closed gate are cleared too. The 4 cycles cover the gate latch's cycle and
+low every valid bit, state register and counter is cleared, ``map_valid``,
+``map_data`` and the status outputs are 0 from the cycle after ``rst_n`` is
+first sampled low, the SRAMs are neither read nor written, and the west port
+takes nothing. Reset is ORed into the enable of every clock gate whose
+registers have a reset (bank, lane and configuration gates), so they are
+cleared behind a closed gate too. The projection stage gates take none, as
+their registers have no reset. The 4 cycles cover the gate latch's cycle and
 two pipeline cycles of margin. From release 3.0 on, the lanes and the
 accumulator enter and leave reset one cycle after the rest of the block,
 from registers of their own, and from release 3.1 on the configuration
-registers do too. No port shows this: every output has the same value in
-every cycle as in release 2.0, reset included.
+registers do too. No port shows this.
 
 Release 3.1 stops the clock of the configuration registers between
 configuration words and frame starts, and that of the rotation and CORDIC
@@ -243,9 +244,13 @@ Test mode
 With ``test_mode`` high the root clock mux selects ``scan_clk``, every clock
 gate is open and the SRAMs are deselected. With ``scan_en`` high the eight
 chains shift from ``scan_in[i]`` to ``scan_out[i]`` on ``scan_clk``. In
-functional use both ``test_mode`` and ``scan_en`` are tied low. ``scan_out``
-then shows the last flop of each chain, has no functional meaning, and is
-not defined after power-up until the chains are loaded or reset.
+functional use both ``test_mode`` and ``scan_en`` are tied low.
+``scan_clk`` and ``scan_in`` are then not read, and ``clk`` runs without
+pause. ``scan_out`` then shows the last flop of each chain, has no
+functional meaning, and is not defined after power-up until the chains are
+loaded or reset. In test mode ``rst_n`` acts on ``scan_clk`` edges.
+Functional use after test mode starts with a reset of at least 4 cycles
+with ``test_mode`` low.
 
 1 KB derivative
 ---------------

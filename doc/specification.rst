@@ -336,9 +336,9 @@ enables, so its registers load their reset values on every edge of its
 reset. Without that term a reset in mid-frame would keep the old pose: after
 a write of 0x1000 to rotation element 1 and a frame start, a 4-cycle reset
 and a frame without configuration words would be mapped with 0x1000 instead
-of the identity. ``rst_n`` itself reaches no gate enable, because a gate's
-clock arrives 1.5 to 1.8 ns before its registers' and the configuration
-unit lies far from the reset pin.
+of the identity. No gate of the configuration unit takes ``rst_n`` itself,
+because a gate's clock arrives 1.5 to 1.8 ns before its registers' and the
+configuration unit lies far from the reset pin.
 
 Each lane gate's enable takes the lane's own reset, so the gate is open for
 as long as the lane's registers are in reset. A reset of the minimum 4
