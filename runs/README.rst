@@ -151,6 +151,24 @@ s43   4e4139d     record sign-off    +0.077        0       +0.113      -        
 s44   4e4139d     same, rev. B       +0.250        0       +0.107      -         0      461,149      48.00%
 s45   4e4139d     same, 1K, OPEN     +0.052        0       +0.108      -         0      481,263      54.75%
 q36   4e4139d     lock, work tree    -             -       -           -         -      -            -
+q37   f2fe0fc     bench, gate-level  -             -       -           -         -      -            -
+q38   126e844     bench; power,      +0.104        0       +0.107      -         -      -            -
+                  slack, a30
+a30   126e844     routed, GDS        +0.209        0       +0.109      0         0      456,374      42.77%
+b15   126e844     routed (rev. B),   +0.035        0       +0.116      0         0      451,184      47.83%
+                  skew stop
+k9    126e844     routed, 1K, GDS    +0.067        0       +0.119      0         0      485,429      54.81%
+q39   126e844     four-state sim     -             -       -           -         -      -            -
+q40   126e844     fault by hand      -             -       -           -         -      -            -
+b16   2a0d446     routed (rev. B)    +0.035        0       +0.117      0         0      451,283      47.83%
+a31   2a0d446     routed, GDS        +0.209        0       +0.109      0         0      456,374      42.77%
+k9r   2a0d446     routed, 1K, GDS    +0.067        0       +0.119      0         0      485,429      54.81%
+q41   2a0d446     clock report, b15  -             -       -           -         -      -            -
+q42   2a0d446     power, slack, b16  +0.280        0       +0.120      -         -      -            -
+s46   2a0d446     record sign-off    +0.104        0       +0.107      -         0      456,437      42.77%
+s47   2a0d446     same, rev. B       +0.280        0       +0.120      -         0      451,378      47.83%
+s48   2a0d446     same, 1K, OPEN     +0.078        0       +0.119      -         0      485,482      54.81%
+q43   2a0d446     lock, work tree    -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -317,3 +335,24 @@ the DEFs of s36 and s37 and s45 that of s42, byte for byte
 copied in by mistake were taken out. q36 ran ``signoff run --only lock`` on
 each configuration in the working tree: 3 of 3 on each. Record r14 gives
 the outcome.
+
+q37 to q43 and the layouts a30, a31, b15, b16, k9 and k9r belong to
+release 4.1 (record r15), which mends ``map_data`` in reset. q37 ran the
+locked testbench and gate-level simulation on release 4.0's RTL and
+netlists in a worktree of f2fe0fc, whose layouts rebuilt there to the
+DEFs of s36, s37 and s42; q38 ran the bench on the mended RTL and
+sign-off's power, slack, clocks, electrical and goals checks on a30, b15
+and k9 (the table's q38 row is a30's); q39 the four-state simulation on
+the RTL and final netlists before and after; q40 the new fault by hand.
+b15 stopped at the finish stage on a register skew of 0.156 ns on
+OpenROAD's extraction; b16 adds revision B's second trim pass. a31 and
+k9r are a30 and k9 again after that change, with the same DEFs. q41 is
+the clock report of b15, q42 the quick sign-off of b16 with ``make
+clock-stages`` on its extraction. The output of q37 to q42 is in
+``q37_q42_map_data_reset.txt``. s46 to s48 are one ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of 2a0d446 with
+``build/`` empty, 82 minutes, with the DEFs of a31, b16 and k9
+(``s46_s48_record_verdicts.txt``, ``s46_worst_paths.rpt`` to
+``s48_worst_paths.rpt``); that run wrote ``runs/signoff.csv`` and the
+layout pictures. q43 ran ``signoff run --only lock`` on each
+configuration in the working tree: 3 of 3 on each.
