@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before any design work, by reviewers who had only the
-requirements and the plan, and again by a second reading of the plan. Each
+The plan was read against the requirements before any design work, and
+read a second time. Later sections hold the findings of each release. Each
 row below is a fault that was shown with a concrete case. The fix went into
 the specification before the RTL was written, and every row names the test
 or run that covers it. Runs are named as the testbench names them
@@ -650,3 +650,47 @@ s42). Each figure below names the run that gave it.
        power-worklist`` does, with no limit (commit 4e4139d).
      - ``make signoff`` of the record run s43 to s45: sign-off's goals
        check judges the figure.
+
+East port in reset
+------------------
+
+Rows 41 and 42 are the findings on ``map_data`` in reset, after release 4.0.
+Each figure below names the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 41
+     - ``rst_n`` first sampled low at the end of cycle c0, 100 beats into a
+       map: ``map_data`` showed beat 101 in c0+1 and beat 102 in c0+2 with
+       ``map_valid`` low, and after power-up the lanes' unknown state in
+       c0+1. The register loaded the lanes' beat without a reset term, and
+       the lanes enter reset one cycle after ``rst_n``.
+     - major
+     - ``map_data`` takes ``rst_n`` itself and is 0 from the cycle after
+       ``rst_n`` is first sampled low (commit 126e844). Every output port
+       was checked for a register that loads from a unit on a local reset
+       without taking ``rst_n``: ``map_data`` was the only one. All three
+       layouts were made anew from that RTL.
+     - The locked testbench's reset check of ``map_data``: ``test=reset``,
+       ``status``, ``random2`` and ``random3`` fail on the RTL of f2fe0fc
+       and gate-level simulation fails 24 of 24 items on its netlists (q37);
+       all pass after the change (q38 and the record runs s46 to s48). The
+       four-state simulation and the fault
+       ``map_data_register_never_reset``.
+   * - 42
+     - The four-state simulation passed on the RTL of f2fe0fc, since the
+       RTL's ``if`` on an unknown ``lane_valid`` takes its ``else`` branch,
+       and it did not judge ``map_data`` in reset at all.
+     - minor
+     - It holds ``map_data`` to 0 in the reset cycles after the first and to
+       known values in every later cycle, on the RTL and the final netlist.
+     - q39: ``XPROP FAIL`` on the final netlist of f2fe0fc (``map_data``
+       unknown in reset cycles 1 and 2), ``XPROP PASS`` after the change;
+       the fault ``map_data_register_never_reset`` (q40).

@@ -444,9 +444,9 @@ The post-reset clear still writes address a of every bank in cycle R+a, so
 the low macros are cleared in cycles R to R+255 and the high ones in R+256
 to R+511. The lane clears follow the lane reads, and the accumulator's
 forwarding is unchanged. No stage and no multicycle path is added, and the
-latency budget above holds as it stands (27 cycles). Synthesis gives about
-40,232 cells and 16 macros in the record run s42 (release 3.1: 39,638 and
-8).
+latency budget above holds as it stands (27 cycles). Synthesis gives
+40,543 cells and 16 macros in the record run s48 (revisions A and B:
+40,328 and 8).
 
 RTL freeze
 ----------
@@ -1051,6 +1051,10 @@ as macro power, as in sign-off, so it is outside the figure.
    * - F1 layout with the input hold (k8, the layout of release 4.0)
      - s45 (record run, sign-off)
      - 45.84 mW, over the goal
+   * - the same scripts on the RTL with ``map_data``'s reset (k9, the
+       layout of release 4.1)
+     - s48 (record run, sign-off)
+     - 46.20 mW, over the goal (revision A in s46: 44.75 mW)
 
 The first routed F1 layout (q30) reached sign-off slacks of +0.066 ns
 (setup) and +0.106 ns (hold) and missed the power goal. Its power worklist
@@ -1071,15 +1075,17 @@ laid out:
 
 Sign-off judges the goal on the derivative with its own limits: revision
 A's limits and goals with the 1 KB macro at 10 mW and its macro area. Its
-power check on the record layout gives 220.93 mW on the workload, of which
-175.10 mW are the sixteen macros (160 mW fixed and 15.10 mW of their
-Liberty pins) and 45.84 mW the standard cells and clock tree (clock tree
-11.57, registers 16.19, logic 18.07 mW; s45). The static drop with each
-macro at 10 mW is 34.42 mV (1.91%) on ``VPWR`` and 24.32 mV (1.35%) on
-``VGND``, within the 3% per rail (s45).
+power check on the record layout of release 4.1 gives 221.29 mW on the
+workload, of which 175.10 mW are the sixteen macros (160 mW fixed and
+15.10 mW of their Liberty pins) and 46.20 mW the standard cells and clock
+tree (clock tree 11.42, registers 16.14, logic 18.64 mW; s48). The static
+drop with each macro at 10 mW is 34.46 mV (1.91%) on ``VPWR`` and 24.34 mV
+(1.35%) on ``VGND``, within the 3% per rail (s48).
 
-The goal is missed by 0.84 mW on the record layout. The best layout of the
-derivative that passed every other check is k2 (commit df45f09), without
+The goal is missed by 1.20 mW on the record layout of release 4.1, whose
+netlist synthesis drew anew from the RTL with ``map_data``'s reset (record
+r15); no attempt on the goal was made in that release. Before it, the best
+layout of the derivative that passed every other check was k2 (commit df45f09), without
 the input hold: 45.34 mW in a whole sign-off run of it (q35), in which
 every check but this goal and the record row passed, as did the project's
 own checks. What limits it is the second macro pin and its wire on the 384

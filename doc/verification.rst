@@ -89,7 +89,7 @@ Clock gates
 
 The specification opens each gate on the access or on the lane's busy flag,
 ORed with the reset, and ``test_mode`` opens every gate through its test
-input. We hold the 8 bank gates and the 4 lane gates to exactly that: a gate
+input. The gate check holds the 8 bank gates and the 4 lane gates to exactly that: a gate
 must pass the edge that captures the first access, and no other edge outside
 reset and test mode.
 
@@ -248,30 +248,33 @@ Each fault gets a copy of the project and its build, in which a script from
 check must pass on a clean copy and fail on the damaged one, and its output
 must hold the message in the table.
 
-===============================  ==============================================  ============================  ==========================================
-fault                            bad input                                       check                         message
-===============================  ==============================================  ============================  ==========================================
-``west_pin_on_east_edge`` (A)    ``pt_valid`` mirrored to the east edge of the   ``make check-placed``         ``pt_valid on the east edge``
-                                 placed DEF
-``west_pin_off_revision_a`` (B)  ``pt_valid`` one met3 track (0.68 um) higher    ``make check-placed``         ``pt_valid at met3``
-                                 on the west edge than in revision A
-``scan_chain_cut``               scan input of ``u_status.stat_frame_done``,     ``make scan-sim``             ``chain 3: the first bit did not arrive``
-                                 in the middle of chain 3, tied low in the
-                                 final netlist
-``status_register_never_reset``  ``u_status.stat_overrun`` loads its own         ``make xprop-sim``            ``outputs 00x0, expected 0000``
-                                 output in the final netlist, so it keeps its
-                                 power-up X through reset
-``delay_cell_in_clock_tree``     the leaf clock buffer above                     ``make clock-report``         ``neither sinks nor tree cells``
-                                 ``u_status.stat_overrun`` turned into a delay
-                                 cell (``dlygate4sd3_1``) in the final DEF
-``slope_key_shift``              the model's slope key shifted by 20 bits        ``tests/model_selftest.py``   ``FAIL slope_key_is_exact_floor``
-                                 instead of 19
-``spare_input_open``             input B of ``spare_lane_2_1_nand2_2_0`` taken   ``make spare-report``         ``spare_lane_2_1_nand2_2_0: input B is
-                                 off its tie net in the final DEF                                              open``
-``spare_output_used``            the D input of ``u_status.stat_overrun`` moved  ``make spare-report``         ``spare_status_pins_inv_2_0: output Y
-                                 onto the output of                                                            drives u_status.stat_overrun``
-                                 ``spare_status_pins_inv_2_0`` in the final DEF
-===============================  ==============================================  ============================  ==========================================
+=================================  ==============================================  ===========================  =========================================
+fault                              bad input                                       check                        message
+=================================  ==============================================  ===========================  =========================================
+``west_pin_on_east_edge`` (A)      ``pt_valid`` mirrored to the east edge of the   ``make check-placed``        ``pt_valid on the east edge``
+                                   placed DEF
+``west_pin_off_revision_a`` (B)    ``pt_valid`` one met3 track (0.68 um) higher    ``make check-placed``        ``pt_valid at met3``
+                                   on the west edge than in revision A
+``scan_chain_cut``                 scan input of ``u_status.stat_frame_done``,     ``make scan-sim``            ``chain 3: the first bit did not arrive``
+                                   in the middle of chain 3, tied low in the
+                                   final netlist
+``status_register_never_reset``    ``u_status.stat_overrun`` loads its own         ``make xprop-sim``           ``outputs 00x0, expected 0000``
+                                   output in the final netlist, so it keeps its
+                                   power-up X through reset
+``map_data_register_never_reset``  ``u_egress.map_data[5]`` loads its own          ``make xprop-sim``           ``map_data 00000000000000X0, expected
+                                   output in the final netlist, so it keeps its                                 0``
+                                   power-up X through reset
+``delay_cell_in_clock_tree``       the leaf clock buffer above                     ``make clock-report``        ``neither sinks nor tree cells``
+                                   ``u_status.stat_overrun`` turned into a delay
+                                   cell (``dlygate4sd3_1``) in the final DEF
+``slope_key_shift``                the model's slope key shifted by 20 bits        ``tests/model_selftest.py``  ``FAIL slope_key_is_exact_floor``
+                                   instead of 19
+``spare_input_open``               input B of ``spare_lane_2_1_nand2_2_0`` taken   ``make spare-report``        ``spare_lane_2_1_nand2_2_0: input B is
+                                   off its tie net in the final DEF                                             open``
+``spare_output_used``              the D input of ``u_status.stat_overrun`` moved  ``make spare-report``        ``spare_status_pins_inv_2_0: output Y
+                                   onto the output of                                                           drives u_status.stat_overrun``
+                                   ``spare_status_pins_inv_2_0`` in the final DEF
+=================================  ==============================================  ===========================  =========================================
 
 Revision B runs the same faults on its own layout, except that its pin stays
 on the west edge, where only the comparison with revision A
@@ -399,9 +402,10 @@ Local resets and lane copies
 ----------------------------
 
 Release 3.0 gives the lanes and the accumulator a reset one cycle behind
-``rst_n`` and each lane its own copy of the sweep values. The testbench is
-release 2.0's, unchanged, so it holds the ports to 2.0's behaviour in every
-cycle, reset included. The lane gate check judges each lane's gate against
+``rst_n`` and each lane its own copy of the sweep values. The testbench was
+release 2.0's, unchanged, so it held the ports to 2.0's behaviour in every
+cycle but ``map_data`` in reset, which it did not check (section East port
+in reset). The lane gate check judges each lane's gate against
 the lane's own reset, one cycle behind ``rst_n``. The function checks of
 both configurations on the release 3.0 RTL (``--only
 lock,design,bench,coverage,mutants``) gave:
@@ -478,8 +482,8 @@ Power gates
 -----------
 
 Release 3.1 stops the clocks of the configuration registers and of six
-projection stages. The testbench is unchanged, so it holds the ports to
-release 3.0's behaviour in every cycle, reset included. No port sees a
+projection stages. The testbench was unchanged, so it held the ports to
+release 3.0's behaviour in every cycle but ``map_data`` in reset. No port sees a
 gated clock, so the gate check judges the eight new gates on the RTL and on
 the netlist, in every functional case:
 
@@ -537,18 +541,18 @@ The 1 KB derivative
 The derivative runs the locked testbench unchanged, with the 1 KB macro's
 model (``tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v``), which keeps the
 512x32 model's timing, read after the falling edge, and its clock gate check
-through that model's package. Its record run s45 at 4e4139d, on the layout
-of s42, gave:
+through that model's package. Its record run s48 at 2a0d446, on the
+layout of release 4.1 (k9), gave:
 
 =============================  ==========================================================
-check                          result (s45)
+check                          result (s48)
 =============================  ==========================================================
 bench, RTL                     16 of 16 items, latency 27, 1000 points per 1,000 cycles
 gate-level simulation          24 of 24 items
 coverage                       lines 99.46% (549 of 552), branches 99.04% (207 of 209)
 mutants                        all 93.3% (28 of 30), control 100% (20 of 20); survivors 7, 27
 equivalence                    6 of 6 items, 16 macros compared at their pins
-faults                         50 of 50
+faults                         51 of 51
 bank testbench                 ``BANK TEST PASS``, 20,000 cycles, 12,409 reads
 gate check                     11 cases on the RTL and the final netlist, 16 macro gates
                                and 8 power gates
@@ -559,10 +563,10 @@ scan shift, four-state         8 chains of 630 to 641 flops; ``XPROP PASS`` on t
 The survivors are revision A's: 27 is A's 25 (lane 2's last-cell marker),
 renumbered by the wrapper's new mutants. None lies in the new logic. In
 s42 control mutant 97 (A's 95, lane 3's marker without reset) also
-survived; in s45 the command proved it equivalent (3 control mutants
-proved equivalent against 2 in s42), as revision A's lane-0 twin had been.
-The design and the bench are the same in both runs, so the difference is
-the proof's, whose outcome was undecided before. Two mutants of the macro gates' reset term and one of capture
+survived; in s45 and s48 the command proved it equivalent (3 control
+mutants proved equivalent against 2 in s42), as revision A's lane-0 twin
+had been. The design and the bench are the same in s42 and s45, so the
+difference is the proof's, whose outcome was undecided before. Two mutants of the macro gates' reset term and one of capture
 while blocked were set aside by the command without proof; the faults
 ``macro_gate_without_reset`` and ``bank_capture_while_blocked`` show that
 the gate check and the bank testbench catch them.
@@ -575,10 +579,74 @@ with the half select inverted (fault ``bank_half_select_inverted``), with
 capture while blocked, and with a macro gate that ignores its half. The
 gate check fails on such a macro gate as well (35,066 SRAM clock edges not
 allowed). The four-state simulation (``make xprop-sim``) starts from X with a
-reset of the minimum length, on the RTL and the final netlist of s45, and
+reset of the minimum length, on the RTL and the final netlist of s48, and
 the bench's reset run passes on the RTL and, through sign-off's gate-level
 simulation, on the final netlist.
 
+East port in reset
+------------------
+
+``map_data`` loads the lanes' beat and had no reset of its own. A reset in
+mid-map therefore showed the map's next beat on ``map_data`` with
+``map_valid`` low in the first reset cycle, from the first release on, and
+the next two beats from release 3.0 on, whose lanes enter reset one cycle
+after ``rst_n``. After power-up it showed the lanes' unknown state. The locked
+testbench now holds ``map_data`` to 0 in the reset cycles in which it holds
+``map_valid`` and the status outputs, and the register takes ``rst_n``
+itself (specification, section Reset). The checks on the RTL before the
+change (f2fe0fc, release 4.0) and after it (126e844):
+
+==============================  ==========================================  ================
+check                           before the change                           after it
+==============================  ==========================================  ================
+bench on the RTL, revision A's  12 of 16 items: ``test=reset`` 29           16 of 16 (q38)
+and the derivative's            mismatches, ``status`` 1, ``random2`` 1,
+configurations                  ``random3`` 4 (q37)
+gate-level simulation, each     0 of 24 items: every case fails from the    24 of 24 on each
+                                                                            (s46 to s48)
+configuration                   random starts of its power-up reset (q37,
+                                on layouts rebuilt at f2fe0fc with the
+                                DEFs of s36, s37 and s42)
+four-state simulation, RTL      ``XPROP PASS``: the RTL's ``if`` takes its  ``XPROP PASS``
+                                ``else`` branch on X (q39)
+four-state simulation, final    ``XPROP FAIL``: ``map_data`` unknown in     ``XPROP PASS``
+netlist of revision A           reset cycles 1 and 2 (q39)                  (q39)
+==============================  ==========================================  ================
+
+The function checks of release 4.1's record runs at 2a0d446 (s46 and s47;
+the derivative's s48 is in the next section):
+
+=====================  =================================  ===================================
+check                  revision A (s46)                   revision B (s47)
+=====================  =================================  ===================================
+bench, RTL             16 of 16 items, latency 27         16 of 16 items
+gate-level simulation  24 of 24 items                     24 of 24 items
+coverage               lines 99.45% (546 of 549),         the same
+                       branches 99.02% (203 of 205)
+mutants                all 93.3% (28 of 30), control      all 93.3%, control 95% (19 of
+                       100% (20 of 20); survivors 7, 25   20); survivors 7, 25 and control 95
+equivalence            6 of 6 items                       6 of 6 items
+faults                 44 of 44                           44 of 44
+four-state simulation  ``XPROP PASS`` on the RTL and the  the same
+                       final netlist
+=====================  =================================  ===================================
+
+Control mutant 95 (lane 3's last-cell marker without reset) survived in
+s47, while s46 proved the same mutant of the same RTL and bench equivalent,
+as s48 proved its twin 97; the difference is the proof's, whose outcome
+varies between runs. Survivors 7 and 25 are those of release 4.0.
+
+The four-state simulation (``scripts/xprop_sim.sv``) now also holds
+``map_data`` to 0 in the reset cycles after the first and to known values in
+every later cycle. Before, it judged only ``map_valid`` and the status
+outputs in reset and counted map beats with unknown bits without failing.
+The fault ``map_data_register_never_reset`` of each configuration makes one
+``map_data`` flop load its own output in the final netlist; ``make
+xprop-sim`` then says ``map_data 00000000000000X0, expected 0`` (q40 on
+revision A's final netlist).
+
+What is not checked
+-------------------
 
 - The testbench checks no map content in test mode, because the SRAMs are
   deselected there.
