@@ -1,6 +1,6 @@
-87787e0f15dc93e0ea9eeaa7c827b93a044ddfba0422f3a10b03bb4cda5c9e6e  def      build/jongsong_dem/final.def
-79f3536063d6eb565b4dd6030e2b331237786bedc43805d408d07a7b39af3fbc  content  build/jongsong_dem/final.gds
-089ef1fca82adee9afa86ef2986491d67b1af9f0cc88c28829ddec22b9b4542f  def      build/jongsong_dem_b/final.def
-4deb9ffb2f10f7ee1dfe3e5b35f1b444a64e0b6c8d491b367981ca6415e7aacf  content  build/jongsong_dem_b/final.gds
-533e56a236f59c20cf94641cd599f69384dee50cf1c69119ba3c51af6af05b51  def      build/jongsong_dem_1k/final.def
-33f522f462109160e7b21c54d1a64d28d2f64670856b2def943748d4e7d35c51  content  build/jongsong_dem_1k/final.gds
+536a9bba588500571429e935a0cded141389e32a2d9ef8eb1296ce89b7faeff7  def      build/jongsong_dem/final.def
+671f27f0b90881fd11fbaefbcb87b65d2eadc5fa4add3b16f2be911263e1fd50  content  build/jongsong_dem/final.gds
+34ddab4db8a2c7dbc1fed6ca354cf09e39e63586cf694dac8bbcc3ebdedca6f2  def      build/jongsong_dem_b/final.def
+cc4319784419196b5849910cad6e42689cdbbdf11974a846a354cf7f3950baf4  content  build/jongsong_dem_b/final.gds
+c3a23ac62b888bc82d3e403d91371111a67fbe4bce4f8a06c93e11288761aea2  def      build/jongsong_dem_1k/final.def
+90b74da35e0dd95011ffcd5a9f0f33bb0983647594776ae8bea6ad3db8d2c38c  content  build/jongsong_dem_1k/final.gds
