@@ -11,11 +11,11 @@ A derivative on the 1 KB SRAM (jongsong_dem-1k) keeps revision A's outline
 and pins with a layout of its own (section 1 KB derivative).
 
 These notes hold what the hand-off package does not show by itself. Figures
-name the run that made them. Release 3.1's layouts are judged in s36
-(revision A) and s37 (revision B), the record runs of one ``make signoff``
-from a clean checkout of 0cf5d58, and again in the release runs at the
-release commit (README, section Releases). The packages behind the tables
-are ``make views`` on s36 and s37.
+name the run that made them. Release 4.1's layouts are judged in s46
+(revision A), s47 (revision B) and s48 (the derivative), the record runs of
+one ``make signoff`` from a clean checkout of 2a0d446 (README, section
+Releases). The packages behind the tables are ``make views`` on s46 to
+s48.
 
 Outline
 -------
@@ -31,7 +31,7 @@ item                         revision A              revision B
 die (um)                     3640.90 x 1830.56       3640.90 x 1629.28
 core (um)                    3620.66 x 1808.80       3620.66 x 1607.52
 north strip (um)             held free, 201.28       ceded
-utilization, routed          42.69% (s36)            48.00% (s37)
+utilization, routed          42.77% (s46)            47.83% (s47)
 ===========================  ======================  ======================
 
 The strip height is the height at which revision B's own cells, taps and
@@ -116,9 +116,9 @@ Clock
 
 ``clk`` and ``scan_clk`` meet in one mux at the root, so both see the same
 tree. The insertion delay below counts from the ``clk`` pin to the register
-clock pins, with the 5% on-chip variation, from the release 3.1 packages
-(``make views`` on the layouts and sign-off runs s36 and s37 of the record
-commit, whose layouts the release runs repeat). The earliest and latest
+clock pins, with the 5% on-chip variation, from the release 4.1 packages
+(``make views`` on the layouts and sign-off runs s46 and s47 of the record
+commit). The earliest and latest
 rising arrivals are the Liberty's ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which the package check holds to sign-off's; the
 mean is sign-off's own figure, which includes the driving cell that the
@@ -129,21 +129,21 @@ bounded.
 corner    revision A, ns                    revision B, ns
           earliest / mean / latest          earliest / mean / latest
 ========  ================================  ================================
-ss        4.162 / 4.456 / 4.811             4.155 / 4.473 / 4.741
-tt        2.264 / 2.449 / 2.630             2.275 / 2.460 / 2.622
-ff        1.493 / 1.628 / 1.734             1.501 / 1.624 / 1.736
+ss        4.400 / 4.741 / 5.181             4.345 / 4.694 / 5.107
+tt        2.410 / 2.611 / 2.817             2.370 / 2.566 / 2.781
+ff        1.603 / 1.739 / 1.862             1.552 / 1.687 / 1.813
 ========  ================================  ================================
 
-Against release 3.0 (s28, s29) sign-off's mean at ss rose by 0.25 ns in
-revision A (4.208 to 4.459 ns) and stayed in revision B (4.491 to
-4.480 ns). The eight new gates each add a gate and a branch below it, and
-the tree is built from ``clkbuf_4`` and up since release 3.1, where 3.0's
-leaves of a few flops were ``clkbuf_2`` (specification, section Clock
-tree). The top must take each revision's own views, and a top built for
-release 3.0 must be balanced again.
+Against release 3.1 (s36, s37) sign-off's mean at ss rose by 0.29 ns in
+revision A (4.459 to 4.745 ns) and by 0.22 ns in revision B (4.480 to
+4.697 ns): the netlist of release 4.1 is drawn anew, and its trees with it
+(README, section Releases). The tree is built from ``clkbuf_4`` and up
+since release 3.1 (specification, section Clock tree). The top must take
+each revision's own views, and a top built for an earlier release must be
+balanced again.
 
-Skew at the registers is 0.096 ns in revision A (s36) and 0.115 ns in
-revision B (s37), against 0.123 and 0.100 ns in release 3.0. It is the
+Skew at the registers is 0.135 ns in revision A (s46) and 0.148 ns in
+revision B (s47), against 0.096 and 0.115 ns in release 3.1. It is the
 spread of the rising ``clk`` arrival over the 5,093 register clock pins at
 ss on sign-off's extraction, the SRAM pins aside, as ``make clock-stages``
 reports it. Each spare flop hangs on an ungated leaf that it shares with
@@ -233,28 +233,27 @@ The clock ports are taken as driven by a ``clkbuf_8`` and the other inputs by
 a ``buf_2``.
 
 Against the ``clk`` pin the ports need the figures below. Each is the worst
-port of its group in ns, from the release 3.1 package of each revision
-(``make views`` on s36 and s37) and its comparison with sign-off's own
+port of its group in ns, from the release 4.1 package of each revision
+(``make views`` on s46 and s47) and its comparison with sign-off's own
 timing of the same layout, database and parasitics. In every row the
 Liberty equals sign-off within 1 ps, and no arc is kinder than sign-off
 (``jongsong_dem_liberty_check.rpt``, 0 defects on each). The early
 clock-to-output comes from the early view. A negative setup means that data
-may arrive after the clock edge at the pin. Against release 3.0 the figures
-move with the trees: in revision A, whose mean insertion rose by 0.25 ns,
-setup falls and hold and clock-to-output rise; revision B moves by under
-0.2 ns but for its status outputs.
+may arrive after the clock edge at the pin. Against release 3.1 the figures
+move with the trees: in both revisions, whose mean insertion rose by 0.22
+to 0.29 ns, setup falls and hold and clock-to-output rise.
 
 ======================================  ======  ======  ======  ======  ======  ======
 check                                   A ss    A tt    A ff    B ss    B tt    B ff
 ======================================  ======  ======  ======  ======  ======  ======
-``pt_*`` setup                          -1.809  -1.171  -0.811  -1.888  -1.224  -0.832
-``pt_*`` hold                           3.486   1.991   1.334   3.581   2.030   1.336
-``rst_n`` setup                         -0.145  -0.173  -0.084  -0.423  -0.249  -0.159
-``rst_n`` hold                          3.480   1.959   1.313   3.646   2.013   1.333
-``map_*`` clock-to-output, late         7.081   3.847   2.530   6.734   3.679   2.424
-``map_*`` clock-to-output, early        5.179   2.843   1.884   5.162   2.840   1.871
-``stat_*`` clock-to-output, late        6.784   3.668   2.411   6.243   3.388   2.224
-``stat_*`` clock-to-output, early       5.585   3.051   2.014   5.509   3.015   1.981
+``pt_*`` setup                          -2.122  -1.294  -0.880  -2.339  -1.352  -0.879
+``pt_*`` hold                            3.898   2.180   1.475   3.764   2.121   1.402
+``rst_n`` setup                         -0.490  -0.308  -0.188  -0.626  -0.296  -0.131
+``rst_n`` hold                           3.740   2.023   1.372   3.944   2.164   1.415
+``map_*`` clock-to-output, late          7.374   4.011   2.642   7.563   4.084   2.658
+``map_*`` clock-to-output, early         5.391   2.960   1.962   5.452   2.963   1.946
+``stat_*`` clock-to-output, late         7.032   3.808   2.503   7.091   3.838   2.514
+``stat_*`` clock-to-output, early        5.847   3.213   2.135   5.726   3.120   2.049
 ======================================  ======  ======  ======  ======  ======  ======
 
 Before the present view scripts, the same comparison failed on every port
@@ -286,18 +285,16 @@ each strap as a pin along its whole length, but the block has been analysed
 only as fed at the ends.
 
 ==========  ==============================  ==============================  ==========================
-net         revision A (s36)                revision B (s37)                release 3.0 (s32, s33)
+net         revision A (s46)                revision B (s47)                release 3.1 (s36, s37)
 ==========  ==============================  ==============================  ==========================
-``VPWR``    12.07 mV, 0.67%                 12.12 mV, 0.67%                 12.16 mV, 12.20 mV
-``VGND``    10.38 mV, 0.58%                 10.48 mV, 0.58%                 10.46 mV, 10.55 mV
+``VPWR``    12.08 mV, 0.67%                 12.11 mV, 0.67%                 12.07 mV, 12.12 mV
+``VGND``    10.39 mV, 0.58%                 10.48 mV, 0.58%                 10.38 mV, 10.48 mV
 ==========  ==============================  ==============================  ==========================
 
 The analysis is static at 1.8 V with ideal supplies at the feed points, each
 SRAM at 10 mW as the specification states and the cells at the activity of
 the testbench's workload run. The worst point is the centre of an SRAM in
-the second column from the west. The cells of release 3.1 draw about 9%
-less current on the workload than release 3.0's, and the drop fell by up to
-0.1 mV. The drop
+the second column from the west. The drop
 adds to the chip grid's own drop up to the strap ends, which leaves the
 chip at least 2.32% of the specification's 3% per rail. Sign-off runs before s6 fed each strap along
 its whole pin and read 1.54 mV (0.085%). ``make views IR_RUN=DIR`` takes the
@@ -323,12 +320,12 @@ runs from ``scan_in[i]`` to ``scan_out[i]``:
 =====  =====  ===========
 chain  flops  spare flops
 =====  =====  ===========
-0      629    4
-1      631    6
-2      638    13
-3      638    13
+0      627    2
+1      633    8
+2      636    11
+3      639    14
 4      640    15
-5      639    15
+5      640    16
 6      640    16
 7      638    14
 =====  =====  ===========
@@ -336,9 +333,10 @@ chain  flops  spare flops
 The chains are numbered west to east, and each chain's pins sit under its
 band. No link inverts the data. The package's ``jongsong_dem.scan`` lists
 each chain's flops in shift order from ``scan_in``, traced in the netlist.
-Revision B has the same chains, flop for flop (both packages of s36 and
-s37). Release 3.0's chains held 631 to 640 flops with 94 spare flops;
-release 3.1 adds the configuration unit's local reset and two spare flops.
+Revision B has the same chains, flop for flop (both packages of s46 and
+s47). Release 3.1's chains held 629 to 640 flops and release 3.0's 631 to
+640 flops with 94 spare flops; release 3.1 added the configuration unit's
+local reset and two spare flops.
 Release 2.0's chains held 617 to 627 flops. In release 1.x the chains
 held 612 flops (chains 0 to 6) and 611 (chain 7), without the spare flops.
 
@@ -393,18 +391,18 @@ Every register of the lanes' window, decision and output stages, of the
 egress and of the status unit lies within 100 um of a free spare of each
 core kind (``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, an inverter,
 ``buf_8`` and ``sdfxtp_1``), on both layouts. The worst distances, by the
-spare reports of the release 3.1 packages (s36, s37), are:
+spare reports of the release 4.1 packages (s46, s47), are:
 
 ==========  ==========  ==========  ==================
-core kind   A (um)      B (um)      3.0, A / B (um)
+core kind   A (um)      B (um)      3.1, A / B (um)
 ==========  ==========  ==========  ==================
-nand2       81.8        77.2        79.0 / 80.8
-nor2        89.3        84.2        82.4 / 86.7
-a21oi       91.7        81.8        83.7 / 82.5
-o21ai       83.6        77.1        80.9 / 81.3
-inverter    79.6        74.3        82.6 / 79.2
-buf_8       92.1        85.7        86.7 / 90.3
-sdfxtp      84.8        77.3        82.2 / 84.1
+nand2       76.3        79.3        81.8 / 77.2
+nor2        86.5        83.2        89.3 / 84.2
+a21oi       82.1        83.9        91.7 / 81.8
+o21ai       77.3        77.3        83.6 / 77.1
+inverter    73.6        74.6        79.6 / 74.3
+buf_8       88.8        80.7        92.1 / 85.7
+sdfxtp      83.9        81.1        84.8 / 77.3
 ==========  ==========  ==========  ==================
 
 Both revisions hold the same spares under the same names
@@ -437,8 +435,10 @@ the new wiring into the base DEF, then checks, extracts and streams it out.
 ``make mask-diff`` and ``make clock-wiring`` compare the GDS layers and the
 clock nets' wiring with the base. Release 1.2 was such a change on the
 layouts of release 1.1, and its patches, plans and configurations stay at
-its commit (0ba51a7, tag ``v1.2``). Release 2.0 holds the 1.2 function in
-its RTL.
+its commit (0ba51a7, tag ``v1.2``), the last at which these scripts ran.
+Release 2.0 holds the 1.2 function in its RTL. Release 4.1's layouts need
+no change in metal, and ``eco/base.sha256`` holds their checksums as the
+base of the next one.
 
 Reset
 -----
@@ -449,7 +449,9 @@ reset synchronizer with the budget above, 5.0 ns at 100 MHz as at 80 MHz.
 After it rises the block clears both grid buffers in 512 cycles, and the
 west port takes nothing until the clear ends. Inside, the lanes, the
 accumulator and the configuration unit leave reset one cycle after the
-rest, which no port shows.
+rest, which no port shows: ``map_valid``, ``map_data`` and the status
+outputs are 0 from the cycle after ``rst_n`` is first sampled low. Releases
+2.0 to 4.0 showed map beats on ``map_data`` in those cycles.
 
 Revision B
 ----------
@@ -469,10 +471,10 @@ pin                  x (um)         y, A (um)     y, B (um)
 
 Placement, sizing, buffering, the clock tree and routing are redone, so
 revision B has its own timing views. Its mean insertion at ss is about
-0.02 ns longer than revision A's (see Clock), its worst setup slack is
-+0.250 ns at ss against +0.077 ns in revision A (s37, s36), and its port
-figures differ from revision A's by up to 0.54 ns (``stat_*``
-clock-to-output at ss; see Port timing). Its met5 grid has four straps fewer per net.
+0.05 ns shorter than revision A's (see Clock), its worst setup slack is
++0.280 ns at ss against +0.104 ns in revision A (s47, s46), and its port
+figures differ from revision A's by up to 0.22 ns (``pt_*`` setup at ss;
+see Port timing). Its met5 grid has four straps fewer per net.
 
 1 KB derivative
 ---------------
@@ -489,9 +491,8 @@ the derivative's own package, which ``make REVISION=1K views`` writes into
 Neither revision A's Liberty nor its SPEF may stand in for it.
 
 The derivative's layout is judged in its record run of ``make signoff``
-(s45 at 4e4139d), whose figures the tables below give. Its layout is that
-of the first record run s42 byte for byte, and its package's timing
-report, Liberty views, pin file and spare report equal s42's.
+(s48 at 2a0d446), whose figures the tables below give, beside revision A's
+of the same run (s46).
 
 Memory organisation
 ~~~~~~~~~~~~~~~~~~~
@@ -511,7 +512,7 @@ two rows of eight, buffer 0 in the south row and buffer 1 in the north row.
 Bank k takes columns 2k (low half) and 2k+1 (high half), and the two macros
 of a bank face each other with their read ports across a pair channel. The
 columns' x positions are those of the specification (section Floorplan of
-the 1 KB derivative). Utilization is about 54.5%, of which the macros take
+the 1 KB derivative). Utilization is 54.81% (s48), of which the macros take
 46.6%.
 
 ==========================  ===================  ============================
@@ -544,15 +545,15 @@ these plates any more than over the straps.
 
 The static drop is judged with each of the sixteen SRAMs at 10 mW, 160 mW
 of macro load against revision A's 80 mW. The grid carries the sixteen
-macros' 160 mW beside the cells' 45.8 mW and the Liberty figures of the
+macros' 160 mW beside the cells' 46.2 mW and the Liberty figures of the
 macros' own pins (15.1 mW), which sign-off counts as macro power on the
 workload:
 
 ==========  ==============================  ==============================
-net         revision A (s36)                derivative (s45)
+net         revision A (s46)                derivative (s48)
 ==========  ==============================  ==============================
-``VPWR``    12.07 mV, 0.67%                 34.42 mV, 1.91%
-``VGND``    10.38 mV, 0.58%                 24.32 mV, 1.35%
+``VPWR``    12.08 mV, 0.67%                 34.46 mV, 1.91%
+``VGND``    10.39 mV, 0.58%                 24.34 mV, 1.35%
 ==========  ==============================  ==============================
 
 The analysis is sign-off's, static at 1.8 V with ideal supplies at the same
@@ -565,22 +566,22 @@ its supply from one strap over its vccd1 side and one met5 plate over its
 vssd1 side, where revision A's macros are crossed by every strap over them
 (a reading of the layout, not a measurement). The
 drop adds to the chip grid's own drop up to the strap ends, which leaves
-the chip at least 1.09% of the specification's 3% per rail. The package
+the chip at least 1.08% of the specification's 3% per rail. The package
 holds the IR report and its picture (``jongsong_dem_ir.rpt``,
 ``jongsong_dem_ir.png``).
 
-Power on the workload at 100 MHz (sign-off, tt_025C_1v80, s45):
+Power on the workload at 100 MHz (sign-off, tt_025C_1v80, s46 and s48):
 
 ==========================================  ==============  ==============
 class, mW                                   revision A      derivative
-                                            (s36)           (s45)
+                                            (s46)           (s48)
 ==========================================  ==============  ==============
 SRAMs, 10 mW each and their Liberty pins    101.44          175.10
-clock tree                                  10.82           11.57
-registers                                   16.14           16.19
-logic                                       17.52           18.07
-total                                       145.92          220.93
-``logic_power_mw`` (all but the SRAMs)      44.47           45.84
+clock tree                                  10.65           11.42
+registers                                   16.11           16.14
+logic                                       17.98           18.64
+total                                       146.19          221.29
+``logic_power_mw`` (all but the SRAMs)      44.75           46.20
 ==========================================  ==============  ==============
 
 Leakage (0.14 and 0.15 mW) is inside the classes. The derivative's
@@ -596,17 +597,17 @@ Clock insertion and gates
 
 The derivative has its own tree, built and trimmed as revision A's. Since
 the ports are timed against the mean insertion, its port figures move with
-it. Revision A's figures are those of the release 3.1 package (s36), taken
+it. Revision A's figures are those of the release 4.1 package (s46), taken
 as in section Clock. The derivative's come from its own package of the
-record run.
+record run (s48).
 
 ========  ================================  ================================
-corner    revision A (s36), ns              derivative (s45), ns
+corner    revision A (s46), ns              derivative (s48), ns
           earliest / mean / latest          earliest / mean / latest
 ========  ================================  ================================
-ss        4.162 / 4.456 / 4.811             4.176 / 4.507 / 5.080
-tt        2.264 / 2.449 / 2.630             2.306 / 2.486 / 2.789
-ff        1.493 / 1.628 / 1.734             1.528 / 1.648 / 1.825
+ss        4.400 / 4.741 / 5.181             4.745 / 5.090 / 5.546
+tt        2.410 / 2.611 / 2.817             2.601 / 2.794 / 3.037
+ff        1.603 / 1.739 / 1.862             1.715 / 1.850 / 1.998
 ========  ================================  ================================
 
 The derivative has 28 gates (``sdlclkp_4``, test enable on ``test_mode``):
@@ -620,22 +621,22 @@ Port timing of the derivative
 
 The budgets are revision A's (section Port timing). The figures are the
 worst port of each group against the ``clk`` pin, at ss, tt and ff, as in
-section Port timing. Revision A's are those of s36. The derivative's come
+section Port timing. Revision A's are those of s46. The derivative's come
 from its package of the record run and the package's comparison with
 sign-off's timing (``jongsong_dem_liberty_check.rpt``).
 
-======================================  ======  ======  ======  ===============
-check                                   A ss    A tt    A ff    derivative (s45)
-======================================  ======  ======  ======  ===============
-``pt_*`` setup                          -1.809  -1.171  -0.811  -2.031 / -1.273 / -0.865
-``pt_*`` hold                           3.486   1.991   1.334   3.593 / 2.030 / 1.351
-``rst_n`` setup                         -0.145  -0.173  -0.084  -0.272 / -0.258 / -0.188
-``rst_n`` hold                          3.480   1.959   1.313   3.894 / 2.094 / 1.379
-``map_*`` clock-to-output, late         7.081   3.847   2.530   6.838 / 3.759 / 2.478
-``map_*`` clock-to-output, early        5.179   2.843   1.884   5.216 / 2.878 / 1.905
-``stat_*`` clock-to-output, late        6.784   3.668   2.411   6.484 / 3.538 / 2.324
-``stat_*`` clock-to-output, early       5.585   3.051   2.014   5.582 / 3.060 / 2.011
-======================================  ======  ======  ======  ===============
+======================================  ======  ======  ======  ========================
+check                                   A ss    A tt    A ff    derivative (s48)
+======================================  ======  ======  ======  ========================
+``pt_*`` setup                          -2.122  -1.294  -0.880  -2.572 / -1.591 / -1.081
+``pt_*`` hold                            3.898   2.180   1.475  4.225 / 2.336 / 1.552
+``rst_n`` setup                         -0.490  -0.308  -0.188  -0.830 / -0.370 / -0.181
+``rst_n`` hold                           3.740   2.023   1.372  3.881 / 2.150 / 1.428
+``map_*`` clock-to-output, late          7.374   4.011   2.642  7.865 / 4.271 / 2.801
+``map_*`` clock-to-output, early         5.391   2.960   1.962  6.003 / 3.275 / 2.158
+``stat_*`` clock-to-output, late         7.032   3.808   2.503  7.185 / 3.925 / 2.586
+``stat_*`` clock-to-output, early        5.847   3.213   2.135  6.268 / 3.416 / 2.251
+======================================  ======  ======  ======  ========================
 
 A top built around revision A must be timed and balanced again with the
 derivative's views.
@@ -647,6 +648,6 @@ The derivative's chains are its own: the same 8 chains and pins, with the
 eight read select flops among the flops, held to lengths within 5% of
 each other. Its spare clusters follow the same rules on its own floorplan. The
 package's ``jongsong_dem.scan`` and ``jongsong_dem_spares.rpt`` list them.
-In s45 the 8 chains hold 630 to 641 flops, the 96 spare flops among them,
+In s48 the 8 chains hold 630 to 641 flops, the 96 spare flops among them,
 and the worst distance from a listed register to a free spare of a core
-kind is 98.7 um (``buf_8``) against 100 um.
+kind is 94.3 um (``buf_8``) against 100 um.
