@@ -632,9 +632,12 @@ four-state simulation  ``XPROP PASS`` on the RTL and the  the same
 =====================  =================================  ===================================
 
 Control mutant 95 (lane 3's last-cell marker without reset) survived in
-s47, while s46 proved the same mutant of the same RTL and bench equivalent,
-as s48 proved its twin 97; the difference is the proof's, whose outcome
-varies between runs. Survivors 7 and 25 are those of release 4.0.
+s47 and in the release runs s49 and s50 at 7571114, while s46 proved the
+same mutant of the same RTL and bench equivalent, as s48 proved its twin
+97; the difference is the proof's, whose outcome varies between runs.
+Survivors 7 and 25 are those of release 4.0. The release runs s49 and s50
+gave the same function checks otherwise (bench 16 of 16, gate-level 24
+of 24, faults 44 of 44 on each).
 
 The four-state simulation (``scripts/xprop_sim.sv``) now also holds
 ``map_data`` to 0 in the reset cycles after the first and to known values in

@@ -169,6 +169,8 @@ s46   2a0d446     record sign-off    +0.104        0       +0.107      -        
 s47   2a0d446     same, rev. B       +0.280        0       +0.120      -         0      451,378      47.83%
 s48   2a0d446     same, 1K, OPEN     +0.078        0       +0.119      -         0      485,482      54.81%
 q43   2a0d446     lock, work tree    -             -       -           -         -      -            -
+s49   7571114     release, tag v4.1  +0.104        0       +0.107      -         0      456,437      42.77%
+s50   7571114     same, rev. B       +0.280        0       +0.120      -         0      451,378      47.83%
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -356,3 +358,8 @@ SIGNOFF_FLAGS=--record`` from a clean checkout of 2a0d446 with
 ``s48_worst_paths.rpt``); that run wrote ``runs/signoff.csv`` and the
 layout pictures. q43 ran ``signoff run --only lock`` on each
 configuration in the working tree: 3 of 3 on each.
+s49 and s50 are one ``make signoff SIGNOFF_PAIRS=base
+SIGNOFF_FLAGS=--release`` from a clean checkout of 7571114 with ``build/``
+empty, 66 minutes, with the DEFs of s46 and s47
+(``s49_s50_release_verdicts.txt``); the derivative was built there but not
+judged.

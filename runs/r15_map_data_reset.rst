@@ -160,3 +160,17 @@ attempt on it was made here, since this release only mends ``map_data``.
 The lock check is not applicable in the clean checkout; ``signoff run
 --only lock`` in the working tree passed 3 of 3 on each configuration
 (q43).
+
+Release run
+-----------
+
+The record rows of s46 to s48 in ``runs/signoff.csv`` were committed
+(2af028e), and the documents after them (7571114). One ``make signoff
+SIGNOFF_PAIRS=base SIGNOFF_FLAGS=--release`` from a clean checkout of
+7571114 with ``build/`` empty took 66 minutes (3,985 s) and gave
+``SIGNOFF PASS`` on revision A (s49: 31 checks passed, record 18 of 18,
+faults 44 of 44) and revision B (s50: 32 passed, record 18 of 18, faults
+44 of 44), every own check passed, and the DEFs 536a9bba, 34ddab4d and
+c3a23ac6 again (``runs/s49_s50_release_verdicts.txt``). The derivative was
+built but not judged in that run, since its goal is open. Control mutant
+95 survived in both runs, as in s47. 7571114 is tagged ``v4.1``.

@@ -29,10 +29,11 @@ SIGNOFF_FLAGS=--record` from a clean checkout of 2a0d446 with `build/`
 empty, gave `SIGNOFF PASS` on revisions A and B (s46, s47) and `SIGNOFF
 OPEN` on the derivative (s48), whose only open item is the
 `logic_power_mw` goal (46.20 mW against 45.0 mW), as in release 4.0.
-Every own check passed on all three. No `--release` run was made, so
-release 3.1 (commit bbfcb39, tag `v3.1`) stays the last release of
-revisions A and B signed off with `--release`; its layouts hold the old
-`map_data` behaviour. Runs are listed in [runs/README.rst](runs/README.rst)
+Every own check passed on all three. Revisions A and B of release 4.1 are
+signed off: `make signoff SIGNOFF_PAIRS=base SIGNOFF_FLAGS=--release` from
+a clean checkout of the release commit 7571114 (tag `v4.1`) gave `SIGNOFF
+PASS` on both (s49, s50) with the same DEFs. The derivative is not signed
+off. Runs are listed in [runs/README.rst](runs/README.rst)
 with the record [runs/r15_map_data_reset.rst](runs/r15_map_data_reset.rst).
 The picture is made by `make image` from revision A's final layout
 (revision B: `runs/layout_b.png`, derivative: `runs/layout_1k.png`).
@@ -200,7 +201,14 @@ passed 109 of 109 for revisions A and B and 109 of 109 with `REVISION=1K`,
 which compares the derivative's pins with revision A's package.
 `eco/base.sha256` holds the checksums of its three layouts, made by `make
 base-checksums` in the record checkout, as the base of the next change in
-metal. No `--release` run was made and no tag is set. The record is
+metal. Its release commit is 7571114, tagged `v4.1`: one `make signoff
+SIGNOFF_PAIRS=base SIGNOFF_FLAGS=--release` from a clean checkout of it
+with `build/` empty gave `SIGNOFF PASS` on revisions A and B (s49: 31
+checks passed, s50: 32, record 18 of 18 and faults 44 of 44 on each),
+every own check passed, and the final DEFs equal those of s46 and s47
+byte for byte (`runs/s49_s50_release_verdicts.txt`). The derivative, whose
+goal is open, was built in that run but not judged, and stays as s48
+judged it. The record is
 [runs/r15_map_data_reset.rst](runs/r15_map_data_reset.rst). A top built
 for an earlier release must take 4.1's views, since the trees, and with
 them the insertion delay and port timing, changed (integration notes,
@@ -375,9 +383,9 @@ the tags finds both releases by these commits.
 - Lane 2's last-cell marker stuck at 0 keeps that lane's clock gate open;
   the bench can't see it (mutant survivor), `make gate-check` catches it on
   the RTL and the netlist. The lane reset faults, too, are seen only by the
-  lane gate check. In s47 control mutant 95 (lane 3's marker without
-  reset) survived as well, where s46 proved it equivalent; the design and
-  the bench are the same in both runs.
+  lane gate check. In s47, s49 and s50 control mutant 95 (lane 3's marker
+  without reset) survived as well, where s46 proved it equivalent; the
+  design and the bench are the same in all four runs.
 - Every SRAM figure is an estimate (typical-only view, derates 1.73 and
   0.65, inputs beyond the tables' 0.04 ns).
 - The LEF abstract shows each met5 strap as a pin along its whole length,
