@@ -54,12 +54,12 @@ with_test_mode_released {
 }
 
 # POWER RECOVERY
-# On the extracted wires. On the global routes it went by estimates that
-# read the worst path about 0.9 ns better than this extraction, and the
-# repair below then sized over 5,000 cells up again in revision B. Where the
-# recovery costs slack under its margin, it takes itself back, as it does
-# in revision B.
-recover_power $power_recovery_margin_ns
+# On the extracted wires, once the setup repair has brought every path to
+# meet. On the global routes it went by estimates that read the worst path
+# about 0.9 ns better than this extraction, and the repair below then sized
+# over 5,000 cells up again in revision B.
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+recover_power $power_recovery_margins_ns
 report_slack_summary power_recovered
 
 repair_timing -setup -setup_margin 0 -skip_pin_swap

@@ -101,7 +101,7 @@ set clock_leaf_min_flops 0         ;# smaller leaves are merged into a neighbour
 set cts_repair_skew_ns 0.08
 set setup_margin_ns 0.05
 set hold_margin_ns 0.1
-set power_recovery_margin_ns 0.2  ;# setup slack that power recovery leaves on every path
+set power_recovery_margins_ns {0.05 0.1 0.2}  ;# setup slack that power recovery leaves, the first that holds
 set routed_clock_skew_ns 0.10      ;# routed repair's aim, under the 0.15 ns register skew target
 set clock_skew_limit_ns 0.15       ;# register skew of the final layout
 set trim_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -173,7 +173,10 @@ proc clock_leaves {} {
 # keeps the margin. The cells between the ports and the first
 # registers are left as they are: recovery took rst_n's path to the bank
 # gates from or3_4 to or3_1, and sign-off then read +0.004 ns on it.
-proc recover_power {margin} {
+# The repair takes itself back whole when its result leaves a path under
+# its margin, as at 0.05 ns in revision B and the derivative, so the
+# margins are tried from the smallest up and the first that holds stays.
+proc recover_power {margins} {
     set port_cells {}
     foreach inst [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
             [get_fanin -to [all_outputs] -only_cells]] {
@@ -182,6 +185,19 @@ proc recover_power {margin} {
         }
     }
     set_dont_touch $port_cells
-    repair_timing -recover_power 100 -setup_margin $margin
+    set kept none
+    foreach margin $margins {
+        set before [cell_masters]
+        repair_timing -recover_power 100 -setup_margin $margin
+        if {[cell_masters] ne $before} {
+            set kept $margin
+            break
+        }
+    }
     unset_dont_touch $port_cells
+    record_figure power_recovery_margin_ns $kept
+}
+
+proc cell_masters {} {
+    return [lmap inst [[block] getInsts] {[$inst getMaster] getName}]
 }
