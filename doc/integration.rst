@@ -11,11 +11,11 @@ A derivative on the 1 KB SRAM (jongsong_dem-1k) keeps revision A's outline
 and pins with a layout of its own (section 1 KB derivative).
 
 These notes hold what the hand-off package does not show by itself. Figures
-name the run that made them. Release 4.1's layouts are judged in s46
-(revision A), s47 (revision B) and s48 (the derivative), the record runs of
-one ``make signoff`` from a clean checkout of 2a0d446 (README, section
-Releases). The packages behind the tables are ``make views`` on s46 to
-s48.
+name the run that made them. Release 4.2's layouts are judged in s51
+(revision A), s52 (revision B) and s53 (the derivative), the record runs of
+one ``make signoff`` from a clean checkout of 8a50d37 (README, section
+Releases). The packages behind the tables are ``make views`` on s51 to
+s53.
 
 Outline
 -------
@@ -31,7 +31,7 @@ item                         revision A              revision B
 die (um)                     3640.90 x 1830.56       3640.90 x 1629.28
 core (um)                    3620.66 x 1808.80       3620.66 x 1607.52
 north strip (um)             held free, 201.28       ceded
-utilization, routed          42.77% (s46)            47.83% (s47)
+utilization, routed          42.61% (s51)            47.83% (s52)
 ===========================  ======================  ======================
 
 The strip height is the height at which revision B's own cells, taps and
@@ -116,8 +116,8 @@ Clock
 
 ``clk`` and ``scan_clk`` meet in one mux at the root, so both see the same
 tree. The insertion delay below counts from the ``clk`` pin to the register
-clock pins, with the 5% on-chip variation, from the release 4.1 packages
-(``make views`` on the layouts and sign-off runs s46 and s47 of the record
+clock pins, with the 5% on-chip variation, from the release 4.2 packages
+(``make views`` on the layouts and sign-off runs s51 and s52 of the record
 commit). The earliest and latest
 rising arrivals are the Liberty's ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which the package check holds to sign-off's; the
@@ -129,21 +129,22 @@ bounded.
 corner    revision A, ns                    revision B, ns
           earliest / mean / latest          earliest / mean / latest
 ========  ================================  ================================
-ss        4.400 / 4.741 / 5.181             4.345 / 4.694 / 5.107
-tt        2.410 / 2.611 / 2.817             2.370 / 2.566 / 2.781
-ff        1.603 / 1.739 / 1.862             1.552 / 1.687 / 1.813
+ss        4.497 / 4.844 / 5.376             4.218 / 4.525 / 4.901
+tt        2.461 / 2.661 / 2.936             2.306 / 2.478 / 2.669
+ff        1.632 / 1.770 / 1.942             1.519 / 1.633 / 1.744
 ========  ================================  ================================
 
-Against release 3.1 (s36, s37) sign-off's mean at ss rose by 0.29 ns in
-revision A (4.459 to 4.745 ns) and by 0.22 ns in revision B (4.480 to
-4.697 ns): the netlist of release 4.1 is drawn anew, and its trees with it
-(README, section Releases). The tree is built from ``clkbuf_4`` and up
+Against release 4.1 (s46, s47) sign-off's mean at ss rose by 0.10 ns in
+revision A (4.745 to 4.848 ns) and fell by 0.17 ns in revision B (4.697 to
+4.528 ns). The trees are built alike, but the trim after routing sizes
+their buffers anew on the new sizing of the data paths (README, section
+Releases). The tree is built from ``clkbuf_4`` and up
 since release 3.1 (specification, section Clock tree). The top must take
 each revision's own views, and a top built for an earlier release must be
 balanced again.
 
-Skew at the registers is 0.135 ns in revision A (s46) and 0.148 ns in
-revision B (s47), against 0.096 and 0.115 ns in release 3.1. It is the
+Skew at the registers is 0.137 ns in revision A (s51) and 0.129 ns in
+revision B (s52), against 0.135 and 0.148 ns in release 4.1. It is the
 spread of the rising ``clk`` arrival over the 5,093 register clock pins at
 ss on sign-off's extraction, the SRAM pins aside, as ``make clock-stages``
 reports it. Each spare flop hangs on an ungated leaf that it shares with
@@ -233,27 +234,28 @@ The clock ports are taken as driven by a ``clkbuf_8`` and the other inputs by
 a ``buf_2``.
 
 Against the ``clk`` pin the ports need the figures below. Each is the worst
-port of its group in ns, from the release 4.1 package of each revision
-(``make views`` on s46 and s47) and its comparison with sign-off's own
+port of its group in ns, from the release 4.2 package of each revision
+(``make views`` on s51 and s52) and its comparison with sign-off's own
 timing of the same layout, database and parasitics. In every row the
 Liberty equals sign-off within 1 ps, and no arc is kinder than sign-off
 (``jongsong_dem_liberty_check.rpt``, 0 defects on each). The early
 clock-to-output comes from the early view. A negative setup means that data
-may arrive after the clock edge at the pin. Against release 3.1 the figures
-move with the trees: in both revisions, whose mean insertion rose by 0.22
-to 0.29 ns, setup falls and hold and clock-to-output rise.
+may arrive after the clock edge at the pin. Against release 4.1 the figures
+move with the trees: in revision A, whose mean insertion rose by 0.10 ns,
+setup falls and hold and clock-to-output rise; in revision B, whose mean
+fell by 0.17 ns, the other way round.
 
 ======================================  ======  ======  ======  ======  ======  ======
 check                                   A ss    A tt    A ff    B ss    B tt    B ff
 ======================================  ======  ======  ======  ======  ======  ======
-``pt_*`` setup                          -2.122  -1.294  -0.880  -2.339  -1.352  -0.879
-``pt_*`` hold                            3.898   2.180   1.475   3.764   2.121   1.402
-``rst_n`` setup                         -0.490  -0.308  -0.188  -0.626  -0.296  -0.131
-``rst_n`` hold                           3.740   2.023   1.372   3.944   2.164   1.415
-``map_*`` clock-to-output, late          7.374   4.011   2.642   7.563   4.084   2.658
-``map_*`` clock-to-output, early         5.391   2.960   1.962   5.452   2.963   1.946
-``stat_*`` clock-to-output, late         7.032   3.808   2.503   7.091   3.838   2.514
-``stat_*`` clock-to-output, early        5.847   3.213   2.135   5.726   3.120   2.049
+``pt_*`` setup                          -2.220  -1.343  -0.910  -2.174  -1.261  -0.824
+``pt_*`` hold                            4.009   2.234   1.508   3.659   2.056   1.369
+``rst_n`` setup                         -0.587  -0.377  -0.230  -0.525  -0.267  -0.111
+``rst_n`` hold                           3.844   2.071   1.399   3.714   2.041   1.340
+``map_*`` clock-to-output, late          7.486   4.066   2.674   7.400   3.990   2.597
+``map_*`` clock-to-output, early         5.492   3.009   1.993   5.231   2.848   1.870
+``stat_*`` clock-to-output, late         7.140   3.861   2.536   6.847   3.710   2.434
+``stat_*`` clock-to-output, early        5.929   3.254   2.161   5.517   3.009   1.980
 ======================================  ======  ======  ======  ======  ======  ======
 
 Before the present view scripts, the same comparison failed on every port
@@ -285,10 +287,10 @@ each strap as a pin along its whole length, but the block has been analysed
 only as fed at the ends.
 
 ==========  ==============================  ==============================  ==========================
-net         revision A (s46)                revision B (s47)                release 3.1 (s36, s37)
+net         revision A (s51)                revision B (s52)                release 4.1 (s46, s47)
 ==========  ==============================  ==============================  ==========================
-``VPWR``    12.08 mV, 0.67%                 12.11 mV, 0.67%                 12.07 mV, 12.12 mV
-``VGND``    10.39 mV, 0.58%                 10.48 mV, 0.58%                 10.38 mV, 10.48 mV
+``VPWR``    12.06 mV, 0.67%                 12.11 mV, 0.67%                 12.08 mV, 12.11 mV
+``VGND``    10.37 mV, 0.58%                 10.48 mV, 0.58%                 10.39 mV, 10.48 mV
 ==========  ==============================  ==============================  ==========================
 
 The analysis is static at 1.8 V with ideal supplies at the feed points, each
@@ -333,8 +335,8 @@ chain  flops  spare flops
 The chains are numbered west to east, and each chain's pins sit under its
 band. No link inverts the data. The package's ``jongsong_dem.scan`` lists
 each chain's flops in shift order from ``scan_in``, traced in the netlist.
-Revision B has the same chains, flop for flop (both packages of s46 and
-s47). Release 3.1's chains held 629 to 640 flops and release 3.0's 631 to
+Revision B has the same chains, flop for flop (both packages of s51 and
+s52, as of s46 and s47 in release 4.1). Release 3.1's chains held 629 to 640 flops and release 3.0's 631 to
 640 flops with 94 spare flops; release 3.1 added the configuration unit's
 local reset and two spare flops.
 Release 2.0's chains held 617 to 627 flops. In release 1.x the chains
@@ -391,7 +393,8 @@ Every register of the lanes' window, decision and output stages, of the
 egress and of the status unit lies within 100 um of a free spare of each
 core kind (``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, an inverter,
 ``buf_8`` and ``sdfxtp_1``), on both layouts. The worst distances, by the
-spare reports of the release 4.1 packages (s46, s47), are:
+spare reports of the release 4.2 packages (s51, s52), as in release 4.1,
+are:
 
 ==========  ==========  ==========  ==================
 core kind   A (um)      B (um)      3.1, A / B (um)
@@ -436,7 +439,7 @@ the new wiring into the base DEF, then checks, extracts and streams it out.
 clock nets' wiring with the base. Release 1.2 was such a change on the
 layouts of release 1.1, and its patches, plans and configurations stay at
 its commit (0ba51a7, tag ``v1.2``), the last at which these scripts ran.
-Release 2.0 holds the 1.2 function in its RTL. Release 4.1's layouts need
+Release 2.0 holds the 1.2 function in its RTL. Release 4.2's layouts need
 no change in metal, and ``eco/base.sha256`` holds their checksums as the
 base of the next one.
 
@@ -471,8 +474,8 @@ pin                  x (um)         y, A (um)     y, B (um)
 
 Placement, sizing, buffering, the clock tree and routing are redone, so
 revision B has its own timing views. Its mean insertion at ss is about
-0.05 ns shorter than revision A's (see Clock), its worst setup slack is
-+0.280 ns at ss against +0.104 ns in revision A (s47, s46), and its port
+0.32 ns shorter than revision A's (see Clock), its worst setup slack is
++0.293 ns at ss against +0.093 ns in revision A (s52, s51), and its port
 figures differ from revision A's by up to 0.22 ns (``pt_*`` setup at ss;
 see Port timing). Its met5 grid has four straps fewer per net.
 
@@ -491,8 +494,8 @@ the derivative's own package, which ``make REVISION=1K views`` writes into
 Neither revision A's Liberty nor its SPEF may stand in for it.
 
 The derivative's layout is judged in its record run of ``make signoff``
-(s48 at 2a0d446), whose figures the tables below give, beside revision A's
-of the same run (s46).
+(s53 at 8a50d37), whose figures the tables below give, beside revision A's
+of the same run (s51).
 
 Memory organisation
 ~~~~~~~~~~~~~~~~~~~
@@ -512,7 +515,7 @@ two rows of eight, buffer 0 in the south row and buffer 1 in the north row.
 Bank k takes columns 2k (low half) and 2k+1 (high half), and the two macros
 of a bank face each other with their read ports across a pair channel. The
 columns' x positions are those of the specification (section Floorplan of
-the 1 KB derivative). Utilization is 54.81% (s48), of which the macros take
+the 1 KB derivative). Utilization is 54.61% (s53), of which the macros take
 46.6%.
 
 ==========================  ===================  ============================
@@ -545,15 +548,15 @@ these plates any more than over the straps.
 
 The static drop is judged with each of the sixteen SRAMs at 10 mW, 160 mW
 of macro load against revision A's 80 mW. The grid carries the sixteen
-macros' 160 mW beside the cells' 46.2 mW and the Liberty figures of the
+macros' 160 mW beside the cells' 45.6 mW and the Liberty figures of the
 macros' own pins (15.1 mW), which sign-off counts as macro power on the
 workload:
 
 ==========  ==============================  ==============================
-net         revision A (s46)                derivative (s48)
+net         revision A (s51)                derivative (s53)
 ==========  ==============================  ==============================
-``VPWR``    12.08 mV, 0.67%                 34.46 mV, 1.91%
-``VGND``    10.39 mV, 0.58%                 24.34 mV, 1.35%
+``VPWR``    12.06 mV, 0.67%                 34.45 mV, 1.91%
+``VGND``    10.37 mV, 0.58%                 24.33 mV, 1.35%
 ==========  ==============================  ==============================
 
 The analysis is sign-off's, static at 1.8 V with ideal supplies at the same
@@ -570,18 +573,18 @@ the chip at least 1.08% of the specification's 3% per rail. The package
 holds the IR report and its picture (``jongsong_dem_ir.rpt``,
 ``jongsong_dem_ir.png``).
 
-Power on the workload at 100 MHz (sign-off, tt_025C_1v80, s46 and s48):
+Power on the workload at 100 MHz (sign-off, tt_025C_1v80, s51 and s53):
 
 ==========================================  ==============  ==============
 class, mW                                   revision A      derivative
-                                            (s46)           (s48)
+                                            (s51)           (s53)
 ==========================================  ==============  ==============
 SRAMs, 10 mW each and their Liberty pins    101.44          175.10
-clock tree                                  10.65           11.42
-registers                                   16.11           16.14
-logic                                       17.98           18.64
-total                                       146.19          221.29
-``logic_power_mw`` (all but the SRAMs)      44.75           46.20
+clock tree                                  10.66           11.43
+registers                                   16.09           16.13
+logic                                       17.44           18.02
+total                                       145.63          220.67
+``logic_power_mw`` (all but the SRAMs)      44.19           45.57
 ==========================================  ==============  ==============
 
 Leakage (0.14 and 0.15 mW) is inside the classes. The derivative's
@@ -597,17 +600,17 @@ Clock insertion and gates
 
 The derivative has its own tree, built and trimmed as revision A's. Since
 the ports are timed against the mean insertion, its port figures move with
-it. Revision A's figures are those of the release 4.1 package (s46), taken
+it. Revision A's figures are those of the release 4.2 package (s51), taken
 as in section Clock. The derivative's come from its own package of the
-record run (s48).
+record run (s53).
 
 ========  ================================  ================================
-corner    revision A (s46), ns              derivative (s48), ns
+corner    revision A (s51), ns              derivative (s53), ns
           earliest / mean / latest          earliest / mean / latest
 ========  ================================  ================================
-ss        4.400 / 4.741 / 5.181             4.745 / 5.090 / 5.546
-tt        2.410 / 2.611 / 2.817             2.601 / 2.794 / 3.037
-ff        1.603 / 1.739 / 1.862             1.715 / 1.850 / 1.998
+ss        4.497 / 4.844 / 5.376             4.716 / 5.058 / 5.522
+tt        2.461 / 2.661 / 2.936             2.591 / 2.781 / 3.033
+ff        1.632 / 1.770 / 1.942             1.710 / 1.839 / 1.991
 ========  ================================  ================================
 
 The derivative has 28 gates (``sdlclkp_4``, test enable on ``test_mode``):
@@ -621,21 +624,21 @@ Port timing of the derivative
 
 The budgets are revision A's (section Port timing). The figures are the
 worst port of each group against the ``clk`` pin, at ss, tt and ff, as in
-section Port timing. Revision A's are those of s46. The derivative's come
+section Port timing. Revision A's are those of s51. The derivative's come
 from its package of the record run and the package's comparison with
 sign-off's timing (``jongsong_dem_liberty_check.rpt``).
 
 ======================================  ======  ======  ======  ========================
-check                                   A ss    A tt    A ff    derivative (s48)
+check                                   A ss    A tt    A ff    derivative (s53)
 ======================================  ======  ======  ======  ========================
-``pt_*`` setup                          -2.122  -1.294  -0.880  -2.572 / -1.591 / -1.081
-``pt_*`` hold                            3.898   2.180   1.475  4.225 / 2.336 / 1.552
-``rst_n`` setup                         -0.490  -0.308  -0.188  -0.830 / -0.370 / -0.181
-``rst_n`` hold                           3.740   2.023   1.372  3.881 / 2.150 / 1.428
-``map_*`` clock-to-output, late          7.374   4.011   2.642  7.865 / 4.271 / 2.801
-``map_*`` clock-to-output, early         5.391   2.960   1.962  6.003 / 3.275 / 2.158
-``stat_*`` clock-to-output, late         7.032   3.808   2.503  7.185 / 3.925 / 2.586
-``stat_*`` clock-to-output, early        5.847   3.213   2.135  6.268 / 3.416 / 2.251
+``pt_*`` setup                          -2.220  -1.343  -0.910  -2.545 / -1.577 / -1.073
+``pt_*`` hold                            4.009   2.234   1.508  4.192 / 2.320 / 1.542
+``rst_n`` setup                         -0.587  -0.377  -0.230  -0.801 / -0.358 / -0.175
+``rst_n`` hold                           3.844   2.071   1.399  3.857 / 2.147 / 1.423
+``map_*`` clock-to-output, late          7.486   4.066   2.674  7.817 / 4.250 / 2.777
+``map_*`` clock-to-output, early         5.492   3.009   1.993  5.949 / 3.253 / 2.140
+``stat_*`` clock-to-output, late         7.140   3.861   2.536  7.160 / 3.916 / 2.581
+``stat_*`` clock-to-output, early        5.929   3.254   2.161  6.241 / 3.405 / 2.245
 ======================================  ======  ======  ======  ========================
 
 A top built around revision A must be timed and balanced again with the
@@ -648,6 +651,6 @@ The derivative's chains are its own: the same 8 chains and pins, with the
 eight read select flops among the flops, held to lengths within 5% of
 each other. Its spare clusters follow the same rules on its own floorplan. The
 package's ``jongsong_dem.scan`` and ``jongsong_dem_spares.rpt`` list them.
-In s48 the 8 chains hold 630 to 641 flops, the 96 spare flops among them,
+In s53 the 8 chains hold 630 to 641 flops, the 96 spare flops among them,
 and the worst distance from a listed register to a free spare of a core
 kind is 94.3 um (``buf_8``) against 100 um.

@@ -445,7 +445,7 @@ the low macros are cleared in cycles R to R+255 and the high ones in R+256
 to R+511. The lane clears follow the lane reads, and the accumulator's
 forwarding is unchanged. No stage and no multicycle path is added, and the
 latency budget above holds as it stands (27 cycles). Synthesis gives
-40,543 cells and 16 macros in the record run s48 (revisions A and B:
+40,543 cells and 16 macros in the record run s53 (revisions A and B:
 40,328 and 8).
 
 RTL freeze
@@ -986,12 +986,13 @@ Register power is almost all clock-pin power, about 3.6 uW a flop at
 - The rotation stages and the CORDIC stages load only with a point. About
   16% of the workload's cycles carry none, and the held data stops the
   products, row sums and iterations behind them from toggling as well.
-- Layout sizes down the cells of paths with more than 0.2 ns of setup
-  slack on the router's extraction after detailed routing, down to that
-  margin, and leaves the cells between the ports and the first registers as
-  they are. The two extractions differ by up to 0.3 ns. Where the result
-  would leave paths under the margin, the step takes itself back, as it
-  does in revision B.
+- After detailed routing and a setup repair, layout sizes down the cells
+  of paths with setup slack to spare on the router's extraction, down to a
+  margin of 0.05 ns, and leaves the cells between the ports and the first
+  registers as they are. Where the result would leave a path under the
+  margin, the step takes itself back whole, so it is tried again at 0.1 and
+  then 0.2 ns, and the first result that holds stays. The two extractions
+  differ by up to 0.3 ns.
 
 The lane copies and stored values of the sweep parameters, the SRAM capture
 registers and the last two binning stages stay on the free-running clock.
@@ -1055,6 +1056,10 @@ as macro power, as in sign-off, so it is outside the figure.
        layout of release 4.1)
      - s48 (record run, sign-off)
      - 46.20 mW, over the goal (revision A in s46: 44.75 mW)
+   * - the same netlist with the recovery that holds (k22, the layout of
+       release 4.2)
+     - s53 (record run, sign-off)
+     - 45.57 mW, over the goal (revision A in s51: 44.19 mW)
 
 The first routed F1 layout (q30) reached sign-off slacks of +0.066 ns
 (setup) and +0.106 ns (hold) and missed the power goal. Its power worklist
@@ -1075,16 +1080,19 @@ laid out:
 
 Sign-off judges the goal on the derivative with its own limits: revision
 A's limits and goals with the 1 KB macro at 10 mW and its macro area. Its
-power check on the record layout of release 4.1 gives 221.29 mW on the
+power check on the record layout of release 4.2 gives 220.67 mW on the
 workload, of which 175.10 mW are the sixteen macros (160 mW fixed and
-15.10 mW of their Liberty pins) and 46.20 mW the standard cells and clock
-tree (clock tree 11.42, registers 16.14, logic 18.64 mW; s48). The static
-drop with each macro at 10 mW is 34.46 mV (1.91%) on ``VPWR`` and 24.34 mV
-(1.35%) on ``VGND``, within the 3% per rail (s48).
+15.10 mW of their Liberty pins) and 45.57 mW the standard cells and clock
+tree (clock tree 11.43, registers 16.13, logic 18.02 mW; s53). The static
+drop with each macro at 10 mW is 34.45 mV (1.91%) on ``VPWR`` and 24.3 mV
+(1.35%) on ``VGND``, within the 3% per rail (s53).
 
-The goal is missed by 1.20 mW on the record layout of release 4.1, whose
-netlist synthesis drew anew from the RTL with ``map_data``'s reset (record
-r15); no attempt on the goal was made in that release. Before it, the best
+The goal is missed by 0.57 mW on the record layout of release 4.2. Release
+4.1's layout, from the netlist that synthesis drew anew from the RTL with
+``map_data``'s reset, took 46.20 mW, mostly in buffers that the
+timing-driven placement puts in on a rough placement; release 4.2's power
+recovery, which now holds, took 0.62 mW off the logic (record r16). Before
+release 4.1, the best
 layout of the derivative that passed every other check was k2 (commit df45f09), without
 the input hold: 45.34 mW in a whole sign-off run of it (q35), in which
 every check but this goal and the record row passed, as did the project's

@@ -541,11 +541,11 @@ The 1 KB derivative
 The derivative runs the locked testbench unchanged, with the 1 KB macro's
 model (``tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v``), which keeps the
 512x32 model's timing, read after the falling edge, and its clock gate check
-through that model's package. Its record run s48 at 2a0d446, on the
-layout of release 4.1 (k9), gave:
+through that model's package. Its record run s53 at 8a50d37, on the
+layout of release 4.2 (k22), gave:
 
 =============================  ==========================================================
-check                          result (s48)
+check                          result (s53)
 =============================  ==========================================================
 bench, RTL                     16 of 16 items, latency 27, 1000 points per 1,000 cycles
 gate-level simulation          24 of 24 items
@@ -563,7 +563,7 @@ scan shift, four-state         8 chains of 630 to 641 flops; ``XPROP PASS`` on t
 The survivors are revision A's: 27 is A's 25 (lane 2's last-cell marker),
 renumbered by the wrapper's new mutants. None lies in the new logic. In
 s42 control mutant 97 (A's 95, lane 3's marker without reset) also
-survived; in s45 and s48 the command proved it equivalent (3 control
+survived; in s45, s48 and s53 the command proved it equivalent (3 control
 mutants proved equivalent against 2 in s42), as revision A's lane-0 twin
 had been. The design and the bench are the same in s42 and s45, so the
 difference is the proof's, whose outcome was undecided before. Two mutants of the macro gates' reset term and one of capture
@@ -579,7 +579,7 @@ with the half select inverted (fault ``bank_half_select_inverted``), with
 capture while blocked, and with a macro gate that ignores its half. The
 gate check fails on such a macro gate as well (35,066 SRAM clock edges not
 allowed). The four-state simulation (``make xprop-sim``) starts from X with a
-reset of the minimum length, on the RTL and the final netlist of s48, and
+reset of the minimum length, on the RTL and the final netlist of s53, and
 the bench's reset run passes on the RTL and, through sign-off's gate-level
 simulation, on the final netlist.
 
@@ -613,18 +613,20 @@ four-state simulation, final    ``XPROP FAIL``: ``map_data`` unknown in     ``XP
 netlist of revision A           reset cycles 1 and 2 (q39)                  (q39)
 ==============================  ==========================================  ================
 
-The function checks of release 4.1's record runs at 2a0d446 (s46 and s47;
-the derivative's s48 is in the next section):
+The function checks of release 4.2's record runs at 8a50d37 (s51 and s52;
+the derivative's s53 is in the section above), on release 4.1's RTL and
+netlists:
 
 =====================  =================================  ===================================
-check                  revision A (s46)                   revision B (s47)
+check                  revision A (s51)                   revision B (s52)
 =====================  =================================  ===================================
 bench, RTL             16 of 16 items, latency 27         16 of 16 items
 gate-level simulation  24 of 24 items                     24 of 24 items
 coverage               lines 99.45% (546 of 549),         the same
                        branches 99.02% (203 of 205)
-mutants                all 93.3% (28 of 30), control      all 93.3%, control 95% (19 of
-                       100% (20 of 20); survivors 7, 25   20); survivors 7, 25 and control 95
+mutants                all 93.3% (28 of 30), control 95%  the same
+                       (19 of 20); survivors 7, 25 and
+                       control 95
 equivalence            6 of 6 items                       6 of 6 items
 faults                 44 of 44                           44 of 44
 four-state simulation  ``XPROP PASS`` on the RTL and the  the same
@@ -632,12 +634,14 @@ four-state simulation  ``XPROP PASS`` on the RTL and the  the same
 =====================  =================================  ===================================
 
 Control mutant 95 (lane 3's last-cell marker without reset) survived in
-s47 and in the release runs s49 and s50 at 7571114, while s46 proved the
-same mutant of the same RTL and bench equivalent, as s48 proved its twin
-97; the difference is the proof's, whose outcome varies between runs.
-Survivors 7 and 25 are those of release 4.0. The release runs s49 and s50
-gave the same function checks otherwise (bench 16 of 16, gate-level 24
-of 24, faults 44 of 44 on each).
+s47, in the release runs s49 and s50 at 7571114, in s51 and s52 and in the
+release runs s54 and s55 at 4c65fa2, while s46 proved the same mutant of
+the same RTL and bench equivalent, as s48 and s53 proved its twin 97; the
+difference is the proof's, whose outcome varies between runs. Survivors 7
+and 25 are those of release 4.0. Release 4.1's record and release runs
+(s46, s47, s49, s50) and release 4.2's release runs (s54, s55) gave the
+same function checks otherwise (bench 16 of 16, gate-level 24 of 24,
+faults 44 of 44 on each).
 
 The four-state simulation (``scripts/xprop_sim.sv``) now also holds
 ``map_data`` to 0 in the reset cycles after the first and to known values in

@@ -171,6 +171,54 @@ s48   2a0d446     same, 1K, OPEN     +0.078        0       +0.119      -        
 q43   2a0d446     lock, work tree    -             -       -           -         -      -            -
 s49   7571114     release, tag v4.1  +0.104        0       +0.107      -         0      456,437      42.77%
 s50   7571114     same, rev. B       +0.280        0       +0.120      -         0      451,378      47.83%
+q44   f2fe0fc     power, k8          -             -       -           -         -      -            -
+k10   81ef74d     place stop, 1K     -             -       -           -         -      -            -
+k10r  81ef74d     ECO stop, 1K       -             -       -           -         -      -            -
+k11   81ef74d     CTS stop, 1K       -             -       -           -         -      -            -
+k11r  81ef74d     routed, 1K, GDS    -0.007        -0.007  +0.127      -         -      477,068      54.69%
+q45   81ef74d     quick, 1K, k11r    -0.011        -0.011  +0.115      -         -      -            -
+a32   81ef74d     routed, GDS        +0.000        0       +0.124      -         -      464,011      42.89%
+q46   81ef74d     quick, a32         +0.042        0       +0.115      -         -      -            -
+b17   81ef74d     routed (rev. B)    -0.037        -0.082  +0.119      -         -      463,289      48.04%
+q47   81ef74d     quick, b17         +0.186        0       +0.110      -         -      -            -
+k12   81ef74d     place stop, 1K     -             -       -           -         -      -            -
+k13   81ef74d     routed, 1K, GDS    -0.145        -0.736  +0.114      -         -      484,752      54.80%
+k14   81ef74d     finish stop, 1K    -             -       -           -         -      -            -
+k15   81ef74d     ECO stop, 1K       -             -       -           -         -      -            -
+k16   81ef74d     place stop, 1K     -             -       -           -         -      -            -
+k17   81ef74d     routed, 1K, GDS    -0.114        -0.219  +0.120      -         -      486,876      54.84%
+a33   81ef74d     CTS stop           -             -       -           -         -      -            -
+a34   81ef74d     finish stop        -             -       -           -         -      -            -
+a35   81ef74d     place stop         -             -       -           -         -      -            -
+b18   81ef74d     routed (rev. B)    -0.038        -0.038  +0.125      -         -      469,172      48.14%
+b19   81ef74d     place stop (B)     -             -       -           -         -      -            -
+a36   81ef74d     routed, GDS        -0.007        -0.007  +0.113      -         -      445,924      42.61%
+a37   81ef74d     routed, GDS        -0.007        -0.007  +0.113      -         -      445,924      42.61%
+q48   81ef74d     quick, a36         +0.093        0       +0.106      -         -      -            -
+q49   81ef74d     quick, a37         +0.093        0       +0.106      -         -      -            -
+b20   81ef74d     routed (rev. B)    -             -       -           -         -      -            -
+b21   81ef74d     routed (rev. B)    -             -       -           -         -      -            -
+k18   81ef74d     routed, 1K         -             -       -           -         -      -            -
+k19   81ef74d     routed, 1K         -             -       -           -         -      -            -
+b22   81ef74d     routed (rev. B)    +0.000        0       +0.120      -         -      460,343      47.99%
+b23   81ef74d     routed (rev. B)    +0.000        0       +0.123      -         -      460,350      47.99%
+k20   81ef74d     routed, 1K, GDS    +0.000        0       +0.119      -         -      485,429      54.81%
+k21   81ef74d     routed, 1K, GDS    +0.000        0       +0.119      -         -      485,429      54.81%
+a38   8a50d37     routed, GDS        -0.007        -0.007  +0.113      -         -      445,924      42.61%
+b24   8a50d37     routed (rev. B)    +0.000        0       +0.122      -         -      451,211      47.83%
+k22   8a50d37     routed, 1K, GDS    +0.000        0       +0.119      -         -      471,782      54.61%
+q50   8a50d37     quick, a38         +0.093        0       +0.106      -         -      -            -
+q51   8a50d37     quick, b24         +0.293        0       +0.112      -         -      -            -
+q52   8a50d37     quick, 1K, k22     +0.019        0       +0.116      -         -      -            -
+a39   8a50d37     routed, GDS        -0.007        -0.007  +0.113      -         -      445,924      42.61%
+b25   8a50d37     routed (rev. B)    +0.000        0       +0.122      -         -      451,245      47.83%
+k23   8a50d37     routed, 1K, GDS    +0.000        0       +0.119      -         -      471,855      54.61%
+s51   8a50d37     record sign-off    +0.093        0       +0.106      -         0      446,004      42.61%
+s52   8a50d37     same, rev. B       +0.293        0       +0.112      -         0      451,307      47.83%
+s53   8a50d37     same, 1K, OPEN     +0.019        0       +0.116      -         0      471,875      54.61%
+s54   4c65fa2     release, tag v4.2  +0.093        0       +0.106      -         0      446,004      42.61%
+s55   4c65fa2     same, rev. B       +0.293        0       +0.112      -         0      451,307      47.83%
+q53   c08072e     lock, work tree    -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -363,3 +411,29 @@ SIGNOFF_FLAGS=--release`` from a clean checkout of 7571114 with ``build/``
 empty, 66 minutes, with the DEFs of s46 and s47
 (``s49_s50_release_verdicts.txt``); the derivative was built there but not
 judged.
+
+q44 to q52 and the layouts k10 to k23, a32 to a39 and b17 to b25 belong to
+record r16 on the derivative's logic power. Up to k21, a37 and b23 they are
+trials in worktrees of 81ef74d with the change that the record names, none
+committed. a38, b24 and k22 are the flow of 8a50d37, whose recovery tries
+0.05, 0.1 and 0.2 ns in turn; a39, b25 and k23 tried the margins the other
+way round in a worktree of 8a50d37. q44 ran sign-off's power check on
+release 4.0's derivative layout k8, rebuilt in a worktree of f2fe0fc. q45 to
+q52 ran sign-off's power, slack and clocks checks (q45 to q47 and q50 to
+q52 electrical too, with goals on q45 and q50 to q52) on the layout named;
+their setup and hold are sign-off's. The ``r`` runs and k14 let the spare
+cover or stub limit out for the measurement alone. The flow figures of k10,
+k12, k14 to k16, a33 to a35 and b19 are missing where the flow stopped, and
+those of b20, b21, k18 and k19 were not kept, since b22, b23, k20 and k21
+ran in the same folders. The output is in ``q44_q52_logic_power.txt``.
+s51 to s53 are one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of 8a50d37 with ``build/`` empty, 74 minutes, with the DEFs of
+a38, b24 and k22 (``s51_s53_record_verdicts.txt``, ``s51_worst_paths.rpt``
+to ``s53_worst_paths.rpt``); that run wrote ``runs/signoff.csv`` and the
+layout pictures.
+s54 and s55 are one ``make signoff SIGNOFF_PAIRS=base
+SIGNOFF_FLAGS=--release`` from a clean checkout of 4c65fa2 with ``build/``
+empty, 47 minutes, with the DEFs of s51 and s52
+(``s54_s55_release_verdicts.txt``); the derivative was built there to the
+DEF of s53 but not judged. q53 ran ``signoff run --only lock`` on each configuration in the
+working tree: 3 of 3 on each.

@@ -13,28 +13,23 @@ strip along the north edge.
 
 ![Layout of revision A](runs/layout_a.png)
 
-**Status:** release 4.1 mends `map_data` in reset. The register that drives
-it had no reset term and loaded the lanes' beat, and the lanes enter reset
-one cycle after `rst_n`, so a reset in mid-map showed the map's next two
-beats with `map_valid` low. It now takes `rst_n` itself, so `map_data` is 0
-from the cycle after `rst_n` is first sampled low, as `map_valid` and the
-status outputs are (interface, section Reset). `map_data` therefore differs
-from releases 2.0 to 4.0 in those reset cycles (2.0 showed one beat there,
-3.0 to 4.0 two), and differs nowhere else: every other output, and
-`map_data` in every other cycle, is as in release 4.0. Revisions A and B
-and the derivative on the 1 KB SRAM are laid out anew from that RTL, at
-10 ns in the same outlines with the same pins, pin order, macro places,
-power grid and port budgets. Their record runs, one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of 2a0d446 with `build/`
-empty, gave `SIGNOFF PASS` on revisions A and B (s46, s47) and `SIGNOFF
-OPEN` on the derivative (s48), whose only open item is the
-`logic_power_mw` goal (46.20 mW against 45.0 mW), as in release 4.0.
-Every own check passed on all three. Revisions A and B of release 4.1 are
-signed off: `make signoff SIGNOFF_PAIRS=base SIGNOFF_FLAGS=--release` from
-a clean checkout of the release commit 7571114 (tag `v4.1`) gave `SIGNOFF
-PASS` on both (s49, s50) with the same DEFs. The derivative is not signed
-off. Runs are listed in [runs/README.rst](runs/README.rst)
-with the record [runs/r15_map_data_reset.rst](runs/r15_map_data_reset.rst).
+**Status:** release 4.2 keeps release 4.1's RTL, netlists and placements,
+so every port behaves as in release 4.1, cycle for cycle. It changes only
+the sizing after detailed routing: the power recovery there now keeps the
+first of 0.05, 0.1 and 0.2 ns that holds (commit 8a50d37). The derivative
+on the 1 KB SRAM takes 45.57 mW in its standard cells and clock tree on
+the workload (46.20 mW in release 4.1), revision A 44.19 mW (44.75 mW) and
+revision B 44.80 mW (44.75 mW). Their record runs, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 8a50d37 with `build/`
+empty, gave `SIGNOFF PASS` on revisions A and B (s51, s52) and `SIGNOFF
+OPEN` on the derivative (s53), whose only open item is still the
+`logic_power_mw` goal of 45.0 mW. Every own check passed on all three.
+Revisions A and B of release 4.2 are signed off: `make signoff
+SIGNOFF_PAIRS=base SIGNOFF_FLAGS=--release` from a clean checkout of the
+release commit 4c65fa2 (tag `v4.2`) gave `SIGNOFF PASS` on both (s54,
+s55) with the same DEFs. The derivative is not signed off. Runs are listed in
+[runs/README.rst](runs/README.rst) with the record
+[runs/r16_logic_power_1k.rst](runs/r16_logic_power_1k.rst).
 The picture is made by `make image` from revision A's final layout
 (revision B: `runs/layout_b.png`, derivative: `runs/layout_1k.png`).
 
@@ -44,59 +39,57 @@ with revision A's pins and pin order, on sixteen
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros, two per bank, in two rows of
 eight turned a quarter. It is judged on its own limits of the
 specification, revision A's with the 1 KB macro's power and area. Its
-standard cells and clock tree take 46.20 mW on the workload, over the
+standard cells and clock tree take 45.57 mW on the workload, over the
 specification's 45.0 mW; the goal stays in `signoff/pending` (records r13
-to r15).
+to r16).
 
 ## Targets and results
 
-Figures of the record runs s46 (revision A), s47 (revision B) and s48 (the
-derivative) at 2a0d446, on sign-off's extraction, with release 3.1's
-record runs s36 and s37 and release 4.0's s45 beside them.
+Figures of the record runs s51 (revision A), s52 (revision B) and s53 (the
+derivative) at 8a50d37, on sign-off's extraction, with release 4.1's record
+runs s46 to s48 beside them.
 
-| target | specification | A (s46) | B (s47) | derivative (s48) | A, 3.1 (s36) | B, 3.1 (s37) | derivative, 4.0 (s45) |
-|---|---|---|---|---|---|---|---|
-| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 10.0 ns, setup slack >= 0 | +0.104 ns | +0.280 ns | +0.078 ns | +0.077 ns | +0.250 ns | +0.052 ns |
-| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.107 ns | +0.120 ns | +0.119 ns | +0.113 ns | +0.107 ns | +0.108 ns |
-| scan shift on `scan_clk` | 25 MHz | setup +16.64 ns | +17.17 ns | +16.55 ns | +17.06 ns | +17.11 ns | +16.61 ns |
-| scan capture on `scan_clk`, `scan_en` timed | 25 MHz | setup +15.72 ns | +15.40 ns | +15.69 ns | +16.09 ns | +15.39 ns | +15.89 ns |
-| scan chains | 8, lengths within 5% | 8 chains of 627 to 640 flops, the 96 spare flops among them (`make scan-sim`) | the same chains | 630 to 641 flops, 96 spare flops | 629 to 640 | the same | 630 to 641 |
-| register skew at ss on sign-off's extraction | at most 0.15 ns | 0.135 ns | 0.148 ns | 0.112 ns | 0.096 ns | 0.115 ns | 0.129 ns |
-| clock insertion, mean at ss | reported, not bounded | 4.745 ns | 4.697 ns | 5.096 ns | 4.459 ns | 4.480 ns | 4.510 ns |
-| spare cells | each listed register within 100 um of a free spare of each core kind | 624 in 48 clusters, 1.6% of the cells; worst 88.8 um (`buf_8`) | worst 83.9 um (`a21oi`) | 624 in 48 clusters; worst 94.3 um (`buf_8`) | 92.1 um | 85.7 um | 98.7 um |
+| target | specification | A (s51) | B (s52) | derivative (s53) | A, 4.1 (s46) | B, 4.1 (s47) | derivative, 4.1 (s48) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| functional clock, ss_100C_1v60, 5% OCV, 0.375 ns setup uncertainty | 10.0 ns, setup slack >= 0 | +0.093 ns | +0.293 ns | +0.019 ns | +0.104 ns | +0.280 ns | +0.078 ns |
+| hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.106 ns | +0.112 ns | +0.116 ns | +0.107 ns | +0.120 ns | +0.119 ns |
+| scan shift on `scan_clk` | 25 MHz | setup +16.64 ns | +17.25 ns | +16.43 ns | +16.64 ns | +17.17 ns | +16.55 ns |
+| scan capture on `scan_clk`, `scan_en` timed | 25 MHz | setup +15.72 ns | +15.40 ns | +15.67 ns | +15.72 ns | +15.40 ns | +15.69 ns |
+| scan chains | 8, lengths within 5% | 8 chains of 627 to 640 flops, the 96 spare flops among them (`make scan-sim`) | the same chains | 630 to 641 flops, 96 spare flops | the same | the same | the same |
+| register skew at ss on sign-off's extraction | at most 0.15 ns | 0.137 ns | 0.129 ns | 0.110 ns | 0.135 ns | 0.148 ns | 0.112 ns |
+| clock insertion, mean at ss | reported, not bounded | 4.848 ns | 4.528 ns | 5.065 ns | 4.745 ns | 4.697 ns | 5.096 ns |
+| spare cells | each listed register within 100 um of a free spare of each core kind | 624 in 48 clusters, 1.6% of the cells; worst 88.8 um (`buf_8`) | worst 83.9 um (`a21oi`) | 624 in 48 clusters; worst 94.3 um (`buf_8`) | the same | the same | the same |
 | clock gates | on the grid banks and sweep lanes, closed while idle | 8 bank gates (every bench run), 4 lane gates and 8 power gates on the RTL and the final netlist (`make gate-check`) | the same | 16 macro gates (every bench run), 4 lane and 8 power gates (`make gate-check`) | the same | the same | the same |
-| west input, `rst_n` | 5.0 ns each | in every mode's constraints; `rst_n` also reaches the 64 `map_data` flops, each with at least +0.387 ns on every path into it at ss | +0.385 ns there | +0.487 ns there | the same | the same | the same |
+| west input, `rst_n` | 5.0 ns each | in every mode's constraints; `rst_n` also reaches the 64 `map_data` flops, each with at least +0.379 ns on every path into it at ss | +0.403 ns there | +0.466 ns there | +0.387 ns there | +0.385 ns there | +0.487 ns there |
 | east and north output delay | 6.25 ns, 5.6 ns | in every mode's constraints | the same | the same | the same | the same | the same |
 | latency, frame end to first map beat | at most 28 cycles | 27 cycles (testbench, workload run) | same netlist | 27 cycles | 27 cycles | same netlist | 27 cycles |
 | throughput | 1 point per cycle | 1000 points per 1,000 cycles | same netlist | 1000 points per 1,000 cycles | the same | same netlist | the same |
-| outline | die at most 6,665,000 um2 (A), 5,933,000 um2 (B) | 3640.90 x 1830.56 um, 42.77% | 3640.90 x 1629.28 um, 47.83% | revision A's, 54.81% | 42.69% | 48.00% | 54.75% |
+| outline | die at most 6,665,000 um2 (A), 5,933,000 um2 (B) | 3640.90 x 1830.56 um, 42.61% | 3640.90 x 1629.28 um, 47.83% | revision A's, 54.61% | 42.77% | 47.83% | 54.81% |
 | layers | signals met1 to met4, met5 power only | routed so; `check_floorplan` and sign-off | the same | the same | the same | the same | the same |
-| static IR drop, SRAMs at 10 mW | within 3% per rail | 12.08 mV, 0.67% (`VGND` 10.39 mV, 0.58%) | 12.11 mV, 0.67% (`VGND` 10.48 mV, 0.58%) | 34.46 mV, 1.91% (`VGND` 24.34 mV, 1.35%), sixteen SRAMs at 10 mW | 12.07 mV | 12.12 mV | 34.42 mV, 1.91% |
-| standard cells and clock tree on the workload (`logic_power_mw`) | at most 45.0 mW | 44.75 mW | 44.75 mW | **46.20 mW, missed** (pending) | 44.47 mW | 44.98 mW | 45.84 mW, missed |
-| power on the workload | reported | 146.19 mW at 100 MHz | 146.20 mW | 221.29 mW, of which 175.10 mW the sixteen SRAMs | 145.92 mW | 146.42 mW | 220.93 mW |
+| static IR drop, SRAMs at 10 mW | within 3% per rail | 12.06 mV, 0.67% (`VGND` 10.4 mV, 0.58%) | 12.11 mV, 0.67% (`VGND` 10.5 mV, 0.58%) | 34.45 mV, 1.91% (`VGND` 24.3 mV, 1.35%), sixteen SRAMs at 10 mW | 12.08 mV | 12.11 mV | 34.46 mV |
+| standard cells and clock tree on the workload (`logic_power_mw`) | at most 45.0 mW | 44.19 mW | 44.80 mW | **45.57 mW, missed** (pending) | 44.75 mW | 44.75 mW | 46.20 mW, missed |
+| power on the workload | reported | 145.63 mW at 100 MHz | 146.24 mW | 220.67 mW, of which 175.10 mW the sixteen SRAMs | 146.19 mW | 146.20 mW | 221.29 mW |
 | DRC, LVS | clean | 0 violations, LVS pass | the same | the same | the same | the same | the same |
-| size | about 35,000 cells, at most 70,000 | 40,328 cells in the synthesized netlist, which the layouts hold | the same netlist | 40,543 cells and 16 macros | 39,638 | the same netlist | 40,232 |
+| size | about 35,000 cells, at most 70,000 | 40,328 cells in the synthesized netlist, which the layouts hold | the same netlist | 40,543 cells and 16 macros | the same netlist | the same netlist | the same netlist |
 
 Every figure through the SRAMs rests on a typical-only view with derates and
 on tables extrapolated beyond 0.04 ns at their inputs, so it is an estimate.
-Power on the workload at 100 MHz is 146.19 mW (A) and 146.20 mW (B), of
+Power on the workload at 100 MHz is 145.63 mW (A) and 146.24 mW (B), of
 which 101.44 mW are the SRAMs at their fixed 10 mW and typical view. The
 rest, by class:
 
-| class, mW | A, 4.1 | A, 3.1 | B, 4.1 | B, 3.1 | derivative, 4.1 |
-|---|---|---|---|---|---|
-| clock tree | 10.65 | 10.82 | 11.00 | 10.99 | 11.42 |
-| registers | 16.11 | 16.14 | 16.12 | 16.16 | 16.14 |
-| logic | 17.98 | 17.52 | 17.63 | 17.82 | 18.64 |
-| leakage | 0.14 | 0.14 | 0.14 | 0.14 | 0.15 |
+| class, mW | A, 4.2 | A, 4.1 | B, 4.2 | B, 4.1 | derivative, 4.2 | derivative, 4.1 |
+|---|---|---|---|---|---|---|
+| clock tree | 10.66 | 10.65 | 11.05 | 11.00 | 11.43 | 11.42 |
+| registers | 16.09 | 16.11 | 16.12 | 16.12 | 16.13 | 16.14 |
+| logic | 17.44 | 17.98 | 17.63 | 17.63 | 18.02 | 18.64 |
+| leakage | 0.14 | 0.14 | 0.14 | 0.14 | 0.15 | 0.15 |
 
-The netlist of release 4.1 is drawn anew by synthesis from the changed RTL
-(40,328 cells against 39,638), and the layouts with it. In revision A the
-router's power recovery took itself back this time, since the routed worst
-path had 0.180 ns against its 0.2 ns margin, and the logic class rose by
-0.46 mW; in revision B it was kept (5,243 cells sized down), and the logic
-class fell by 0.19 mW (record r15). Release 3.1's eight clock gates and
-local reset stay as they were.
+Release 4.2 changes only the sizing after detailed routing. The power
+recovery held at 0.05 ns in revision A and at 0.1 ns in the derivative,
+whose logic classes fell by 0.54 and 0.62 mW, and at 0.2 ns in revision B,
+as in release 4.1 (record r16). Netlists and placements are those of
+release 4.1.
 
 ## Building
 
@@ -115,7 +108,7 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make trial-bin` | the binning unit synthesized alone at 10 ns and at `TRIAL_PERIOD` (8.5 ns) |
 | `make worklist WORKLIST_OLD="A=... B=..."` | the 10 ns worklist: endpoints under +2.5 ns at the old period in the named sign-off runs, by group, with their slack in this checkout's sign-off runs |
 | `make signoff` | both revisions from a clean checkout to GDS, the sign-off command on both, the own checks, the path and SRAM slew reports and the clock report by stage on sign-off's extraction; `SIGNOFF_FLAGS=--release` or `--record` pass on. When `eco/` holds a plan for a change in metal, it also holds the base layouts to `eco/base.sha256`, applies the change and judges the ECO layouts as a second pair |
-| `make eco-source`, `make metal-eco` | the patched copy of a change in metal (`build/eco/src`) and the change on a revision's final layout (`build/jongsong_dem_eco`, `REVISION=B`: `_b_eco`); used when `eco/` holds patches and a plan. Release 4.1's layouts need none: neither `make ci` nor `make signoff` runs these scripts (`mk/eco.mk`, `flow/jongsong_dem/metal_eco.tcl`, `scripts/eco_plan.tcl`, `scripts/eco_splice.py`) while `eco/` holds no plan, and they last ran with release 1.2's plans at its commit 0ba51a7 |
+| `make eco-source`, `make metal-eco` | the patched copy of a change in metal (`build/eco/src`) and the change on a revision's final layout (`build/jongsong_dem_eco`, `REVISION=B`: `_b_eco`); used when `eco/` holds patches and a plan. Release 4.2's layouts need none: neither `make ci` nor `make signoff` runs these scripts (`mk/eco.mk`, `flow/jongsong_dem/metal_eco.tcl`, `scripts/eco_plan.tcl`, `scripts/eco_splice.py`) while `eco/` holds no plan, and they last ran with release 1.2's plans at its commit 0ba51a7 |
 | `make mask-diff`, `make clock-wiring`, `make base-checksum` | GDS layers changed by a change in metal, clock nets' wiring compared, base layouts held to `eco/base.sha256` (`make base-checksums` writes it) |
 | `ECO=1` | points `spare-report`, `check-layout`, `clock-report`, `scan-sim`, `xprop-sim`, `gate-check` and `views` at the ECO layout and the patched design |
 | `REVISION=1K` | the derivative on the 1 KB SRAM: its own file list (`design_1k.json`, bank wrapper `rtl/sram_1k/`), netlist (`build/synth_1k/`), floorplan and layout (`build/jongsong_dem_1k/`), and sign-off configuration `signoff/jongsong_dem_1k.toml`; `make signoff` runs it after revisions A and B |
@@ -133,8 +126,8 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 content of its inputs changes. The layouts of both revisions take about 3
 minutes at 8 threads, and `make signoff` from a clean checkout took 38 to
 42 minutes on 15 cores (s28 to s39), in up to 37 GB; with the derivative
-after the pair it took 88 minutes (s43 to s45) and 82 minutes (s46 to
-s48). Magic, which the sign-off command runs
+after the pair it took 88 minutes (s43 to s45), 82 minutes (s46 to s48)
+and 74 minutes (s51 to s53). Magic, which the sign-off command runs
 for LVS, crashes when `HOME` is not set at all, so `make signoff` sets it
 empty in that case.
 
@@ -173,22 +166,50 @@ but `nor2_2` and `xor2_2`, and its step-flag forms needed a second NAND2, so
 projection, five with the accumulator and grid control, and 37 cover the
 lanes' window, decision and output registers, the egress and the status
 unit, so that each of those registers lies within 100 um of a free spare of
-each core kind (worst in 4.1: 88.8 um in A, `buf_8`, 83.9 um in B,
-`a21oi`, and 94.3 um in the derivative, `buf_8`).
+each core kind (worst in 4.2, as in 4.1: 88.8 um in A, `buf_8`, 83.9 um
+in B, `a21oi`, and 94.3 um in the derivative, `buf_8`).
 None is near the ends of a column channel or in the north strip. Inputs are
 tied low and outputs are open. The spare flops are on the scan chains (`D`
 tied, `Q` to the next scan input only) and hang on ungated `clk` leaves of
 at least four ordinary flops, with a stub of at most 250 um (184.9 um in A,
-203.7 um in B and 196.1 um in the derivative, by the clock reports of s46
-to s48). The specification (section Spare cells) gives the reasons
+203.7 um in B and 196.1 um in the derivative, by the clock reports of s51
+to s53, as in s46 to s48). The specification (section Spare cells) gives the reasons
 for the mix and the rule for using a spare flop, and the integration notes
 give the groups.
 
 ## Releases
 
+Release 4.2 makes the power recovery after detailed routing hold in every
+configuration (commit 8a50d37) on release 4.1's RTL and netlists. Its
+record commit is 8a50d37: one `make signoff SIGNOFF_FLAGS=--record` from
+a clean checkout of it with `build/` empty gave `SIGNOFF PASS` on
+revisions A and B (s51: 30 checks passed, s52: 31) and `SIGNOFF OPEN` on
+the derivative (s53), with only the `logic_power_mw` goal open
+(45.57 mW), and every own check passed on all three. The final DEFs equal
+those of the layouts a38, b24 and k22 that the working tree made before
+the run. `eco/base.sha256` holds the checksums of its three layouts, made
+by `make base-checksums` in the record checkout, as the base of the next
+change in metal. Its packages (`make views` on s51 to s53 in the record checkout) passed
+the package check, 51 of 51 items on each, with 0 defects of the Liberty
+against sign-off, and `make check-views` passed 109 of 109 for revisions A
+and B and 109 of 109 with `REVISION=1K`. Its release commit is 4c65fa2,
+tagged `v4.2`: one `make signoff SIGNOFF_PAIRS=base SIGNOFF_FLAGS=--release`
+from a clean checkout of it with `build/` empty gave `SIGNOFF PASS` on
+revisions A and B (s54: 31 checks passed, s55: 32, record 18 of 18 and
+faults 44 of 44 on each), every own check passed, and the final DEFs equal
+those of s51 and s52 byte for byte (`runs/s54_s55_release_verdicts.txt`).
+The derivative, whose goal is open, was built in that run to the DEF of
+s53 but not judged. The record is
+[runs/r16_logic_power_1k.rst](runs/r16_logic_power_1k.rst). A top built
+for an earlier release must take 4.2's views, since the sizing, and with
+it the port timing, changed (integration notes, section Port timing).
+
 Release 4.1 mends `map_data` in reset on revisions A and B and the
 derivative (commit 126e844) and lays all three out anew; revision B's
-clock trim takes a second extraction and pass (2a0d446). Its record
+clock trim takes a second extraction and pass (2a0d446). `map_data` is 0
+from the cycle after `rst_n` is first sampled low (interface, section
+Reset), so it differs from releases 2.0 to 4.0 in those reset cycles (2.0
+showed one beat there, 3.0 to 4.0 two) and nowhere else. Its record
 commit is 2a0d446: one `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout of it with `build/` empty gave `SIGNOFF PASS` on revisions A and
 B (s46: 30 checks passed, s47: 31) and `SIGNOFF OPEN` on the derivative
@@ -199,9 +220,8 @@ the record checkout) passed the package check, 51 of 51 items on each,
 with 0 defects of the Liberty against sign-off, and `make check-views`
 passed 109 of 109 for revisions A and B and 109 of 109 with `REVISION=1K`,
 which compares the derivative's pins with revision A's package.
-`eco/base.sha256` holds the checksums of its three layouts, made by `make
-base-checksums` in the record checkout, as the base of the next change in
-metal. Its release commit is 7571114, tagged `v4.1`: one `make signoff
+`eco/base.sha256` held the checksums of its three layouts at that
+release. Its release commit is 7571114, tagged `v4.1`: one `make signoff
 SIGNOFF_PAIRS=base SIGNOFF_FLAGS=--release` from a clean checkout of it
 with `build/` empty gave `SIGNOFF PASS` on revisions A and B (s49: 31
 checks passed, s50: 32, record 18 of 18 and faults 44 of 44 on each),
@@ -312,9 +332,9 @@ the tags finds both releases by these commits.
 
 ## Open items and weaknesses
 
-- The derivative's standard cells and clock tree take 46.20 mW on the
-  workload (s48), 1.20 mW over the specification's goal, which stays
-  pending; revision A on the same RTL takes 44.75 mW (s46). Before the
+- The derivative's standard cells and clock tree take 45.57 mW on the
+  workload (s53), 0.57 mW over the specification's goal, which stays
+  pending; revision A on the same RTL takes 44.19 mW (s51). Before the
   `map_data` fix the best layout that passed every other check was k2
   (df45f09, 45.34 mW in q35): the second macro pin and its wire on the 384
   shared write data and address nets give the banks 1.17 mW more logic
@@ -322,14 +342,18 @@ the tags finds both releases by these commits.
   0.6 mW off the banks, but its capture registers at the pair channels'
   mouths and the second skew trim grew the clock trunk from 4.19 to
   4.72 mW. Capture-register gating would cover the gap but fails the spare
-  leaf rule near the lanes (records r13, r14). No attempt on the goal was
-  made in release 4.1, which only mends `map_data`.
-- Revision B's register skew is 0.148 ns on sign-off's extraction (s47),
-  0.002 ns under the 0.15 ns bound, after two trim passes; the second pass
-  took it only from 0.156 to 0.149 ns on OpenROAD's extraction, since
-  sizing one clock buffer a step moves many registers at once (record
-  r15).
-- The derivative's static drop (1.91% on `VPWR`, s48) is about three times
+  leaf rule near the lanes (records r13, r14). Release 4.1's layout took
+  the derivative from 45.84 to 46.20 mW, mostly in buffers that the
+  timing-driven placement puts in on a rough placement (+0.42 mW), and the
+  recovery that holds took it to 45.57 mW in release 4.2. Without those
+  placement repairs the derivative took 45.13 mW but revision A 45.65 mW,
+  and netlists synthesized with a weight on the workload's power failed the
+  flow's spare, skew or setup checks; neither is in the flow (record r16).
+- Revision B's register skew is 0.129 ns on sign-off's extraction (s52),
+  after two trim passes. In release 4.1 it was 0.148 ns (s47), 0.002 ns
+  under the bound, since a trim step of one clock buffer moves many
+  registers at once (record r15).
+- The derivative's static drop (1.91% on `VPWR`, s53) is about three times
   revision A's (0.67%). It carries twice A's macro load (160 against
   80 mW), and each turned macro is tied by one strap over a vccd1 side and
   one met5 plate over a vssd1 side, where A's macros are crossed by every
@@ -349,33 +373,39 @@ the tags finds both releases by these commits.
   buffer moves hundreds of registers by 0.05 to 0.2 ns, so the trim stops
   near 0.10 to 0.12 ns. Moving registers between leaves, tried as a finer
   step, made the spread worse (record r11).
-- The flow's own extraction and sign-off's disagree on setup: revision B
-  ends the flow at +0.035 ns where sign-off reads +0.280 ns (b16, s47),
-  and in release 3.1 at -0.027 ns where sign-off read +0.250 ns. The flow
-  does not stop on setup, so only sign-off judges it.
+- The flow's own extraction and sign-off's disagree on setup: revision A
+  ends the flow at -0.007 ns where sign-off reads +0.093 ns (a38, s51),
+  revision B at +0.000 ns against +0.293 ns (b24, s52). The flow does not
+  stop on setup, so only sign-off judges it.
 - The reset into the banks' macro block and clock gate enable stays on
   `rst_n` for the post-reset clear. Its gate clocks arrive about 1.7 ns
   before the registers', and power recovery had taken this path to
   +0.004 ns before the port cells were kept out of it (q21).
-- Setup margins are +0.104 ns (A), +0.280 ns (B) and +0.078 ns (the
-  derivative) at ss (s46 to s48); recovery sizes paths down to 0.2 ns on
-  the router's extraction.
-- In release 4.1 revision A's power recovery takes itself back (its worst
-  path had 0.180 ns against the 0.2 ns margin) and revision B's is kept;
-  both take 44.75 mW against the goal of 45.0 mW. In release 3.1 it was the
-  other way round, and B kept 0.02 mW. Recovery on the global routes
-  reached 43.91 mW in B of 3.1 but went by estimates 0.9 ns better than the
-  extraction (q22).
+- Setup margins are +0.093 ns (A), +0.293 ns (B) and +0.019 ns (the
+  derivative) at ss (s51 to s53). The derivative's is thin: its recovery
+  sizes paths down to 0.1 ns on the router's extraction, and its worst
+  path on sign-off's extraction has 0.019 ns left.
+- The power recovery holds at 0.05 ns in revision A, 0.2 ns in revision B
+  and 0.1 ns in the derivative (s51 to s53). At 0.05 ns it took itself
+  back in revision B and the derivative, whose worst path then ended about
+  0.03 ns under the margin, so revision B gains nothing from release 4.2.
+  Recovery on the global routes reached 43.91 mW in B of 3.1 but went by
+  estimates 0.9 ns better than the extraction (q22).
 - The SRAM capture registers (1.0 mW), the lane copies (0.5 mW) and the
   stored sweep values (0.25 mW) stay ungated, as the clock leaves of the
   sweep spare flops; with them gated the spare cover and stub rules failed
   (record r12).
 - The routed clock repair can move a leaf driver away from its spare flops;
   the ECO stage moves such a flop to another leaf (three in revision A of
-  3.1, none in 4.1).
+  3.1, none in 4.1 or 4.2).
 - The power recovery step of the router checks its result against its own
-  margin and may discard it whole; nothing in the flow forces a partial
-  result.
+  margin and may discard it whole. The flow then tries the next margin, and
+  where none holds the sizing stays as the setup repair left it.
+- The ECO stage's clock trunk check takes every cell of a clock-buffer
+  type. A data buffer of that type with an input slew over 0.45 ns, which
+  a netlist synthesized with a weight on power had, stops the flow, since
+  its driver is no tree buffer (record r16). No committed layout has one,
+  and the check is unchanged.
 - Spare flop clock stubs may reach the bound of 250 um, and spare flops may
   hang on leaves of four ordinary flops (six through release 2.0).
 - The two-lane build is not built (LANES = 4 only), so design review row 7
@@ -383,15 +413,15 @@ the tags finds both releases by these commits.
 - Lane 2's last-cell marker stuck at 0 keeps that lane's clock gate open;
   the bench can't see it (mutant survivor), `make gate-check` catches it on
   the RTL and the netlist. The lane reset faults, too, are seen only by the
-  lane gate check. In s47, s49 and s50 control mutant 95 (lane 3's marker
-  without reset) survived as well, where s46 proved it equivalent; the
-  design and the bench are the same in all four runs.
+  lane gate check. In s47, s49 to s52, s54 and s55 control mutant 95 (lane
+  3's marker without reset) survived as well, where s46 proved it
+  equivalent; the design and the bench are the same in all these runs.
 - Every SRAM figure is an estimate (typical-only view, derates 1.73 and
   0.65, inputs beyond the tables' 0.04 ns).
 - The LEF abstract shows each met5 strap as a pin along its whole length,
   while the block was analysed only as fed at the strap ends.
-- Hold margin is +0.107 ns (A), +0.120 ns (B) and +0.119 ns (the
-  derivative) at ff (s46 to s48), set by scan data hops.
+- Hold margin is +0.106 ns (A), +0.112 ns (B) and +0.116 ns (the
+  derivative) at ff (s51 to s53), set by scan data hops.
 - The CI flow stops at global placement, before the spares are placed and
   chained, so its equivalence check runs on a netlist without them. The
   sign-off runs' equivalence check covers the final netlist.
@@ -400,11 +430,11 @@ the tags finds both releases by these commits.
 - The two status events can't come in one cycle at the ports, so the
   testbench holds both flags high together instead.
 - From a clean checkout the sign-off command finds no locked limits beside
-  the repository and reports its lock check not applicable (s36 to s48);
+  the repository and reports its lock check not applicable (s36 to s55);
   `signoff run --only lock` in a working tree with the limits beside it
   passed 3 of 3 on each configuration (q29, release 3.1; q33 and, with the
   derivative's own limits, q36 on all three configurations of release
-  4.0; q43 on all three of release 4.1).
+  4.0; q43 on all three of release 4.1; q53 on all three of release 4.2).
 
 ## Layout of the repository
 
