@@ -487,6 +487,38 @@ def sign_decision_points(per_iteration=4):
     return points
 
 
+def slope_tie_sectors(sweep):
+    """Sectors whose two observed cells lie on one sight line from the sensor.
+
+    The earlier cell, in bin b, stands k(2b + 1) above the sensor and the
+    later one, in bin j, k(2j + 1): the slopes are equal, so the earlier cell
+    stays the steepest and every cell after bin j is occluded at bin j's
+    height. A slope key that comes out one below the floor for bin b, where
+    2b + 1 divides the difference, would make bin j the steepest and show bin
+    b's height there instead. Bins 0 to 29 each take the earlier place in two
+    lanes (k = 1 in lanes 0 and 1, k = 2 in lanes 2 and 3); the last four
+    sectors hold wider pairs. Bin 30's only later partner is bin 31, which
+    ends a sector and never becomes the steepest.
+    """
+    sensor_height = sweep[0]
+    pairs = {}
+    for sector in range(dm.SECTORS):
+        half, first = divmod(sector, dm.BINS)
+        if first < 30:
+            pairs[sector] = (first, first + 1, half + 1)
+    pairs[30] = (5, 16, 1)      # ten bins apart: nothing fills between
+    pairs[31] = (5, 7, 3)
+    pairs[62] = (0, 30, 1)
+    pairs[63] = (29, 30, 3)
+    sectors = {}
+    for sector, (first, second, k) in pairs.items():
+        low, high = k * (2 * first + 1), k * (2 * second + 1)
+        assert low * (2 * second + 1) == high * (2 * first + 1)
+        assert dm.slope_key(low, first) == dm.slope_key(high, second) == 4096 * k
+        sectors[sector] = {first: sensor_height + low, second: sensor_height + high}
+    return sectors
+
+
 def terrain_sectors_e(sweep):
     """Cells on both sides of sector boundaries inside every bank."""
     sensor_height, tilt, _ = sweep
@@ -530,6 +562,10 @@ def case_terrain():
     points = cordic_zero_points(rng, per_iteration=6) + sign_decision_points()
     case.frame([dm.point_beat(x, y, 4 * (1000 + 9 * index))
                 for index, (x, y) in enumerate(points)])
+
+    # cells on one sight line, in every bin that can be the steepest
+    case.configure(sweep=(150, 6, 1))
+    case.frame(terrain_frame(rng, slope_tie_sectors((150, 6, 1)), 1))
     return case
 
 

@@ -43,6 +43,15 @@ patch = "tests/faults/slope_key_shift.patch"
 command = "python3 tests/model_selftest.py"
 says = "FAIL slope_key_is_exact_floor"
 
+# SLOPE RECIPROCAL
+# Bin 5's reciprocal one below ceil(2^31 / 11): the key of a difference that
+# 11 divides falls one under its floor, so a later cell on the same sight
+# line becomes the steepest. The terrain run's equal-slope frame shows it.
+[[fault]]
+name = "slope_reciprocal_bin5_low"
+build = "python3 tests/faults/rtl_mutant.py rtl/dem_sweep_lane.sv \"32'd195225787,\" \"32'd195225786,\""
+fails = "bench"
+
 # CLOCK GATES
 [[fault]]
 patch = "tests/faults/bank_gate_open.patch"
