@@ -169,8 +169,9 @@ Second reading
      - minor
      - The key is floor(4096 d / (2b+1)) with the sign outside, which is exact,
        and the earlier cell wins a tie.
-     - Equal-slope cases in ``test=terrain`` and the model's exhaustive key
-       test.
+     - Equal-slope cases in ``test=terrain``, with each of bins 0 to 29 as
+       the earlier cell of a pair, the fault ``slope_reciprocal_bin5_low``,
+       and the model's exhaustive key test.
 
 Release 1.2 change plan
 -----------------------

@@ -20,7 +20,8 @@ workload    a beat in every cycle, 12 frames of 600 to 780 beats, large pose    
 terrain     flat ground, rocks of one, two and three bins, crest, slope, gaps of    0.08 s
             8 and 9 bins at sector and bank ends, tilt and step limits, ties,
             slopes one step apart, sector edges, points that meet y = 0 in the
-            first CORDIC iterations
+            first CORDIC iterations; a last frame of cells on one sight line,
+            each of bins 0 to 29 with a later bin, in all four lanes
 repeats     one cell at distances 1 to 4, streaks up to 300 hits, repeats across    0.06 s
             a buffer change
 config      every rejection rule, words at every position, each register alone,    0.10 s
@@ -384,6 +385,48 @@ fault                             change                                        
 Each status mutant also fails 1 to 7 other runs, and each step mutant 3 to
 10 others.
 
+Slope reciprocal table
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each sweep lane forms the slope key of a cell as ``floor(|d| R(b) / 2^19)``,
+with R(b) = ceil(2^31 / (2b + 1)) from the table ``SLOPE_RECIPROCAL`` and d
+the cell's height over the sensor, which gives ``floor(4096 |d| / (2b + 1))``
+exactly for every ``|d|`` up to 4095. An entry one lower changes only the keys
+of differences that 2b + 1 divides, each by one, and a key only decides
+whether a cell is steeper than the steepest so far. So a lowered entry b
+shows only where a cell in bin b with d > 0 is followed in its sector by a
+loop cell (bins up to 30) on exactly the same sight line: that cell then
+becomes the steepest, bin b's cell the reference, and the occluded cells
+after them carry bin b's height instead of the later cell's. For d < 0 the
+lowered key is the larger, so a cell in bin b becomes the steepest in place
+of an earlier cell on the same line; no label or height changes, since both
+cells give the same sight line and the reference only moves between heights
+that lie above that line beyond bin b.
+
+The terrain run's last frame holds such a pair for each of bins 0 to 29 in
+two lanes, with the next bin at heights k(2b + 1) and k(2b + 3) over the
+sensor (k = 1 in lanes 0 and 1, k = 2 in lanes 2 and 3), and the pairs
+(5, 16), (5, 7), (0, 30) and (29, 30). The generator asserts that each
+pair's keys are equal. The fault ``slope_reciprocal_bin5_low`` of each
+configuration lowers entry 5 from 195225787 to 195225786 with
+``tests/faults/rtl_mutant.py``; the bench check then fails the terrain run
+with 64 mismatches, the first at cycle 10628 in map 11 (q54, on a copy with
+``--only bench``). ``scripts/reciprocal_sweep.py`` lowers each entry in turn
+and runs the bench check on each copy (q55,
+``runs/q54_q55_slope_reciprocal.txt``):
+
+=====================  =====================================================
+cases                  entries whose lowered copy passed every run
+=====================  =====================================================
+release 4.2 (72123da)  1, 4, 5, 12 to 15, 18, 20, 22, 25 to 31 (17 of 32)
+ba11dca                30 and 31
+=====================  =====================================================
+
+By the reasoning above, which no proof has checked, entries 30 and 31 can't
+show at any output: bin 30's only later bin is 31, which ends the sector and
+never enters the comparison, and bin 31's key is never compared. Copies
+with either one lowered passed every run (q55).
+
 Release 1.2
 -----------
 
@@ -658,6 +701,9 @@ What is not checked
 - The testbench checks no map content in test mode, because the SRAMs are
   deselected there.
 - ``scan_out`` is not compared in any run.
+- Entries 30 and 31 of the sweep lane's slope reciprocal table: a copy
+  with either one lower passed every run (q55), and by reasoning no output
+  can show it (section Slope reciprocal table).
 - The two-lane build is not built, so none of its figures exist.
 - The lane gates are checked on the RTL and the final netlist, in
   functional mode only, with the kit's cell models and no timing.

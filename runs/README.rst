@@ -219,6 +219,8 @@ s53   8a50d37     same, 1K, OPEN     +0.019        0       +0.116      -        
 s54   4c65fa2     release, tag v4.2  +0.093        0       +0.106      -         0      446,004      42.61%
 s55   4c65fa2     same, rev. B       +0.293        0       +0.112      -         0      451,307      47.83%
 q53   c08072e     lock, work tree    -             -       -           -         -      -            -
+q54   ba11dca     bench, fault copy  -             -       -           -         -      -            -
+q55   ba11dca     bench, 64 copies   -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -437,3 +439,7 @@ empty, 47 minutes, with the DEFs of s51 and s52
 (``s54_s55_release_verdicts.txt``); the derivative was built there to the
 DEF of s53 but not judged. q53 ran ``signoff run --only lock`` on each configuration in the
 working tree: 3 of 3 on each.
+q54 ran ``signoff run --only bench`` on the working tree of ba11dca and on
+a copy with entry 5 of the sweep lane's slope reciprocal table one lower;
+q55 is ``scripts/reciprocal_sweep.py`` on the cases of 72123da and of
+ba11dca, one copy per entry (``q54_q55_slope_reciprocal.txt``).
