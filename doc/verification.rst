@@ -678,13 +678,22 @@ four-state simulation  ``XPROP PASS`` on the RTL and the  the same
 
 Control mutant 95 (lane 3's last-cell marker without reset) survived in
 s47, in the release runs s49 and s50 at 7571114, in s51 and s52 and in the
-release runs s54 and s55 at 4c65fa2, while s46 proved the same mutant of
-the same RTL and bench equivalent, as s48 and s53 proved its twin 97; the
-difference is the proof's, whose outcome varies between runs. Survivors 7
-and 25 are those of release 4.0. Release 4.1's record and release runs
-(s46, s47, s49, s50) and release 4.2's release runs (s54, s55) gave the
-same function checks otherwise (bench 16 of 16, gate-level 24 of 24,
-faults 44 of 44 on each).
+release runs s54 and s55 at 4c65fa2 and in s56 at ba11dca, while s46 proved
+the same mutant of the same RTL and bench equivalent, as s48 and s53 proved
+its twin 97; the difference is the proof's, whose outcome varies between
+runs. Survivors 7 and 25 are those of release 4.0. Release 4.1's record and
+release runs (s46, s47, s49, s50) and release 4.2's release runs (s54, s55)
+gave the same function checks otherwise (bench 16 of 16, gate-level 24 of
+24, faults 44 of 44 on each).
+
+With the terrain run's equal-slope frame and the fault
+``slope_reciprocal_bin5_low`` (section Slope reciprocal table), one ``make
+signoff`` from a clean checkout of ba11dca (s56 to s58,
+``runs/s56_s58_verdicts.txt``) gave bench 16 of 16 and gate-level 24 of 24
+on each configuration, faults 45 of 45 (A and B) and 52 of 52 (the
+derivative), the new fault caught by the terrain run with 64 mismatches in
+each, and the coverage of s51 to s53. Mutants: all 93.3% (28 of 30) in
+each; control 95% in A (survivor 95) and 100% in B and the derivative.
 
 The four-state simulation (``scripts/xprop_sim.sv``) now also holds
 ``map_data`` to 0 in the reset cycles after the first and to known values in

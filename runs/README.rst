@@ -221,6 +221,10 @@ s55   4c65fa2     same, rev. B       +0.293        0       +0.112      -        
 q53   c08072e     lock, work tree    -             -       -           -         -      -            -
 q54   ba11dca     bench, fault copy  -             -       -           -         -      -            -
 q55   ba11dca     bench, 64 copies   -             -       -           -         -      -            -
+s56   ba11dca     whole sign-off     +0.093        0       +0.106      -         0      446,004      42.61%
+s57   ba11dca     same, rev. B       +0.293        0       +0.112      -         0      451,307      47.83%
+s58   ba11dca     same, 1K, OPEN     +0.019        0       +0.116      -         0      471,875      54.61%
+q56   23f179d     lock, work tree    -             -       -           -         -      -            -
 ====  ==========  =================  ============  ======  ==========  ========  =====  ===========  ======
 
 Runs a1 and b1 ran on the first netlist (31,675 cells) with the flow
@@ -443,3 +447,8 @@ q54 ran ``signoff run --only bench`` on the working tree of ba11dca and on
 a copy with entry 5 of the sweep lane's slope reciprocal table one lower;
 q55 is ``scripts/reciprocal_sweep.py`` on the cases of 72123da and of
 ba11dca, one copy per entry (``q54_q55_slope_reciprocal.txt``).
+s56 to s58 are one ``make signoff`` from a clean checkout of ba11dca with
+``build/`` empty, 62 minutes, on the cases with the terrain run's
+equal-slope frame and the fault ``slope_reciprocal_bin5_low``; the final DEFs
+equal those of s51 to s53 (``s56_s58_verdicts.txt``). q56 ran ``signoff run
+--only lock`` on each configuration in the working tree: 3 of 3 on each.

@@ -120,14 +120,15 @@ platform files in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make check-views` | both packages complete, and their pins in agreement |
 | `make worst-paths`, `make sram-slew` | the worst path per class and the SRAM input slews of a sign-off run |
 | `make spare-report` | every spare cell's kind and place, inputs tied, outputs open, place unchanged since placement, spare flops on the chains and on shared ungated leaves, and each listed register's distance to the nearest free spare of each core kind |
+| `python3 scripts/reciprocal_sweep.py OUT` | each entry of the sweep lane's slope reciprocal table one lower in a copy of its own under `OUT`, with the bench check of the sign-off command on each copy (`--cases REV` takes the cases of commit REV) |
 | `make clock-report`, `make clock-stages` | insertion and skew by group with each spare flop's leaf and stub; the register skew after the routed repair, after the ECO stage and on sign-off's extraction |
 
 `build/` may be a link to a cache folder. Every stage is redone when the
 content of its inputs changes. The layouts of both revisions take about 3
 minutes at 8 threads, and `make signoff` from a clean checkout took 38 to
 42 minutes on 15 cores (s28 to s39), in up to 37 GB; with the derivative
-after the pair it took 88 minutes (s43 to s45), 82 minutes (s46 to s48)
-and 74 minutes (s51 to s53). Magic, which the sign-off command runs
+after the pair it took 88 minutes (s43 to s45), 82 minutes (s46 to s48),
+74 minutes (s51 to s53) and 62 minutes (s56 to s58). Magic, which the sign-off command runs
 for LVS, crashes when `HOME` is not set at all, so `make signoff` sets it
 empty in that case.
 
@@ -178,6 +179,18 @@ for the mix and the rule for using a spare flop, and the integration notes
 give the groups.
 
 ## Releases
+
+After release 4.2 the testbench cases gained a frame at the end of the
+terrain run with cells on one sight line in each of bins 0 to 29 (commit
+ba11dca), which a one-line fault in the sweep lane's slope reciprocal table
+(bin 5's entry one lower) had passed; the fault
+`slope_reciprocal_bin5_low` of each configuration now plants it and must
+fail the bench. RTL, netlists and layouts are release 4.2's. One `make
+signoff` from a clean checkout of ba11dca with `build/` empty gave `SIGNOFF
+PASS` on revisions A and B (s56: 31 checks passed, s57: 32, faults 45 of 45
+on each) and `SIGNOFF OPEN` on the derivative (s58: 31 passed, faults 52 of
+52, only `logic_power_mw` open at 45.57 mW), every own check passed, and the
+final DEFs equal release 4.2's (`runs/s56_s58_verdicts.txt`).
 
 Release 4.2 makes the power recovery after detailed routing hold in every
 configuration (commit 8a50d37) on release 4.1's RTL and netlists. Its
@@ -410,10 +423,16 @@ the tags finds both releases by these commits.
   hang on leaves of four ordinary flops (six through release 2.0).
 - The two-lane build is not built (LANES = 4 only), so design review row 7
   has no test.
+- Entries 30 and 31 of the sweep lane's slope reciprocal table: a copy with
+  either one lowered by one passes every testbench run (q55), where the
+  other 30 entries now fail the terrain run. By reasoning, not by a proof,
+  no output can show them: bin 30's only later bin is the sector's last,
+  which never becomes the steepest, and bin 31's key is never compared
+  (verification notes, section Slope reciprocal table).
 - Lane 2's last-cell marker stuck at 0 keeps that lane's clock gate open;
   the bench can't see it (mutant survivor), `make gate-check` catches it on
   the RTL and the netlist. The lane reset faults, too, are seen only by the
-  lane gate check. In s47, s49 to s52, s54 and s55 control mutant 95 (lane
+  lane gate check. In s47, s49 to s52 and s54 to s56 control mutant 95 (lane
   3's marker without reset) survived as well, where s46 proved it
   equivalent; the design and the bench are the same in all these runs.
 - Every SRAM figure is an estimate (typical-only view, derates 1.73 and
@@ -430,11 +449,12 @@ the tags finds both releases by these commits.
 - The two status events can't come in one cycle at the ports, so the
   testbench holds both flags high together instead.
 - From a clean checkout the sign-off command finds no locked limits beside
-  the repository and reports its lock check not applicable (s36 to s55);
+  the repository and reports its lock check not applicable (s36 to s58);
   `signoff run --only lock` in a working tree with the limits beside it
   passed 3 of 3 on each configuration (q29, release 3.1; q33 and, with the
   derivative's own limits, q36 on all three configurations of release
-  4.0; q43 on all three of release 4.1; q53 on all three of release 4.2).
+  4.0; q43 on all three of release 4.1; q53 on all three of release 4.2;
+  q56 on all three after the terrain run's new frame).
 
 ## Layout of the repository
 
